@@ -187,13 +187,15 @@ makes the samples with n = 4m + j:
 * DAC:    u[2n + p] = z_p[n], on ``dac_data`` lane k, so cycle m carries u[8m] to u[8m+7].
 
 round(v, s) is (v + 2^(s−1)) shifted right by s with the sign kept (floor), and sat16
-and sat14 clamp to the signed range of 16 and 14 bits. TAPS is 12. c_k[t] are the
+and sat14 clamp to the signed range of 16 and 14 bits. TAPS is 14 (``fpi_pkg::TAPS``). c_k[t] are the
 14-bit signed branch coefficients of lane k's active bank, in units of 2^−13. d_k[i]
 are the lane's 14-bit signed trim taps in units of 2^−12: ``TRIM_A0`` to ``TRIM_A3``
 for even lanes and the skew loop's taps for odd lanes. y_p[n − i] of other slots comes
-from the lanes of the same phase. With a unit trim tap d[1] = 4096 and an input at full
-scale, a branch whose coefficients sum to 8192 gives an output at half the 14-bit range,
-so one bit is left for the equalization's gain.
+from the lanes of the same phase.
+
+A branch of unit gain has coefficients that sum to 8192. With such a branch, a unit
+trim tap d[1] = 4096 and an input at full scale, y reaches half the 16-bit range and z
+the full 14-bit range, so the branch values keep one bit for the equalization's gain.
 
 While the read side is not reading, the lanes are fed zero samples, so the output
 settles to 0. The first outputs after a core reset are undefined until TAPS + 4
