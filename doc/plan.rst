@@ -1,0 +1,614 @@
+Peregrine-FPI plan
+==================
+
+Peregrine-FPI is the forward-path interpolator of a DOCSIS 4.0 fiber node's downstream
+chip. It takes CRC-checked 12-bit samples from the optical PCS, holds them in a
+latency buffer of 1.82 us, and interpolates them by two into eight 14-bit samples per
+``clk_core`` cycle (9.0112 GS/s) for an RF DAC built as two interleaved phases of
+4.5056 GS/s. It is built in ASAP7 at 1.1264 GHz as one top level, ``peregrine_fpi``,
+that holds eight placements of one hardened lane partition, ``fpi_lane``. What is seen
+at the ports and in the registers is given in the interface specification
+(``doc/interface.rst``). Figures measured on the layout are kept in ``runs/``.
+
+Design
+------
+
+Samples flow from the PCS pins at the south-east corner, up the east column into the
+buffer in the top strip, down into the lanes, and out through the exchange and the DAC
+register row in the south strip.
+
+=====  ========================  ==============  ==========================================
+Step   Unit                      Clock           Function
+=====  ========================  ==============  ==========================================
+1      PCS input register        clk_pcs         Registers ``pcs_data``, ``pcs_valid`` and
+                                                 ``pcs_sof`` next to their pins.
+2      Deframer                  clk_pcs         Finds frames by ``pcs_sof``, checks the
+                                                 length and the CRC-32, and cuts the payload
+                                                 into 64-bit granules.
+3      Buffer write side         clk_pcs         Writes granules into the SRAMs, commits or
+                                                 rewinds each frame, and publishes a
+                                                 Gray-coded write pointer.
+4      Latency buffer            clk_pcs write,  Twelve ``fakeregfile_128x64`` macros in 3
+                                 clk_quarter     columns of 64 bits by 4 groups of 128 words.
+                                 read
+5      Buffer read side          clk_quarter     Reads one 192-bit word (16 samples) per
+                                                 quarter period once the fill reaches its
+                                                 target, and sends zeros on underrun.
+6      Gearbox and window        clk_core        Registers one 4-sample slice per core cycle,
+                                                 chosen by the divider phase, and a 7-sample
+                                                 window register (84 bits) that is broadcast
+                                                 to the lanes.
+7      Lanes (``fpi_lane`` x 8)  clk_core,       Each lane computes a TAPS-tap polyphase
+                                 clk_half        branch and a 4-tap fractional-delay trim.
+8      Exchange                  clk_core        Forms each lane's ``nbr_in`` from the other
+                                                 lanes' ``br_out`` and from copy registers.
+9      DAC register row          clk_core        One flop next to each ``dac_data`` pin and
+                                                 one for ``dac_sync``.
+10     Skew loop                 clk_quarter,    Captures ``dac_skew_err``, integrates it
+                                 clk_half        once per quarter period, and makes the odd
+                                                 lanes' trim taps.
+11     Register block and port   clk_half,       Register map, coefficient writes and the
+                                 clk_ctrl        four-phase handshake of the register port.
+12     Clock and reset unit      clk_core        Dividers, bypass muxes, reset synchronizers,
+                                                 the reset sequencer and the phase counter.
+=====  ========================  ==============  ==========================================
+
+Buffer word w lies in group w mod 4 at row w div 4, and each column holds 64 of its
+192 bits. The four granules of one PCS word always fall into two consecutive buffer
+words, which are in different groups, so they are written into four different macros
+and no skid buffer is needed. The committed pointer can jump by a whole frame, so it
+never crosses clocks itself. The write side publishes a Gray-coded pointer that steps
+by one word per ``clk_pcs`` cycle until it equals the committed pointer, and only that
+pointer is synchronized into ``clk_quarter`` (design review in
+``doc/design_review.rst``, finding R1). The read pointer steps by one word and crosses
+back to ``clk_pcs`` the same way.
+
+The macros hold their read data for the quarter period, and the gearbox registers
+slices 0 to 3 from them on the four core edges that follow the read. This path is
+timed as one core cycle with no exception, so the gearbox is placed next to the SRAM
+row.
+
+Lane k = 2j + p serves slot j (0 to 3) of DAC phase p (0 for phase A, 1 for phase B).
+Both lanes of a slot take the same window bits ``[12j+47:12j]``. The trim runs along
+the 4.5056 GS/s stream of one phase, because a single lane's 1.1264 GS/s stream is
+aliased in the 1.8 GHz band. A lane therefore needs the branch values of the three
+preceding slots of its phase. Those of the same core cycle come straight from the
+other lanes' ``br_out``. Those of the previous cycle (slot 0 takes slots 3, 2 and 1,
+slot 1 takes 3 and 2, slot 2 takes 3) come from copy registers at the top, 3 x 16 bits
+per phase. The lanes are identical, and the window slice, the trim source and the
+exchange are chosen by the top's wiring alone.
+
+Each lane holds two banks of TAPS 14-bit coefficients in ``clk_half`` registers, with
+one clock gate per bank. ``bank_sel`` is one ``clk_core`` register at the top that
+fans out to all lanes, where it is registered on the same core edge. The coefficient
+registers feed the multipliers as a one-cycle path without exception. The skew loop
+registers ``dac_skew_err`` on ``clk_quarter`` and adds it on one ``clk_half`` edge in
+two, chosen by the half phase, so each error word is integrated once (finding R7).
+
+Throughput and buffer
+---------------------
+
+The lanes consume four input samples per core cycle. The buffer and the PCS are sized
+against that rate.
+
+==========================  ====================================  ================
+Quantity                    Derivation                            Figure
+==========================  ====================================  ================
+Input sample rate           4 x 1.1264 GHz                        4.5056 GS/s
+DAC sample rate             8 x 1.1264 GHz                        9.0112 GS/s
+Sample stream               4.5056 GS/s x 12 bits                 54.07 Gb/s
+Buffer word rate            192 bits x 281.6 MHz                  54.07 Gb/s
+PCS bus                     256 bits x 390.625 MHz                100 Gb/s
+Payload share needed        54.07 / 100                           54.1 %
+Payload share, L = 96       96 / (96 + 2)                         98.0 %
+Payload share, L = 3        3 / (3 + 2)                           60.0 %
+Idle PCS cycles allowed     1 - 54.1 / 98.0 (L = 96),             44.8 %, 9.9 %
+                            1 - 54.1 / 60.0 (L = 3)
+Buffer words per PCS cycle  281.6 / 390.625                       0.721
+Published pointer rate      1 word per PCS cycle, 1 / 0.721       1.39 x the need
+Buffer depth                512 words x 16 samples / 4.5056 GS/s  1.82 us
+Longest frame               96 x 4 / 3                            128 words
+Fill target range           1 to 512 - 128                        1 to 384 words
+==========================  ====================================  ================
+
+The PCS carries 100 Gb/s, and a frame spends two words on its header and CRC. Even
+back-to-back frames of the shortest length carry 60% payload, 11% more than the lanes
+consume, and with the longest frames the PCS may leave up to 44.8% of its cycles idle.
+The published pointer advances one word per PCS cycle, 39% faster than words are
+needed on average, so it catches up with the committed pointer between frames.
+
+A frame of L payload words carries 4L granules. L must be a multiple of 3 so that a
+frame fills exactly 4L/3 buffer words, and commit and rewind then act on whole words.
+L runs from 3 (4 words) to 96 (128 words, a quarter of the buffer). The fill target is
+held to 1 to 384 words because 384 is 512 less the longest frame. Whenever the fill is
+below the target there is then room for one more frame, and the buffer can always
+reach its target. The reset value of 192 words gives 0.68 us of delay (192 x 3.551
+ns).
+
+Clocks
+------
+
+=============  ========================  ===========  ===========  ============================================
+Clock          Source                    Period (ps)  Setup unc.   Sinks
+                                                      (ps)
+=============  ========================  ===========  ===========  ============================================
+clk_core       port ``clk_core``, south  887.784      25           lanes, gearbox output, window, bank select,
+               edge, between lanes 3                               exchange copies, DAC register row, dividers,
+               and 4                                               sequencer
+clk_half       divide by 2 of clk_core   1,775.568    40           lane coefficient banks, skew loop, register
+                                                                   block, trim taps
+clk_quarter    divide by 4 of clk_core   3,551.136    80           buffer read side and SRAM read clocks,
+                                                                   skew-error input register
+clk_pcs        port ``clk_pcs``, south   2,560        80           PCS input register, deframer, write side and
+               edge, east end                                      SRAM write clocks
+clk_ctrl       port ``clk_ctrl``, north  4,000        100          control side of the register port
+               edge
+=============  ========================  ===========  ===========  ============================================
+
+Hold uncertainty is 8 ps on every clock. ``clk_pcs`` and ``clk_ctrl`` are asynchronous
+to each other and to the core family (``clk_core``, ``clk_half``, ``clk_quarter``).
+
+Dividers and modes
+~~~~~~~~~~~~~~~~~~
+
+Both dividers are ``clk_core`` flops, so the rising edges of ``clk_half`` and
+``clk_quarter`` coincide with rising edges of ``clk_core``. Each divider drives a
+buffer cell that is kept through synthesis and repair, and the SDC creates
+``clk_half`` and ``clk_quarter`` as generated clocks on the output pin of that cell.
+The pin then exists in every netlist, and the divider flop's clock-to-output is part
+of the propagated clock. A bypass mux after each output cell selects ``clk_core`` when
+``test_mode`` is 1. Its bypass input carries a delay equal to the divider's
+clock-to-output, so the divided trees stay aligned with the core tree in both modes
+(finding R6). The core tree starts with a delay equal to the divider's clock-to-output
+and the bypass mux, so that the three clocks leave the clock unit together.
+
+=======  ==========================  ============  ===========================================
+Mode     ``test_mode``               ``scan_en``   Clocks
+=======  ==========================  ============  ===========================================
+func     0 (case analysis)           0             all five, at the periods above
+shift    1 (case analysis)           not set       ``clk_core``, ``clk_pcs`` and ``clk_ctrl`` at
+                                                   5,000 ps. The divided sinks are clocked by
+                                                   ``clk_core`` through the bypass.
+=======  ==========================  ============  ===========================================
+
+The shift mode leaves ``scan_en`` free, so both the shift paths and the capture paths
+with bypassed clocks are timed at 200 MHz.
+
+Paths among ``clk_core``, ``clk_half`` and ``clk_quarter`` are ordinary synchronous
+paths with no exception. Since every divided edge is a core edge, a path from one of
+these clocks to another is timed as one core cycle.
+
+Crossings
+~~~~~~~~~
+
+===================================  ===========  ===========  =================================  ==========
+Signal                               From         To           Scheme                             Bound (ps)
+===================================  ===========  ===========  =================================  ==========
+Published write pointer              clk_pcs      clk_quarter  Gray, one step per PCS cycle       2,560
+Read pointer                         clk_quarter  clk_pcs      Gray, one step per read            2,560
+Request, ``ctrl_we``, address, data  clk_ctrl     clk_half     four-phase handshake, data held    1,776
+                                                               stable while the request is high
+Acknowledge and read data            clk_half     clk_ctrl     four-phase handshake, data held    1,776
+                                                               stable while the acknowledge is
+                                                               high
+PCS-domain counters                  clk_pcs      clk_half     Gray-coded 16-bit counts           1,776
+``rst_pcs_n`` notification           pin          clk_quarter  reset synchronizer                 3,551
+``rst_core_n`` notification          pin          clk_pcs      reset synchronizer                 2,560
+Half-ready flag                      clk_half     clk_ctrl     two-flop synchronizer, cleared by  1,776
+                                                               ``rst_core_n``
+===================================  ===========  ===========  =================================  ==========
+
+Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` to the
+smaller of the two periods, with ``set_false_path -hold`` on the same paths. The bits
+of a Gray word then arrive within one cycle of each other. A reset pin is bounded to
+the period of the clock that synchronizes it. Apart from the case analysis on
+``test_mode``, these are the constraints' only exceptions, and no clock groups are
+declared.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock entry, dividers, bypass muxes and reset synchronizers are placed at the
+``clk_core`` pin, in the south strip below the channel between lanes 3 and 4. Each
+lane's clock pins (``clk_core``, ``clk_half``) sit at the middle of its south edge,
+which is its tap. With lane k's west edge at 60k um, the taps lie at 25 + 60k um and
+the entry at 235 um, so lanes 3 and 4 are 30 um from the entry and lanes 0 and 7 are
+210 um from it. A trunk that drops taps along its length would add 180 um of wire in
+front of the outer lanes, and from lane 4 to lane 0 it would span 240 um. That wire
+alone costs more than the 100 ps skew limit (finding R4 puts lane 4 to lane 0 at 115
+to 184 ps).
+
+The ``clk_core`` and ``clk_half`` trees are therefore balanced trees with equal wire
+length and equal buffer count to every tap, built on M4 and M6 in the south strip. The
+first branch runs 120 um to the centre of each half row, the second 60 um to the
+centre of each lane pair, and the third 30 um to each tap, 210 um in all. The DAC
+register row is clocked from the same balanced tree, so its 113 flops, spread over 470
+um, stay close to their mean clock arrival. Branches of all three core-family trees go
+north through the channel between lanes 3 and 4 to the top strip. The SRAM clock pins
+are taken off the macro tree and balanced with the register sinks of their clock
+(``clk_quarter`` for read, ``clk_pcs`` for write).
+
+Each insertion limit at lane flops is split between the top's tree (clock pin to lane
+tap) and the lane's own tree (lane pin to lane flop). The lane is estimated from the
+kit's SS Liberty tables. A lane holds about 2,500 flops at TAPS = 12, a tenth of its
+cells (input and history registers, both banks, the pipelined products and sums, the
+trim). At about 30 clock pins per leaf buffer (0.45 fF each, about 33 fF with wire)
+that is about 85 leaf buffers, reached through 9 middle buffers from one root. A
+BUFx12f stage with 40 ps input slew driving 23 to 46 fF takes 44 to 57 ps at SS, so
+three stages and the wire in a 50 x 104 um lane come to about 165 ps. The half tree is
+shallower but passes a bank clock gate (ICGx2, about 65 ps), and ends near the same
+figure. The divider's clock-to-output at SS is about 170 ps (DFFHQNx1 about 85 ps,
+output cell BUFx2 about 35 ps, AO22x2 bypass mux about 50 ps).
+
+=======================================  ============  ============
+Part                                     clk_core      clk_half
+=======================================  ============  ============
+Limit at lane flops                      595 ps        714 ps
+Lane's share, lane pin to lane flop      180 ps        180 ps
+Top's share, clock pin to lane tap       415 ps        534 ps
+Divider delay, or its copy in core tree  about 170 ps  about 170 ps
+Left for the balanced tree               245 ps        364 ps
+=======================================  ============  ============
+
+The lane's measurement script holds every lane flop to at most 180 ps of insertion
+from the lane's clock pin, on ``clk_core`` and on ``clk_half``, at SS. Because the
+core tree carries the divider's delay and the trees have the same shape, the divided
+clocks reach the taps with the core clock, at about 415 ps. Their caps are 119 ps
+higher than the core's, but that margin is not spent, since the crossing limit of 100
+ps ties them to the core arrival. The top's tree must therefore fit its core figure of
+245 ps on all three clocks. ``clk_quarter`` has no lane sinks, so its cap of 714 ps
+applies at its own sinks at the top (read side, SRAM read clocks, skew-error
+register), and they meet the core flops of the gearbox under the same 100 ps crossing
+limit.
+
+The skew limits are split in the same way.
+
+=============================================  ==========  ==========  ========
+Limit                                          Top         Lane        Total
+=============================================  ==========  ==========  ========
+Skew within a clock at lane flops              50 ps       50 ps       100 ps
+Core against divided clock, crossing pairs     50 ps       50 ps       100 ps
+=============================================  ==========  ==========  ========
+
+The top holds its eight taps within 50 ps of each other, and ``clk_core`` against
+``clk_half`` within 50 ps at each tap. The lane holds its flops within 50 ps of each
+other on each clock, and within 50 ps between core and half at its crossing pairs.
+Crossing pairs with both flops at the top get the full 100 ps. All of these targets
+are measured by the project's flat-timing script on the routed hierarchy, at SS and FF
+and in both modes, because the sign-off command times one level at a time.
+
+Resets
+------
+
+There is one asynchronous, active-low reset pin per clock source: ``rst_core_n`` for
+the core family, ``rst_pcs_n`` and ``rst_ctrl_n``. What each does alone is given in
+the interface specification's reset table, and their mechanism is described here.
+
+Each pin is asserted asynchronously and released through a two-flop reset synchronizer
+of its own clock. The synchronizer flops are the only flops with an asynchronous reset
+(DFFASRHQNx1, outside the scan chains), because no ASAP7 scan flop has one. Other
+control flops have a synchronous reset, and datapath flops have none. In test mode the
+synchronizers are bypassed.
+
+``rst_core_n`` holds the dividers and the core logic. When its synchronizer releases,
+the dividers restart in a fixed phase and the core logic leaves reset. A core-domain
+sequencer keeps the half and quarter resets asserted for 16 more core cycles, which
+are 8 half periods and 4 quarter periods. Every half and quarter flop therefore sees
+its reset on at least four edges of its restarted clock, which also flushes the two
+stages of any synchronizer copy. The lanes get ``rst_core_n`` and ``rst_half_n`` from
+the sequencer as synchronous reset inputs.
+
+The two sides of the buffer learn of each other's reset. ``rst_pcs_n`` is synchronized
+into ``clk_quarter``. For the PCS side, the ``rst_core_n`` pin itself is synchronized
+into ``clk_pcs``, because no quarter logic runs while the divider is held. While the
+other side is in reset, the write side drops PCS words and the read side sends zeros
+as an underrun. Both sides clear their pointers, and each ignores the crossed pointer
+until both resets have ended and three of its own cycles have passed, which flushes
+its two-stage copy. A PCS reset alone empties the buffer, and the read side sees that
+as an underrun, never as a pointer jump (finding R2). After either reset the write
+side stores nothing until a new frame start (``pcs_sof``).
+
+After a core reset, the read side clears its pointer on the first quarter edge after
+the divider restarts, at most three core cycles (2.7 ns) after the pin rises. The
+write side releases its notification through two ``clk_pcs`` flops and then waits
+three cycles, so the copy of the read pointer that it first trusts was sampled at
+least two PCS cycles (5.1 ns) after the pin rose, when the cleared pointer is already
+stable.
+
+The register block is on ``clk_half``. A half-ready flag, set when the half logic
+leaves reset, is synchronized into ``clk_ctrl`` by two flops that ``rst_core_n``
+clears asynchronously. The control side acknowledges only while the flag is set, so
+the register port never acknowledges while the register block is in reset, and a
+request that a core reset interrupts is sent again once the flag returns.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+================  ===============================  ===========================================
+Port              Logic behind it (reset)          While that logic is in reset
+================  ===============================  ===========================================
+``pcs_*``         write side (``rst_pcs_n``),      Words are dropped. After the reset, words
+                  read side (``rst_core_n``)       are stored from the next ``pcs_sof`` on.
+``ctrl_*``        control side (``rst_ctrl_n``),   ``ctrl_ack`` stays 0. A raised request
+                  register block (``rst_core_n``)  stays pending and is carried out once.
+``dac_skew_err``  skew loop (``rst_core_n``)       The integrator is held at 0.
+================  ===============================  ===========================================
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+A reset must stay low until every side that it affects has seen it and returned to an
+idle state, so that no stale value is in flight when it is released. The counts below
+take three cycles of the receiving clock for every crossing, and one cycle for a flop
+with a synchronous reset to clear.
+
+============  ====================================================  ==========================  =======
+Reset         Chain that must end while the pin is low              Count                       Time
+============  ====================================================  ==========================  =======
+rst_ctrl_n    The control side drops its request, the half side     1 x 4.000 + 3 x 1.776 +     23.1 ns
+              sees it fall and lowers its acknowledge, and the      1 x 1.776 + 3 x 4.000
+              control side's synchronizer has taken that in.
+rst_pcs_n     The read side learns of the reset and clears its      3 x 3.551 + 1 x 3.551       14.2 ns
+              pointer and copies.
+rst_core_n    The write side learns of the reset and clears its     3 x 2.560 + 1 x 2.560       10.2 ns
+              pointers and copies. (The half-ready flag is
+              cleared at once and seen on the next clk_ctrl edge,
+              4.0 ns.)
+============  ====================================================  ==========================  =======
+
+The specification's minimum is 40 ns for each pin. It covers the longest chain, 23.1
+ns, with 16.9 ns (more than four ``clk_ctrl`` cycles) to spare. One figure for all
+three pins lets the chip drive them from one reset controller. Every clock must run
+while any reset is low.
+
+After the pins rise, the following happen without further action. The core logic
+leaves reset within three core cycles (2.7 ns) and the half and quarter logic 16 core
+cycles later (14.2 ns). The half-ready flag reaches the control side within three
+``clk_ctrl`` cycles (12 ns), so the register port acknowledges again about 29 ns after
+``rst_core_n`` rises. The write side trusts the read pointer three PCS cycles (7.7 ns)
+after both resets have ended on its side, and the read side trusts the write pointer
+three quarter cycles (10.7 ns) after that on its side.
+
+Latency
+-------
+
+The bound is 22 core cycles from the quarter edge at which the SRAM reads a buffer
+word to the core edge at which the DAC register row launches the first output computed
+from its last sample. The plan's count is 17.
+
+=========================================================  ============
+Stage                                                      Core cycles
+=========================================================  ============
+SRAM read to gearbox slice register (slice 3 is the last)  4
+Window register                                            1
+Lane input register                                        1
+Products (two stages, carry-save)                          2
+Tap sum (two stages) and rounding to 16 bits               3
+Exchange register                                          1
+Trim products and sum                                      3
+Lane output register                                       1
+DAC register row                                           1
+Total (plan)                                               17
+=========================================================  ============
+
+The count is the plan's and leaves 5 cycles under the bound. It is replaced by the
+testbench's measured figure, ``FIGURE read_to_dac_cycles``, in ``runs/``. The
+sustained workload prints ``FIGURE dac_samples_per_cycle``, which is 8 at full rate.
+
+Lane boundary budgets
+---------------------
+
+Every lane port is registered at its pin. ``br_out`` and ``dac_out`` come straight
+from a flop, and every input is captured in a flop next to its pin. The lane keeps at
+most 15% of a core period, 133.2 ps, on each port, and its own configuration sets
+these budgets. The rest of the cycle is the top's, for its route, the clock skew and
+OCV (finding R3). The longest same-cycle path is the exchange from lane 0 to lane 6,
+six lane pitches or about 360 um.
+
+===========================================  ===========================================  =========
+Path                                         Top's share                                  Figure
+===========================================  ===========================================  =========
+``br_out`` lane 0 to ``nbr_in`` lane 6       887.8 - 2 x 133.2 - 25                       596 ps
+Same path, after the 100 ps skew limit       596 - 100                                    496 ps
+Same path with 40% kept by each lane         887.8 - 2 x 355.1 - 25 (52.6 after skew)     152.6 ps
+Window, ``bank_sel`` to a lane input         887.8 - 133.2 - 25                           730 ps
+``dac_out`` to the DAC register row          887.8 - 133.2 - 25                           730 ps
+``coef_*``, ``trim_coef`` (clk_half)         1,775.6 - 133.2 - 40                         1,602 ps
+DAC register row to pin (355 ps outside)     887.8 - 355 - 25                             508 ps
+``pcs_*`` pin to input register              2,560 - 1,150 - 80                           1,330 ps
+``dac_skew_err`` pin to register             3,551.1 - 1,775 - 80                         1,696 ps
+``ctrl_*`` pin to register, and back         4,000 - 2,000 - 100                          1,900 ps
+===========================================  ===========================================  =========
+
+Port budgets count from the mean clock arrival at the port registers. Every other top
+port, and every port in shift mode, gets 40% of its period each way. Inputs are driven
+by BUFx2_ASAP7_75t_R and outputs load 5 fF.
+
+Floorplan
+---------
+
+The outline follows from the cell estimate and the utilization targets. The first
+estimate is 25,000 cells per lane at about 0.12 um\ :sup:`2` each and 16,000 cells at
+the top. The synthesized area replaces these figures in the run record (``runs/``).
+
+=================================  ========================================  =================
+Item                               Derivation                                Figure
+=================================  ========================================  =================
+Lane cell area                     25,000 x 0.12 um2                         3,000 um2
+Lane outline at 58%                3,000 / 0.58                              5,172 um2, about
+                                                                             50 x 104 um
+Lane row width                     8 x 50 + 7 x 10 (channels)                470 um
+Top cells                          16,000 x 0.12 um2                         1,920 um2
+SRAMs                              12 x 8.36 x 33.6 um                       3,371 um2
+Lanes                              8 x 5,200 um2                             41,600 um2
+Core at 52%                        (1,920 + 3,371 + 41,600) / 0.52           90,200 um2
+Core outline                       470 + 10 + 40 (east column) by            520 x 173 um,
+                                   15 + 104 + 54                             89,960 um2
+Aspect ratio                       520 / 173                                 3.0
+Utilization                        46,891 / 89,960                           52.1 %
+=================================  ========================================  =================
+
+The top's 52% is counted as the flow counts it, with its own cells, the SRAMs and the
+lane partitions over its core. Counted as top cells alone over the area left between
+lanes (1,920 over 48,360 um2), it would be 4%. To reach 52% that way, with the SRAMs
+included, the core could only be 41,600 + 5,291 / 0.52 = 51,800 um2, which at 3:1 is
+394 x 131 um and narrower than the 470 um lane row. Eight lanes in one row under a 3:1
+outline cannot meet it.
+
+The channels between lanes may be at most 12 um wide. The plan uses 10 um, which gives
+the 520 um width with the east column and one more 10 um channel.
+
+=============  =====================  ==========================================================
+Region         Size (um)              Contents
+=============  =====================  ==========================================================
+South strip    520 x 15               DAC pins and register row, ``dac_skew_err`` and
+                                      ``dac_sync`` pins, the skew-error input register,
+                                      clock entry, dividers and reset unit,
+                                      the balanced clock trees, the exchange bus and its copy
+                                      registers
+Lane row       470 x 104              ``fpi_lane`` x 8 west to east, each 50 x 104, orientation
+                                      N in all lanes, lane k's west edge at 60k (before
+                                      the lane's own core margin)
+East column    40 x 104               PCS pins at its south edge, the PCS input register, the
+                                      deframer and the write side. The PCS bus to the SRAMs runs
+                                      north in this column past the lane row.
+Top strip      520 x 54               SRAM row over lanes 4 to 6, read side and gearbox over
+                                      lanes 3 and 4, window bus along its south edge, skew loop
+                                      and register block over lanes 0 to 2, ``ctrl_*`` pins on
+                                      the north edge, scan pins on the north edge at the west
+=============  =====================  ==========================================================
+
+The SRAM row sits along the north part of the top strip between x = 240 and 410 um.
+All signal pins of ``fakeregfile_128x64`` (8.36 x 33.6 um) are on M4 along one long
+edge, so the twelve macros are placed as six mirrored pairs whose pin edges face a
+shared channel. Over those 170 um the macros take 100.3 um, which leaves about 11.6 um
+per pair for its pin channel and the gap to the next pair. The gearbox is placed at
+the row's west end, to keep the one-cycle read path from the macros short. The write
+side's bus arrives at the row's east end from the east column, on ``clk_pcs``, where a
+longer route is acceptable.
+
+Below the SRAM row, about 20 um of the strip hold the gearbox, the read side and the
+bus band along the south edge. That band carries the 84-bit window, the coefficient
+bus, the eight ``coef_we``, ``bank_sel`` and both sets of trim taps (about 220 wires)
+to the lanes' north pins.
+
+The busiest vertical cut of the south strip lies between lanes 3 and 4. It carries 4 x
+16 exchange wires per phase (128 in all) and the 56 ``dac_out`` bits that cross to
+pins on the other half, 184 wires against 312 M4 and 234 M6 tracks in 15 um (pitches
+of 48 and 64 nm), before the clock trees and supply straps take their share. The
+exchange values that cross are the outputs of slots 0 and 1 going east and the copies
+of slots 2 and 3 going west.
+
+Pins
+~~~~
+
+``dac_data`` is in the DAC's order, bit-interleaved with lanes 0 to 7 west to east
+within each bit, so ``dac_data[8*b+k]`` (bit b of lane k) rises in index from west to
+east. Its 112 pins are spread evenly under the lane row, indices 0 to 55 west of the
+channel between lanes 3 and 4 and 56 to 111 east of it, about 4.1 um apart. That
+channel holds ``clk_core``, ``rst_core_n``, ``dac_sync`` and ``dac_skew_err``. The 258
+PCS pins and ``clk_pcs`` and ``rst_pcs_n`` are at the south edge of the east column,
+where at three M5 tracks each (144 nm) they take 37.4 of its 40 um.
+
+Each lane has 135 pins on its north edge (window, coefficient, bank select, trim, test
+and scan ports) and 82 on its south edge (``br_out``, ``nbr_in``, ``dac_out``, clocks
+and resets).
+
+Power grid
+----------
+
+Lanes use M1 to M6 and bring their supply out on M6. The top uses M1 to M7, with M7
+straps over the whole die joined to the lanes' M6 pins. The SRAMs have their supply
+pins on M4. Over the SRAM row, M5 straps meet those pins, and horizontal M6 straps
+join the M5 straps to M7, because M5 and M7 both run vertically and never cross
+(finding R5). The top's supply pins are its M7 straps, where the chip's upper mesh
+lands.
+
+Static IR drop is limited to 3% per rail at SS. The drops of the two levels add, so
+the limit is shared.
+
+=========================  ==========  =============
+Level                      Share       At 0.63 V
+=========================  ==========  =============
+``fpi_lane``               2.0 %       12.6 mV
+``peregrine_fpi``          1.0 %       6.3 mV
+Total                      3.0 %       18.9 mV
+=========================  ==========  =============
+
+Each SRAM is counted at 3 mW, so the SRAM row draws 36 mW, about 57 mA at 0.63 V. The
+cells' power for the analysis comes from the sustained workload's activity.
+
+Sizing and cell mix
+-------------------
+
+TAPS, the taps per branch, is the parameter that moves size most. It changes the
+branch length and the coefficient bank size (2 x TAPS x 14 bits), never the
+throughput.
+
+=====================  ==============================================
+Item                   Figure
+=====================  ==============================================
+TAPS, planned          12
+TAPS, accepted         10 to 14
+TAPS, chosen           the value whose lane comes nearest 25,000 cells
+                       in the first synthesis, see ``runs/``
+Cells per lane         see ``runs/``
+SLVT share             at most 35% of cells, at each level
+=====================  ==============================================
+
+Scan
+----
+
+``scan_in[39:0]`` and ``scan_out[39:0]`` carry 40 chains, shifted at 200 MHz in the
+shift mode.
+
+===========  =====================================================
+Chains       Contents
+===========  =====================================================
+[4k+c]       chain c (0 to 3) of lane k (0 to 7)
+[35:32]      top, core family (``clk_core``, ``clk_half``,
+             ``clk_quarter``)
+[38:36]      top, ``clk_pcs``
+[39]         top, ``clk_ctrl``
+===========  =====================================================
+
+The top's chains are grouped by clock pin, and no chain mixes ``clk_pcs``,
+``clk_ctrl`` and the core family. The PCS side holds the input register and the
+deframer's 256-bit datapath, about as many flops as the core family's top logic, so it
+gets three chains. A chain link from a ``clk_half`` or ``clk_quarter`` flop to a
+``clk_core`` flop, or back, goes through a lockup latch (DLLx1), in the lanes and at
+the top (finding R6). Synchronizer flops are left out of the chains, so that each
+first stage drives only its second stage (finding R8). The lane's bank clock gates
+take their test enable from ``scan_en``. Chain lengths are reported by the scan run in
+``runs/``, and the scan shift simulation passes a pattern through each chain.
+
+Timing corners
+--------------
+
+Every mode is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with extracted
+parasitics and 5% OCV on cells and nets. The SRAM has only a typical view (0.7 V, 25
+C), so its instances carry 10% derates, and every figure on a path through an SRAM is
+an estimate.
+
+Hand-off views
+--------------
+
+=====================================  ==================  ======================================
+View                                   Level               Notes
+=====================================  ==================  ======================================
+GDS                                    ``peregrine_fpi``   lanes and SRAMs merged
+LEF                                    ``fpi_lane``        abstract of the hardened lane
+Liberty, SS, TT and FF                 ``fpi_lane``        one corner per session, from an SDC
+                                                           without ``set_driving_cell``
+Liberty, SS, TT and FF                 ``peregrine_fpi``   written the same way
+Netlist                                both                final, after routing
+SPEF                                   both                from the final extraction
+SDC, ``func`` and ``shift``            both
+Insertion delays and crossing skews    flat hierarchy      from the flat-timing script, per
+                                                           clock, corner and mode
+=====================================  ==================  ======================================
+
+Each Liberty view is written in a session with one corner loaded, because with several
+loaded every view gets the slow clock-to-output. The SDC for the views sets no driving
+cell on the clock ports, because the timing model writer would count it into every arc
+(about 25 ps in ASAP7) and the chip would count it again. The Makefile's hand-off
+target builds these views.
