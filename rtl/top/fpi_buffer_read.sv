@@ -85,6 +85,14 @@ module fpi_buffer_read (
     end
   end
 
+  // Check single-bit steps of the crossing pointer
+  always_ff @(posedge clk_quarter) begin
+    if (link_up && read_now) begin
+      read_single_step: assert ($countones(read_gray ^ read_ptr_next ^ (read_ptr_next >> 1)) == 1)
+        else $error("read Gray pointer stepped in more than one bit");
+    end
+  end
+
   // Select the group that was read, one-hot to keep the data mux shallow
   always_ff @(posedge clk_quarter) begin
     if (read_now) begin

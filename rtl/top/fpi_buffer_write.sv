@@ -172,6 +172,14 @@ module fpi_buffer_write (
     end
   end
 
+  // Check single-bit steps of the crossing pointer
+  always_ff @(posedge clk_pcs) begin
+    if (link_ready && published_q != commit_word) begin
+      published_single_step: assert ($countones(published_gray ^ published_next ^ (published_next >> 1)) == 1)
+        else $error("published Gray pointer stepped in more than one bit");
+    end
+  end
+
   // Count events in Gray code
   always_ff @(posedge clk_pcs) begin
     if (!rst_pcs_sync_n) begin

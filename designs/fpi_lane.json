@@ -1,0 +1,106 @@
+{
+  "top": "fpi_lane",
+  "files": [
+    "rtl/fpi_pkg.sv",
+    "rtl/cells/fpi_clock_gate.sv",
+    "rtl/lane/fpi_booth_rows.sv",
+    "rtl/lane/fpi_branch.sv",
+    "rtl/lane/fpi_coef_bank.sv",
+    "rtl/lane/fpi_csa_tree.sv",
+    "rtl/lane/fpi_lane.sv",
+    "rtl/lane/fpi_prefix_adder.sv",
+    "rtl/lane/fpi_trim.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.887784,
+      "target_ns": 0.887784
+    },
+    {
+      "port": "clk_half",
+      "period_ns": 1.775568,
+      "target_ns": 1.775568
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "rst_half_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "peregrine_fpi_tb",
+    "files": [
+      "rtl/cells/fpi_clock_buffer.sv",
+      "rtl/cells/fpi_clock_mux.sv",
+      "rtl/cells/fpi_delay_match.sv",
+      "rtl/cells/fpi_reset_sync.sv",
+      "rtl/cells/fpi_sync.sv",
+      "rtl/top/fpi_bank_select.sv",
+      "rtl/top/fpi_buffer_read.sv",
+      "rtl/top/fpi_buffer_write.sv",
+      "rtl/top/fpi_clock_reset.sv",
+      "rtl/top/fpi_crc32_256.sv",
+      "rtl/top/fpi_ctrl_port.sv",
+      "rtl/top/fpi_dac_row.sv",
+      "rtl/top/fpi_deframer.sv",
+      "rtl/top/fpi_exchange.sv",
+      "rtl/top/fpi_gearbox.sv",
+      "rtl/top/fpi_latency_buffer.sv",
+      "rtl/top/fpi_pcs_input.sv",
+      "rtl/top/fpi_regs.sv",
+      "rtl/top/fpi_skew_loop.sv",
+      "rtl/top/fpi_sram_128x64.sv",
+      "rtl/top/peregrine_fpi.sv",
+      "tb/fpi_tb_pkg.sv",
+      "tb/peregrine_fpi_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_lane_0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=vectors +case=workload,lanes,crc_errors",
+      "+test=frames +seed=2",
+      "+test=buffer +seed=3",
+      "+test=bank +seed=4",
+      "+test=skew +seed=5",
+      "+test=reset_buffer +seed=6",
+      "+test=reset_traffic +seed=7",
+      "+test=sweep_ctrl +seed=8",
+      "+test=sweep_pcs +seed=9"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/fpi_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/fpi_lane/config.mk",
+    "sdc": [
+      "constraints/fpi_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_dac_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

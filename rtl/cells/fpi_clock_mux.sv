@@ -1,0 +1,26 @@
+// Clock bypass mux
+
+module fpi_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk_out
+);
+
+  logic select_n;
+
+  INVx2_ASAP7_75t_R u_select_inv (
+    .A(select),
+    .Y(select_n)
+  );
+
+  // Build the mux from an AND-OR cell, since the kit has no MUX2
+  AO22x2_ASAP7_75t_R u_mux (
+    .A1(clk0),
+    .A2(select_n),
+    .B1(clk1),
+    .B2(select),
+    .Y (clk_out)
+  );
+
+endmodule

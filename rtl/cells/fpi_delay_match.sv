@@ -1,0 +1,32 @@
+// Bypass delay line
+
+module fpi_delay_match (
+  input  logic clk_in,
+  output logic clk_out
+);
+
+  logic [2:0] tap;
+
+  // Match the divider flop's clock-to-output plus its output cell. Four
+  // BUFx2 stages track a DFFHQNx1 and a BUFx2 at both corners before wiring.
+  BUFx2_ASAP7_75t_R u_stage_0 (
+    .A(clk_in),
+    .Y(tap[0])
+  );
+
+  BUFx2_ASAP7_75t_R u_stage_1 (
+    .A(tap[0]),
+    .Y(tap[1])
+  );
+
+  BUFx2_ASAP7_75t_R u_stage_2 (
+    .A(tap[1]),
+    .Y(tap[2])
+  );
+
+  BUFx2_ASAP7_75t_R u_stage_3 (
+    .A(tap[2]),
+    .Y(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,45 @@
+# Lane partition sign-off configuration
+include = "signoff/fpi_lane.limits.toml"
+design = "designs/fpi_lane.json"
+
+[files]
+synth = "build/flow/fpi_lane/results/asap7/fpi_lane/base/1_2_yosys.v"
+odb = "build/flow/fpi_lane/results/asap7/fpi_lane/base/6_final.odb"
+gds = "build/flow/fpi_lane/results/asap7/fpi_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fpi_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpi_lane.sdc"]
+
+# Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every port
+[[timing.port]]
+name = ["smp_win", "bank_sel", "nbr_in"]
+modes = ["func"]
+input_ns = [0.0, 0.754784]
+
+[[timing.port]]
+name = ["br_out", "dac_out"]
+modes = ["func"]
+output_ns = [0.0, 0.754784]
+
+[[timing.port]]
+name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef"]
+modes = ["func"]
+input_ns = [0.0, 1.642568]
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
