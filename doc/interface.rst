@@ -271,7 +271,7 @@ Address    Name               Access  Reset         Content
 0x004      ``FILL_LEVEL``     RO      0             [9:0] the read side's fill in words
 0x005      ``SKEW_CTRL``      RW      0             [0] enable, [15:8] gain
 0x006      ``SKEW_ACC``       RO      0             Integrator, sign-extended from 20 bits
-0x007      ``SKEW_ERR``       RO      0             Last captured skew error, sign-extended
+0x007      ``SKEW_ERR``       RO      .             Last captured skew error, sign-extended
 0x008      ``TRIM_A0``..      RW      0, 4096,      [13:0] even lanes' trim taps d0 to d3, signed
 0x00B      ``TRIM_A3``                0, 0
 0x00C      ``TRIM_B0``..      RO      0, 4096,      [13:0] odd lanes' trim taps d0 to d3 from the skew

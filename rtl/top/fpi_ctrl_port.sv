@@ -87,7 +87,9 @@ module fpi_ctrl_port (
 
   // Capture read data while the acknowledge is seen
   always_ff @(posedge clk_ctrl) begin
-    if (request_q && ack_in_ctrl && !ctrl_ack) begin
+    if (!rst_ctrl_sync_n) begin
+      ctrl_rdata <= 32'd0;
+    end else if (request_q && ack_in_ctrl && !ctrl_ack) begin
       ctrl_rdata <= access_rdata;
     end
   end
