@@ -43,3 +43,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# The SRAMs lie outside the lane; the bench, which tests the lane where it stands, needs their model
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fpi_sram_probe_pkg.sv", "sim/fakeregfile_128x64.sv"]

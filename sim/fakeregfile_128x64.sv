@@ -14,9 +14,6 @@ module fakeregfile_128x64 (
 
   import fpi_sram_probe_pkg::*;
 
-  // A read and a write of one address closer than this are a collision
-  localparam realtime COLLISION_WINDOW = 1.0ns;
-
   logic [63:0] memory [128];
   realtime     written_at [128];
   realtime     read_at [128];
@@ -29,9 +26,10 @@ module fakeregfile_128x64 (
   end
 
   // Write port
+  // A write within 1 ns of a read of the same address is taken as a collision.
   always @(posedge wclk) begin
     if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
-      if ($realtime - read_at[waddr_in] < COLLISION_WINDOW) begin
+      if ($realtime - read_at[waddr_in] < 1.0ns) begin
         $error("fakeregfile_128x64 %m: write of address %0d meets a read", waddr_in);
       end
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
@@ -46,7 +44,7 @@ module fakeregfile_128x64 (
   // Read port, which holds its output while ren_in is low
   always @(posedge rclk) begin
     if (ren_in === 1'b1 && !$isunknown(raddr_in)) begin
-      if ($realtime - written_at[raddr_in] < COLLISION_WINDOW) begin
+      if ($realtime - written_at[raddr_in] < 1.0ns) begin
         $error("fakeregfile_128x64 %m: read of address %0d meets a write", raddr_in);
       end
       rdata_out <= memory[raddr_in];

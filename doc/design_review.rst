@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area
+and pins against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. A second review of the plan
+added cases P1 to P5. Each row gives the failing case, its severity, the fix or the
+reason for none, and the test or run that covers it. Runs named ``+test=NAME`` are
+runs of the top-level testbench (``doc/verification.rst``). A row whose coverage is
+still to come says so and is listed in ``signoff/pending``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The committed write pointer jumps by a whole frame, so its Gray code can change
+       in several bits at once (Gray(255) to Gray(300) changes five). The quarter-side
+       synchronizer can then decode a false underrun, or a value past the true one and
+       read words of an uncommitted frame.
+     - high
+     - Only a published pointer crosses. It steps one word per ``clk_pcs`` cycle until
+       it equals the committed pointer.
+     - Assertions in ``fpi_buffer_write`` and ``fpi_buffer_read`` that each crossing
+       Gray register steps in exactly one bit, active in every run. ``+test=buffer``
+       commits 128-word frames with the fill near its target.
+   * - R2
+     - A reset of one side of the buffer looks like a pointer jump to the other. A PCS
+       reset clears the write pointer from 356 to 0 and the read side computes a fill of
+       924, replaying old words. A core reset stops the divider, so the read pointer
+       cannot clear while the PCS side keeps filling.
+     - high
+     - ``rst_pcs_n`` is synchronized into ``clk_quarter`` and the ``rst_core_n`` pin into
+       ``clk_pcs``. While the other side is in reset the write side drops words and the
+       read side sends zeros as an underrun. Both clear their pointers and ignore the
+       crossed pointer until both resets have ended and three cycles have passed.
+     - ``+test=reset_buffer``: each reset alone and both together, in both release
+       orders, with the fill at 0, at the target and near 512. No old word may come out
+       and the underrun flag must be set.
+   * - R3
+     - A same-cycle exchange from lane 0 to lane 6 (about 360 um) had 152 ps after
+       uncertainty when each lane kept 40% of the period, and 53 ps after the skew.
+     - high
+     - Every lane port is registered at its pin and the lane keeps at most 133 ps (15%
+       of a core period) on each port, which leaves about 600 ps for the top.
+     - The lane's port budgets in ``signoff/fpi_lane.toml``, timed by the lane's
+       sign-off. Flat timing of the exchange, window, ``bank_sel`` and ``dac_out``
+       paths at SS is still to come (``signoff/pending``).
+   * - R4
+     - A clock trunk that drops taps along its length gives 115 to 184 ps between lane
+       4 and lane 0, over the 100 ps skew. Padding every tap to the farthest brings core
+       insertion to 518 to 591 ps against the 595 ps cap.
+     - medium
+     - A balanced tree with equal wire and buffer count to each lane tap, the clock
+       entry at the centre of the lane row, and each insertion cap split between the top
+       and the lane in the plan.
+     - The insertion and skew script on the routed hierarchy, per clock, at SS and FF.
+       Still to come (``signoff/pending``).
+   * - R5
+     - M5 and M7 both run vertically, so M5 straps over the SRAMs never meet an M7
+       strap and the SRAMs' 36 mW has no defined path to the top's supply pins.
+     - medium
+     - Horizontal M6 straps over the SRAM row join the M5 straps to M7.
+     - The flow's unconnected-supply check at placement, and sign-off's grid and ir
+       checks at the top (still to come).
+   * - R6
+     - In shift mode the bypass mux skips the divider's clock-to-output delay, so
+       divided-clock flops get the shift clock 40 to 80 ps before their core
+       neighbours, and a half-to-core chain link misses hold by about 18 ps at FF.
+     - medium
+     - The bypass input carries a delay matched to the divider path (five BUFx2 stages
+       against the divider's scan flop and output cell). Chain links between a
+       divided-clock flop and a core flop go through a lockup latch.
+     - Flat timing in shift mode at FF and the scan shift simulation through every
+       chain. Still to come (``signoff/pending``).
+   * - R7
+     - The skew-error word is held for a quarter period but the integrator runs on
+       ``clk_half``, so each word would be added twice.
+     - low
+     - The integrator adds on one half edge in two, chosen by the half phase, and the
+       interface specification gives the gain per error word.
+     - ``+test=skew``: a constant error, with the step per quarter period read back
+       through ``SKEW_ACC`` and the taps through ``TRIM_B0`` to ``TRIM_B3``.
+   * - R8
+     - A synchronizer's first stage placed mid-chain also drives the next scan input,
+       so it has two loads and fails the structural crossing check.
+     - low
+     - Synchronizer flops are left out of the scan chains.
+     - The floorplan and scan check (``scripts/check_floorplan.tcl``), which fails on a
+       chain that holds a synchronizer stage, and sign-off's crossings check.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A core reset that ends in mid-frame lets the write side store the frame's tail
+       from column 0. Its CRC passes, so the tail is committed with its samples cut at
+       the wrong bits, and every later frame starts in the wrong column.
+     - high
+     - After either reset the write side stores nothing until a ``pcs_sof`` that
+       arrives once both resets have ended. A frame that lost a word is never stored,
+       and the first stored frame starts at column 0.
+     - ``+test=reset_traffic`` (a core reset ending inside a frame, then checked output)
+       and ``+test=sweep_pcs`` (resets started in each cycle of a PCS frame).
+   * - P2
+     - A frame with a bad CRC that is rewound shortens the buffer's delay for good.
+       After three such frames an ordinary fibre delay change underruns.
+     - high
+     - A bad frame is committed at its full length and counted. Its blocks carry a bad
+       flag that the read side turns into zero samples.
+     - ``+test=vectors`` with the ``crc_errors`` case, which compares every output
+       sample, so the delay after each bad frame is checked, not only the order.
+   * - P3
+     - The register port can acknowledge while the register block is held in reset,
+       because a half-side flop with a synchronous reset keeps a random value while
+       ``clk_half`` is stopped.
+     - high
+     - A flag from the reset sequencer that the half-domain logic is out of reset is
+       synchronized into ``clk_ctrl`` and cleared asynchronously by ``rst_core_n``.
+       Until it is set no request is taken and no acknowledge is passed on.
+     - ``+test=reset_traffic`` (``rst_ctrl_n`` released while ``rst_core_n`` holds the
+       register block) and ``+test=sweep_ctrl`` (resets started in each cycle of a
+       register transfer).
+   * - P4
+     - With long frames and a high fill target the buffer can refuse every frame
+       before reading starts, and never start.
+     - medium
+     - The longest frame is 128 words and ``FILL_TARGET`` is held to 1 to 384, so any
+       fill below the target leaves room for one more frame.
+     - ``+test=buffer`` (128-word frames with a target written as 416).
+   * - P5
+     - Neither timing mode checks hold in scan capture with the dividers bypassed, so
+       a core-to-half path with a few picoseconds of hold slack in func mode can fail
+       at the tester.
+     - medium
+     - The shift-mode constraints set only ``test_mode``, and leave ``scan_en`` without
+       a case value, so functional paths between the bypassed clocks are timed in
+       shift mode too.
+     - Sign-off timing in shift mode at FF. Placed timing in shift mode is in the run
+       records; the routed run is still to come.
