@@ -73,16 +73,15 @@
       "tb/fpi_tb_pkg.sv",
       "tb/peregrine_fpi_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=vectors +case=workload,lanes,crc_errors",
+      "+test=vectors +case=workload,crc_errors,frame_errors,underrun",
+      "+test=vectors +case=lanes,overflow,bank_swap,skew",
       "+test=frames +seed=2",
       "+test=buffer +seed=3",
       "+test=bank +seed=4",

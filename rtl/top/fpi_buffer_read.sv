@@ -86,10 +86,19 @@ module fpi_buffer_read (
   end
 
   // Check single-bit steps of the crossing pointer
+  // These two flops feed only the assertion, so synthesis removes them.
+  logic [9:0] read_gray_last;
+  logic       link_up_last;
+
   always_ff @(posedge clk_quarter) begin
-    if (link_up && read_now) begin
-      read_single_step: assert ($countones(read_gray ^ read_ptr_next ^ (read_ptr_next >> 1)) == 1)
-        else $error("read Gray pointer stepped in more than one bit");
+    read_gray_last <= read_gray;
+    link_up_last <= link_up;
+  end
+
+  always_ff @(posedge clk_quarter) begin
+    if (link_up_last) begin
+      read_single_step: assert ($countones(read_gray ^ read_gray_last) <= 1)
+        else $error("read Gray pointer changed in more than one bit");
     end
   end
 

@@ -173,10 +173,19 @@ module fpi_buffer_write (
   end
 
   // Check single-bit steps of the crossing pointer
+  // These two flops feed only the assertion, so synthesis removes them.
+  logic [9:0] published_gray_last;
+  logic       link_ready_last;
+
   always_ff @(posedge clk_pcs) begin
-    if (link_ready && published_q != commit_word) begin
-      published_single_step: assert ($countones(published_gray ^ published_next ^ (published_next >> 1)) == 1)
-        else $error("published Gray pointer stepped in more than one bit");
+    published_gray_last <= published_gray;
+    link_ready_last <= link_ready;
+  end
+
+  always_ff @(posedge clk_pcs) begin
+    if (link_ready_last) begin
+      published_single_step: assert ($countones(published_gray ^ published_gray_last) <= 1)
+        else $error("published Gray pointer changed in more than one bit");
     end
   end
 

@@ -1,0 +1,217 @@
+Peregrine-FPI verification
+==========================
+
+The top-level testbench ``peregrine_fpi_tb`` (``tb/peregrine_fpi_tb.sv`` with the helper
+package ``tb/fpi_tb_pkg.sv``) drives ``peregrine_fpi`` as its only instance, ``dut``, and
+checks it against the interface specification alone. It reads no signal inside the design.
+The one view it has below the ports is the read count that the SRAM model publishes in
+``fpi_sram_probe_pkg``, from which it learns the quarter edge at which each buffer word is
+read. The lane partition is tested where it stands, as ``dut.u_lane_0`` to ``dut.u_lane_7``.
+
+Bench structure
+---------------
+
+The bench runs ``clk_core`` at the period given by ``+period_ns``, ``clk_pcs`` at 2.56 ns and
+``clk_ctrl`` at 4.0 ns. The two outside clocks get their own phase offsets and a period
+deviation of up to 0.2%, both drawn from ``+seed``, so that every seed meets the
+synchronizers at other phases. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+Every run begins with all three resets asserted together for the minimum 40 ns and released
+in a seed-dependent order. Nothing is judged before that reset has acted, so the same runs
+serve a netlist that starts from a random state.
+
+=======================  ====================================================================
+Part                     What it does
+=======================  ====================================================================
+PCS driver and monitor   Sends frames with gaps, loose words, random idle data and every kind
+                         of error. The monitor decodes the words at the pins as the
+                         specification describes and keeps the committed buffer words, the
+                         CRC, frame, overflow, dropped-word and frame counts, and the flags.
+Buffer model             Takes one read edge from each change of the SRAM probe count (three
+                         macro reads per word). Each read takes the next committed word, or
+                         zeros for a bad-CRC frame. It checks that reading starts only at the
+                         fill target, never reads an uncommitted or old word, and never stops
+                         while published words remain.
+Sample scoreboard        Applies the branch and trim formulas of the specification to the
+                         read stream, lane by lane, and compares every DAC sample. It finds
+                         the read-to-DAC latency once per run from the first data and holds
+                         it fixed afterwards.
+Bank swap locator        Searches the swap window of every ``BANK`` write for the single
+                         sample index n0 (a multiple of 4) at which every lane changes bank.
+Skew source and model    Drives ``dac_skew_err`` right after each quarter edge, found from
+                         ``dac_sync``, and holds each word for four core cycles. It integrates
+                         the same words, computes the Lagrange taps and follows the odd lanes
+                         as their taps change.
+Register host and model  Runs the four-phase handshake with a watchdog on every transfer and
+                         checks every read against a model of the register map. Where a value
+                         crosses between clocks, the read must hold a value that the model
+                         held between the request and the acknowledge.
+=======================  ====================================================================
+
+The scoreboard works 400 core cycles behind the design, so that a bank swap and its
+acknowledge are both known when the outputs around it are checked. Outputs that depend on
+coefficients the bench has not written are left out, except where their inputs are zero and
+the output must then be 0. Outputs are also left out from a core reset until 56 core cycles
+after it ends, which covers the specification's flush of TAPS + 4 samples.
+
+A run passes when its last line is ``BENCH PASS``. The first mismatch prints the time, the
+expected and the actual value, then ``BENCH FAIL``, and stops the run through ``$error``.
+Each run has a watchdog of 200 us of simulated time, and every wait inside it has its own.
+
+Running the bench
+-----------------
+
+You build the bench with Verilator from the project root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module peregrine_fpi_tb \
+     rtl/fpi_pkg.sv rtl/cells/*.sv rtl/lane/*.sv rtl/top/*.sv sim/*.sv \
+     $FLOW_HOME/platforms/asap7/verilog/stdcell/*.v tb/fpi_tb_pkg.sv tb/peregrine_fpi_tb.sv
+
+and start each run from the project root with its plusargs, followed by ``+period_ns``.
+The vector runs read ``tests/cases/``.
+
+==================  =============================================================================
+Plusarg             Meaning
+==================  =============================================================================
+``+test=NAME``      Scenario group, one of the names in the table of runs
+``+seed=N``         Random seed for clock phases, data, lengths, gaps and reset times
+``+case=A,B``       Reference-model cases played by ``+test=vectors``, in order
+``+period_ns=P``    ``clk_core`` period
+``+keep_going``     Print up to 40 mismatches before stopping, for diagnosis
+``+verbose``        Print the fit of every latency tried during alignment
+``+trace_ctrl``     Print the register port at every ``clk_ctrl`` cycle
+==================  =============================================================================
+
+Runs
+----
+
+R1 to R8 are the findings of the design review. Cases 1 to 4 are the reset and target cases
+listed under the table.
+
+========================================================  ===================================================================  ===================================
+Run                                                       What it checks                                                       Covers
+========================================================  ===================================================================  ===================================
+``+test=workload +seed=1``                                Sustained frames of 72 to 96 words carrying three tones and noise,   Throughput, latency, bank swap,
+                                                          every lane loaded in both banks, phase A trim for a delay of         skew loop tracking, R7
+                                                          1 - 600/4096 sample, the skew loop tracking a drifting error.
+                                                          Bank 0 is loaded in mid-stream with one refused write to the active
+                                                          bank and writes to taps past TAPS, then swapped in. Prints the
+                                                          samples per core cycle over the window after the buffer filled.
+``+test=vectors +case=workload,crc_errors,frame_errors,   Plays each case's ``regs.txt`` and ``pcs.txt`` and compares the DAC  Reference model, CRC and frame
+underrun``                                                output with ``dac.txt`` row by row from the first read of buffer     errors, underrun
+                                                          word 0, and the scoreboard with the file. Reads
+                                                          ``regs_after.txt`` at the end.
+``+test=vectors +case=lanes,overflow,bank_swap,skew``     As above. ``bank_swap`` writes ``regs_mid.txt`` in mid-stream and   Reference model, saturation,
+                                                          checks the rows around the located swap against ``dac_swap.txt``    overflow, bank swap, R7
+                                                          and ``dac_new.txt``. ``skew`` drives ``skew.txt`` before the
+                                                          stream.
+``+test=frames +seed=2``                                  Frames of every legal length with gaps, loose words and back-to-     Case 2, CRC and frame errors,
+                                                          back frames. A stream with a quarter of its frames broken in the     register collisions
+                                                          CRC, a payload bit or a reserved header bit, with no break in
+                                                          reading. Lengths 0, 1, 2, 4, 95, 97, 99 and 65535. Frames cut by a
+                                                          frame start after 0, 1, 20, 47 and 48 payload words. W1C of
+                                                          ``STATUS``. ``FRAMES`` read 16 times while short frames commit.
+                                                          A W1C of ``crc_error`` swept over 16 arrival times of a CRC error.
+``+test=buffer +seed=3``                                  ``FILL_TARGET`` written as 0, 1, 2, 383, 384, 385, 416, 511 and      Case 4, underrun, overflow,
+                                                          200. A target of 1. Underrun and refill. ``FILL_LEVEL`` at rest.     target clamp, R1
+                                                          Three 128-word frames with a target written as 416. Back-to-back
+                                                          bursts until frames are refused. Long frames committed 2 to 20
+                                                          words below the target, and 12 to 47 words before the buffer runs
+                                                          empty.
+``+test=bank +seed=4``                                    Random coefficients at full scale, so that both roundings            Bank swap, refused write,
+                                                          saturate. Five swaps in mid-stream, a write of the current bank, a   BANK then COEF ordering
+                                                          coefficient write right after a swap (which must reach the new
+                                                          shadow bank), a refused write and its flag, taps past TAPS, and a
+                                                          random phase A trim.
+``+test=skew +seed=5``                                    Constant errors with gains 16, 200, 1, 255, 40 and 0, each read      R7, TRIM_B taps
+                                                          back through ``SKEW_ACC`` during and after integration, both clamps
+                                                          and rounding of negative steps, ``TRIM_B0`` to ``TRIM_B3``,
+                                                          ``SKEW_ERR``, register bit masks, and the odd lanes' output while
+                                                          the taps move.
+``+test=reset_buffer +seed=6``                            ``rst_pcs_n`` alone, ``rst_core_n`` alone, and both in each release  R2
+                                                          order, with the buffer empty, at its target and near 512 words.
+                                                          After each, no read may happen before new frames, and the flags
+                                                          and counters must match.
+``+test=reset_traffic +seed=7``                           Each reset alone in mid-stream. A frame start and a register         Cases 1 and 3, each reset alone,
+                                                          request in the first cycle after each reset ends. A core reset       first access after a reset
+                                                          that ends in mid-frame. A write issued while ``rst_core_n`` holds
+                                                          the register block. A core reset in mid-transfer.
+``+test=sweep_ctrl +seed=8``                              40 ns resets of ``rst_ctrl_n``, ``rst_core_n`` and both, started in  Minimum-length resets, case 3
+                                                          each ``clk_ctrl`` cycle of a register write.
+``+test=sweep_pcs +seed=9``                               40 ns resets of ``rst_pcs_n``, ``rst_core_n`` and both, started in   Minimum-length resets, R2
+                                                          each ``clk_pcs`` cycle of a frame and its publication, each
+                                                          followed by a new frame that must be read.
+========================================================  ===================================================================  ===================================
+
+The cases named in the table are these:
+
+1. A core reset that ends in mid-frame commits no part of that frame. Nothing is stored until
+   a frame start after both resets have ended, and the next frames start at column 0.
+2. A frame with a bad CRC keeps the buffer's delay. The bench checks the position of every
+   later sample against its read edge, not only the order.
+3. ``ctrl_ack`` does not rise while the register block is held in reset, and a transfer that
+   a core reset interrupts is acknowledged once and leaves the written value.
+4. With 128-word frames and a target written as 416, the register reads 384 and reading
+   starts at 384 words.
+
+Every run checks these rules wherever they apply: the read-to-DAC latency is fixed and at most
+the specification's 22 core cycles, ``dac_sync`` marks every read edge and comes every fourth
+cycle, each word of a frame is read once and in order, ``ctrl_rdata`` holds while ``ctrl_ack``
+is high, and ``ctrl_ack`` rises only for a pending request and never while ``rst_ctrl_n`` is
+low.
+
+Figures
+-------
+
+==============================  ========  ==================================================
+Figure                          Value     Run
+==============================  ========  ==================================================
+``read_to_dac_cycles``          17        every run
+``dac_samples_per_cycle``       8.00      ``+test=workload +seed=1``
+``workload_start_ns``           6920.2    ``+test=workload +seed=1``
+``workload_end_ns``             14425.2   ``+test=workload +seed=1``
+==============================  ========  ==================================================
+
+The workload figures bound the window over which its activity stands for normal operation.
+All eleven runs take about 8 s together on Verilator, and up to 12 s on a busy machine.
+
+Review findings
+---------------
+
+=======  ===========================================================================================
+Finding  Bench coverage
+=======  ===========================================================================================
+R1       The buffer run commits long frames near the target and near empty, and the buffer model
+         fails any read of an uncommitted word and any underrun while published words remain. A
+         multi-bit step of the crossed Gray pointer decodes correctly in a zero-delay
+         simulation, so only an assertion in the RTL can see it. The present assertion compares
+         the published pointer with its own successor and does not fire on a planted jump.
+R2       ``+test=reset_buffer`` and ``+test=sweep_pcs``.
+R7       ``+test=skew`` checks the step per quarter period exactly, and every run with the loop
+         enabled checks the odd lanes' output against the same integrator.
+R3 to    Not tested by the bench. They concern timing, the clock tree, the supply grid and the
+R6, R8   scan chains.
+=======  ===========================================================================================
+
+What the bench cannot decide
+----------------------------
+
+Some outcomes cannot be decided from the ports. The bench accepts each of them within a
+stated window and does not claim more:
+
+* Whether a W1C and a flag event met in one cycle. Both cross clock domains, so an event that
+  arrives within the synchronizer latency of the clear may read either way.
+* Counter values and flags within 50 ns of the event at the pins.
+* Whether a frame whose header arrives within 17 words of the overflow limit is stored, while
+  the buffer is being read. The bench's own frames avoid that window.
+* PCS words within 12 ``clk_pcs`` cycles after a reset ends, and within two cycles before a
+  core reset begins, for ``DROPPED_WORDS``.
+* The moment a ``TRIM_A`` write reaches the even lanes. Those outputs are not checked during
+  the write.
+* The exact cycle of each odd-lane tap change. The bench accepts a change from the quarter
+  edge that captured the error word until 48 core cycles later.
+
+These are not tested: counter wrap at 65,536, ``FILL_TARGET`` writes of 512 or more, reads of
+``COEF`` addresses, scan shift, and clock periods other than the nominal ones.
