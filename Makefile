@@ -1,0 +1,48 @@
+# Peregrine-FPI build
+
+SHELL := bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+export TMPDIR := /tmp
+
+include flow/flow.mk
+
+.PHONY: all ci test cases model-test bench bench-lane mutants mutants-lane
+.PHONY: signoff-early-lane signoff-early-top lock
+
+all: bench
+
+# Test command: the checks that CI runs
+ci test:
+	scripts/ci.sh
+
+# Test inputs from the reference model
+cases:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases
+
+model-test:
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+lock:
+	$(SIGNOFF) lock
+
+# Testbench and mutants under the sign-off command
+bench:
+	$(SIGNOFF) run signoff/peregrine_fpi.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-top
+
+bench-lane:
+	$(SIGNOFF) run signoff/fpi_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-lane
+
+mutants:
+	$(SIGNOFF) run signoff/peregrine_fpi.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-top
+
+mutants-lane:
+	$(SIGNOFF) run signoff/fpi_lane.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-lane
+
+# Constraints and taps before routing
+signoff-early-lane:
+	$(SIGNOFF) run signoff/fpi_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early-lane
+
+signoff-early-top:
+	$(SIGNOFF) run signoff/peregrine_fpi.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early-top

@@ -1,0 +1,109 @@
+# Lane partition constraints
+
+source /opt/signoff/sdc.tcl
+
+# Stop on a port pattern that matches nothing, so that the flow fails where sign-off would.
+proc lane_ports {args} {
+  set found {}
+  foreach pattern $args {
+    set matched [get_ports -quiet $pattern]
+    if {[llength $matched] == 0} {
+      error "fpi_lane.sdc: no port matches '$pattern'"
+    }
+    lappend found {*}$matched
+  }
+  return $found
+}
+
+# Mode
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  error "fpi_lane.sdc: SIGNOFF_MODE is not set (func or shift)"
+}
+set mode $::env(SIGNOFF_MODE)
+switch -- $mode {
+  func {
+    set core_period 887.784
+    set half_period 1775.568
+  }
+  shift {
+    set core_period 5000.0
+    set half_period 5000.0
+  }
+  default {
+    error "fpi_lane.sdc: unknown mode '$mode'"
+  }
+}
+set clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# Core clock
+create_clock -name clk_core -period $core_period [lane_ports clk_core]
+set_clock_uncertainty -setup 25.0 [get_clocks clk_core]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
+
+# Half clock, rising with every second core edge
+create_clock -name clk_half -period $half_period [lane_ports clk_half]
+set_clock_uncertainty -setup 40.0 [get_clocks clk_half]
+set_clock_uncertainty -hold 8.0 [get_clocks clk_half]
+
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan enable
+# The flow leaves scan_en free in functional mode (FLOW_SCAN_FREE), so that its
+# tree is buffered and timed and shift paths get hold repair.
+set scan_free [expr {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)}]
+if {$mode eq "func" && !$scan_free} {
+  # Hold scan_en low in functional mode, as the block does, so that the bank
+  # clock gates and scan flops are timed on their functional inputs.
+  set_case_analysis 0 [lane_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# Drivers and loads
+# The lane's timing views are written without the driving cell, which would
+# otherwise be counted into every arc of the model.
+if {![info exists ::env(WRITE_VIEWS)] || !$::env(WRITE_VIEWS)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5.0 [all_outputs]
+
+# Port groups
+set core_inputs [lane_ports smp_win* bank_sel nbr_in* rst_core_n]
+set core_outputs [lane_ports br_out* dac_out*]
+set half_inputs [lane_ports coef_we coef_bank coef_tap* coef_data* trim_coef* rst_half_n]
+set scan_inputs [lane_ports test_mode scan_en scan_in*]
+set scan_outputs [lane_ports scan_out*]
+
+# Port budgets
+set core_clock [at_mean_arrival clk_core]
+set half_clock [at_mean_arrival clk_half]
+if {$mode eq "func"} {
+  set lane_share 133.0
+  set core_budget [expr {$core_period - $lane_share}]
+  set half_budget [expr {$half_period - $lane_share}]
+  set scan_budget [expr {0.4 * $core_period}]
+} else {
+  set core_budget [expr {0.4 * $core_period}]
+  set half_budget [expr {0.4 * $half_period}]
+  set scan_budget [expr {0.4 * $core_period}]
+}
+
+# Core ports
+set_input_delay {*}$core_clock -max $core_budget $core_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_output_delay {*}$core_clock -max $core_budget $core_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_outputs
+
+# Half ports
+set_input_delay {*}$half_clock -max $half_budget $half_inputs
+set_input_delay {*}$half_clock -min 0.0 $half_inputs
+
+# Test and scan ports
+set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $scan_inputs
+set_output_delay {*}$core_clock -max $scan_budget $scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $scan_outputs

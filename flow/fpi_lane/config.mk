@@ -1,0 +1,67 @@
+# Lane partition flow settings
+
+export DESIGN_NAME = fpi_lane
+export DESIGN_NICKNAME = fpi_lane
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# Sources
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/fpi_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/cells/fpi_clock_gate.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints, functional mode; PROJECT_SDC is read again after the clock tree
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fpi_lane.sdc
+export PROJECT_SDC = $(SDC_FILE)
+export SIGNOFF_MODE = func
+export FLOW_SCAN_FREE = 1
+
+# Corners: synthesis at SS, repair at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Synthesis
+# Flops and clock buffers take the first threshold named. The kit's adder map
+# and Yosys's own ABC pass are left out, since both gave slower multipliers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 887.784
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# The outline is sized from the netlist by lane_outline.tcl: a fixed core
+# width, and the height that gives the planned utilization. A 44 um core makes
+# the top's lane row, channels and east column about three times the height of
+# the lane column with its two strips, at the top's planned utilization.
+export LANE_CORE_WIDTH = 44.010
+export LANE_UTILIZATION = 58
+export LANE_MARGIN = 1.08
+export LANE_PIN_LAYER = M5
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export SCAN_EXCLUDE = *stage1_q* *stage2_q*
+export PDN_TCL = $(FLOW_SCRIPTS)/lane_pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export TOP_SUPPLY_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.66
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export VT_RECOVER_MARGIN = 60
+
+# Clock tree and repair
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,67 @@
+# Top outline
+
+# The width follows the lane row: a channel's half west of lane 0, eight lanes
+# with their channels, and the east column for the PCS side. The height gives
+# the planned utilization, counted as the flow counts it (top cells at their
+# scan size, SRAMs and lanes over the core), and is never less than the south
+# strip, the lane and the top strip need.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Sum the area of cells and macros
+set cell_area 0.0
+set lanes 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "fpi_lane"} {
+    incr lanes
+  }
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
+    set excluded 0
+    foreach pattern $::env(SCAN_EXCLUDE) {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    }
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set lane_master [$db findMaster fpi_lane]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+
+# Size the core on the site grid
+set site NULL
+foreach lib [$db getLibs] {
+  if {$site eq "NULL"} {
+    set site [$lib findSite $::env(PLACE_SITE)]
+  }
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set channel $::env(LANE_CHANNEL)
+set row_width [expr {$lanes * $lane_width + ($lanes - 1) * $channel}]
+set core_width [expr {$channel / 2 + $row_width + $::env(EAST_COLUMN)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set least_height [expr {$::env(SOUTH_STRIP) + $lane_height + $::env(TOP_STRIP_MIN)}]
+set planned_height [expr {$cell_area / ($::env(TOP_UTILIZATION) / 100.0) / $core_width}]
+set core_height [expr {ceil(max($least_height, $planned_height) / $row_height) * $row_height}]
+
+# Put the margin round the core
+set margin $::env(TOP_MARGIN)
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+
+puts [format "Top outline: %d lanes of %.3f x %.3f um, cell and macro area %.0f um2" $lanes $lane_width $lane_height $cell_area]
+puts [format "Top outline: core %.3f x %.3f um (aspect %.2f), %.1f%% utilization, planned height %.1f um, least %.1f um" \
+  $core_width $core_height [expr {$core_width / $core_height}] [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+  $planned_height $least_height]
+puts "Top outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# CI steps with a pass and fail count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+rm -rf "$out"
+mkdir -p "$out"
+names=()
+pids=()
+
+# Start a named step in the background, its log under build/ci
+start() {
+    local name=$1
+    shift
+    echo "ci: start $name"
+    ( "$@" >"$out/$name.log" 2>&1; echo $? >"$out/$name.rc" ) &
+    names+=("$name")
+    pids+=($!)
+}
+
+# Run a named step in the foreground
+run() {
+    start "$@"
+    wait "${pids[-1]}"
+}
+
+# Functional checks and the flow side by side
+start model_tests make model-test
+start top_function signoff run signoff/peregrine_fpi.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_top"
+start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_lane"
+start lane_place make ci-lane-place
+wait "${pids[-1]}"
+
+# Checks on the placed lane, then the top's netlist on the lane's views
+if [ "$(cat "$out/lane_place.rc")" = 0 ]; then
+    start lane_early make signoff-early-lane
+    start floorplan_check make check-floorplan-lane
+    run top_synth make top-synth
+    if [ "$(cat "$out/top_synth.rc")" = 0 ]; then
+        run top_early make signoff-early-top
+    fi
+fi
+wait
+
+# Count the outcomes
+passed=0
+failed=0
+for name in lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function; do
+    if [ ! -f "$out/$name.rc" ]; then
+        failed=$((failed + 1))
+        echo "ci: FAIL $name (not run, an earlier step failed)"
+    elif [ "$(cat "$out/$name.rc")" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: pass $name: $(tail -n 1 "$out/$name.log")"
+    else
+        failed=$((failed + 1))
+        echo "ci: FAIL $name, last lines of $out/$name.log:"
+        tail -n 25 "$out/$name.log"
+    fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
