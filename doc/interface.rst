@@ -41,6 +41,11 @@ Every input is registered at its pin and every output comes straight from a flop
 except the clocks, resets, ``test_mode`` and ``scan_en``. In functional mode
 ``test_mode`` and ``scan_en`` are 0 and the scan outputs are 0.
 
+With ``test_mode`` at 1 and ``scan_en`` at 0, ``clk_half`` and ``clk_quarter`` are
+``clk_core`` and the reset pins act without their synchronizers. The register port
+works as in functional mode. ``dac_data``, ``dac_sync`` and the buffer are not
+specified in this mode.
+
 Clocks
 ------
 

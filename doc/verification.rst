@@ -14,7 +14,8 @@ Bench structure
 The bench runs ``clk_core`` at the period given by ``+period_ns``, ``clk_pcs`` at 2.56 ns and
 ``clk_ctrl`` at 4.0 ns. The two outside clocks get their own phase offsets and a period
 deviation of up to 0.2%, both drawn from ``+seed``, so that every seed meets the
-synchronizers at other phases. ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+synchronizers at other phases. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is
+raised only in the test-mode phase of ``+test=sweep_ctrl``.
 
 Every run begins with all three resets asserted together for the minimum 40 ns and released
 in a seed-dependent order. Nothing is judged before that reset has acted, so the same runs
@@ -45,7 +46,9 @@ Skew source and model    Drives ``dac_skew_err`` right after each quarter edge, 
 Register host and model  Runs the four-phase handshake with a watchdog on every transfer and
                          checks every read against a model of the register map. Where a value
                          crosses between clocks, the read must hold a value that the model
-                         held between the request and the acknowledge.
+                         held between the request and the acknowledge. Once ``ctrl_ack`` is
+                         high, the host inverts ``ctrl_we``, ``ctrl_addr`` and ``ctrl_wdata``
+                         while ``ctrl_req`` is still high, as the protocol allows.
 =======================  ====================================================================
 
 The scoreboard works 400 core cycles behind the design, so that a bank swap and its
@@ -90,60 +93,75 @@ Runs
 R1 to R8 are the findings of the design review. Cases 1 to 4 are the reset and target cases
 listed under the table.
 
-========================================================  ===================================================================  ===================================
-Run                                                       What it checks                                                       Covers
-========================================================  ===================================================================  ===================================
-``+test=workload +seed=1``                                Sustained frames of 72 to 96 words carrying three tones and noise,   Throughput, latency, bank swap,
-                                                          every lane loaded in both banks, phase A trim for a delay of         skew loop tracking, R7
-                                                          1 - 600/4096 sample, the skew loop tracking a drifting error.
-                                                          Bank 0 is loaded in mid-stream with one refused write to the active
-                                                          bank and writes to taps past TAPS, then swapped in. Prints the
-                                                          samples per core cycle over the window after the buffer filled.
-``+test=vectors +case=workload,crc_errors,frame_errors,   Plays each case's ``regs.txt`` and ``pcs.txt`` and compares the DAC  Reference model, CRC and frame
-underrun``                                                output with ``dac.txt`` row by row from the first read of buffer     errors, underrun
-                                                          word 0, and the scoreboard with the file. Reads
-                                                          ``regs_after.txt`` at the end.
-``+test=vectors +case=lanes,overflow,bank_swap,skew``     As above. ``bank_swap`` writes ``regs_mid.txt`` in mid-stream and   Reference model, saturation,
-                                                          checks the rows around the located swap against ``dac_swap.txt``    overflow, bank swap, R7
-                                                          and ``dac_new.txt``. ``skew`` drives ``skew.txt`` before the
-                                                          stream.
-``+test=frames +seed=2``                                  Frames of every legal length with gaps, loose words and back-to-     Case 2, CRC and frame errors,
-                                                          back frames. A stream with a quarter of its frames broken in the     register collisions
-                                                          CRC, a payload bit or a reserved header bit, with no break in
-                                                          reading. Lengths 0, 1, 2, 4, 95, 97, 99 and 65535. Frames cut by a
-                                                          frame start after 0, 1, 20, 47 and 48 payload words. W1C of
-                                                          ``STATUS``. ``FRAMES`` read 16 times while short frames commit.
-                                                          A W1C of ``crc_error`` swept over 16 arrival times of a CRC error.
-``+test=buffer +seed=3``                                  ``FILL_TARGET`` written as 0, 1, 2, 383, 384, 385, 416, 511 and      Case 4, underrun, overflow,
-                                                          200. A target of 1. Underrun and refill. ``FILL_LEVEL`` at rest.     target clamp, R1
-                                                          Three 128-word frames with a target written as 416. Back-to-back
-                                                          bursts until frames are refused. Long frames committed 2 to 20
-                                                          words below the target, and 12 to 47 words before the buffer runs
-                                                          empty.
-``+test=bank +seed=4``                                    Random coefficients at full scale, so that both roundings            Bank swap, refused write,
-                                                          saturate. Five swaps in mid-stream, a write of the current bank, a   BANK then COEF ordering
-                                                          coefficient write right after a swap (which must reach the new
-                                                          shadow bank), a refused write and its flag, taps past TAPS, and a
-                                                          random phase A trim.
-``+test=skew +seed=5``                                    Constant errors with gains 16, 200, 1, 255, 40 and 0, each read      R7, TRIM_B taps
-                                                          back through ``SKEW_ACC`` during and after integration, both clamps
-                                                          and rounding of negative steps, ``TRIM_B0`` to ``TRIM_B3``,
-                                                          ``SKEW_ERR``, register bit masks, and the odd lanes' output while
-                                                          the taps move.
-``+test=reset_buffer +seed=6``                            ``rst_pcs_n`` alone, ``rst_core_n`` alone, and both in each release  R2
-                                                          order, with the buffer empty, at its target and near 512 words.
-                                                          After each, no read may happen before new frames, and the flags
-                                                          and counters must match.
-``+test=reset_traffic +seed=7``                           Each reset alone in mid-stream. A frame start and a register         Cases 1 and 3, each reset alone,
-                                                          request in the first cycle after each reset ends. A core reset       first access after a reset
-                                                          that ends in mid-frame. A write issued while ``rst_core_n`` holds
-                                                          the register block. A core reset in mid-transfer.
-``+test=sweep_ctrl +seed=8``                              40 ns resets of ``rst_ctrl_n``, ``rst_core_n`` and both, started in  Minimum-length resets, case 3
-                                                          each ``clk_ctrl`` cycle of a register write.
-``+test=sweep_pcs +seed=9``                               40 ns resets of ``rst_pcs_n``, ``rst_core_n`` and both, started in   Minimum-length resets, R2
-                                                          each ``clk_pcs`` cycle of a frame and its publication, each
-                                                          followed by a new frame that must be read.
-========================================================  ===================================================================  ===================================
+==================================================================  ============================================================  ===================================
+Run                                                                 What it checks                                                Covers
+==================================================================  ============================================================  ===================================
+``+test=workload +seed=1``                                          Sustained frames of 72 to 96 words carrying three tones and   Throughput, latency, bank swap,
+                                                                    noise, every lane loaded in both banks, phase A trim for a    skew loop tracking, R7
+                                                                    delay of 1 - 600/4096 sample, the skew loop tracking a
+                                                                    drifting error. Bank 0 is loaded in mid-stream with one
+                                                                    refused write to the active bank and writes to taps past
+                                                                    TAPS, then swapped in. Prints the samples per core cycle
+                                                                    over the window after the buffer filled.
+``+test=vectors +case=workload,crc_errors,frame_errors,underrun``   Plays each case's ``regs.txt`` and ``pcs.txt`` and compares   Reference model, CRC and frame
+                                                                    the DAC output with ``dac.txt`` row by row from the first     errors, underrun
+                                                                    read of buffer word 0, and the scoreboard with the file.
+                                                                    Reads ``regs_after.txt`` at the end.
+``+test=vectors +case=lanes,overflow,bank_swap,skew``               As above. ``bank_swap`` writes ``regs_mid.txt`` in            Reference model, saturation,
+                                                                    mid-stream and checks the rows around the located swap        overflow, bank swap, R7
+                                                                    against ``dac_swap.txt`` and ``dac_new.txt``. ``skew``
+                                                                    drives ``skew.txt`` before the stream.
+``+test=frames +seed=2``                                            Frames of every legal length with gaps, loose words and       Case 2, CRC and frame errors,
+                                                                    back-to-back frames. A stream with a quarter of its frames    register collisions,
+                                                                    broken in the CRC, a payload bit or a reserved header bit,    ``CRC_ERRORS``, ``FRAME_ERRORS``,
+                                                                    with no break in reading. Lengths 0, 1, 2, 4, 95, 97, 99 and  ``DROPPED_WORDS`` and ``FRAMES``
+                                                                    65535. Frames cut by a frame start after 0, 1, 20, 47 and 48  past 256
+                                                                    payload words. W1C of ``STATUS``. ``FRAMES`` read 16 times
+                                                                    while short frames commit. A W1C of ``crc_error`` swept over
+                                                                    16 arrival times of a CRC error. 1,100 valid words without a
+                                                                    frame start after reset, which are dropped. 600 headers,
+                                                                    each cut at once by a header of length 0. 560 back-to-back
+                                                                    frames of 3 payload words, every second one with a bad CRC.
+``+test=buffer +seed=3``                                            ``FILL_TARGET`` written as 0, 1, 2, 383, 384, 385, 416, 511   Case 4, underrun, overflow, target
+                                                                    and 200. A target of 1. Underrun and refill. ``FILL_LEVEL``   clamp, R1, exact fit, ``OVERFLOWS``
+                                                                    at rest. Three 128-word frames with a target written as 416.  past 128
+                                                                    Back-to-back bursts until frames are refused. Long frames
+                                                                    committed 2 to 20 words below the target, and 12 to 47 words
+                                                                    before the buffer runs empty. 380 words at rest below a
+                                                                    target of 384, then a 128-word frame, a header 4 words too
+                                                                    long for the 4 words left, a frame that fills the buffer to
+                                                                    exactly 512 words, and 151 refused headers.
+``+test=bank +seed=4``                                              Random coefficients at full scale, so that both roundings     Bank swap, refused write, BANK then
+                                                                    saturate. Five swaps in mid-stream, a write of the current    COEF ordering
+                                                                    bank, a coefficient write right after a swap (which must
+                                                                    reach the new shadow bank), a refused write and its flag,
+                                                                    taps past TAPS, and a random phase A trim.
+``+test=skew +seed=5``                                              Constant errors with gains 16, 200, 1, 255, 40 and 0, each    R7, TRIM_B taps
+                                                                    read back through ``SKEW_ACC`` during and after integration,
+                                                                    both clamps and rounding of negative steps, ``TRIM_B0`` to
+                                                                    ``TRIM_B3``, ``SKEW_ERR``, register bit masks, and the odd
+                                                                    lanes' output while the taps move.
+``+test=reset_buffer +seed=6``                                      ``rst_pcs_n`` alone, ``rst_core_n`` alone, and both in each   R2
+                                                                    release order, with the buffer empty, at its target and near
+                                                                    512 words. After each, no read may happen before new frames,
+                                                                    and the flags and counters must match.
+``+test=reset_traffic +seed=7``                                     Each reset alone in mid-stream. A frame start and a register  Cases 1 and 3, each reset alone,
+                                                                    request in the first cycle after each reset ends. A core      first access after a reset,
+                                                                    reset that ends in mid-frame. A write issued while            interrupted coefficient writes
+                                                                    ``rst_core_n`` holds the register block. A core reset in
+                                                                    mid-transfer. Coefficient writes to the shadow bank that a
+                                                                    core reset interrupts in five phases, the last one checked
+                                                                    in the output, and writes to bank 0 that the reset makes the
+                                                                    active bank, which must then be refused.
+``+test=sweep_ctrl +seed=8``                                        40 ns resets of ``rst_ctrl_n``, ``rst_core_n`` and both,      Minimum-length resets, case 3, test
+                                                                    started in each ``clk_ctrl`` cycle of a register write. Test  mode
+                                                                    mode with ``scan_en`` at 0, in which register reads and
+                                                                    writes, a W1C and a refused coefficient write must work.
+``+test=sweep_pcs +seed=9``                                         40 ns resets of ``rst_pcs_n``, ``rst_core_n`` and both,       Minimum-length resets, R2,
+                                                                    started in each ``clk_pcs`` cycle of a frame and its          ``UNDERRUNS`` past 128
+                                                                    publication, each followed by a new frame that must be read.
+                                                                    130 frames of 3 payload words, each read out to an underrun.
+==================================================================  ============================================================  ===================================
 
 The cases named in the table are these:
 
@@ -175,7 +193,8 @@ Figure                          Value     Run
 ==============================  ========  ==================================================
 
 The workload figures bound the window over which its activity stands for normal operation.
-All eleven runs take about 8 s together on Verilator, and up to 12 s on a busy machine.
+All eleven runs take about 10 s together on Verilator, one after another, and up to 15 s on a
+busy machine.
 
 Review findings
 ---------------
@@ -212,6 +231,16 @@ stated window and does not claim more:
   the write.
 * The exact cycle of each odd-lane tap change. The bench accepts a change from the quarter
   edge that captured the error word until 48 core cycles later.
+* The outcome of a frame that misses the free space by 1 to 3 words. While the read side is
+  at rest the free space is a multiple of 4 words, and while it reads, the write side's copy
+  of the read pointer lags by an amount that the specification leaves open. The buffer run
+  checks the exact decision only at rest, for a frame that misses by 4 words and one that
+  fits exactly.
+* Whether a coefficient write that a core reset interrupts reached the lane before the reset.
+  The specification leaves the coefficients undefined after a core reset, so the bench checks
+  only the write that is carried out again after it.
+* The DAC rows and ``dac_sync`` in test mode, for which the specification gives no timing.
+  In that mode the bench judges the register port alone.
 
 These are not tested: counter wrap at 65,536, ``FILL_TARGET`` writes of 512 or more, reads of
 ``COEF`` addresses, scan shift, and clock periods other than the nominal ones.

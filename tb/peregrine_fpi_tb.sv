@@ -1098,7 +1098,7 @@ module peregrine_fpi_tb;
       obs_lane[ring][lane] = sample;
     end
     obs_sync[ring] = dac_sync;
-    obs_ok[ring] = bench_started && rst_core_n && cycle >= core_rise_cycle + 56;
+    obs_ok[ring] = bench_started && rst_core_n && !test_mode && cycle >= core_rise_cycle + 56;
 
     // Default slice, zeros unless a read wrote it
     if (cycle > x_written_until) begin
@@ -1107,7 +1107,7 @@ module peregrine_fpi_tb;
     end
 
     // Follow dac_sync, which marks the quarter edges
-    if (rst_core_n && cycle >= core_rise_cycle + 40 && bench_started) begin
+    if (rst_core_n && !test_mode && cycle >= core_rise_cycle + 40 && bench_started) begin
       if (dac_sync) begin
         if (sync_stable && cycle - last_sync_cycle != 4) fail($sformatf("dac_sync came %0d cycles after the previous one", cycle - last_sync_cycle));
         if (last_sync_cycle >= 0 && cycle - last_sync_cycle == 4) sync_stable = 1'b1;
@@ -1529,10 +1529,15 @@ module peregrine_fpi_tb;
     logic [31:0] crc;
     logic [63:0] granules [$];
     int payload;
+    int flip;
     header = '0;
     header[15:0] = 16'(length);
     crc = crc32_word(32'hFFFF_FFFF, header);
-    if (kind == FRAME_BAD_HEADER) header[16 + random_range(0, 239)] ^= 1'b1;
+    // Draw each flipped bit once, since the simulator may evaluate the index of a ^= twice
+    if (kind == FRAME_BAD_HEADER) begin
+      flip = 16 + random_range(0, 239);
+      header[flip] = ~header[flip];
+    end
     push_beat(1'b1, 1'b1, header);
     payload = (length >= 3 && length <= 96 && length % 3 == 0) ? length : (length > 96 ? 8 : length);
     if (sent >= 0 && sent < payload) payload = sent;
@@ -1546,14 +1551,20 @@ module peregrine_fpi_tb;
     for (int i = 0; i < payload; i++) begin
       word = {granules[4*i+3], granules[4*i+2], granules[4*i+1], granules[4*i]};
       crc = crc32_word(crc, word);
-      if (kind == FRAME_BAD_PAYLOAD && i == payload / 2) word[random_range(0, 255)] ^= 1'b1;
+      if (kind == FRAME_BAD_PAYLOAD && i == payload / 2) begin
+        flip = random_range(0, 255);
+        word[flip] = ~word[flip];
+      end
       push_gaps(gap_permille);
       push_beat(1'b1, 1'b0, word);
     end
     if (sent >= 0) return;
     word = pcs_idle_random ? random256() : '0;
     word[31:0] = ~crc;
-    if (kind == FRAME_BAD_CRC) word[random_range(0, 31)] ^= 1'b1;
+    if (kind == FRAME_BAD_CRC) begin
+      flip = random_range(0, 31);
+      word[flip] = ~word[flip];
+    end
     push_gaps(gap_permille);
     push_beat(1'b1, 1'b0, word);
   endfunction
@@ -1705,6 +1716,11 @@ module peregrine_fpi_tb;
     c_ack = core_cycle;
     done = 1'b1;
     transfers_done++;
+
+    // Invert the command pins, which the protocol frees once ctrl_ack is high
+    ctrl_we = !we;
+    ctrl_addr = ~addr;
+    ctrl_wdata = ~wdata;
     @(posedge clk_ctrl);
     #(0.25 * ctrl_period);
     ctrl_req = 1'b0;
@@ -1787,7 +1803,14 @@ module peregrine_fpi_tb;
           lane = int'(addr[6:4]);
           tap = int'(addr[3:0]);
           if (tap < TAPS) begin
-            if (bank == bank_model) status_event(ST_COEF_REFUSED, t_req, t_ack, 1'b0);
+            if (bank == bank_model) begin
+              real early;
+              early = t_req;
+
+              // A write that a core reset interrupted is refused only after the reset has cleared STATUS
+              if (reset_between && early <= st_clear_ack[ST_COEF_REFUSED]) early = st_clear_ack[ST_COEF_REFUSED] + 0.001;
+              status_event(ST_COEF_REFUSED, early, early > t_ack ? early : t_ack, 1'b0);
+            end
             else begin
               coef_model[bank][lane][tap] = data[13:0];
               coef_known[bank][lane][tap] = 1'b1;
@@ -2480,8 +2503,13 @@ module peregrine_fpi_tb;
     int sessions_before;
     int bad_lengths [8] = '{0, 1, 2, 4, 95, 97, 99, 65535};
     int cut_after [5] = '{0, 1, 20, 47, 48};
+    note("1100 valid words without a frame start, which wait for the first frame after reset and are dropped");
+    queue_loose_words(1100);
     setup_light();
     reg_write(REG_FILL_TARGET, 64);
+    pcs_drain();
+    wait_pcs(30);
+    reg_check(REG_DROPPED_WORDS);
     prime_alignment();
 
     note("good frames of every length with gaps, loose words and back-to-back pairs");
@@ -2524,6 +2552,15 @@ module peregrine_fpi_tb;
     reg_check(REG_FRAME_ERRORS);
     reg_check(REG_STATUS);
 
+    note("600 headers of 3 payload words, each cut at once by a header of length 0");
+    for (int i = 0; i < 600; i++) begin
+      push_beat(1'b1, 1'b1, header_word(3));
+      push_beat(1'b1, 1'b1, header_word(0));
+    end
+    pcs_drain();
+    wait_core(100);
+    reg_check(REG_FRAME_ERRORS);
+
     note("clear the CRC and frame error flags, then set them again");
     reg_write(REG_STATUS, 32'h0000_000C);
     reg_check(REG_STATUS);
@@ -2540,6 +2577,13 @@ module peregrine_fpi_tb;
     for (int i = 0; i < 16; i++) reg_check(REG_FRAMES);
     for (int i = 0; i < 4; i++) reg_check(REG_UNDERRUNS);
     stop_stream();
+
+    note("560 frames of 3 payload words back to back, every second one with a bad CRC");
+    for (int i = 0; i < 560; i++) build_frame(3, i % 2 == 0 ? FRAME_GOOD : FRAME_BAD_CRC, 0, -1);
+    pcs_drain();
+    wait_core(200);
+    reg_check(REG_CRC_ERRORS);
+    reg_check(REG_FRAMES);
 
     note("clear STATUS.crc_error in every phase of a CRC error arriving");
     settle("acc_before the W1C sweep");
@@ -2564,6 +2608,45 @@ module peregrine_fpi_tb;
   endtask
 
   // Buffer tests
+
+  function automatic logic [255:0] header_word(int length);
+    logic [255:0] header;
+    header = '0;
+    header[15:0] = 16'(length);
+    return header;
+  endfunction
+
+  // Decide frames at the exact free space while the read side is at rest
+  // The buffer holds 380 published words below a target of 384, so no read
+  // moves the write side's copy of the read pointer until after the last
+  // decisions below.
+  task automatic fill_exactly();
+    int committed_before;
+    note("380 words at rest below a fill target of 384");
+    reg_write(REG_FILL_TARGET, 384);
+    queue_frame(96, FRAME_GOOD, 0);
+    queue_frame(96, FRAME_GOOD, 0);
+    queue_frame(93, FRAME_GOOD, 0);
+    pcs_drain();
+    wait_pcs(200);
+    require(!reading && ep_committed - ep_reads == 380, "bench: the buffer is not at rest with 380 words");
+    reg_check(REG_FILL_LEVEL);
+    committed_before = ep_committed;
+
+    note("a 128-word frame, a header 4 words too long, a frame that fills the last 4 words, and 151 refused headers");
+    queue_frame(96, FRAME_GOOD, 0);
+    push_beat(1'b1, 1'b1, header_word(6));
+    build_frame(3, FRAME_GOOD, 0, -1);
+    push_beat(1'b1, 1'b1, header_word(3));
+    repeat (150) push_beat(1'b1, 1'b1, header_word(96));
+    pcs_drain();
+    require(ep_committed == committed_before + 132, "the buffer did not take exactly 512 words");
+    reg_check(REG_OVERFLOWS);
+    reg_check(REG_STATUS);
+    settle("full buffer");
+    reg_check(REG_OVERFLOWS);
+    reg_check(REG_UNDERRUNS);
+  endtask
 
   task automatic test_buffer();
     int refused;
@@ -2626,6 +2709,7 @@ module peregrine_fpi_tb;
     send_burst(12, 3, refused);
     reg_check(REG_OVERFLOWS);
     settle("after the overflow burst");
+    fill_exactly();
 
     note("long frames committed with the fill just below the target");
     reg_write(REG_FILL_TARGET, 200);
@@ -3011,7 +3095,43 @@ module peregrine_fpi_tb;
       end
     join
     reg_check(REG_SKEW_CTRL);
+
+    note("coefficient writes to the shadow bank that rst_core_n interrupts in five phases of the transfer");
+    for (int k = 0; k < 5; k++) interrupted_write(REG_COEF + 12'(128 + 6 * 16 + 5), 32'h0000_1A50 + 32'(k), k);
+    note("load the rest of lanes 6 and 7 in bank 1 and check the interrupted tap in the output");
+    for (int lane = 6; lane < 8; lane++) begin
+      for (int tap = 0; tap < TAPS; tap++) begin
+        if (lane == 6 && tap == 5) continue;
+        reg_write(REG_COEF + 12'(128 + lane * 16 + tap), 32'(coefficient(SET_RANDOM, lane, tap)) & 32'h3FFF);
+      end
+    end
+    reg_write(REG_BANK, 1);
+    reg_write(REG_FILL_TARGET, 64);
+    start_stream(24, 96, 100, 200);
+    wait_reading(3000.0, "after the interrupted coefficient writes");
+    wait_core(600);
+    settle("interrupted coefficient writes");
+
+    note("coefficient writes to bank 0 that rst_core_n interrupts, after which bank 0 is active and refuses them");
+    for (int k = 0; k < 3; k++) begin
+      reg_write(REG_BANK, 1);
+      interrupted_write(REG_COEF + 12'(2 * 16 + 7), 32'h0000_0321, 2 * k);
+    end
     check_all_registers();
+  endtask
+
+  // Pulse rst_core_n in a given clk_ctrl cycle of a write, then read STATUS
+  task automatic interrupted_write(logic [11:0] addr, logic [31:0] data, int cycle);
+    fork
+      reg_write(addr, data);
+      begin
+        wait (ctrl_req);
+        wait_ctrl(cycle);
+        #(0.6 * ctrl_period);
+        pulse_reset(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+      end
+    join
+    reg_check(REG_STATUS);
   endtask
 
   // Reset sweep over a register transfer
@@ -3044,6 +3164,7 @@ module peregrine_fpi_tb;
         if (k % 6 == 5) reg_check(REG_STATUS);
       end
     end
+    run_test_mode();
     note("the data path after the sweep");
     setup_light();
     reg_write(REG_FILL_TARGET, 48);
@@ -3051,6 +3172,53 @@ module peregrine_fpi_tb;
     wait_reading(3000.0, "after the transfer sweep");
     wait_core(400);
     settle("transfer sweep end");
+    check_all_registers();
+  endtask
+
+  // Test mode without scan shift
+  // With test_mode high the divided clocks are clk_core, so only the register
+  // port is judged. The DAC rows and dac_sync are not, because the
+  // specification gives no sample timing for this mode.
+  task automatic run_test_mode();
+    stop_stream();
+    if (reading) wait_underrun(5000.0, "before test mode");
+    note("all resets low, test_mode raised, then the register port in test mode");
+    rst_core_n = 1'b0;
+    rst_pcs_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    #(MIN_RESET_NS / 2.0);
+    test_mode = 1'b1;
+    #(MIN_RESET_NS / 2.0);
+    rst_core_n = 1'b1;
+    rst_pcs_n = 1'b1;
+    rst_ctrl_n = 1'b1;
+    wait_ctrl(2);
+    check_all_registers();
+    reg_write(REG_FILL_TARGET, 77);
+    reg_check(REG_FILL_TARGET);
+    reg_write(REG_SKEW_CTRL, 32'h0000_5C00);
+    reg_check(REG_SKEW_CTRL);
+    reg_write(REG_TRIM_A0 + 12'd2, 32'h0000_2345);
+    reg_check(REG_TRIM_A0 + 12'd2);
+    reg_write(REG_COEF + 12'(128 + 3 * 16 + 9), 32'h0000_0ABC);
+    reg_check(REG_STATUS);
+    reg_write(REG_COEF + 12'(4 * 16 + 2), 32'h0000_0ABC);
+    reg_check(REG_STATUS);
+    reg_write(REG_STATUS, 32'h0000_001F);
+    reg_check(REG_STATUS);
+    reg_check(REG_ID);
+
+    note("all resets low, test_mode lowered, back to functional mode");
+    rst_core_n = 1'b0;
+    rst_pcs_n = 1'b0;
+    rst_ctrl_n = 1'b0;
+    #(MIN_RESET_NS / 2.0);
+    test_mode = 1'b0;
+    #(MIN_RESET_NS / 2.0);
+    rst_core_n = 1'b1;
+    rst_pcs_n = 1'b1;
+    rst_ctrl_n = 1'b1;
+    wait_ctrl(2);
     check_all_registers();
   endtask
 
@@ -3084,6 +3252,14 @@ module peregrine_fpi_tb;
         reg_check(REG_UNDERRUNS);
       end
     end
+    note("130 frames of 3 payload words, each read out to an underrun");
+    for (int k = 0; k < 130; k++) begin
+      send_paced(3, FRAME_GOOD, 0, 100);
+      wait_reading(2000.0, "short frame before an underrun");
+      wait_underrun(2000.0, "short frame before an underrun");
+    end
+    reg_check(REG_UNDERRUNS);
+    reg_check(REG_STATUS);
     note("the data path after the sweep");
     setup_light();
     reg_write(REG_FILL_TARGET, 48);
@@ -3172,12 +3348,27 @@ module peregrine_fpi_tb;
     finish_run();
   end
 
+  // Count the events that each counter holds since it was last cleared
+  function automatic void show_counter_events();
+    string names [6] = '{"CRC_ERRORS", "FRAME_ERRORS", "OVERFLOWS", "DROPPED_WORDS", "UNDERRUNS", "FRAMES"};
+    string text;
+    text = "counter events since the last clear:";
+    for (int slot = 0; slot < 6; slot++) begin
+      int count;
+      count = 0;
+      foreach (cnt_slot[i]) if (int'(cnt_slot[i]) == slot && !cnt_maybe[i]) count++;
+      text = {text, $sformatf(" %s %0d", names[slot], count)};
+    end
+    note(text);
+  endfunction
+
   task automatic finish_run();
     settle("end of run");
     if (dac_delay < 0) fail("the DAC output was never aligned to the buffer reads");
     else $display("FIGURE read_to_dac_cycles %0d", dac_delay + 3);
     note($sformatf("%0d DAC rows and %0d samples checked, %0d buffer reads, %0d frames committed, %0d transfers",
                    launches_checked, samples_checked, reads_total, frames_total, transfers_done));
+    show_counter_events();
     if (samples_checked == 0) fail("no DAC sample was checked");
     if (dac_delay + 3 > 22) fail($sformatf("read to DAC takes %0d core cycles, over the specification's 22", dac_delay + 3));
     if (error_count != 0) begin
