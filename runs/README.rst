@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C) in func
+mode with 5% OCV and the specification's uncertainty, with ideal clocks before the
+clock tree and wire estimates from placement. Hold is the worst hold slack at FF.
+Overflow and DRC count are for routed runs and are empty until a run is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `lane-synthesis-1 <lane-synthesis-1.rst>`_
+     - fpi_lane
+     - a25428e
+     - synthesis, TAPS 10, 12, 14
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 25,064 cells at TAPS 14
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - fpi_lane
+     - 7556c83
+     - detailed placement
+     - −18.6
+     - −21.1
+     - −0.3
+     - .
+     - .
+     - 2,641 um² cells, 46.2 x 105.8 um die
+   * - `top-place-1 <top-place-1.rst>`_
+     - peregrine_fpi
+     - 7556c83
+     - detailed placement
+     - 0.0
+     - 0.0
+     - 3.3
+     - .
+     - .
+     - 486.5 x 178.5 um die, 51.9%
+   * - `bench-1 <bench-1.rst>`_
+     - both
+     - 3ecc028
+     - testbench, mutants, coverage
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `ci-1 <ci-1.rst>`_
+     - both
+     - 7556c83
+     - CI from a clean clone
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
