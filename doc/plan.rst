@@ -230,9 +230,9 @@ are taken off the macro tree and balanced with the register sinks of their clock
 
 Each insertion limit at lane flops is split between the top's tree (clock pin to lane
 tap) and the lane's own tree (lane pin to lane flop). The lane is estimated from the
-kit's SS Liberty tables. A lane holds about 2,500 flops at TAPS = 12, a tenth of its
-cells (input and history registers, both banks, the pipelined products and sums, the
-trim). At about 30 clock pins per leaf buffer (0.45 fF each, about 33 fF with wire)
+kit's SS Liberty tables. A lane holds 1,676 flops at TAPS = 14 (run lane-synthesis-1),
+counting input and history registers, both banks, the pipelined products and sums and
+the trim. The estimate below was made for 2,500, so it is on the safe side. At about 30 clock pins per leaf buffer (0.45 fF each, about 33 fF with wire)
 that is about 85 leaf buffers, reached through 9 middle buffers from one root. A
 BUFx12f stage with 40 ps input slew driving 23 to 46 fF takes 44 to 57 ps at SS, so
 three stages and the wire in a 50 x 104 um lane come to about 165 ps. The half tree is
@@ -390,8 +390,8 @@ DAC register row                                           1
 Total (plan)                                               17
 =========================================================  ============
 
-The count is the plan's and leaves 5 cycles under the bound. It is replaced by the
-testbench's measured figure, ``FIGURE read_to_dac_cycles``, in ``runs/``. The
+The count is the plan's and leaves 5 cycles under the bound. The testbench measures
+17 cycles (``FIGURE read_to_dac_cycles``, run bench-1). The
 sustained workload prints ``FIGURE dac_samples_per_cycle``, which is 8 at full rate.
 
 Lane boundary budgets
@@ -549,9 +549,10 @@ Item                   Figure
 =====================  ==============================================
 TAPS, planned          12
 TAPS, accepted         10 to 14
-TAPS, chosen           the value whose lane comes nearest 25,000 cells
-                       in the first synthesis, see ``runs/``
-Cells per lane         see ``runs/``
+TAPS, chosen           14, whose lane comes nearest 25,000 cells
+                       in the first synthesis (run lane-synthesis-1)
+Cells per lane         25,064 at the first synthesis, 19,434 with the
+                       implementation flow's synthesis
 SLVT share             at most 35% of cells, at each level
 =====================  ==============================================
 
