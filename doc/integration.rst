@@ -97,7 +97,8 @@ timed to that clock with 2.0 ns outside the block in each direction.
 #. Lower ``ctrl_req``. The block then lowers ``ctrl_ack``.
 #. Raise the next request once ``ctrl_ack`` is 0.
 
-A transfer takes about 20 ``clk_ctrl`` cycles, because the request crosses into the
+A transfer takes about 8 ``clk_ctrl`` cycles (6 from ``ctrl_req`` rising to
+``ctrl_ack`` rising, 2 more for the return to idle), because the request crosses into the
 block's ``clk_half`` register block and the acknowledge crosses back.
 
 DAC interface

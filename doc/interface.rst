@@ -256,7 +256,8 @@ The port is a four-phase handshake on ``clk_ctrl``. You raise ``ctrl_req`` with
 ``ctrl_we``, ``ctrl_addr`` and ``ctrl_wdata`` stable, and hold them until
 ``ctrl_ack`` rises. For a read, ``ctrl_rdata`` is valid while ``ctrl_ack`` is high.
 You then lower ``ctrl_req``, the block lowers ``ctrl_ack``, and you can raise the next
-request once ``ctrl_ack`` is low. A transfer takes about 20 ``clk_ctrl`` cycles.
+request once ``ctrl_ack`` is low. A transfer takes about 8 ``clk_ctrl`` cycles, 6 of them from ``ctrl_req``
+rising to ``ctrl_ack`` rising.
 Requests are carried out one at a time in the order in which they are acknowledged, so
 two requests never meet on one register.
 
