@@ -51,6 +51,15 @@ captured in a flop at the pin, so the fix is in the RTL: register ``rst_core_n``
 are output paths from ``dac_out`` flops, which must sit nearer their south pins.
 The run is within the 44 ps (5% of the period) that this stage allows.
 
+Earlier runs on the way to this one are kept in the flow's logs: the first held
+``scan_en`` at 0 in the flow, so it was never buffered (17.9 ns slew, WNS −49.2 ps),
+and one with a 44 um core left SLVT at 36% of cells before the flow moved cells with
+over 60 ps of slack back to LVT. With a 50 um core the top came out 3.6:1, so the lane
+core is 44 um wide.
+
+OpenROAD's static drop estimate on this grid, with default activity (36 mW), gives 2.9%
+on VDD and 3.6% on VSS, over the lane's 2.0% share.
+
 Not checked here: the clock tree, routing and hold after repair. A first clock tree
 run on this placement gave −72.1 ps at SS, and is the starting point of the next
 stage.

@@ -17,7 +17,7 @@ sdc = ["constraints/fpi_lane.sdc"]
 
 # Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every port
 [[timing.port]]
-name = ["smp_win", "bank_sel", "nbr_in"]
+name = ["smp_win", "bank_sel", "nbr_in", "rst_core_n"]
 modes = ["func"]
 input_ns = [0.0, 0.754784]
 
@@ -27,7 +27,7 @@ modes = ["func"]
 output_ns = [0.0, 0.754784]
 
 [[timing.port]]
-name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef"]
+name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef", "rst_half_n"]
 modes = ["func"]
 input_ns = [0.0, 1.642568]
 

@@ -1,6 +1,6 @@
 # Scan flop swap
 
-# The kit's scan_replace crashes on this platform, so the swap is made in the
+# OpenROAD's scan_replace crashes on this platform, so the swap is made in the
 # database. Each DFFHQN becomes the SDFH of the same drive and threshold, with
 # SE on scan_en. Until the chains are stitched, SI is tied back to the flop's
 # own QN, which loads QN as a chain link will. Synchronizer stages keep their

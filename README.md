@@ -42,11 +42,20 @@ are the next stage. Figures below come from commit 3ecc028 (bench) and 7556c83
 | Coverage | 90% of lines and branches | 100%, 100% | bench-1 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
-Open: scan chain stitching with lockup latches, clock trees, routing, GDS, the lane's
-views from the routed lane, the project's own flat-timing, insertion and skew,
-utilization, scan shift and four-state scripts, and `make signoff`. The lane's worst
-placed path is its reset inputs, which reach the north edge unregistered
-(lane-place-1).
+Open:
+- Scan chain stitching with lockup latches, clock trees, routing, GDS, and the lane's
+  views from the routed lane (the top was placed on views from the lane's first clock
+  tree trial), then the whole sign-off run at both levels and `make signoff`.
+- The project's own scripts: flat timing, insertion and skew, utilization, scan shift
+  and four-state simulation.
+- The lane's reset inputs reach the north edge unregistered. They are its worst placed
+  path (−18.6 ps) and miss by 72 ps after a first clock tree, so they must be
+  registered at the pins (lane-place-1).
+- OpenROAD's own estimate of the lane's static drop, with default activity, is 2.9%
+  on VDD and 3.6% on VSS against the lane's 2.0% share, so the lane's grid needs more
+  metal. Sign-off's ir check has not run yet.
+- The floorplan and scan check cannot judge the chains until they are stitched, and
+  says so on every run.
 
 ## Tools
 
