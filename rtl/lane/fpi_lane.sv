@@ -38,8 +38,21 @@ module fpi_lane
   logic [13:0]                      coef_data_q;
   logic [55:0]                      trim_coef_q;
 
+  logic                             rst_core_q_n;
+  logic                             rst_half_q_n;
+
   logic [TAPS-1:0][COEF_WIDTH-1:0]  bank0_coefs;
   logic [TAPS-1:0][COEF_WIDTH-1:0]  bank1_coefs;
+
+  // Register the resets at their pins, so that no port fans out unregistered
+  // across the lane; each domain leaves reset one of its cycles later
+  always_ff @(posedge clk_core) begin
+    rst_core_q_n <= rst_core_n;
+  end
+
+  always_ff @(posedge clk_half) begin
+    rst_half_q_n <= rst_half_n;
+  end
 
   // Register core inputs
   always_ff @(posedge clk_core) begin
@@ -47,7 +60,7 @@ module fpi_lane
   end
 
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_q_n) begin
       bank_sel_q <= 1'b0;
     end else begin
       bank_sel_q <= bank_sel;
@@ -56,7 +69,7 @@ module fpi_lane
 
   // Register half inputs
   always_ff @(posedge clk_half) begin
-    if (!rst_half_n) begin
+    if (!rst_half_q_n) begin
       coef_we_q <= 1'b0;
     end else begin
       coef_we_q <= coef_we;
