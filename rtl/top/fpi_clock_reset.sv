@@ -8,6 +8,7 @@ module fpi_clock_reset (
   input  logic       rst_pcs_n,
   input  logic       rst_ctrl_n,
   input  logic       test_mode,
+  output logic       clk_core_tree,
   output logic       clk_half,
   output logic       clk_quarter,
   output logic       rst_core_sync_n,
@@ -32,7 +33,7 @@ module fpi_clock_reset (
 
   // Synchronize the reset pins
   fpi_reset_sync u_core_reset (
-    .clk      (clk_core),
+    .clk      (clk_core_tree),
     .rst_n    (rst_core_n),
     .test_mode(test_mode),
     .d        (1'b1),
@@ -103,8 +104,20 @@ module fpi_clock_reset (
     .clk_out(clk_quarter)
   );
 
+  // Start the core tree behind the same delay and mux as the divided clocks
+  // Only the divider flops take clk_core straight from the pin. Every other
+  // core register is clocked through the delay line and a mux cell like the
+  // divided clocks' own, so the three clocks leave this unit together in both
+  // modes and their trees can be balanced to one another.
+  fpi_clock_mux u_core_mux (
+    .clk0   (core_delayed),
+    .clk1   (core_delayed),
+    .select (test_mode),
+    .clk_out(clk_core_tree)
+  );
+
   // Count core cycles within a quarter period
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core_tree) begin
     if (!rst_core_sync_n) begin
       phase <= 2'd3;
     end else begin
@@ -116,7 +129,7 @@ module fpi_clock_reset (
   // The count starts with the divider and 16 cycles are four quarter
   // periods, so half and quarter flops first see the release on a quarter
   // rising edge.
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_core_tree) begin
     if (!rst_core_sync_n) begin
       release_count <= 4'd0;
       release_q <= 1'b0;

@@ -31,6 +31,7 @@ module peregrine_fpi (
   output logic [39:0]  scan_out
 );
 
+  logic             clk_core_tree;
   logic             clk_half;
   logic             clk_quarter;
   logic             rst_core_sync_n;
@@ -92,6 +93,7 @@ module peregrine_fpi (
     .rst_pcs_n           (rst_pcs_n),
     .rst_ctrl_n          (rst_ctrl_n),
     .test_mode           (test_mode),
+    .clk_core_tree       (clk_core_tree),
     .clk_half            (clk_half),
     .clk_quarter         (clk_quarter),
     .rst_core_sync_n     (rst_core_sync_n),
@@ -143,7 +145,7 @@ module peregrine_fpi (
 
   // Sample window
   fpi_gearbox u_gearbox (
-    .clk_core(clk_core),
+    .clk_core(clk_core_tree),
     .phase   (phase),
     .rd_data (rd_data),
     .rd_zero (rd_zero),
@@ -218,7 +220,7 @@ module peregrine_fpi (
 
   // Bank select
   fpi_bank_select u_bank_select (
-    .clk_core       (clk_core),
+    .clk_core       (clk_core_tree),
     .rst_core_sync_n(rst_core_sync_n),
     .bank           (bank),
     .bank_sel       (bank_sel)
@@ -228,7 +230,7 @@ module peregrine_fpi (
   // Slot j = k / 2 of each phase takes the window that ends at x[4m+j].
   // Even lanes take the static trim, odd lanes the skew loop's.
   fpi_lane u_lane_0 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -249,7 +251,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_1 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -270,7 +272,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_2 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -291,7 +293,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_3 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -312,7 +314,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_4 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -333,7 +335,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_5 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -354,7 +356,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_6 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -375,7 +377,7 @@ module peregrine_fpi (
   );
 
   fpi_lane u_lane_7 (
-    .clk_core  (clk_core),
+    .clk_core  (clk_core_tree),
     .clk_half  (clk_half),
     .rst_core_n(rst_core_sync_n),
     .rst_half_n(rst_half_sync_n),
@@ -397,14 +399,14 @@ module peregrine_fpi (
 
   // Exchange of branch values
   fpi_exchange u_exchange (
-    .clk_core(clk_core),
+    .clk_core(clk_core_tree),
     .br_out  (br_out),
     .nbr_in  (nbr_in)
   );
 
   // DAC register row
   fpi_dac_row u_dac_row (
-    .clk_core       (clk_core),
+    .clk_core       (clk_core_tree),
     .rst_core_sync_n(rst_core_sync_n),
     .phase          (phase),
     .dac_out        (dac_out),
