@@ -391,7 +391,7 @@ Total (plan)                                               17
 =========================================================  ============
 
 The count is the plan's and leaves 5 cycles under the bound. The testbench measures
-17 cycles (``FIGURE read_to_dac_cycles``, run bench-1). The
+17 cycles (``FIGURE max_read_to_dac_cycles``, run bench-1; the delay is fixed, and every checked sample is aligned to it). The
 sustained workload prints ``FIGURE dac_samples_per_cycle``, which is 8 at full rate.
 
 Lane boundary budgets

@@ -186,7 +186,7 @@ Figures
 ==============================  ========  ==================================================
 Figure                          Value     Run
 ==============================  ========  ==================================================
-``read_to_dac_cycles``          17        every run
+``max_read_to_dac_cycles``      17        every run
 ``dac_samples_per_cycle``       8.00      ``+test=workload +seed=1``
 ``workload_start_ns``           6920.2    ``+test=workload +seed=1``
 ``workload_end_ns``             14425.2   ``+test=workload +seed=1``

@@ -3365,7 +3365,7 @@ module peregrine_fpi_tb;
   task automatic finish_run();
     settle("end of run");
     if (dac_delay < 0) fail("the DAC output was never aligned to the buffer reads");
-    else $display("FIGURE read_to_dac_cycles %0d", dac_delay + 3);
+    else $display("FIGURE max_read_to_dac_cycles %0d", dac_delay + 3);
     note($sformatf("%0d DAC rows and %0d samples checked, %0d buffer reads, %0d frames committed, %0d transfers",
                    launches_checked, samples_checked, reads_total, frames_total, transfers_done));
     show_counter_events();
