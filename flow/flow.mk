@@ -23,8 +23,8 @@ TOP_WORK := $(FLOW_BUILD)/peregrine_fpi
 TOP_RESULTS := $(TOP_WORK)/results/asap7/peregrine_fpi/base
 TOP_ORFS = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK)
 
-.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-views
-.PHONY: top-synth top-floorplan top-place
+.PHONY: lane-synth lane-floorplan lane-global-place lane-place lane-cts lane-route lane-final lane-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
 .PHONY: ci-lane-place ci-top-place check-floorplan check-floorplan-lane check-floorplan-top
 .PHONY: lane-restart-% lane-redo-% top-restart-% top-redo-%
 
@@ -44,6 +44,12 @@ lane-place:
 lane-cts:
 	$(LANE_ORFS) cts
 
+lane-route:
+	$(LANE_ORFS) route
+
+lane-final:
+	$(LANE_ORFS) finish
+
 # Rerun from a stage that changed: lane-restart-floorplan clears a whole
 # stage, lane-redo-3_4_place_resized one step; later steps follow by date
 lane-restart-%:
@@ -56,8 +62,9 @@ lane-redo-%:
 
 # Lane timing views and abstract, one session for each corner
 LANE_VIEWS := $(LANE_WORK)/views
-LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_RESULTS)/4_cts.odb),4_cts,3_place)
-LANE_VIEW_TREE = $(if $(filter 4_cts,$(LANE_VIEW_STAGE)),1,0)
+LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(LANE_RESULTS)/4_cts.odb),4_cts,3_place))
+LANE_VIEW_TREE = $(if $(filter 4_cts 6_final,$(LANE_VIEW_STAGE)),1,0)
+LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef)
 
 lane-views:
 	mkdir -p $(LANE_VIEWS)
@@ -65,6 +72,7 @@ lane-views:
 	  env FLOW_HOME=$(FLOW_HOME) WRITE_VIEWS=1 SIGNOFF_MODE=func FLOW_SCAN_FREE=1 \
 	    VIEW_CORNER=$${corner%%:*} VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb \
 	    VIEW_SDC=$(FLOW_ROOT)/constraints/fpi_lane.sdc VIEW_CLOCK_TREE_BUILT=$(LANE_VIEW_TREE) \
+	    VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	    VIEW_LIB=$(LANE_VIEWS)/fpi_lane_$${corner##*:}.lib \
 	    $$( [ $${corner%%:*} = SS ] && echo VIEW_LEF=$(LANE_VIEWS)/fpi_lane.lef ) \
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/write_views.tcl \
@@ -76,7 +84,7 @@ lane-views:
 $(LANE_VIEWS)/fpi_lane.lef:
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk lane-place lane-views
 
-top-synth top-floorplan top-place ci-top-place: $(LANE_VIEWS)/fpi_lane.lef
+top-synth top-floorplan top-place top-cts top-route top-final ci-top-place: $(LANE_VIEWS)/fpi_lane.lef
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -86,6 +94,15 @@ top-floorplan:
 
 top-place:
 	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
 
 top-restart-%:
 	$(TOP_ORFS) clean_$*
@@ -112,9 +129,9 @@ ci-top-place:
 	  $(FLOW_ROOT)/flow/scripts/ci_checks.sh
 
 # Floorplan and scan plan
-# Chains are stitched in a later step of the flow; until then the check lists
-# the chain checks that it could not make, and only those may stay unmade.
-CHECK_ALLOW_UNCHECKED ?= chains
+# Chains are stitched after global placement. CHECK_ALLOW_UNCHECKED can name
+# checks that may stay unmade on an earlier database; they are still listed.
+CHECK_ALLOW_UNCHECKED ?=
 check_floorplan = env CHECK_LEVEL=$(1) CHECK_CONFIG=$(2) CHECK_ALLOW_UNCHECKED='$(CHECK_ALLOW_UNCHECKED)' \
   CHECK_FLOORPLAN_ODB=$(3)/2_1_floorplan.odb \
   CHECK_ODB=$(firstword $(wildcard $(3)/3_5_place_dp.odb) $(3)/3_3_place_gp.odb) \

@@ -27,8 +27,8 @@ run() {
 
 # Functional checks and the flow side by side
 start model_tests make model-test
-start top_function signoff run signoff/peregrine_fpi.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_top"
-start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,mutants -j 3 --out "$out/signoff_lane"
+start top_function signoff run signoff/peregrine_fpi.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_top"
+start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_lane"
 start lane_place make ci-lane-place
 wait "${pids[-1]}"
 

@@ -57,6 +57,9 @@ export TOP_SUPPLY_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.66
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core {0 1 2 3}
+export SCAN_BAND = 5.4
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export VT_RECOVER_MARGIN = 60
 
@@ -65,3 +68,4 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = peregrine_fpi
 export PLATFORM = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 LANE_VIEWS ?= $(PROJECT_ROOT)/build/flow/fpi_lane/views
 
 # Sources; the lane and the SRAM are black boxes, read from their views
@@ -53,6 +53,7 @@ export SOUTH_STRIP = 15.0
 export TOP_STRIP_MIN = 48.0
 export TOP_PIN_LAYER = M5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
+export KEEP_CELLS = u_clock_reset.u_bypass_delay.* u_clock_reset.*_out.u_cell u_clock_reset.*_mux.*
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export SCAN_EXCLUDE = *stage1_q* *stage2_q*
@@ -74,12 +75,15 @@ export TOP_SUPPLY_LAYER = M7
 export PLACE_DENSITY = 0.62
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_free_ports.tcl
 export CASE_FREE_PORTS = test_mode
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = core {32 33 34 35} pcs {36 37 38} ctrl {39}
+export SCAN_BAND = 20.0
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export VT_RECOVER_MARGIN = 60
 
 # Clock tree and repair
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -9,6 +9,23 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# Keep the clock unit's own cells
+# The flow removes buffers ahead of placement, which would take out the delay
+# line that matches the divided clocks' start, and resizing would detune it.
+set kept 0
+foreach inst [$block getInsts] {
+  foreach pattern $::env(KEEP_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+}
+if {$kept < 11} {
+  error "top_outline: only $kept clock unit cells match KEEP_CELLS"
+}
+puts "Clock unit cells kept: $kept"
+
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }

@@ -20,7 +20,12 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Read the constraints, with the tree if it is built
 set ::clock_tree_built $::env(VIEW_CLOCK_TREE_BUILT)
 read_sdc $::env(VIEW_SDC)
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+  report_parasitic_annotation
+} else {
+  estimate_parasitics -placement
+}
 
 # Write the view; the model includes the clock source latency
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,60 @@
+# Top timing repair after the clock tree
+
+# Hang each SRAM clock pin on the nearest leaf of its clock's register tree
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin root_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$inst getLocation] sram_x sram_y
+  set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
+  set pin_x [expr {$sram_x + [$pin_box xMin]}]
+  set pin_y [expr {$sram_y + [$pin_box yMin]}]
+
+  # Walk the tree below the original net and keep the nearest leaf net
+  set best ""
+  set best_distance 0
+  set nets [list [$block findNet $root_name]]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [$net getName] in $seen} {
+      continue
+    }
+    lappend seen [$net getName]
+    set flops 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      set master [[$load_inst getMaster] getName]
+      if {[string match SDFH* $master] || [string match DFF* $master]} {
+        incr flops
+      } elseif {[regexp {^(BUF|CLKBUF|INV)} $master]} {
+        lappend nets [[$load_inst findITerm Y] getNet]
+      }
+    }
+    if {$flops == 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "top_post_cts: no register leaf below $root_name for $inst_name/$pin"
+  }
+  $iterm connect $best
+  puts [format "SRAM clock pin %s/%s on %s, %.1f um from its driver" $inst_name $pin [$best getName] \
+    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+source $::env(FLOW_SCRIPTS)/post_cts.tcl

@@ -1,0 +1,24 @@
+# Top clock tree set-up
+
+source $::env(FLOW_SCRIPTS)/pre_cts.tcl
+
+# Take the SRAM clock pins off the tree builder's macro tree
+# The builder would put the twelve SRAMs and eight lanes on one macro tree and
+# clock the SRAMs well ahead of their registers. Their pins are hung on the
+# register tree of their own clock once it is built.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+    continue
+  }
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "top_pre_cts: [$inst getName]/$pin is not connected"
+    }
+    lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
