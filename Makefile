@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: all ci test cases model-test bench bench-lane mutants mutants-lane
-.PHONY: signoff-early-lane signoff-early-top lock
+.PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization
 
 all: bench
 
@@ -46,3 +46,23 @@ signoff-early-lane:
 
 signoff-early-top:
 	$(SIGNOFF) run signoff/peregrine_fpi.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early-top
+
+# Every level to GDS, the sign-off command and the own checks
+signoff:
+	scripts/signoff.sh
+
+# Utilization and SLVT share of one level's final layout
+UTIL_LEVEL ?= fpi_lane
+utilization:
+	env UTIL_LEVEL=$(UTIL_LEVEL) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
+
+# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+HANDOFF := build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/fpi_lane $(HANDOFF)/peregrine_fpi
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
+	  $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/fpi_lane.lef $(LANE_VIEWS)/fpi_lane_*.lib \
+	  constraints/fpi_lane.sdc $(HANDOFF)/fpi_lane/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
+	  $(TOP_RESULTS)/6_final.sdc constraints/peregrine_fpi.sdc $(HANDOFF)/peregrine_fpi/
+	ls -l $(HANDOFF)/*

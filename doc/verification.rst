@@ -196,6 +196,49 @@ The workload figures bound the window over which its activity stands for normal 
 All eleven runs take about 10 s together on Verilator, one after another, and up to 15 s on a
 busy machine.
 
+Scan shift and four-state runs
+------------------------------
+
+``scripts/scan_shift.py`` traces every chain of a netlist from ``scan_in`` to ``scan_out``
+through SI and QN, lockup latches, buffers and inverters, and at the top through each
+lane's chain. It fails on a broken or forked chain, a chain that ends on another port, a
+chain count other than 4 (lane) or 40 (top), a scan flop that is on no chain, a plain flop
+that is not a synchronizer stage, and a top chain on another clock than its family. It
+then shifts a random pattern of twice the longest chain plus 64 bits through all chains at
+once in Icarus at 5 ns, and each ``scan_out`` must return its input after exactly its
+length, inverted by the traced parity, with no X or Z once the chain is full.
+
+.. code-block:: sh
+
+   scripts/scan_shift.py LANE.v --out build/scan-sim/lane
+   scripts/scan_shift.py TOP.v --lane LANE.v --out build/scan-sim/top
+
+The cell models are generated from the kit's RVT files under all three threshold names,
+with 20 ps on flop and latch outputs to avoid zero-delay races behind clock buffers.
+
+``scripts/four_state.py rtl`` (or ``gates`` with the final netlists) runs
+``tb/four_state_tb.sv``. Every register starts unknown and every input is held at a
+known value. The three resets are held for the specification's 40 ns and released. After
+100 ns of settling, ``dac_sync``, ``ctrl_ack`` and ``ctrl_rdata`` must be known in every
+cycle for 3 us, which includes a read of every register. The time at which ``dac_data``
+becomes fully known is printed and not judged.
+
+=================================  ==========================================  ==========
+Run (netlist)                      Result                                      Time
+=================================  ==========================================  ==========
+Scan, lane (placed, 3_5_place_dp)  4 chains of 420, 420, 420, 418 flops, pass  77 s
+Scan, top (trial stitch, placed)   40 chains, longest 420, pass                20 min
+Four-state, RTL                    no unknown control output, pass             10 s
+Four-state, gates (trial)          no unknown control output, pass             4 min
+=================================  ==========================================  ==========
+
+The top's scan and gate runs above used a stitch of the top's earlier placement made
+with the flow's stitch script outside the flow. Neither script has run on a netlist with
+a clock tree yet. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
+Gray-step assertions fire falsely in these runs. The runner lists those messages and
+fails on any other. In the RTL run an ``if`` on an unknown condition takes its else
+branch, so some unknowns can be hidden there; the gate run does not have that gap.
+
 Review findings
 ---------------
 

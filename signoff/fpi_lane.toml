@@ -48,3 +48,8 @@ reason = "scan flops and chains are added by the flow after synthesis"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fpi_sram_probe_pkg.sv", "sim/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) between chain links of the half or quarter clock and the core clock, added by the scan stitch"

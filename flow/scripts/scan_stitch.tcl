@@ -171,5 +171,19 @@ foreach {family chains} $::env(SCAN_CHAINS) {
     puts "Scan chain $chain: [llength $links] flops, $chain_lockups lockup latches, $family family"
   }
 }
+
+# Connect the supplies of new and kept cells
+# global_connect skips cells marked do-not-touch, such as the clock unit's
+# delay line, so the mark is lifted around it.
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 puts "Scan stitch: $lockups lockup latches"

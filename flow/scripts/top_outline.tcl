@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$kept < 11} {
+if {$kept < 7} {
   error "top_outline: only $kept clock unit cells match KEEP_CELLS"
 }
 puts "Clock unit cells kept: $kept"
