@@ -51,10 +51,9 @@ signoff-early-top:
 signoff:
 	scripts/signoff.sh
 
-# Utilization and SLVT share of one level's final layout
-UTIL_LEVEL ?= fpi_lane
+# Utilization and SLVT share of both levels' final layouts
 utilization:
-	env UTIL_LEVEL=$(UTIL_LEVEL) $(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
+	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
 
 # Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
 HANDOFF := build/handoff

@@ -239,6 +239,51 @@ Gray-step assertions fire falsely in these runs. The runner lists those messages
 fails on any other. In the RTL run an ``if`` on an unknown condition takes its else
 branch, so some unknowns can be hidden there; the gate run does not have that gap.
 
+Flat timing and clock figures
+-----------------------------
+
+The sign-off command times each level alone, with the lane as its Liberty view at the
+top. ``scripts/flat_timing.tcl`` times the routed hierarchy flat in OpenSTA. It links the
+lane's and the top's final netlists from sign-off, reads the top's SPEF and one copy of
+the lane's SPEF under each of ``u_lane_0`` to ``u_lane_7``, and reads
+``constraints/peregrine_fpi.sdc`` with the clock tree built. Cells and nets carry 5%
+derates, and the SRAM, which has a typical view only, carries 10%. You run one mode at
+one corner in each session:
+
+.. code-block:: sh
+
+   SIGNOFF_MODE=func FLAT_CORNER=SS sta -no_init -exit scripts/flat_timing.tcl
+
+``python3 scripts/clock_figures.py --run`` runs the four sessions one after another and
+then judges the clock figures. It writes them to ``build/flat_timing/clock_figures.json``.
+
+=================================================  =============================  ==========
+Figure                                             Registers                      Limit (ps)
+=================================================  =============================  ==========
+Insertion, ``clk_core``                            lane flops                     595
+Insertion, ``clk_half``                            lane flops                     714
+Insertion, ``clk_quarter``                         top flops, and with the SRAM   714
+                                                   read clocks
+Skew within each clock                             the same sets                  100
+Launch minus capture arrival, for each pair        every crossing register pair   100
+among ``clk_core``, ``clk_half``, ``clk_quarter``
+=================================================  =============================  ==========
+
+A session fails on a missing input, an unlinked instance, a loaded net without
+parasitics, a missing report or negative slack. The figures script fails on a figure over
+its limit, on a clock or a pair of clocks with no register, and on a missing report. In
+shift mode the paths across the lane boundaries are the worst paths to the registers that
+the lanes' data ports reach, because a search through the lane pins did not end in that
+mode. Skew uses the late arrival at both ends, so OCV is not counted as skew, and the
+plan's split of each limit between the top and the lane is not measured separately.
+
+``scripts/utilization.tcl`` (openroad) reads each level's final database. It reports the
+utilization against the starting figure plus 10 points, the channels between lanes
+against 12 um, and the SLVT share of standard cells at each level and for the whole
+design against 35%. Taps, fill, decaps and endcaps are left out, and macros count in the
+area only. The constraints set no limit on clock-path slew, so no clock slew script is
+needed. No routed hierarchy has been timed yet, so no figures are given here.
+
 Review findings
 ---------------
 

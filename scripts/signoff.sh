@@ -34,8 +34,7 @@ step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs"
 
 # Own checks: flat timing and clock figures, utilization, scan and four-state runs
 step flat_timing python3 scripts/clock_figures.py --run
-step utilization_lane env UTIL_LEVEL=fpi_lane make utilization
-step utilization_top env UTIL_LEVEL=peregrine_fpi make utilization
+step utilization make utilization
 step scan_lane python3 scripts/scan_shift.py build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-lane
 step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi/layout/final.v \
     --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top
