@@ -69,3 +69,23 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `lane-cts-1 <lane-cts-1.rst>`_
+     - fpi_lane
+     - cb85f56
+     - clock tree and repair
+     - −15.0
+     - −255.2
+     - −40.5
+     - .
+     - .
+     - 19,143 cells, 46.2 x 106.1 um die
+   * - `ci-2 <ci-2.rst>`_
+     - both
+     - 59f005e
+     - CI from a clean clone, with coverage
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .

@@ -16,46 +16,58 @@ east end.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size with TAPS = 14,
-the testbench passes, and CI runs the functional checks, the lane flow through
-placement and the early checks. Clock trees, routing, GDS and the whole sign-off run
-are the next stage. Figures below come from commit 3ecc028 (bench) and 7556c83
-(layout), each named with its run in `runs/`.
+The design is **not signed off**. Both levels are at full size with TAPS = 14 and the
+testbench passes. The lane has scan chains, clock trees and timing repair (run
+lane-cts-1) and is being routed; the top is being placed again on the lane's new views.
+No level has a routed database, a GDS or a whole sign-off run yet. Figures below come
+from commit 8b1ac22 (bench and coverage), cb85f56 (lane) and 7556c83 (top placement),
+each named with its run in `runs/`.
+
+**RTL freeze** is declared at commit 8b1ac22. The last two RTL changes each answer a
+run: the lane's resets are registered at their pins (lane-place-1, −18.6 ps on
+`rst_half_n` to `coef_we_q`), and the core tree starts behind the same delay line and mux
+cell as the divided clocks (the plan's clock section, findings R4 and R6). CI runs
+coverage from this commit on. A later RTL change needs a reason from a report, a review
+or a failing test.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | DAC samples per core cycle | 8 | 8.00 | bench-1 |
 | Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1 |
-| Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,434 with the flow's synthesis) | lane-synthesis-1 |
+| Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,475 with the flow's synthesis) | lane-synthesis-1 |
 | Starting utilization, lane | 58% | 57.9% | lane-place-1 |
 | Starting utilization, top | 52% | 51.9% | top-place-1 |
 | Channels between lanes | at most 12 um | 10 um | top-place-1 |
 | Outline | about 3:1, long side south | 486.5 x 178.5 um (2.73:1) | top-place-1 |
-| SLVT share | at most 35% | 0.3% lane, 0.4% top (placed) | lane-place-1, top-place-1 |
-| Placed setup at SS, lane | within 5% of the period (−44 ps) | WNS −18.6 ps | lane-place-1 |
-| Placed setup at SS, top | within 5% of the period (−44 ps) | WNS 0.0 ps | top-place-1 |
+| SLVT share | at most 35% | 0.3% lane, 0.4% top (placed) | lane-cts-1, top-place-1 |
+| Setup at SS, lane | 0 | WNS −15.0 ps after the tree (placement parasitics) | lane-cts-1 |
+| Hold at FF, lane | 0 | −40.5 ps after the tree | lane-cts-1 |
+| Placed setup at SS, top | 0 | WNS 0.0 ps (ideal clocks) | top-place-1 |
 | Timing exceptions among core, half, quarter | none | none | ci-1 (sign-off early checks) |
-| Skew within a clock at lane flops | 100 ps | not measured yet (no clock tree) | open |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | not measured yet | open |
-| Core against divided clocks at crossing pairs | 100 ps | not measured yet | open |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | not measured yet | open |
-| Coverage | 90% of lines and branches | 100%, 100% | bench-1 |
+| Skew within a clock at lane flops | 100 ps | lane's own tree: 51.2 ps core, 60.9 ps half (SS); top's part not built | lane-cts-1 |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | lane's own tree: 224.8 ps core, 296.9 ps half (SS); top's part not built | lane-cts-1 |
+| Core against divided clocks at crossing pairs | 100 ps | not measured yet (no top tree) | open |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane estimate 1.63% VDD, 1.73% VSS (OpenROAD, placed, 41 mW) | lane-cts-1 |
+| Coverage | 90% of lines and branches | passes in CI from the freeze commit | ci-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
 Open:
-- Scan chain stitching with lockup latches, clock trees, routing, GDS, and the lane's
-  views from the routed lane (the top was placed on views from the lane's first clock
-  tree trial), then the whole sign-off run at both levels and `make signoff`.
-- The project's own scripts: flat timing, insertion and skew, utilization, scan shift
-  and four-state simulation.
-- The lane's reset inputs reach the north edge unregistered. They are its worst placed
-  path (−18.6 ps) and miss by 72 ps after a first clock tree, so they must be
-  registered at the pins (lane-place-1).
-- OpenROAD's own estimate of the lane's static drop, with default activity, is 2.9%
-  on VDD and 3.6% on VSS against the lane's 2.0% share, so the lane's grid needs more
-  metal. Sign-off's ir check has not run yet.
-- The floorplan and scan check cannot judge the chains until they are stitched, and
-  says so on every run.
+- Routing, GDS and the lane's views from the routed lane, then the top's clock tree,
+  routing and GDS, and the whole sign-off run at both levels (`make signoff`). The
+  top's first placement with the kept clock-unit cells stopped in resizing and is being
+  run again.
+- The lane's port registers are clocked 14 to 35 ps after the mean arrival that the port
+  budgets count from, which leaves hold misses at FF on the inputs (−40.5 ps) and setup
+  misses at SS on `br_out` (−15.0 ps) (lane-cts-1). The tree must clock them at or a
+  little before the mean arrival.
+- The lane's insertion delays (224.8 ps core, 296.9 ps half at SS) are over the plan's
+  lane share of 180 ps, and its skews over the plan's 50 ps share.
+- The top's balanced trees between lanes 3 and 4 (R4) are not built yet; the top
+  uses the flow's tree builder, with the SRAM clock pins hung on the register tree.
+- The flat timing, clock figure, utilization, scan shift and four-state scripts have
+  run only on stand-ins (placement parasitics, a trial stitch of the top). None has
+  run on a routed hierarchy.
+- `signoff/pending` does not exist yet: no whole sign-off run has been made to list.
 
 ## Tools
 
@@ -67,7 +79,7 @@ Python 3 with pytest (`.ci/run` installs pytest if it is missing).
 ## Use
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the model's
-tests, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow
+tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow
 through global placement with its gates (unconstrained endpoints, constraints that
 match nothing, illegal macros, unconnected supplies), `signoff run --early` on the
 placed lane and on the top's netlist, and the floorplan and scan check, and ends with
@@ -78,9 +90,20 @@ a count of passed and failed steps.
 | `make bench`, `make bench-lane` | the testbench under the sign-off command |
 | `make mutants`, `make mutants-lane` | mutant runs |
 | `make cases` | test inputs in `tests/cases/` from the reference model |
-| `make lane-place`, `make lane-views` | lane through placement, and its LEF and Liberty |
-| `make top-place` | the top through placement on the lane's views |
+| `make lane-place`, `make lane-cts`, `make lane-final` | the lane through placement, the clock tree, or to GDS |
+| `make lane-views` | the lane's LEF, and its Liberty for each corner in a session of its own |
+| `make top-place`, `make top-cts`, `make top-final` | the top on the lane's views |
+| `make signoff` | every level to GDS, the sign-off command at each level, and the own checks below |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
+| `make utilization` | utilization, channels and SLVT share of both final layouts |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan and scan plan check |
+
+The own checks that `make signoff` runs after the sign-off command are
+`scripts/clock_figures.py --run` (flat timing of the hierarchy in both modes at SS and
+FF, with insertion delay and skew at lane flops and at crossing pairs),
+`scripts/utilization.tcl`, `scripts/scan_shift.py` at both levels and
+`scripts/four_state.py` on the RTL and on the final netlists. `doc/verification.rst`
+describes each.
 
 ## Layout of the repository
 
@@ -94,5 +117,5 @@ a count of passed and failed steps.
 | `constraints/` | SDC for each level, modes func and shift |
 | `flow/` | ORFS settings and the project's Tcl and Python hooks |
 | `signoff/`, `designs/` | sign-off configurations, locked limits and design descriptions |
-| `scripts/` | CI steps and the floorplan and scan check |
+| `scripts/` | CI steps, `make signoff`, the floorplan and scan check, and the own timing, scan and four-state checks |
 | `runs/` | table of runs and their records |
