@@ -89,3 +89,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `lane-route-1 <lane-route-1.rst>`_
+     - fpi_lane
+     - cb85f56
+     - routed, filled, GDS
+     - −13.0
+     - −26.0
+     - −32.6
+     - 0
+     - 0
+     - 46.2 x 106.1 um die

@@ -2,6 +2,9 @@
 include = "signoff/fpi_lane.limits.toml"
 design = "designs/fpi_lane.json"
 
+# The half clock is divided from the core clock at the top, so the two keep a fixed phase
+related_clocks = [["clk_core", "clk_half"]]
+
 [files]
 synth = "build/flow/fpi_lane/results/asap7/fpi_lane/base/1_2_yosys.v"
 odb = "build/flow/fpi_lane/results/asap7/fpi_lane/base/6_final.odb"
@@ -53,3 +56,8 @@ model = ["sim/fpi_sram_probe_pkg.sv", "sim/fakeregfile_128x64.sv"]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (DLLx1) between chain links of the half or quarter clock and the core clock, added by the scan stitch"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane has no clock mux or reset bypass of its own; its clocks and resets are switched at the top, and the port keeps the lane's test ports the same as the plan's"

@@ -57,4 +57,9 @@ foreach entry $::sram_clock_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Keep the clock-unit cells again through repair
+foreach name $::kept_clock_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+
 source $::env(FLOW_SCRIPTS)/post_cts.tcl

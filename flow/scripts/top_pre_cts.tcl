@@ -2,6 +2,18 @@
 
 source $::env(FLOW_SCRIPTS)/pre_cts.tcl
 
+# Free the kept clock-unit cells for the tree builder
+# The mark kept them through buffer removal in placement. The builder must
+# reconnect the first delay stage to its tree, and the mark is set again after
+# the tree is built.
+set ::kept_clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend ::kept_clock_cells [$inst getName]
+    $inst setDoNotTouch 0
+  }
+}
+
 # Take the SRAM clock pins off the tree builder's macro tree
 # The builder would put the twelve SRAMs and eight lanes on one macro tree and
 # clock the SRAMs well ahead of their registers. Their pins are hung on the

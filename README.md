@@ -12,16 +12,18 @@ hardened lane partition `fpi_lane`.
 
 The top after detailed placement (run top-place-1): eight lanes west to east, the SRAM
 row in the top strip, the DAC register row in the south strip, the PCS input at the
-east end.
+east end. The routed lane is pictured in `runs/lane-route-1.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are at full size with TAPS = 14 and the
-testbench passes. The lane has scan chains, clock trees and timing repair (run
-lane-cts-1) and is being routed; the top is being placed again on the lane's new views.
-No level has a routed database, a GDS or a whole sign-off run yet. Figures below come
-from commit 8b1ac22 (bench and coverage), cb85f56 (lane) and 7556c83 (top placement),
-each named with its run in `runs/`.
+testbench passes. The lane is routed to GDS with scan chains and clock trees, and no
+router violation (run lane-route-1); its first whole sign-off run was started on that
+database and is recorded there as far as it went. The top is placed with its chains
+and is in its first clock-tree run; it has no routed database, GDS or sign-off run yet.
+Figures below come from commit 8b1ac22 (bench and coverage), cb85f56 (lane) and
+7556c83 (top placement), each named with its run in `runs/`. Open items stand in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit 8b1ac22. The last two RTL changes each answer a
 run: the lane's resets are registered at their pins (lane-place-1, −18.6 ps on
@@ -40,34 +42,37 @@ or a failing test.
 | Channels between lanes | at most 12 um | 10 um | top-place-1 |
 | Outline | about 3:1, long side south | 486.5 x 178.5 um (2.73:1) | top-place-1 |
 | SLVT share | at most 35% | 0.3% lane, 0.4% top (placed) | lane-cts-1, top-place-1 |
-| Setup at SS, lane | 0 | WNS −15.0 ps after the tree (placement parasitics) | lane-cts-1 |
-| Hold at FF, lane | 0 | −40.5 ps after the tree | lane-cts-1 |
+| Setup at SS, lane | 0 | WNS −13.0 ps routed, extracted | lane-route-1 |
+| Hold at FF, lane | 0 | −32.6 ps routed, extracted (−33.7 ps at SS) | lane-route-1 |
+| Router violations, lane | 0 | 0 | lane-route-1 |
 | Placed setup at SS, top | 0 | WNS 0.0 ps (ideal clocks) | top-place-1 |
 | Timing exceptions among core, half, quarter | none | none | ci-1 (sign-off early checks) |
-| Skew within a clock at lane flops | 100 ps | lane's own tree: 51.2 ps core, 60.9 ps half (SS); top's part not built | lane-cts-1 |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | lane's own tree: 224.8 ps core, 296.9 ps half (SS); top's part not built | lane-cts-1 |
+| Skew within a clock at lane flops | 100 ps | lane's own tree: 35.2 ps core, 60.0 ps half (SS, routed); top's part not built | lane-route-1 |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | lane's own tree: 191.2 ps core, 268.9 ps half (SS, routed); top's part not built | lane-route-1 |
 | Core against divided clocks at crossing pairs | 100 ps | not measured yet (no top tree) | open |
 | Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane estimate 1.63% VDD, 1.73% VSS (OpenROAD, placed, 41 mW) | lane-cts-1 |
 | Coverage | 90% of lines and branches | passes in CI from the freeze commit | ci-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
 Open:
-- Routing, GDS and the lane's views from the routed lane, then the top's clock tree,
-  routing and GDS, and the whole sign-off run at both levels (`make signoff`). The
-  top's first placement with the kept clock-unit cells stopped in resizing and is being
-  run again.
-- The lane's port registers are clocked 14 to 35 ps after the mean arrival that the port
-  budgets count from, which leaves hold misses at FF on the inputs (−40.5 ps) and setup
-  misses at SS on `br_out` (−15.0 ps) (lane-cts-1). The tree must clock them at or a
-  little before the mean arrival.
-- The lane's insertion delays (224.8 ps core, 296.9 ps half at SS) are over the plan's
-  lane share of 180 ps, and its skews over the plan's 50 ps share.
+- The lane's views from the routed lane, then the top's clock tree, routing and GDS,
+  and a whole sign-off run at both levels (`make signoff`). The top's first clock-tree
+  run stopped (ODB-0370: the tree builder may not reconnect a do-not-touch delay stage);
+  the mark is now lifted for the tree builder and set again for repair.
+- The lane's port registers are clocked off the mean arrival that the port budgets
+  count from, which leaves hold misses on the inputs (−32.6 ps at FF, −33.7 ps at SS)
+  and a setup miss on `coef_we_q` (−13.0 ps at SS) after routing (lane-route-1). The
+  tree must clock them at the mean arrival.
+- The lane's insertion delays (191.2 ps core, 268.9 ps half at SS) are over the plan's
+  lane share of 180 ps, and its half-clock skew (60.0 ps) over the plan's 50 ps share.
+- The lane's first sign-off run failed structure (unread `test_mode`) and crossings
+  (core and half not declared related); the configuration now allows the first with its
+  reason and declares the pair related, and the run is to be repeated.
 - The top's balanced trees between lanes 3 and 4 (R4) are not built yet; the top
   uses the flow's tree builder, with the SRAM clock pins hung on the register tree.
 - The flat timing, clock figure, utilization, scan shift and four-state scripts have
   run only on stand-ins (placement parasitics, a trial stitch of the top). None has
   run on a routed hierarchy.
-- `signoff/pending` does not exist yet: no whole sign-off run has been made to list.
 
 ## Tools
 
