@@ -99,3 +99,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 46.2 x 106.1 um die
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - peregrine_fpi
+     - f2e852c
+     - clock tree and repair (flow's tree builder)
+     - −1,333.7
+     - −29,326
+     - −604.2 (SS)
+     - .
+     - .
+     - 486.5 x 178.5 um die

@@ -58,3 +58,40 @@ few branch paths (``u_branch.tree1_q``, −3.0 ps) and ``br_out`` outputs (−1.
 
 Not done here: an ECO for the hold misses, which wait for the tree fix that lane-cts-1
 names, and the lane's views from this database for the top.
+
+Sign-off run
+------------
+
+``signoff run signoff/fpi_lane.toml -j 6`` was started on this database with the configuration of
+commit 721e791 (without ``related_clocks`` and without the ``test_mode`` entry). These checks had ended when this record was written; the rest
+(power, ir, drc, gatesim, clocks, sdc, constrained, exceptions, levels, goals, faults,
+record, coverage, mutants) were still running and have no result here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, design, lvs, rtl, routing, equiv, grid, bench, parasitics, corners
+     - pass
+   * - frozen, rebuilt, antenna, macros
+     - not applicable
+   * - structure
+     - fail: ``test_mode`` is an unread input; now allowed with its reason
+   * - crossings
+     - fail: 26,020 core and half pairs with no entry; the pair is now declared related
+   * - electrical
+     - fail: ``scan_out[0]`` to ``scan_out[2]`` have no port buffer
+   * - slack
+     - fail, 22 of 30 items
+
+The slack items, as the check printed them::
+
+   fail setup/func/SS: -0.014189 ns, coef_we to coef_we_q/D; 8 of 3359 endpoints miss
+   fail output_setup/func/SS: -0.000818 ns, u_branch.branch[14]/QN to br_out[14]; 4 of 34 endpoints miss
+   fail hold/func/SS: -0.032804 ns, rst_half_n to rst_half_q_n/D; 78 of 3359 endpoints miss
+   fail hold/func/FF: -0.030604 ns, rst_half_n to rst_half_q_n/D; 175 of 3359 endpoints miss
+
+The port buffers are missing because the stitch joins each ``scan_out`` port to the
+last flop's own output net, which also feeds logic, so the flow's port buffering leaves
+it. The stitch must put a buffer between the last flop and the port.

@@ -20,7 +20,9 @@ The design is **not signed off**. Both levels are at full size with TAPS = 14 an
 testbench passes. The lane is routed to GDS with scan chains and clock trees, and no
 router violation (run lane-route-1); its first whole sign-off run was started on that
 database and is recorded there as far as it went. The top is placed with its chains
-and is in its first clock-tree run; it has no routed database, GDS or sign-off run yet.
+and has the flow's clock trees (run top-cts-1), which miss badly: the lanes sit on a
+macro tree about 500 ps ahead of the top's registers. It has no routed database, GDS or
+sign-off run yet.
 Figures below come from commit 8b1ac22 (bench and coverage), cb85f56 (lane) and
 7556c83 (top placement), each named with its run in `runs/`. Open items stand in
 `signoff/pending`.
@@ -68,8 +70,11 @@ Open:
 - The lane's first sign-off run failed structure (unread `test_mode`) and crossings
   (core and half not declared related); the configuration now allows the first with its
   reason and declares the pair related, and the run is to be repeated.
-- The top's balanced trees between lanes 3 and 4 (R4) are not built yet; the top
-  uses the flow's tree builder, with the SRAM clock pins hung on the register tree.
+- The top's balanced trees between lanes 3 and 4 (R4) are not built yet. The flow's
+  tree builder, with the SRAM clock pins hung on the register tree, gave `clk_core`
+  arrivals from 583 to 1,095 ps and WNS −1,334 ps at SS (top-cts-1).
+- The lane's `scan_out[0]` to `scan_out[2]` have no port buffer (sign-off's electrical
+  check), because the stitch joins each port to the last flop's own net.
 - The flat timing, clock figure, utilization, scan shift and four-state scripts have
   run only on stand-ins (placement parasitics, a trial stitch of the top). None has
   run on a routed hierarchy.
