@@ -64,7 +64,7 @@ Sign-off run
 
 ``signoff run signoff/fpi_lane.toml -j 6`` was started on this database with the configuration of
 commit 721e791 (without ``related_clocks`` and without the ``test_mode`` entry). These checks had ended when this record was written; the rest
-(power, ir, drc, gatesim, exceptions, levels, goals, faults, record, coverage,
+(power, ir, drc, gatesim, levels, goals, faults, record, coverage,
 mutants) were still running and have no result here.
 
 .. list-table::
