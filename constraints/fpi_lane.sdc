@@ -79,14 +79,21 @@ set scan_inputs [lane_ports test_mode scan_en scan_in*]
 set scan_outputs [lane_ports scan_out*]
 
 # Port budgets
+# Every functional input is launched by a register at the top or in another
+# lane, whose clock-to-output is at least 26 ps at FF (SDFHx1 and DFFHQNx1 in
+# LVT, at the least slew and load). In func mode the lane counts on 20 ps of it
+# for hold; the top's own timing, on the lane's views, checks the rest of each
+# path. Shift mode keeps the default budgets, with no such credit.
 set core_clock [at_mean_arrival clk_core]
 set half_clock [at_mean_arrival clk_half]
 if {$mode eq "func"} {
+  set launch_min 20.0
   set lane_share 133.0
   set core_budget [expr {$core_period - $lane_share}]
   set half_budget [expr {$half_period - $lane_share}]
   set scan_budget [expr {0.4 * $core_period}]
 } else {
+  set launch_min 0.0
   set core_budget [expr {0.4 * $core_period}]
   set half_budget [expr {0.4 * $half_period}]
   set scan_budget [expr {0.4 * $core_period}]
@@ -94,13 +101,13 @@ if {$mode eq "func"} {
 
 # Core ports
 set_input_delay {*}$core_clock -max $core_budget $core_inputs
-set_input_delay {*}$core_clock -min 0.0 $core_inputs
+set_input_delay {*}$core_clock -min $launch_min $core_inputs
 set_output_delay {*}$core_clock -max $core_budget $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
 # Half ports
 set_input_delay {*}$half_clock -max $half_budget $half_inputs
-set_input_delay {*}$half_clock -min 0.0 $half_inputs
+set_input_delay {*}$half_clock -min $launch_min $half_inputs
 
 # Test and scan ports
 set_input_delay {*}$core_clock -max $scan_budget $scan_inputs

@@ -146,8 +146,20 @@ set skew_inputs [top_ports dac_skew_err*]
 set pcs_inputs [top_ports pcs_data* pcs_valid pcs_sof]
 set ctrl_inputs [top_ports ctrl_req ctrl_we ctrl_addr* ctrl_wdata*]
 set ctrl_outputs [top_ports ctrl_ack ctrl_rdata*]
-set test_inputs [top_ports test_mode scan_en scan_in*]
-set test_outputs [top_ports scan_out*]
+# Chains 0 to 35 shift on the core family's clock, 36 to 38 on clk_pcs and 39
+# on clk_ctrl, as the scan stitch cuts them; each chain's ports are timed
+# against its own clock.
+set test_inputs [top_ports test_mode scan_en]
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_scan_inputs {*}[top_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs {*}[top_ports "scan_out\[$chain\]"]
+}
+set pcs_scan_inputs [top_ports {scan_in[36]} {scan_in[37]} {scan_in[38]}]
+set pcs_scan_outputs [top_ports {scan_out[36]} {scan_out[37]} {scan_out[38]}]
+set ctrl_scan_inputs [top_ports {scan_in[39]}]
+set ctrl_scan_outputs [top_ports {scan_out[39]}]
 
 # Port budgets, from the mean clock arrival at the port registers
 set core_clock [at_mean_arrival clk_core]
@@ -167,6 +179,8 @@ if {$mode eq "func"} {
   set ctrl_budget [expr {0.4 * $ctrl_period}]
 }
 set test_budget [expr {0.4 * $core_period}]
+set pcs_test_budget [expr {0.4 * $pcs_period}]
+set ctrl_test_budget [expr {0.4 * $ctrl_period}]
 
 # DAC interface
 set_output_delay {*}$core_clock -max $dac_budget $dac_outputs
@@ -187,8 +201,18 @@ set_output_delay {*}$ctrl_clock -min 0.0 $ctrl_outputs
 # Test and scan ports
 set_input_delay {*}$core_clock -max $test_budget $test_inputs
 set_input_delay {*}$core_clock -min 0.0 $test_inputs
-set_output_delay {*}$core_clock -max $test_budget $test_outputs
-set_output_delay {*}$core_clock -min 0.0 $test_outputs
+set_input_delay {*}$core_clock -max $test_budget $core_scan_inputs
+set_input_delay {*}$core_clock -min 0.0 $core_scan_inputs
+set_output_delay {*}$core_clock -max $test_budget $core_scan_outputs
+set_output_delay {*}$core_clock -min 0.0 $core_scan_outputs
+set_input_delay {*}$pcs_clock -max $pcs_test_budget $pcs_scan_inputs
+set_input_delay {*}$pcs_clock -min 0.0 $pcs_scan_inputs
+set_output_delay {*}$pcs_clock -max $pcs_test_budget $pcs_scan_outputs
+set_output_delay {*}$pcs_clock -min 0.0 $pcs_scan_outputs
+set_input_delay {*}$ctrl_clock -max $ctrl_test_budget $ctrl_scan_inputs
+set_input_delay {*}$ctrl_clock -min 0.0 $ctrl_scan_inputs
+set_output_delay {*}$ctrl_clock -max $ctrl_test_budget $ctrl_scan_outputs
+set_output_delay {*}$ctrl_clock -min 0.0 $ctrl_scan_outputs
 
 # Reset pins
 set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [top_ports rst_core_n]

@@ -420,7 +420,21 @@ DAC register row to pin (355 ps outside)     887.8 - 355 - 25                   
 ===========================================  ===========================================  =========
 
 Port budgets count from the mean clock arrival at the port registers. Every other top
-port, and every port in shift mode, gets 40% of its period each way. Inputs are driven
+port, and every port in shift mode, gets 40% of its period each way.
+
+For hold, each functional lane input counts on 20 ps of its launching register's
+clock-to-output (-min 20 ps). Every such input is launched by a register at the top or
+in another lane, and the least clock-to-output of SDFHx1 or DFFHQNx1 in LVT at FF is
+26 ps. Without that credit the half ports have no window at all: the 133.2 ps share
+holds 40 ps of setup uncertainty, about 25 ps of setup time and 5% of derate on both
+the reference register's and the port register's arrival, about 25 ps on a 250 ps
+tree, while hold asks for 8 ps of uncertainty, the hold time and the same derate. The
+top's own timing, on the lane's views, checks each boundary path whole.
+
+After the lane's tree is built, ``flow/scripts/align_port_registers.tcl`` moves each
+input port register that is clocked more than 8 ps ahead of its target behind a buffer
+of its own leaf: the core ones to the mean arrival, the half ones to 12 ps after it,
+since their setup window is the narrower one. Inputs are driven
 by BUFx2_ASAP7_75t_R and outputs load 5 fF.
 
 Floorplan

@@ -74,10 +74,11 @@ lane-views:
 	    VIEW_SDC=$(FLOW_ROOT)/constraints/fpi_lane.sdc VIEW_CLOCK_TREE_BUILT=$(LANE_VIEW_TREE) \
 	    VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	    VIEW_LIB=$(LANE_VIEWS)/fpi_lane_$${corner##*:}.lib \
+	    $$( [ $(LANE_VIEW_TREE) = 1 ] && echo VIEW_LATENCY=$(LANE_VIEWS)/fpi_lane_$${corner##*:}.latency ) \
 	    $$( [ $${corner%%:*} = SS ] && echo VIEW_LEF=$(LANE_VIEWS)/fpi_lane.lef ) \
 	    $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/write_views.tcl \
 	    > $(LANE_VIEWS)/$${corner##*:}.log 2>&1 || { tail -5 $(LANE_VIEWS)/$${corner##*:}.log; exit 1; }; \
-	  grep "^Lane " $(LANE_VIEWS)/$${corner##*:}.log; \
+	  grep "^Lane" $(LANE_VIEWS)/$${corner##*:}.log; \
 	done
 
 # Top stages, on the lane's views

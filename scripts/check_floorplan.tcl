@@ -506,21 +506,53 @@ proc domain {flop} {
   return "unknown ($roots)"
 }
 
+# Clock of a flop within its family: the clock mux or divider output cell that
+# its clock pin traces back to (core, half, quarter), else the clock port
+proc clock_source {iterm {depth 0}} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth > 64} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match clk_* [$bterm getName]]} {
+      return [string map {clk_ ""} [$bterm getName]]
+    }
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {u_(core|half|quarter)_(mux|out)\.} [$inst getName] -> clock]} {
+      return $clock
+    }
+    foreach pin {A CLK} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        return [clock_source $input [expr {$depth + 1}]]
+      }
+    }
+  }
+  return ""
+}
+
 # Loads that a chain net reaches through buffers, inverters and lockup latches:
-# scan inputs of flops, scan_in pins of lanes, and scan_out ports
+# scan inputs of flops, scan_in pins of lanes, and scan_out ports. Each load
+# ends with 1 if its path passes a lockup latch.
 proc chain_loads {net} {
   set found {}
-  set nets [list $net]
+  set nets [list [list $net 0]]
   set seen {}
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net latched
     if {$net eq "NULL" || [$net getName] in $seen} {
       continue
     }
     lappend seen [$net getName]
     foreach bterm [$net getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
-        lappend found [list port [$bterm getName]]
+        lappend found [list port [$bterm getName] "" $latched]
       }
     }
     foreach load [$net getITerms] {
@@ -530,13 +562,14 @@ proc chain_loads {net} {
       set inst [$load getInst]
       set pin [[$load getMTerm] getName]
       if {$pin eq "SI"} {
-        lappend found [list flop $inst]
+        lappend found [list flop $inst "" $latched]
       } elseif {[[$inst getMaster] getType] eq "BLOCK" && [string match scan_in* $pin]} {
-        lappend found [list block $inst $pin]
+        lappend found [list block $inst $pin $latched]
       } elseif {[regexp {^(BUF|INV|HB|DLL)} [[$inst getMaster] getName]] && $pin in {A D}} {
+        set through [expr {$latched || [string match DLL* [[$inst getMaster] getName]]}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal]} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $through]
           }
         }
       }
@@ -545,25 +578,28 @@ proc chain_loads {net} {
   return $found
 }
 
-# Follow one chain from its scan_in port to a scan_out port
+# Follow one chain from its scan_in port to a scan_out port: the port reached,
+# the chain's flops and lanes, and for each whether a lockup latch leads to it
 proc trace_chain {block port} {
   set net [[$block findBTerm $port] getNet]
   set flops {}
+  set latches {}
   set previous ""
   while {[llength $flops] < 100000} {
     set loads [lsearch -all -inline -not -index 1 [chain_loads $net] $previous]
     set ends [lsearch -all -inline -index 0 $loads port]
     if {[llength $ends] > 0} {
-      return [list [lindex $ends 0 1] $flops]
+      return [list [lindex $ends 0 1] $flops $latches]
     }
     if {[llength $loads] != 1} {
-      return [list "" $flops]
+      return [list "" $flops $latches]
     }
-    lassign [lindex $loads 0] kind inst pin
+    lassign [lindex $loads 0] kind inst pin latched
     if {$inst in $flops} {
-      return [list "" $flops]
+      return [list "" $flops $latches]
     }
     lappend flops $inst
+    lappend latches $latched
     set previous $inst
     if {$kind eq "flop"} {
       set net [[$inst findITerm QN] getNet]
@@ -571,7 +607,7 @@ proc trace_chain {block port} {
       set net [[$inst findITerm [string map {scan_in scan_out} $pin]] getNet]
     }
   }
-  return [list "" $flops]
+  return [list "" $flops $latches]
 }
 
 # Chains
@@ -593,10 +629,12 @@ if {[llength $stitched] > 0} {
   set broken {}
   set mixed {}
   set sync_in_chain {}
+  set unlatched {}
+  set lockups 0
   set chained 0
   set blocks 0
   foreach port $stitched {
-    lassign [trace_chain $block $port] end flops
+    lassign [trace_chain $block $port] end flops latches
     if {$end eq ""} {
       lappend broken $port
       continue
@@ -629,6 +667,25 @@ if {[llength $stitched] > 0} {
     if {[dict size $domains] > 1} {
       lappend mixed "$port: [dict keys $domains]"
     }
+    # A link between flops of two clocks of the family passes a lockup latch
+    set previous_clock ""
+    foreach flop $flops latched $latches {
+      if {[[$flop getMaster] getType] eq "BLOCK"} {
+        set previous_clock ""
+        continue
+      }
+      set clock [clock_source [$flop findITerm CLK]]
+      if {$clock eq ""} {
+        lappend unlatched "[$flop getName] in $port (clock not traced)"
+      } elseif {$previous_clock ne "" && $clock ne $previous_clock} {
+        if {$latched} {
+          incr lockups
+        } else {
+          lappend unlatched "[$flop getName] in $port ($previous_clock to $clock)"
+        }
+      }
+      set previous_clock $clock
+    }
   }
   set planned [dict get $plan chains]
   if {[llength $broken] == 0 && $chain_count + [llength $unstitched] == $planned} {
@@ -640,6 +697,11 @@ if {[llength $stitched] > 0} {
     pass chains "no stitched chain mixes clk_pcs, clk_ctrl and the core family"
   } else {
     fail chains "chains that mix domains: $mixed"
+  }
+  if {[llength $unlatched] == 0} {
+    pass chains "every link between two clocks of a family passes a lockup latch ($lockups links)"
+  } else {
+    fail chains "links between clocks without a lockup latch: [lrange $unlatched 0 5]"
   }
   if {[llength $sync_in_chain] == 0} {
     pass chains "no synchronizer stage in a stitched chain"

@@ -5,7 +5,7 @@ export DESIGN_NICKNAME = fpi_lane
 export PLATFORM = asap7
 
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
-FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
 
 # Sources
 export VERILOG_FILES = $(PROJECT_ROOT)/rtl/fpi_pkg.sv \
@@ -60,6 +60,7 @@ export PLACE_DENSITY = 0.66
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core {0 1 2 3}
 export SCAN_BAND = 5.4
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export VT_RECOVER_MARGIN = 60
 
@@ -67,5 +68,19 @@ export VT_RECOVER_MARGIN = 60
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# Input port registers clocked more than 8 ps ahead of their target at SS are
+# moved behind a buffer of their leaf (align_port_registers.tcl): the core ones
+# to the mean, the half ones to 12 ps after it, since the half clock's 40 ps of
+# uncertainty leaves their setup window narrower than their hold window
+export PORT_ALIGN_CORNER = slow
+export PORT_ALIGN_BUFFER = BUFx4_ASAP7_75t_L
+export PORT_ALIGN_TARGETS = clk_core 0 clk_half 12
+export PORT_ALIGN_TOLERANCE = 8
+export PORT_ALIGN_ROUNDS = 3
+export PORT_ALIGN_SKIP = clk_core clk_half scan_en scan_in* scan_out* test_mode
+# Output port registers clocked more than 8 ps after 10 ps ahead of the mean
+# move one level up the tree: their 133 ps share holds the clock-to-output,
+# the port buffer, 25 ps of uncertainty and the derate
+export PORT_ALIGN_OUTPUT_TARGETS = clk_core -10
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

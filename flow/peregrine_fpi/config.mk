@@ -73,16 +73,42 @@ export TOP_SUPPLY_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_clock_unit.tcl
+export CLOCK_UNIT_FENCE_WIDTH = 12.0
+export CLOCK_UNIT_FENCE_HEIGHT = 2.7
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_free_ports.tcl
 export CASE_FREE_PORTS = test_mode
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = core {32 33 34 35} pcs {36 37 38} ctrl {39}
 export SCAN_BAND = 20.0
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export VT_RECOVER_MARGIN = 60
 
 # Clock tree and repair
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+# Scripted trunks (top_clock_tree.tcl): clock, its mux and its lane pin; the
+# trunk's height above the core's south edge; the cells of the upper and lower
+# levels. The builder makes the register branches and the asynchronous trees.
+export TOP_TREE_CLOCKS = clk_core u_clock_reset.u_core_mux.u_mux clk_core \
+                         clk_half u_clock_reset.u_half_mux.u_mux clk_half \
+                         clk_quarter u_clock_reset.u_quarter_mux.u_mux -
+export TOP_TREE_ROOT_Y = clk_core 5.0 clk_half 8.0 clk_quarter 11.0
+export TOP_TREE_BUFFERS = BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_TREE_FREE_CLOCKS = clk_pcs clk_ctrl
+export TOP_TREE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# Branch balancing (top_clock_balance.tcl): the lanes' mean flop latency below
+# their pins at SS and FF, as make lane-views records it, and the lane clock
+# that each top clock meets
+export TOP_TREE_CORNER = slow
+export TOP_TREE_REPORT_CORNERS = slow fast
+LANE_LATENCY_SLOW := $(shell cat $(LANE_VIEWS)/fpi_lane_slow.latency 2>/dev/null)
+LANE_LATENCY_FAST := $(shell cat $(LANE_VIEWS)/fpi_lane_fast.latency 2>/dev/null)
+export TOP_TREE_LANE_LATENCY = slow {$(LANE_LATENCY_SLOW)} fast {$(LANE_LATENCY_FAST)}
+export TOP_TREE_TARGETS = clk_core clk_core clk_half clk_half clk_quarter clk_core
+export TOP_TREE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export TOP_TREE_TOLERANCE = 14
+export TOP_TREE_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl

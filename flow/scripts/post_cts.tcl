@@ -3,6 +3,12 @@
 # Port budgets count from the built tree's mean arrival, so the constraints are
 # read again before repair. ORFS has dropped SDC_FILE by this stage.
 set ::clock_tree_built 1
+
+# Bring input port registers clocked ahead of the mean up to it
+if {[info exists ::env(PORT_ALIGN_CORNER)]} {
+  source $::env(FLOW_SCRIPTS)/align_port_registers.tcl
+}
+
 log_cmd read_sdc $::env(PROJECT_SDC)
 log_cmd estimate_parasitics -placement
 

@@ -6,6 +6,7 @@
 # flops are ordered by domain, then along a serpentine of SCAN_BAND um bands
 # from north to south, and cut into chains of equal length. A link from one
 # domain to another goes through a lockup latch on the launching flop's clock.
+# Each scan_out port is driven through a SCAN_PORT_BUFFER next to its pin.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
@@ -98,7 +99,8 @@ proc port_net {block name} {
   return $net
 }
 
-# Point a scan_out port at the chain's last net, dropping its tie-off
+# Drive a scan_out port from the chain's last net through a port buffer,
+# dropping its tie-off. The buffer stands inside the core next to the pin.
 proc drive_port {block name net} {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
@@ -120,7 +122,22 @@ proc drive_port {block name net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+  set index [regsub -all {[^0-9]} $name ""]
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  if {$master eq "NULL"} {
+    error "scan_stitch: no cell $::env(SCAN_PORT_BUFFER)"
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+  set pin_box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_buffer_${index}_y"]
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
 }
 
 # Stitch each family

@@ -1,5 +1,8 @@
 # Top timing repair after the clock tree
 
+# Delay the register branches of the scripted trunks to the lanes' flops
+source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
+
 # Hang each SRAM clock pin on the nearest leaf of its clock's register tree
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {

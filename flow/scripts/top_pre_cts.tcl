@@ -34,3 +34,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+
+# Build the trunks of the divided and core clocks by script, and leave the
+# builder their register branches and the asynchronous clocks
+source $::env(FLOW_SCRIPTS)/top_clock_tree.tcl

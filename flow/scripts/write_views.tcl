@@ -27,6 +27,21 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# Record the mean flop latency of each clock below the lane's pins, which the
+# top's tree balances its own registers to
+if {[info exists ::env(VIEW_LATENCY)]} {
+  set file [open $::env(VIEW_LATENCY) w]
+  foreach clock {clk_core clk_half} {
+    set latency [mean_clock_arrival $clock]
+    if {$latency <= 0.0} {
+      error "write_views: no clock tree latency for $clock"
+    }
+    puts $file [format "%s %.1f" $clock $latency]
+    puts [format "Lane latency: %s %.1f ps at %s" $clock $latency $corner]
+  }
+  close $file
+}
+
 # Write the view; the model includes the clock source latency
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fpi_lane_$corner $::env(VIEW_LIB)
