@@ -222,9 +222,12 @@ set_input_delay {*}$pcs_clock -min 0.0 [top_ports rst_pcs_n]
 set_input_delay {*}$ctrl_clock -max [expr {0.4 * $ctrl_period}] [top_ports rst_ctrl_n]
 set_input_delay {*}$ctrl_clock -min 0.0 [top_ports rst_ctrl_n]
 # rst_core_n is asynchronous. It clears the core's reset synchronizers and
-# those that tell the PCS and control sides, so it is bounded by the core
-# period, and its removal is not checked.
-set_max_delay -ignore_clock_latency -from [top_ports rst_core_n] $core_period
+# those that tell the PCS and control sides, so it is bounded by two core
+# periods, far inside the pin's least reset length, and its removal is not
+# checked. The pin's input delay counts from the mean clock arrival, about half
+# a period after the clock pin, so one period would leave no time for the wire
+# to the north strip.
+set_max_delay -ignore_clock_latency -from [top_ports rst_core_n] [expr {2 * $core_period}]
 set_false_path -hold -from [top_ports rst_core_n]
 # rst_pcs_n is asynchronous. It clears the PCS reset synchronizer and the one
 # into the quarter side, so it is bounded by the smaller of their periods.

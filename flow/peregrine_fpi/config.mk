@@ -27,6 +27,8 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_VIEWS)/fpi_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/fpi_lane_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The lane's own layout goes into the top's GDS
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/fpi_lane/results/asap7/fpi_lane/base/6_final.gds
 
 # Corners: synthesis at SS, repair at SS and FF
 export CORNER = WC
@@ -112,4 +114,5 @@ export TOP_TREE_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10

@@ -9,10 +9,9 @@ foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
-  lassign [$inst getLocation] sram_x sram_y
-  set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getBBox]
-  set pin_x [expr {$sram_x + [$pin_box xMin]}]
-  set pin_y [expr {$sram_y + [$pin_box yMin]}]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   # Walk the tree below the original net and keep the nearest leaf net
   set best ""
@@ -55,10 +54,27 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "top_post_cts: no register leaf below $root_name for $inst_name/$pin"
   }
-  $iterm connect $best
-  puts [format "SRAM clock pin %s/%s on %s, %.1f um from its driver" $inst_name $pin [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  # Drive the pin from a buffer of its own next to it, so that the leaf carries
+  # one buffer input and not the wire to a macro pin
+  set master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+  if {$master eq "NULL"} {
+    error "top_post_cts: no cell $::env(SRAM_CLOCK_BUFFER)"
+  }
+  set name "sram_clock_[string map {. _} $inst_name]_$pin"
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set pin_net [odb::dbNet_create $block ${name}_clk]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm Y] connect $pin_net
+  $iterm connect $pin_net
+  puts [format "SRAM clock pin %s/%s on %s through %s, %.1f um from the leaf's driver" $inst_name $pin [$best getName] \
+    $name [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+global_connect
 
 # Keep the clock-unit cells again through repair
 foreach name $::kept_clock_cells {

@@ -86,7 +86,8 @@ module fpi_buffer_read (
   end
 
   // Check single-bit steps of the crossing pointer
-  // These two flops feed only the assertion, so synthesis removes them.
+  // These two flops feed only the assertion, so synthesis removes them. The
+  // check waits for the link in both cycles, since neither flop has a reset.
   logic [9:0] read_gray_last;
   logic       link_up_last;
 
@@ -96,7 +97,7 @@ module fpi_buffer_read (
   end
 
   always_ff @(posedge clk_quarter) begin
-    if (link_up_last) begin
+    if (link_up && link_up_last) begin
       read_single_step: assert ($countones(read_gray ^ read_gray_last) <= 1)
         else $error("read Gray pointer changed in more than one bit");
     end

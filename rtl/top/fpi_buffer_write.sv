@@ -173,7 +173,8 @@ module fpi_buffer_write (
   end
 
   // Check single-bit steps of the crossing pointer
-  // These two flops feed only the assertion, so synthesis removes them.
+  // These two flops feed only the assertion, so synthesis removes them. The
+  // check waits for the link in both cycles, since neither flop has a reset.
   logic [9:0] published_gray_last;
   logic       link_ready_last;
 
@@ -183,7 +184,7 @@ module fpi_buffer_write (
   end
 
   always_ff @(posedge clk_pcs) begin
-    if (link_ready_last) begin
+    if (link_ready && link_ready_last) begin
       published_single_step: assert ($countones(published_gray ^ published_gray_last) <= 1)
         else $error("published Gray pointer changed in more than one bit");
     end
