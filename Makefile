@@ -59,8 +59,8 @@ utilization:
 HANDOFF := build/handoff
 handoff:
 	mkdir -p $(HANDOFF)/fpi_lane $(HANDOFF)/peregrine_fpi
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.spef \
-	  $(LANE_RESULTS)/6_final.sdc $(LANE_VIEWS)/fpi_lane.lef $(LANE_VIEWS)/fpi_lane_*.lib \
+	cp $(LANE_VIEW_RESULTS)/6_final.gds $(LANE_VIEW_RESULTS)/6_final.v $(LANE_VIEW_RESULTS)/6_final.spef \
+	  $(LANE_VIEW_RESULTS)/6_final.sdc $(LANE_VIEWS)/fpi_lane.lef $(LANE_VIEWS)/fpi_lane_*.lib \
 	  constraints/fpi_lane.sdc $(HANDOFF)/fpi_lane/
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
 	  $(TOP_RESULTS)/6_final.sdc constraints/peregrine_fpi.sdc $(HANDOFF)/peregrine_fpi/

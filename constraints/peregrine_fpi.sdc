@@ -116,9 +116,10 @@ if {$mode eq "func" && !$scan_free} {
 
 if {$mode eq "func" && $scan_free} {
   # Left free in the flow, scan_en would be timed against the asynchronous
-  # clocks as if it changed in every core cycle. Bound it by one core period
-  # instead, so that its tree across the die is built and timed.
-  set_max_delay -ignore_clock_latency -from [top_ports scan_en] $core_period
+  # clocks as if it changed in every core cycle. Bound it by two core periods
+  # instead, so that its tree across the die is built and timed; its input
+  # delay counts from the mean clock arrival, as rst_core_n's does.
+  set_max_delay -ignore_clock_latency -from [top_ports scan_en] [expr {2 * $core_period}]
   # scan_en is static in functional mode, so it has no hold check there.
   set_false_path -hold -from [top_ports scan_en]
 }

@@ -228,6 +228,25 @@ north through the channel between lanes 3 and 4 to the top strip. The SRAM clock
 are taken off the macro tree and balanced with the register sinks of their clock
 (``clk_quarter`` for read, ``clk_pcs`` for write).
 
+The trunks are built by script ahead of the tree builder. ``top_clock_unit.tcl`` fences
+the clock unit (dividers and the inverter behind each, output cells, delay line, muxes,
+the core reset synchronizer and the gates between it and the dividers) in a 12 x 2.7
+um region at the ``clk_core`` pin before global placement, because the dividers take
+the pin's own clock and every path into them from the core tree must stay short.
+``top_clock_tree.tcl`` then gives ``clk_core`` and ``clk_half`` one root buffer
+(BUFx24) at the unit, two half-row buffers (BUFx24), four lane-pair buffers (BUFx12f)
+and one buffer (BUFx12f) at each lane pin, each trunk on its own track in the south
+strip. Beside each lane's pin buffer hangs a branch for the top registers south of the
+lanes' middle in that lane's column, and a branch of three BUFx24 runs north through
+the centre channel for the registers of the top strip. ``clk_quarter`` has the north
+branch alone. The tree builder then builds these register branches and the
+``clk_pcs`` and ``clk_ctrl`` trees, and nothing else. ``top_clock_balance.tcl`` puts
+BUFx4 stages between each branch's head and its tree until its registers' mean arrival
+at SS is within 14 ps of the lanes' mean flop arrival: the mean arrival at the lane
+pins plus the lane's own mean flop latency, which ``make lane-views`` records for each
+corner. ``clk_quarter`` is balanced to the core flops. Each SRAM clock pin is then hung
+on the nearest register leaf of its clock through a buffer of its own.
+
 Each insertion limit at lane flops is split between the top's tree (clock pin to lane
 tap) and the lane's own tree (lane pin to lane flop). The lane is estimated from the
 kit's SS Liberty tables. A lane holds 1,676 flops at TAPS = 14 (run lane-synthesis-1),
@@ -591,7 +610,9 @@ The top's chains are grouped by clock pin, and no chain mixes ``clk_pcs``,
 deframer's 256-bit datapath, about as many flops as the core family's top logic, so it
 gets three chains. A chain link from a ``clk_half`` or ``clk_quarter`` flop to a
 ``clk_core`` flop, or back, goes through a lockup latch (DLLx1), in the lanes and at
-the top (finding R6). Synchronizer flops are left out of the chains, so that each
+the top (finding R6). The floorplan and scan check traces each chain and fails on a
+link between two clocks of the family that passes no lockup latch; it was seen to fail
+on the lane's layout with its one latch bypassed. Synchronizer flops are left out of the chains, so that each
 first stage drives only its second stage (finding R8). The lane's bank clock gates
 take their test enable from ``scan_en``. Chain lengths are reported by the scan run in
 ``runs/``, and the scan shift simulation passes a pattern through each chain.

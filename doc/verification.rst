@@ -223,18 +223,21 @@ known value. The three resets are held for the specification's 40 ns and release
 cycle for 3 us, which includes a read of every register. The time at which ``dac_data``
 becomes fully known is printed and not judged.
 
-=================================  ==========================================  ==========
-Run (netlist)                      Result                                      Time
-=================================  ==========================================  ==========
-Scan, lane (placed, 3_5_place_dp)  4 chains of 420, 420, 420, 418 flops, pass  77 s
-Scan, top (trial stitch, placed)   40 chains, longest 420, pass                20 min
-Four-state, RTL                    no unknown control output, pass             10 s
-Four-state, gates (trial)          no unknown control output, pass             4 min
-=================================  ==========================================  ==========
+===========================================  ==========================================  ==========
+Run (netlist)                                Result                                      Time
+===========================================  ==========================================  ==========
+Scan, lane (placed, 3_5_place_dp)            4 chains of 420, 420, 420, 418 flops, pass  77 s
+Scan, lane (final, lane-route-2)             4 chains of 420, 420, 420, 418 flops, pass  2 min
+Scan, top (trial stitch, placed)             40 chains, longest 420, pass                20 min
+Four-state, RTL                              no unknown control output, pass             10 s
+Four-state, gates (trial)                    no unknown control output, pass             4 min
+Four-state, gates (lane-route-2, top-route-1)  no unknown control output, pass           4.5 min
+===========================================  ==========================================  ==========
 
-The top's scan and gate runs above used a stitch of the top's earlier placement made
-with the flow's stitch script outside the flow. Neither script has run on a netlist with
-a clock tree yet. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
+The top's trial runs above used a stitch of the top's earlier placement made with the
+flow's stitch script outside the flow. The final runs read the sign-off netlists of
+lane-route-2 and top-route-1. The top's scan run on the final netlists had not ended
+when these figures were taken. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
 Gray-step assertions fire falsely in these runs. The runner lists those messages and
 fails on any other. In the RTL run an ``if`` on an unknown condition takes its else
 branch, so some unknowns can be hidden there; the gate run does not have that gap.
@@ -282,7 +285,37 @@ utilization against the starting figure plus 10 points, the channels between lan
 against 12 um, and the SLVT share of standard cells at each level and for the whole
 design against 35%. Taps, fill, decaps and endcaps are left out, and macros count in the
 area only. The constraints set no limit on clock-path slew, so no clock slew script is
-needed. No routed hierarchy has been timed yet, so no figures are given here.
+needed.
+
+On the routed hierarchy of lane-route-2 and top-route-1, the func session at SS timed
+the design: worst setup −87.4 ps from ``scan_in[29]`` into a scan flop of lane 7, the
+lanes' own worst −2.2 ps (``trim_coef_q[51]`` into the trim's first tree register),
+and worst hold +29.0 ps. Its report of the paths through the lane pins had not ended
+after 27 minutes and the run was stopped, so the other three sessions and the clock
+figures were not made. That search needs a cheaper selection in func mode too.
+
+ECO stage
+---------
+
+A routed level is repaired by the ECO stage (``make lane-eco``, ``make top-eco``). It
+runs ``flow/scripts/eco.tcl`` on the level's ``6_final.odb`` in the flow's own
+environment and writes the ``eco`` variant, from which the flow's final report and GDS
+are made. The script reads the slow and fast libraries, the level's SDC in functional
+mode with the built tree, and one SPEF for each corner. It stops when a file or corner
+is missing or when a SPEF leaves a routed net without parasitics. Setup and hold are
+reported at each corner before the repair, from that SPEF, and after it, from a new
+extraction of the repaired layout. The repair resizes cells, steps drivers to a slower
+threshold and, where setup allows, puts delay cells in front of register inputs. Only
+the changed nets are routed again. The stage fails when detailed routing or antenna
+checks end with violations, and when negative slack is left, unless you set
+``ECO_ALLOW_NEGATIVE=1``; the figures are then printed and the database is still
+written. It was seen to fail on a missing SPEF, a partial SPEF, a session without the
+fast corner, and negative slack.
+
+On lane-route-1 it ran to GDS and left setup −13.6 ps and hold −7.1 ps at SS, because
+every delay cell that closed a hold miss on a half input register cost more setup than
+the path had. On lane-route-2 it stopped after routing with "the design has unrouted
+nets", and the lane's sign-off stays on the base layout.
 
 Review findings
 ---------------

@@ -62,15 +62,17 @@ lane-redo-%:
 
 # Lane timing views and abstract, one session for each corner
 LANE_VIEWS := $(LANE_WORK)/views
-LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(LANE_RESULTS)/4_cts.odb),4_cts,3_place))
+# The views come from the ECO variant where make lane-eco has made one
+LANE_VIEW_RESULTS ?= $(if $(wildcard $(LANE_WORK)/results/asap7/fpi_lane/eco/6_final.odb),$(LANE_WORK)/results/asap7/fpi_lane/eco,$(LANE_RESULTS))
+LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_VIEW_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(LANE_VIEW_RESULTS)/4_cts.odb),4_cts,3_place))
 LANE_VIEW_TREE = $(if $(filter 4_cts 6_final,$(LANE_VIEW_STAGE)),1,0)
-LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_RESULTS)/6_final.spef)
+LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_VIEW_RESULTS)/6_final.spef)
 
 lane-views:
 	mkdir -p $(LANE_VIEWS)
 	for corner in SS:slow TT:typical FF:fast; do \
 	  env FLOW_HOME=$(FLOW_HOME) WRITE_VIEWS=1 SIGNOFF_MODE=func FLOW_SCAN_FREE=1 \
-	    VIEW_CORNER=$${corner%%:*} VIEW_ODB=$(LANE_RESULTS)/$(LANE_VIEW_STAGE).odb \
+	    VIEW_CORNER=$${corner%%:*} VIEW_ODB=$(LANE_VIEW_RESULTS)/$(LANE_VIEW_STAGE).odb \
 	    VIEW_SDC=$(FLOW_ROOT)/constraints/fpi_lane.sdc VIEW_CLOCK_TREE_BUILT=$(LANE_VIEW_TREE) \
 	    VIEW_SPEF=$(LANE_VIEW_SPEF) \
 	    VIEW_LIB=$(LANE_VIEWS)/fpi_lane_$${corner##*:}.lib \
@@ -145,3 +147,4 @@ check-floorplan-lane:
 
 check-floorplan-top:
 	$(call check_floorplan,peregrine_fpi,$(TOP_CONFIG),$(TOP_RESULTS))
+include $(FLOW_ROOT)/flow/eco.mk

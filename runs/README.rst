@@ -109,3 +109,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - 486.5 x 178.5 um die
+   * - `lane-route-2 <lane-route-2.rst>`_
+     - fpi_lane
+     - 21a3e8f
+     - routed, GDS, whole sign-off run (twice)
+     - −3.5
+     - −17.0
+     - −39.3
+     - 0
+     - 0
+     - 46.2 x 106.1 um die, 59.3%

@@ -23,8 +23,10 @@ step() {
     echo "signoff: ${results[-1]}"
 }
 
-# Layout of the lane, its views, then the top on them
+# Layout of the lane, its ECO stage and views, then the top on them
+# The ECO stage is allowed to leave negative slack, which sign-off then reports.
 step lane_layout make lane-final
+step lane_eco make lane-eco ECO_ALLOW_NEGATIVE=1
 step lane_views make lane-views
 step top_layout make top-final
 

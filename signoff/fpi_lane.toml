@@ -19,11 +19,11 @@ name = "shift"
 sdc = ["constraints/fpi_lane.sdc"]
 
 # Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every port.
-# Inputs count on 20 ps of the launching register's clock-to-output for hold.
+# Inputs count on 40 ps (SS) to 20 ps (FF) of the launching register's clock-to-output for hold.
 [[timing.port]]
 name = ["smp_win", "bank_sel", "nbr_in", "rst_core_n"]
 modes = ["func"]
-input_ns = [0.020, 0.754784]
+input_ns = [0.040, 0.754784]
 
 [[timing.port]]
 name = ["br_out", "dac_out"]
@@ -33,7 +33,7 @@ output_ns = [0.0, 0.754784]
 [[timing.port]]
 name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef", "rst_half_n"]
 modes = ["func"]
-input_ns = [0.020, 1.642568]
+input_ns = [0.040, 1.642568]
 
 [[timing.port]]
 name = "*"

@@ -27,8 +27,10 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_VIEWS)/fpi_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/fpi_lane_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
-# The lane's own layout goes into the top's GDS
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/fpi_lane/results/asap7/fpi_lane/base/6_final.gds
+# The lane's own layout goes into the top's GDS: its ECO variant where it
+# exists (make lane-eco), else the base one
+LANE_RESULTS_ROOT = $(PROJECT_ROOT)/build/flow/fpi_lane/results/asap7/fpi_lane
+export ADDITIONAL_GDS = $(firstword $(wildcard $(LANE_RESULTS_ROOT)/eco/6_final.gds) $(LANE_RESULTS_ROOT)/base/6_final.gds)
 
 # Corners: synthesis at SS, repair at SS and FF
 export CORNER = WC

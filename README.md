@@ -8,76 +8,82 @@ interleaved phases. A skew loop trims the second phase from the DAC's skew-error
 It is built in ASAP7 as one top level, `peregrine_fpi`, holding eight copies of the
 hardened lane partition `fpi_lane`.
 
-![Top level after placement](runs/top-place-1.png)
+![Top level after routing](runs/top-route-1.png)
 
-The top after detailed placement (run top-place-1): eight lanes west to east, the SRAM
-row in the top strip, the DAC register row in the south strip, the PCS input at the
-east end. The routed lane is pictured in `runs/lane-route-1.png`.
+The routed top (run top-route-1): eight lanes west to east, the SRAM row in the top
+strip, the DAC register row and the three clock trunks in the south strip, the PCS
+input at the east end. Its clock trees are pictured in `runs/top-route-1-clocks.png`
+and the routed lane in `runs/lane-route-2.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are at full size with TAPS = 14 and the
-testbench passes. The lane is routed to GDS with scan chains and clock trees, and no
-router violation (run lane-route-1); its first whole sign-off run was started on that
-database and is recorded there as far as it went. The top is placed with its chains
-and has the flow's clock trees (run top-cts-1), which miss badly: the lanes sit on a
-macro tree about 500 ps ahead of the top's registers. It has no routed database, GDS or
-sign-off run yet.
-Figures below come from commit 8b1ac22 (bench and coverage), cb85f56 (lane) and
-7556c83 (top placement), each named with its run in `runs/`. Open items stand in
-`signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS with scan chains and
+clock trees and no router violation, and the sign-off command has run every check on
+each: the lane in runs lane-route-2 (a second run on the same layout at commit
+COMMIT_LANE) and the top in run top-route-1. Neither level passes. The lane misses hold on
+its half-clock input registers, whose setup and hold windows are nearly closed, and one
+clock pin's slew. The top misses setup by 11 to 45 ps on scan paths through lanes 6 and
+7, hold by 4 ps on nine PCS inputs at FF and by up to 34 ps on `scan_en` in shift, and
+the slew limit on 102 pins at SS. Its crossing and unread-input entries were written
+after its run and have not been judged yet. Figures below come from commit
+COMMIT_LANE (lane) and COMMIT_TOP (top), each named with its run in `runs/`. Open items stand
+in `signoff/pending`.
 
-**RTL freeze** is declared at commit 8b1ac22. The last two RTL changes each answer a
-run: the lane's resets are registered at their pins (lane-place-1, −18.6 ps on
-`rst_half_n` to `coef_we_q`), and the core tree starts behind the same delay line and mux
-cell as the divided clocks (the plan's clock section, findings R4 and R6). CI runs
-coverage from this commit on. A later RTL change needs a reason from a report, a review
-or a failing test.
+**RTL freeze** is declared at commit 8b1ac22. One change was made since, to
+assertion-only code: the buffer's Gray-step assertions read a flop without reset and
+fired at 4 ns in every random-initialization gate run of sign-off (lane-route-2); they
+now also wait for the link in the present cycle. Synthesis removes that code, and the
+lane's gate runs then passed. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| DAC samples per core cycle | 8 | 8.00 | bench-1 |
-| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1 |
+| DAC samples per core cycle | 8 | 8.00 | bench-1, lane-route-2 (sign-off) |
+| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, lane-route-2 (sign-off) |
 | Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,475 with the flow's synthesis) | lane-synthesis-1 |
 | Starting utilization, lane | 58% | 57.9% | lane-place-1 |
 | Starting utilization, top | 52% | 51.9% | top-place-1 |
 | Channels between lanes | at most 12 um | 10 um | top-place-1 |
 | Outline | about 3:1, long side south | 486.5 x 178.5 um (2.73:1) | top-place-1 |
 | SLVT share | at most 35% | 0.3% lane, 0.4% top (placed) | lane-cts-1, top-place-1 |
-| Setup at SS, lane | 0 | WNS −13.0 ps routed, extracted | lane-route-1 |
-| Hold at FF, lane | 0 | −32.6 ps routed, extracted (−33.7 ps at SS) | lane-route-1 |
-| Router violations, lane | 0 | 0 | lane-route-1 |
-| Placed setup at SS, top | 0 | WNS 0.0 ps (ideal clocks) | top-place-1 |
-| Timing exceptions among core, half, quarter | none | none | ci-1 (sign-off early checks) |
-| Skew within a clock at lane flops | 100 ps | lane's own tree: 35.2 ps core, 60.0 ps half (SS, routed); top's part not built | lane-route-1 |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | lane's own tree: 191.2 ps core, 268.9 ps half (SS, routed); top's part not built | lane-route-1 |
-| Core against divided clocks at crossing pairs | 100 ps | not measured yet (no top tree) | open |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane estimate 1.63% VDD, 1.73% VSS (OpenROAD, placed, 41 mW) | lane-cts-1 |
-| Coverage | 90% of lines and branches | passes in CI from the freeze commit | ci-2 |
+| Setup at SS, lane | 0 | −3.5 ps (`br_out` output budget), −0.2 ps inside | lane-route-2 |
+| Hold, lane | 0 | −48.3 ps at SS, −39.3 ps at FF (func), −88.3 ps at SS (shift), 77 half input registers | lane-route-2 |
+| Setup at SS, top | 0 | −11.4 ps (`scan_in[29]` to lane 7), −44.7 ps at `scan_out[28]` | top-route-1 |
+| Hold, top | 0 | −3.9 ps at FF (func, 9 PCS inputs), −34.2 ps at FF (shift, `scan_en`) | top-route-1 |
+| Router violations | 0 | 0 lane, 0 top | lane-route-2, top-route-1 |
+| Timing exceptions among core, half, quarter | none | none | lane-route-2 (sign-off exceptions check) |
+| Skew within a clock at lane flops | 100 ps | not measured: the flat-timing run did not finish (`signoff/pending`) | open |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | estimate at the tree: 486.6 ps core, 497.7 ps half at lane flops (lane pin arrival plus the lane's mean latency), 472.8 ps quarter at its registers (SS, placement parasitics); flat figures not made | top-route-1 |
+| Core against divided clocks at crossing pairs | 100 ps | not measured (flat timing did not finish); the tree script's branch means lie within 14 ps of their targets at SS and 41 ps at FF | top-route-1 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.21% (sign-off, 6.92 mW at SS); top 0.50% VDD, 0.49% VSS (sign-off, static, lanes and SRAMs as their views state) | lane-route-2, top-route-1 |
+| Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI from the freeze commit | lane-route-2, ci-2 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
 Open:
-- The lane's views from the routed lane, then the top's clock tree, routing and GDS,
-  and a whole sign-off run at both levels (`make signoff`). The top's first clock-tree
-  run stopped (ODB-0370: the tree builder may not reconnect a do-not-touch delay stage);
-  the mark is now lifted for the tree builder and set again for repair.
-- The lane's port registers are clocked off the mean arrival that the port budgets
-  count from, which leaves hold misses on the inputs (−32.6 ps at FF, −33.7 ps at SS)
-  and a setup miss on `coef_we_q` (−13.0 ps at SS) after routing (lane-route-1). The
-  tree must clock them at the mean arrival.
-- The lane's insertion delays (191.2 ps core, 268.9 ps half at SS) are over the plan's
-  lane share of 180 ps, and its half-clock skew (60.0 ps) over the plan's 50 ps share.
-- The lane's first sign-off run failed structure (unread `test_mode`) and crossings
-  (core and half not declared related); the configuration now allows the first with its
-  reason and declares the pair related, and the run is to be repeated.
-- The top's balanced trees between lanes 3 and 4 (R4) are not built yet. The flow's
-  tree builder, with the SRAM clock pins hung on the register tree, gave `clk_core`
-  arrivals from 583 to 1,095 ps and WNS −1,334 ps at SS (top-cts-1).
-- The lane's `scan_out[0]` to `scan_out[2]` have no port buffer (sign-off's electrical
-  check), because the stitch joins each port to the last flop's own net.
-- The flat timing, clock figure, utilization, scan shift and four-state scripts have
-  run only on stand-ins (placement parasitics, a trial stitch of the top). None has
-  run on a routed hierarchy.
+- Lane hold on the 77 half-clock input registers. The lane's 133 ps share must hold
+  40 ps of setup uncertainty, the setup and hold times and 5% of derate on both the
+  reference register's and the port register's 250 ps of tree, so setup slack plus hold
+  slack is 0 to 15 ps on these paths. The port alignment after the lane's tree moved
+  them 23 to 53 ps late, and neither the flow's hold repair nor the ECO stage could add
+  delay without breaking setup. What limits it is the share against the lane's
+  half-tree insertion; a shorter half tree, or a finer alignment step, is the next
+  attempt.
+- The alignment buffer in front of `rst_half_q_n` drives six registers over a long
+  wire: 63.8 ps of clock-pin slew at TT against 60 ps.
+- Output registers clocked late now move one level up the lane's tree
+  (`PORT_ALIGN_OUTPUT_TARGETS`), which should clear the −3.5 ps at `br_out`; no run
+  has used it yet.
+- The ECO stage (`make lane-eco`, `flow/scripts/eco.tcl`) ran to GDS on lane-route-1
+  and left setup −13.6 ps and hold −7.1 ps, since no kit cell adds hold there without
+  costing more setup. On lane-route-2 it stopped after routing with "the design has
+  unrouted nets", so the lane's sign-off stays on the base layout.
+- Top: the scan paths to and from lanes 6 and 7 cross the die from the scan pins on
+  the north edge west; the slew misses at SS (worst 0.46 ns at `_21755_/Y`); hold on
+  PCS inputs and on `scan_en` in shift. These are for the top's ECO stage.
+- The top's crossings (293 in func, 1,060 in shift) and its 16 unread `ctrl_wdata`
+  bits are listed in `signoff/peregrine_fpi.toml` since its run; the next run judges
+  them.
+- The scan shift and four-state gate runs have not run on the final netlists.
 
 ## Tools
 
@@ -101,6 +107,7 @@ a count of passed and failed steps.
 | `make mutants`, `make mutants-lane` | mutant runs |
 | `make cases` | test inputs in `tests/cases/` from the reference model |
 | `make lane-place`, `make lane-cts`, `make lane-final` | the lane through placement, the clock tree, or to GDS |
+| `make lane-eco` | the ECO stage on the routed lane, as the `eco` variant of its flow (`make top-eco` for the top) |
 | `make lane-views` | the lane's LEF, and its Liberty for each corner in a session of its own |
 | `make top-place`, `make top-cts`, `make top-final` | the top on the lane's views |
 | `make signoff` | every level to GDS, the sign-off command at each level, and the own checks below |
