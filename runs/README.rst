@@ -119,3 +119,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 46.2 x 106.1 um die, 59.3%
+   * - `top-route-1 <top-route-1.rst>`_
+     - peregrine_fpi
+     - 165a2b2
+     - scripted trunks, routed, GDS, whole sign-off run
+     - −44.7
+     - −56.1
+     - −3.9 (func), −34.2 (shift)
+     - 0
+     - 0
+     - 486.5 x 178.5 um die

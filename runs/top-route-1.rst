@@ -4,7 +4,7 @@ top-route-1: top with scripted clock trunks, routed, and its first whole sign-of
 The top was rebuilt from synthesis through placement (6 threads), then given its clock
 trees, routed and finished on the lane views of lane-route-2 with ORFS's ``do-cts``,
 ``do-route``, ``do-finish`` and ``do-gds`` steps, at the flow settings of commit
-COMMIT_TOP. ``signoff run signoff/peregrine_fpi.toml -j 5 --record`` then ran every check.
+165a2b2. ``signoff run signoff/peregrine_fpi.toml -j 5 --record`` then ran every check.
 
 Changes since top-cts-1:
 

@@ -20,13 +20,13 @@ and the routed lane in `runs/lane-route-2.png`.
 The design is **not signed off**. Both levels are routed to GDS with scan chains and
 clock trees and no router violation, and the sign-off command has run every check on
 each: the lane in runs lane-route-2 (a second run on the same layout at commit
-COMMIT_LANE) and the top in run top-route-1. Neither level passes. The lane misses hold on
+165a2b2) and the top in run top-route-1. Neither level passes. The lane misses hold on
 its half-clock input registers, whose setup and hold windows are nearly closed, and one
 clock pin's slew. The top misses setup by 11 to 45 ps on scan paths through lanes 6 and
 7, hold by 4 ps on nine PCS inputs at FF and by up to 34 ps on `scan_en` in shift, and
 the slew limit on 102 pins at SS. Its crossing and unread-input entries were written
 after its run and have not been judged yet. Figures below come from commit
-COMMIT_LANE (lane) and COMMIT_TOP (top), each named with its run in `runs/`. Open items stand
+165a2b2 (lane) and 165a2b2 (top), each named with its run in `runs/`. Open items stand
 in `signoff/pending`.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
