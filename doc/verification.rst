@@ -229,6 +229,7 @@ Run (netlist)                                Result                             
 Scan, lane (placed, 3_5_place_dp)            4 chains of 420, 420, 420, 418 flops, pass  77 s
 Scan, lane (final, lane-route-2)             4 chains of 420, 420, 420, 418 flops, pass  2 min
 Scan, top (trial stitch, placed)             40 chains, longest 420, pass                20 min
+Scan, top (final, top-route-1)               40 chains, longest 420, pass                18 min
 Four-state, RTL                              no unknown control output, pass             10 s
 Four-state, gates (trial)                    no unknown control output, pass             4 min
 Four-state, gates (lane-route-2, top-route-1)  no unknown control output, pass           4.5 min
@@ -236,8 +237,7 @@ Four-state, gates (lane-route-2, top-route-1)  no unknown control output, pass  
 
 The top's trial runs above used a stitch of the top's earlier placement made with the
 flow's stitch script outside the flow. The final runs read the sign-off netlists of
-lane-route-2 and top-route-1. The top's scan run on the final netlists had not ended
-when these figures were taken. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
+lane-route-2 and top-route-1. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
 Gray-step assertions fire falsely in these runs. The runner lists those messages and
 fails on any other. In the RTL run an ``if`` on an unknown condition takes its else
 branch, so some unknowns can be hidden there; the gate run does not have that gap.

@@ -129,3 +129,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 486.5 x 178.5 um die
+   * - `ci-3 <ci-3.rst>`_
+     - both
+     - 165a2b2
+     - CI from a clean clone
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .

@@ -56,7 +56,7 @@ review or a failing test.
 | Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | estimate at the tree: 486.6 ps core, 497.7 ps half at lane flops (lane pin arrival plus the lane's mean latency), 472.8 ps quarter at its registers (SS, placement parasitics); flat figures not made | top-route-1 |
 | Core against divided clocks at crossing pairs | 100 ps | not measured (flat timing did not finish); the tree script's branch means lie within 14 ps of their targets at SS and 41 ps at FF | top-route-1 |
 | Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.21% (sign-off, 6.92 mW at SS); top 0.50% VDD, 0.49% VSS (sign-off, static, lanes and SRAMs as their views state) | lane-route-2, top-route-1 |
-| Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI from the freeze commit | lane-route-2, ci-2 |
+| Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI | lane-route-2, ci-3 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
 Open:
@@ -83,7 +83,8 @@ Open:
 - The top's crossings (293 in func, 1,060 in shift) and its 16 unread `ctrl_wdata`
   bits are listed in `signoff/peregrine_fpi.toml` since its run; the next run judges
   them.
-- The scan shift and four-state gate runs have not run on the final netlists.
+- The own checks on the final netlists: the scan shift runs (lane 4 chains, top 40 chains) and
+  the four-state gate run pass; the flat timing and clock figures did not finish.
 
 ## Tools
 
