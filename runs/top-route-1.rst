@@ -4,7 +4,8 @@ top-route-1: top with scripted clock trunks, routed, and its first whole sign-of
 The top was rebuilt from synthesis through placement (6 threads), then given its clock
 trees, routed and finished on the lane views of lane-route-2 with ORFS's ``do-cts``,
 ``do-route``, ``do-finish`` and ``do-gds`` steps, at the flow settings of commit
-165a2b2. ``signoff run signoff/peregrine_fpi.toml -j 5 --record`` then ran every check.
+165a2b2. ``signoff run signoff/peregrine_fpi.toml -j 5 --record`` then ran every check in 95
+minutes and wrote the top's row of ``runs/signoff.csv``.
 
 Changes since top-cts-1:
 
@@ -41,7 +42,7 @@ detailed routing with 0 violations.
 
 Sign-off verdict::
 
-   (the run had not ended when this record was first written; see below)
+   SIGNOFF FAIL peregrine_fpi (not signed off): 23 passed; failed: structure, crossings, slack, clocks, electrical, levels
 
 .. list-table::
    :header-rows: 1
@@ -64,10 +65,12 @@ Sign-off verdict::
    * - crossings
      - 293 crossings in func and 1,060 in shift had no entry; the entries are written
        since and not judged yet
+   * - levels
+     - fails while the lane's own run does not pass on its GDS
    * - passed
      - lock, size, design, grid, equiv, placement, parasitics, corners, lvs, power, macros,
        constrained, exceptions, sdc, coverage, bench, routing, ir (0.50% VDD, 0.49% VSS),
-       gatesim
+       gatesim, rtl, mutants, drc (77 min, most of the run), goals
 
 Not done: the top's ECO stage for the slack, slew and clock-pin slew misses, and a
 second sign-off run with the new entries.

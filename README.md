@@ -24,7 +24,7 @@ each: the lane in runs lane-route-2 (a second run on the same layout at commit
 its half-clock input registers, whose setup and hold windows are nearly closed, and one
 clock pin's slew. The top misses setup by 11 to 45 ps on scan paths through lanes 6 and
 7, hold by 4 ps on nine PCS inputs at FF and by up to 34 ps on `scan_en` in shift, and
-the slew limit on 102 pins at SS. Its crossing and unread-input entries were written
+the slew limit on 102 pins at SS, and its levels check fails while the lane's does. Its crossing and unread-input entries were written
 after its run and have not been judged yet. Figures below come from commit
 165a2b2 (lane) and 165a2b2 (top), each named with its run in `runs/`. Open items stand
 in `signoff/pending`.
