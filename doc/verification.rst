@@ -275,10 +275,11 @@ among ``clk_core``, ``clk_half``, ``clk_quarter``
 A session fails on a missing input, an unlinked instance, a loaded net without
 parasitics, a missing report or negative slack. The figures script fails on a figure over
 its limit, on a clock or a pair of clocks with no register, and on a missing report. In
-shift mode the paths across the lane boundaries are the worst paths to the registers that
-the lanes' data ports reach, because a search through the lane pins did not end in that
-mode. Skew uses the late arrival at both ends, so OCV is not counted as skew, and the
-plan's split of each limit between the top and the lane is not measured separately.
+both modes the paths across the lane boundaries are the worst paths to the registers and
+ports that the lanes' data pins reach, because a search through the lane pins did not
+end (20 minutes in shift mode, 27 in func mode). Skew uses the late arrival at both ends,
+so OCV is not counted as skew, and the plan's split of each limit between the top and the
+lane is not measured separately.
 
 ``scripts/utilization.tcl`` (openroad) reads each level's final database. It reports the
 utilization against the starting figure plus 10 points, the channels between lanes
@@ -287,12 +288,14 @@ design against 35%. Taps, fill, decaps and endcaps are left out, and macros coun
 area only. The constraints set no limit on clock-path slew, so no clock slew script is
 needed.
 
-On the routed hierarchy of lane-route-2 and top-route-1, the func session at SS timed
-the design: worst setup −87.4 ps from ``scan_in[29]`` into a scan flop of lane 7, the
-lanes' own worst −2.2 ps (``trim_coef_q[51]`` into the trim's first tree register),
-and worst hold +29.0 ps. Its report of the paths through the lane pins had not ended
-after 27 minutes and the run was stopped, so the other three sessions and the clock
-figures were not made. That search needs a cheaper selection in func mode too.
+On the routed hierarchy of lane-route-2 and top-route-1 (run flat-1), the four sessions
+took about 7 minutes each. Worst setup at SS is −87.4 ps from ``scan_in[29]`` into a
+scan flop of lane 7; worst hold is −5.8 ps at FF from the top's ``coef_we`` register into
+lane 3's port register, and −34.3 ps from ``scan_en`` in shift. Insertion and skew at
+lane flops meet their limits in func mode (core 532.5 and 26.5 ps, half 622.6 and 70.3
+ps at SS); the quarter clock's skew with the SRAM read clocks (165.4 ps), the core and
+half against quarter crossings (−148.5 and −123.7 ps) and, in shift mode, the core
+clock's insertion (633.5 ps) and skew (128.8 ps) at lane flops are over their limits.
 
 ECO stage
 ---------

@@ -129,6 +129,16 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 486.5 x 178.5 um die
+   * - `flat-1 <flat-1.rst>`_
+     - both, flat
+     - (this record's commit)
+     - flat timing, clock figures
+     - −87.4
+     - −209.2
+     - −5.8
+     - .
+     - .
+     - 170,343 leaf instances
    * - `ci-3 <ci-3.rst>`_
      - both
      - 165a2b2

@@ -255,19 +255,21 @@ foreach {name options} $reports {
 # Report paths across the lane boundaries
 puts "flat_timing: reporting paths across the lane boundaries"
 set boundary [get_pins [lmap lane $lanes {string cat $lane /*}]]
-if {$mode eq "func"} {
-  set selection [list -through $boundary]
-} else {
-  # In shift mode a search with -through the lane pins did not end in 20
-  # minutes (scan_en is free and enables the lanes' clock gates ahead of its
-  # reference pin). Report the worst paths to the registers that the lanes'
-  # data ports reach instead, which needs no filtered search.
-  set data_ports [lmap pin $boundary {
-    expr {[lindex [split [get_full_name $pin] /] end] in {clk_core clk_half scan_en test_mode} ? [continue] : $pin}
-  }]
-  set selection [list -to [get_fanout -from $data_ports -flat -endpoints_only]]
-  puts "flat_timing: [llength [lindex $selection 1]] registers reached from the lanes' data ports"
+# A search with -through the lane pins did not end in 20 minutes in shift mode
+# (scan_en is free and enables the lanes' clock gates ahead of its reference
+# pin), nor in 27 minutes in func mode. Both modes report the worst paths to
+# the registers and ports that the lanes' data pins reach instead: inside the
+# lane from its inputs, at the top from its outputs. That needs no filtered
+# search.
+set data_ports [lmap pin $boundary {
+  expr {[lindex [split [get_full_name $pin] /] end] in {clk_core clk_half scan_en test_mode} ? [continue] : $pin}
+}]
+set boundary_ends [get_fanout -from $data_ports -flat -endpoints_only]
+if {[llength $boundary_ends] == 0} {
+  stop "the lanes' data pins reach no register or port"
 }
+set selection [list -to $boundary_ends]
+puts "flat_timing: [llength $boundary_ends] endpoints reached from the lanes' data pins"
 set boundary_text ""
 foreach side {max min} {
   append boundary_text [captured report_checks -path_delay $side {*}$selection \

@@ -52,9 +52,9 @@ review or a failing test.
 | Hold, top | 0 | −3.9 ps at FF (func, 9 PCS inputs), −34.2 ps at FF (shift, `scan_en`) | top-route-1 |
 | Router violations | 0 | 0 lane, 0 top | lane-route-2, top-route-1 |
 | Timing exceptions among core, half, quarter | none | none | lane-route-2 (sign-off exceptions check) |
-| Skew within a clock at lane flops | 100 ps | not measured: the flat-timing run did not finish (`signoff/pending`) | open |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | estimate at the tree: 486.6 ps core, 497.7 ps half at lane flops (lane pin arrival plus the lane's mean latency), 472.8 ps quarter at its registers (SS, placement parasitics); flat figures not made | top-route-1 |
-| Core against divided clocks at crossing pairs | 100 ps | not measured (flat timing did not finish); the tree script's branch means lie within 14 ps of their targets at SS and 41 ps at FF | top-route-1 |
+| Skew within a clock at lane flops | 100 ps | func SS: core 26.5 ps, half 70.3 ps, quarter 33.4 ps at its flops but 165.4 ps with the SRAM read clocks; shift SS: core 128.8 ps | flat-1 |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 532.5 ps, half 622.6 ps, quarter 676.1 ps (with the SRAM read clocks); shift SS: core 633.5 ps | flat-1 |
+| Core against divided clocks at crossing pairs | 100 ps | func SS: core/half −94.9 ps, core/quarter −148.5 ps, half/quarter −123.7 ps (both at an SRAM read clock) | flat-1 |
 | Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.21% (sign-off, 6.92 mW at SS); top 0.50% VDD, 0.49% VSS (sign-off, static, lanes and SRAMs as their views state) | lane-route-2, top-route-1 |
 | Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI | lane-route-2, ci-3 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
@@ -84,7 +84,10 @@ Open:
   bits are listed in `signoff/peregrine_fpi.toml` since its run; the next run judges
   them.
 - The own checks on the final netlists: the scan shift runs (lane 4 chains, top 40 chains) and
-  the four-state gate run pass; the flat timing and clock figures did not finish.
+  the four-state gate run pass. The flat timing and clock figures ran in full (flat-1) and
+  fail: setup −87.4 ps on scan paths into lane 7, hold −5.8 ps at FF into lane 3's
+  `coef_we` register, the SRAM read clocks about 130 ps behind the quarter flops, and
+  the core clock's insertion and skew at lane flops in shift mode.
 
 ## Tools
 
