@@ -245,7 +245,14 @@ BUFx4 stages between each branch's head and its tree until its registers' mean a
 at SS is within 14 ps of the lanes' mean flop arrival: the mean arrival at the lane
 pins plus the lane's own mean flop latency, which ``make lane-views`` records for each
 corner. ``clk_quarter`` is balanced to the core flops. Each SRAM clock pin is then hung
-on the nearest register leaf of its clock through a buffer of its own.
+beside the nearest register leaf of its clock, through a buffer of its own on that
+leaf's parent net, so that it sits at the registers' level: one level below them, the
+SRAM read clocks arrived about 130 ps after the quarter flops (run flat-1). Before the
+balance, any leaf buffer that stands more than 25 um from its registers moves to them.
+The two divider flops take ``clk_core`` through one BUFx4 of their own inside the
+fence, so that the pin drives no register directly. They are left out of the scan
+chains: in test mode the clock muxes bypass them, and in a chain they would shift on
+the pin's own clock, about 500 ps ahead of every other flop.
 
 Each insertion limit at lane flops is split between the top's tree (clock pin to lane
 tap) and the lane's own tree (lane pin to lane flop). The lane is estimated from the
@@ -441,20 +448,40 @@ DAC register row to pin (355 ps outside)     887.8 - 355 - 25                   
 Port budgets count from the mean clock arrival at the port registers. Every other top
 port, and every port in shift mode, gets 40% of its period each way.
 
-For hold, each functional lane input counts on 20 ps of its launching register's
-clock-to-output (-min 20 ps). Every such input is launched by a register at the top or
-in another lane, and the least clock-to-output of SDFHx1 or DFFHQNx1 in LVT at FF is
-26 ps. Without that credit the half ports have no window at all: the 133.2 ps share
-holds 40 ps of setup uncertainty, about 25 ps of setup time and 5% of derate on both
-the reference register's and the port register's arrival, about 25 ps on a 250 ps
-tree, while hold asks for 8 ps of uncertainty, the hold time and the same derate. The
-top's own timing, on the lane's views, checks each boundary path whole.
+For hold, each functional lane input counts on 40 ps from the launching clock edge
+(-min 40 ps), at every corner and in both modes. Every such input is launched by a
+register at the top or in another lane; the least clock-to-output of SDFHx1 or DFFHQNx1
+in LVT is 50 ps at SS and 26 ps at FF. Where a path at the top is shorter than 40 ps at
+TT or FF, the top's own timing on the lane's views holds it to the lane's hold arcs, and
+the top's hold repair adds the delay on its side, where these paths have their setup
+room (over 600 ps on the exchange, over 1.6 ns on the half ports). Inside the lane the
+half input ports have little room either way: the 133.2 ps share holds 40 ps of setup
+uncertainty, about 20 ps of setup time and the derate on both the reference register's
+and the port register's arrival, which OpenSTA counts from the clock pin without
+reconvergence credit, while hold asks for 8 ps of uncertainty and the hold time. On the
+half tree of lane-route-2 (about 260 ps at SS) setup slack plus hold slack was 12 to 19
+ps on these paths; on the scripted tree below it is about 24 ps before alignment.
+
+The lane's half clock tree is built by ``flow/scripts/lane_clock_tree.tcl`` before the
+tree builder, which then builds ``clk_core`` alone. Every half path has the same levels:
+the clock pin, one root buffer (BUFx24) at the pin, the two bank clock gates (made
+ICGx8DC, strong enough to drive their leaves directly, and moved amid them) or one branch
+buffer for the ungated registers, and a leaf buffer (BUFx24) for each group of at most 24
+registers within 20 um, grouped by halving the longer side of their box. The tree
+builder's own half tree had one bank level more and two delay buffers on the ungated
+branch; the scripted tree brings the half registers' mean from about 260 ps to about 185
+ps at SS (placement parasitics).
 
 After the lane's tree is built, ``flow/scripts/align_port_registers.tcl`` moves each
-input port register that is clocked more than 8 ps ahead of its target behind a buffer
-of its own leaf: the core ones to the mean arrival, the half ones to 12 ps after it,
-since their setup window is the narrower one. Inputs are driven
-by BUFx2_ASAP7_75t_R and outputs load 5 fF.
+input port register that is clocked more than 6 ps ahead of its target behind a buffer
+of its own leaf: the core ones to the mean arrival, the half ones to 4 ps after it,
+since their setup window is the narrower one. Output port registers clocked more than
+8 ps after 10 ps ahead of the mean move one level up the tree. After timing repair,
+``flow/scripts/port_hold.tcl`` gives each input port register still short of hold one
+buffer in front of its data pin, the fastest of BUFx2 in SLVT, LVT and RVT with which
+both hold and setup meet on the placement parasitics; the resizer's own hold repair had
+refused these paths, since its estimate of a buffer's delay left no setup. Inputs are
+driven by BUFx2_ASAP7_75t_R and outputs load 5 fF.
 
 Floorplan
 ---------
@@ -507,7 +534,9 @@ East column    40 x 104               PCS pins at its south edge, the PCS input 
 Top strip      520 x 54               SRAM row over lanes 4 to 6, read side and gearbox over
                                       lanes 3 and 4, window bus along its south edge, skew loop
                                       and register block over lanes 0 to 2, ``ctrl_*`` pins on
-                                      the north edge, scan pins on the north edge at the west
+                                      the north edge, test pins and the top's own scan ports
+                                      on the north edge at the west, each lane's scan ports
+                                      on the north edge above the lane (M7)
 =============  =====================  ==========================================================
 
 The SRAM row sits along the north part of the top strip between x = 240 and 410 um.

@@ -76,7 +76,8 @@ set plans {
       {{clk_core rst_core_n dac_sync dac_skew_err*} south 0.35 0.65 any}
       {{pcs_data* pcs_valid pcs_sof clk_pcs rst_pcs_n} south 0.85 1.0 any}
       {{ctrl_* clk_ctrl rst_ctrl_n} north 0.3 1.0 any}
-      {{test_mode scan_en scan_in* scan_out*} north 0.0 0.3 any}
+      {{test_mode scan_en} north 0.0 0.3 any}
+      {{scan_in* scan_out*} north 0.0 0.9 any}
     }
   }
 }
@@ -431,7 +432,8 @@ if {[llength $high_wires] > 0} {
   pass layers "no signal wire yet, and no special signal wire above $top_layer"
 }
 
-# Scan flops: every plain flop swapped, synchronizer stages kept plain
+# Scan flops: every plain flop swapped, the flops of SCAN_EXCLUDE (synchronizer
+# stages, and at the top the divider flops) kept plain
 set sync_patterns [setting SCAN_EXCLUDE]
 proc is_synchronizer {name} {
   global sync_patterns
@@ -459,14 +461,14 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $plain] == 0} {
-  pass scan_flops "[llength $scan_flops] scan flops, no plain flop outside the synchronizers"
+  pass scan_flops "[llength $scan_flops] scan flops, no plain flop outside SCAN_EXCLUDE"
 } else {
-  fail scan_flops "[llength $plain] plain flops outside the synchronizers: [lrange $plain 0 4]"
+  fail scan_flops "[llength $plain] plain flops outside SCAN_EXCLUDE: [lrange $plain 0 4]"
 }
 if {[llength $scanned_sync] == 0} {
-  pass scan_flops "no synchronizer stage is a scan flop"
+  pass scan_flops "no flop of SCAN_EXCLUDE is a scan flop"
 } else {
-  fail scan_flops "synchronizer stages made scan flops: [lrange $scanned_sync 0 4]"
+  fail scan_flops "flops of SCAN_EXCLUDE made scan flops: [lrange $scanned_sync 0 4]"
 }
 
 # Clock domain of a flop: the clock ports that its clock pin traces back to.

@@ -19,7 +19,8 @@ name = "shift"
 sdc = ["constraints/fpi_lane.sdc"]
 
 # Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every port.
-# Inputs count on 40 ps (SS) to 20 ps (FF) of the launching register's clock-to-output for hold.
+# Inputs count on 40 ps of the launching register and the top's route for hold, at every
+# corner and in both modes; the top's timing on the lane's views holds each path to it.
 [[timing.port]]
 name = ["smp_win", "bank_sel", "nbr_in", "rst_core_n"]
 modes = ["func"]
@@ -34,6 +35,12 @@ output_ns = [0.0, 0.754784]
 name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef", "rst_half_n"]
 modes = ["func"]
 input_ns = [0.040, 1.642568]
+
+# Shift mode keeps 40% of the period each way, and the same 40 ps for hold on functional inputs
+[[timing.port]]
+name = ["smp_win", "bank_sel", "nbr_in", "rst_core_n", "coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef", "rst_half_n"]
+modes = ["shift"]
+input_ns = [0.040, 2.0]
 
 [[timing.port]]
 name = "*"

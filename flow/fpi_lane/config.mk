@@ -65,22 +65,37 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export VT_RECOVER_MARGIN = 60
 
 # Clock tree and repair
+# The half clock's tree is built by lane_clock_tree.tcl with one level fewer
+# than the tree builder gave it and no delay buffers: pin, root, clock gates
+# or one branch buffer, leaves of at most 24 registers within 20 um. The tree
+# builder then builds clk_core alone.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export LANE_TREE_CLOCK = clk_half
+export LANE_TREE_BUFFER = BUFx24_ASAP7_75t_L
+export LANE_TREE_GATE = ICGx8DC_ASAP7_75t_L
+export LANE_TREE_LEAF_SINKS = 24
+export LANE_TREE_LEAF_SPAN = 20
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk_core
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-# Input port registers clocked more than 8 ps ahead of their target at SS are
+# Input port registers clocked more than 6 ps ahead of their target at SS are
 # moved behind a buffer of their leaf (align_port_registers.tcl): the core ones
-# to the mean, the half ones to 12 ps after it, since the half clock's 40 ps of
-# uncertainty leaves their setup window narrower than their hold window
+# to the mean, the half ones to 4 ps after it, since the half clock's 40 ps of
+# uncertainty leaves their setup window narrower than their hold window. The
+# half leaves hold at most 24 registers within 20 um, so that one buffer moves
+# them by about 25 ps at SS.
 export PORT_ALIGN_CORNER = slow
 export PORT_ALIGN_BUFFER = BUFx4_ASAP7_75t_L
-export PORT_ALIGN_TARGETS = clk_core 0 clk_half 12
-export PORT_ALIGN_TOLERANCE = 8
+export PORT_ALIGN_TARGETS = clk_core 0 clk_half 4
+export PORT_ALIGN_TOLERANCE = 6
 export PORT_ALIGN_ROUNDS = 3
 export PORT_ALIGN_SKIP = clk_core clk_half scan_en scan_in* scan_out* test_mode
 # Output port registers clocked more than 8 ps after 10 ps ahead of the mean
 # move one level up the tree: their 133 ps share holds the clock-to-output,
 # the port buffer, 25 ps of uncertainty and the derate
 export PORT_ALIGN_OUTPUT_TARGETS = clk_core -10
+# Input port registers still short of hold after the repair get one measured
+# buffer each where setup allows (port_hold.tcl)
+export PORT_HOLD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -56,11 +56,17 @@ export EAST_COLUMN = 40.0
 export SOUTH_STRIP = 15.0
 export TOP_STRIP_MIN = 48.0
 export TOP_PIN_LAYER = M5
+# Each lane's scan ports stand on the north edge above the lane, on M7 beside
+# the register port's M5 pins
+export TOP_LANE_SCAN_PIN_LAYER = M7
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_outline.tcl
 export KEEP_CELLS = u_clock_reset.u_bypass_delay.* u_clock_reset.*_out.u_cell
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
-export SCAN_EXCLUDE = *stage1_q* *stage2_q*
+# Left out of scan: synchronizer stages, and the two divider flops, which the
+# clock muxes bypass in test mode and whose clock is the pin's own, about
+# 500 ps ahead of every other flop of a chain
+export SCAN_EXCLUDE = *stage1_q* *stage2_q* u_clock_reset.half_q* u_clock_reset.quarter_q*
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export SRAM_HALO = 1.0
 export SRAM_CHANNEL = 6.0
@@ -117,4 +123,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+# The divider flops take clk_core through a buffer of their own
+export TOP_DIVIDER_FLOPS = u_clock_reset.half_q* u_clock_reset.quarter_q*
+export TOP_DIVIDER_BUFFER = BUFx4_ASAP7_75t_L
+# Leaf buffers farther than this (um) from their registers move to them
+export TOP_LEAF_DISTANCE = 25
 export HOLD_SLACK_MARGIN = 10
+# Slew and capacitance repair with margin: the routed top exceeded the slew
+# limit at SS on 102 pins (top-route-1), mostly long nets into lane pins
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20

@@ -358,8 +358,17 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log] > 0} {
   route_eco $route_args
   incr rounds
 }
-if {![design_is_routed]} {
-  error "ECO: the design has unrouted nets"
+# Every net with two or more connections has a wire. OpenROAD's own
+# design_is_routed stopped the stage on lane-route-2 without naming a net;
+# this check names them.
+set unrouted_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted_nets [$net getName]
+  }
+}
+if {[llength $unrouted_nets] > 0} {
+  error "ECO: [llength $unrouted_nets] nets have no wire after routing: [lrange $unrouted_nets 0 9]"
 }
 
 # Fill and connect supplies

@@ -15,6 +15,11 @@ log_cmd estimate_parasitics -placement
 # Repair setup and hold
 repair_timing_helper
 
+# Hold at the input port registers, where the resizer found no room
+if {[info exists ::env(PORT_HOLD_CELLS)]} {
+  source $::env(FLOW_SCRIPTS)/port_hold.tcl
+}
+
 # Legalize the repair buffers
 log_cmd detailed_placement
 check_placement -verbose

@@ -3,8 +3,9 @@
 # OpenROAD's scan_replace crashes on this platform, so the swap is made in the
 # database. Each DFFHQN becomes the SDFH of the same drive and threshold, with
 # SE on scan_en. Until the chains are stitched, SI is tied back to the flop's
-# own QN, which loads QN as a chain link will. Synchronizer stages keep their
-# plain flops, since they never join a chain.
+# own QN, which loads QN as a chain link will. The flops of SCAN_EXCLUDE
+# (synchronizer stages, and at the top the divider flops) stay plain, since
+# they never join a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -64,4 +65,4 @@ foreach swap $swaps {
   }
 }
 
-puts "Scan swap: [llength $swaps] flops now SDFH, $kept synchronizer flops kept plain"
+puts "Scan swap: [llength $swaps] flops now SDFH, $kept flops of SCAN_EXCLUDE kept plain"

@@ -106,6 +106,47 @@ if {abs([tree_microns [$mux_box xMin]] - $pin_x) > 20.0 || [tree_microns [$mux_b
   error "top_clock_tree: the clock unit is not at the clk_core pin"
 }
 
+# The divider flops take clk_core through one buffer of their own at the pin,
+# inside the clock unit's fence, so that the pin drives no register directly
+if {[info exists ::env(TOP_DIVIDER_FLOPS)]} {
+  set port_net [[$block findBTerm clk_core] getNet]
+  set divider_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach pattern $::env(TOP_DIVIDER_FLOPS) {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        lappend divider_pins $iterm
+        break
+      }
+    }
+  }
+  if {[llength $divider_pins] != [llength $::env(TOP_DIVIDER_FLOPS)]} {
+    error "top_clock_tree: [llength $divider_pins] divider flops on clk_core, TOP_DIVIDER_FLOPS names [llength $::env(TOP_DIVIDER_FLOPS)]"
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $divider_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [tree_microns $x]
+    lappend ys [tree_microns $y]
+    $iterm disconnect
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set divider_net [tree_buffer clk_core_divider [tree_master $::env(TOP_DIVIDER_BUFFER)] $port_net $x $y]
+  foreach iterm $divider_pins {
+    $iterm connect $divider_net
+  }
+  set group [$block findGroup clock_unit]
+  if {$group eq "NULL"} {
+    error "top_clock_tree: no clock_unit group"
+  }
+  $group addInst [$block findInst clk_core_divider]
+  puts "Top clock tree: [llength $divider_pins] divider flops behind clk_core_divider ($::env(TOP_DIVIDER_BUFFER))"
+}
+
 # Build each clock's trunk
 set ::top_tree_groups {}
 set register_nets {}

@@ -74,8 +74,36 @@ place_pin -pin_name rst_pcs_n -layer $pin_layer -location [list [expr {$pcs_star
 set pcs [concat [port_bits $block pcs_valid] [port_bits $block pcs_sof] [port_bits $block pcs_data*]]
 place_row $pcs 0 [expr {$pcs_start + 2.0}] $pcs_end [list $pin_layer M7]
 
-# North edge west: test and scan
-set test [concat [port_bits $block test_mode] [port_bits $block scan_en] [port_bits $block scan_in*] [port_bits $block scan_out*]]
+# North edge above each lane: that lane's four scan inputs and outputs
+# (scan_in and scan_out 4k to 4k+3 for lane k), on a layer of their own beside
+# the register port's pins. Their func-mode budget of 40% of a core period
+# left too little for a route across the die from the west end.
+set lane_scan_layer $::env(TOP_LANE_SCAN_PIN_LAYER)
+set lane_scan {}
+for {set k 0} {$k < 8} {incr k} {
+  set names {}
+  for {set c 0} {$c < 4} {incr c} {
+    lappend names scan_in\[[expr {4 * $k + $c}]\] scan_out\[[expr {4 * $k + $c}]\]
+  }
+  foreach name $names {
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "top_pins: no port $name"
+    }
+  }
+  set x0 [expr {$row_start + $k * ($lane_width + $channel)}]
+  place_row $names $die_height [expr {$x0 + 2.0}] [expr {$x0 + $lane_width - 2.0}] $lane_scan_layer
+  lappend lane_scan {*}$names
+}
+
+# North edge west: test and the top's own scan chains
+set test [concat [port_bits $block test_mode] [port_bits $block scan_en]]
+foreach pattern {scan_in* scan_out*} {
+  foreach name [port_bits $block $pattern] {
+    if {$name ni $lane_scan} {
+      lappend test $name
+    }
+  }
+}
 place_row $test $die_height 1.0 [expr {0.28 * $die_width}] $pin_layer
 
 # North edge east of it: the register port, its clock and reset
@@ -95,4 +123,4 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   error "top_pins: ports without a place: [lrange $unplaced 0 9]"
 }
-puts "Top pins: [expr {[llength $dac] + [llength $skew] + 3}] south centre and DAC, [expr {[llength $pcs] + 2}] PCS, [llength $test] test, [llength $ctrl] register port"
+puts "Top pins: [expr {[llength $dac] + [llength $skew] + 3}] south centre and DAC, [expr {[llength $pcs] + 2}] PCS, [llength $lane_scan] lane scan, [llength $test] test, [llength $ctrl] register port"
