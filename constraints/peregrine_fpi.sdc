@@ -120,8 +120,9 @@ if {$mode eq "func" && $scan_free} {
   # instead, so that its tree across the die is built and timed; its input
   # delay counts from the mean clock arrival, as rst_core_n's does.
   set_max_delay -ignore_clock_latency -from [top_ports scan_en] [expr {2 * $core_period}]
-  # scan_en is static in functional mode, so it has no hold check there.
-  set_false_path -hold -from [top_ports scan_en]
+  # Its hold keeps the check that shift mode makes, -min 0 from the mean clock
+  # arrival, so that the flow repairs it at the scan enables: without it the
+  # routed top missed shift-mode hold by 34 ps at FF (top-route-1).
 }
 
 # On-chip variation

@@ -62,8 +62,10 @@ lane-redo-%:
 
 # Lane timing views and abstract, one session for each corner
 LANE_VIEWS := $(LANE_WORK)/views
-# The views come from the ECO variant where make lane-eco has made one
-LANE_VIEW_RESULTS ?= $(if $(wildcard $(LANE_WORK)/results/asap7/fpi_lane/eco/6_final.odb),$(LANE_WORK)/results/asap7/fpi_lane/eco,$(LANE_RESULTS))
+# The views come from the base layout, which the lane's sign-off names;
+# LANE_VARIANT=eco takes the ECO stage's layout for the views and the top
+export LANE_VARIANT ?= base
+LANE_VIEW_RESULTS ?= $(LANE_WORK)/results/asap7/fpi_lane/$(LANE_VARIANT)
 LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_VIEW_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(LANE_VIEW_RESULTS)/4_cts.odb),4_cts,3_place))
 LANE_VIEW_TREE = $(if $(filter 4_cts 6_final,$(LANE_VIEW_STAGE)),1,0)
 LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_VIEW_RESULTS)/6_final.spef)

@@ -131,7 +131,7 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 486.5 x 178.5 um die
    * - `flat-1 <flat-1.rst>`_
      - both, flat
-     - (this record's commit)
+     - b1f0cdd
      - flat timing, clock figures
      - −87.4
      - −209.2

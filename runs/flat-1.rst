@@ -5,7 +5,7 @@ flat-1: flat timing of the routed hierarchy and the clock figures
 sessions (func and shift, SS and FF, 4 threads, about 7 minutes and 2.7 GB each) on the
 netlists and SPEF that sign-off extracted from lane-route-2 and top-route-1 (copies of
 ``build/signoff/*/layout/final.v`` and ``parasitics/{SS,FF}.spef``, given by
-``FLAT_SIGNOFF_DIR``), with the script of the commit that adds this record. Each session
+``FLAT_SIGNOFF_DIR``), with the script of commit b1f0cdd. Each session
 linked 170,343 leaf instances, 8 lanes and 12 SRAMs, read the lane's SPEF under each lane
 by ``-path``, and found no loaded net without parasitics.
 

@@ -77,7 +77,7 @@ set plans {
       {{pcs_data* pcs_valid pcs_sof clk_pcs rst_pcs_n} south 0.85 1.0 any}
       {{ctrl_* clk_ctrl rst_ctrl_n} north 0.3 1.0 any}
       {{test_mode scan_en} north 0.0 0.3 any}
-      {{scan_in* scan_out*} north 0.0 0.9 any}
+      {{scan_in* scan_out*} north 0.0 0.95 any}
     }
   }
 }

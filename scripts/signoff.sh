@@ -23,10 +23,10 @@ step() {
     echo "signoff: ${results[-1]}"
 }
 
-# Layout of the lane, its ECO stage and views, then the top on them
-# The ECO stage is allowed to leave negative slack, which sign-off then reports.
+# Layout of the lane and its views, then the top on them. The ECO stage
+# (make lane-eco) is not part of this build: the lane's sign-off configuration
+# names the base layout, and the views must come from the same one.
 step lane_layout make lane-final
-step lane_eco make lane-eco ECO_ALLOW_NEGATIVE=1
 step lane_views make lane-views
 step top_layout make top-final
 

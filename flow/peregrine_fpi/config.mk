@@ -27,10 +27,10 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(LANE_VIEWS)/fpi_lane.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/fpi_lane_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
-# The lane's own layout goes into the top's GDS: its ECO variant where it
-# exists (make lane-eco), else the base one
+# The lane's own layout goes into the top's GDS: the base one, which the
+# lane's sign-off names, or the variant that LANE_VARIANT names
 LANE_RESULTS_ROOT = $(PROJECT_ROOT)/build/flow/fpi_lane/results/asap7/fpi_lane
-export ADDITIONAL_GDS = $(firstword $(wildcard $(LANE_RESULTS_ROOT)/eco/6_final.gds) $(LANE_RESULTS_ROOT)/base/6_final.gds)
+export ADDITIONAL_GDS = $(LANE_RESULTS_ROOT)/$(or $(LANE_VARIANT),base)/6_final.gds
 
 # Corners: synthesis at SS, repair at SS and FF
 export CORNER = WC
@@ -128,7 +128,9 @@ export TOP_DIVIDER_FLOPS = u_clock_reset.half_q* u_clock_reset.quarter_q*
 export TOP_DIVIDER_BUFFER = BUFx4_ASAP7_75t_L
 # Leaf buffers farther than this (um) from their registers move to them
 export TOP_LEAF_DISTANCE = 25
-export HOLD_SLACK_MARGIN = 10
+# Hold repair aims 20 ps over: with 10, nine PCS inputs missed hold by up to
+# 3.9 ps at FF after routing (top-route-1)
+export HOLD_SLACK_MARGIN = 20
 # Slew and capacitance repair with margin: the routed top exceeded the slew
 # limit at SS on 102 pins (top-route-1), mostly long nets into lane pins
 export SLEW_MARGIN = 30
