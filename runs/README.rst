@@ -129,6 +129,16 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 486.5 x 178.5 um die
+   * - `lane-route-3 <lane-route-3.rst>`_
+     - fpi_lane
+     - cda4af3
+     - routed, GDS, sign-off
+     - +5.1
+     - 0.0
+     - −2.0
+     - 0
+     - 0
+     - 17,621 cells, 59.1%
    * - `flat-1 <flat-1.rst>`_
      - both, flat
      - b1f0cdd

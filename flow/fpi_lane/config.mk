@@ -94,8 +94,16 @@ export PORT_ALIGN_SKIP = clk_core clk_half scan_en scan_in* scan_out* test_mode
 # move one level up the tree: their 133 ps share holds the clock-to-output,
 # the port buffer, 25 ps of uncertainty and the derate
 export PORT_ALIGN_OUTPUT_TARGETS = clk_core -10
-# Input port registers still short of hold after the repair get one measured
-# buffer each where setup allows (port_hold.tcl)
+export PORT_ALIGN_OUTPUT_BUFFER = BUFx24_ASAP7_75t_L
+# Input port registers short of 6 ps of hold after the repair get one measured
+# buffer each where 3 ps of setup stay (port_hold.tcl); at 0 ps of each, 25 of
+# them missed hold by up to 3.6 ps after routing (lane-route-3)
 export PORT_HOLD_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+export PORT_HOLD_MARGIN = 6
+export PORT_HOLD_SETUP_MARGIN = 3
 export HOLD_SLACK_MARGIN = 10
+# Slew and capacitance repair with margin: 8 pins exceeded the slew limit at
+# SS by up to 13 ps after routing (lane-route-3)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS = 1

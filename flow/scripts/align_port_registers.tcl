@@ -199,15 +199,26 @@ puts "Port alignment: $::port_align::count buffers"
 # Output port registers clocked after their target: one level up the tree
 # An output register clocked late loses that lag from its output budget, which
 # holds its clock-to-output, its port buffer, the uncertainty and the derate.
-# Each such register's clock pin moves from its leaf net to the net that feeds
-# the leaf's buffer, about one buffer's delay earlier. PORT_ALIGN_OUTPUT_TARGETS
-# (clock name and ps after the mean, in pairs) turns this on.
+# The late registers of each leaf get a buffer of their own (PORT_ALIGN_OUTPUT_BUFFER)
+# amid them, fed from the net that feeds the leaf buffer's parent, so that they
+# sit one buffer's delay earlier and their clock pins see no more load than a
+# leaf's. Hung straight on the parent net, they raised its slew over the limit
+# (lane-route-3). PORT_ALIGN_OUTPUT_TARGETS (clock name and ps after the mean, in
+# pairs) turns this on.
 if {[info exists ::env(PORT_ALIGN_OUTPUT_TARGETS)]} {
+  if {![info exists ::env(PORT_ALIGN_OUTPUT_BUFFER)]} {
+    error "align_port_registers: PORT_ALIGN_OUTPUT_BUFFER is not set"
+  }
+  set output_master [[ord::get_db] findMaster $::env(PORT_ALIGN_OUTPUT_BUFFER)]
+  if {$output_master eq "NULL"} {
+    error "align_port_registers: no cell $::env(PORT_ALIGN_OUTPUT_BUFFER)"
+  }
   set output_targets $::env(PORT_ALIGN_OUTPUT_TARGETS)
   set output_pins [::port_align::output_registers]
   set offsets [::port_align::offsets $corner $output_pins]
   ::port_align::report before $offsets output
   set moved 0
+  set buffers 0
   set groups {}
   dict for {clock pins} $offsets {
     if {![dict exists $output_targets $clock]} {
@@ -220,26 +231,47 @@ if {[info exists ::env(PORT_ALIGN_OUTPUT_TARGETS)]} {
       }
     }
   }
+  set dbu [$block getDbUnitsPerMicron]
   dict for {net_name pins} $groups {
+    # The leaf's buffer, its parent's buffer, and the net that feeds that
     set iterm [sta::sta_to_db_pin [lindex $pins 0]]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
+    set leaf_driver [[$iterm getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL"} {
       error "align_port_registers: $net_name has no driver"
     }
-    set input [[$driver getInst] findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      puts "Port alignment: $net_name is driven by [[$driver getInst] getName], no buffer; its registers stay"
+    set leaf_input [[$leaf_driver getInst] findITerm A]
+    set parent_driver [expr {$leaf_input eq "NULL" || [$leaf_input getNet] eq "NULL" ? "NULL" : [[$leaf_input getNet] getFirstOutput]}]
+    set parent_input [expr {$parent_driver eq "NULL" ? "NULL" : [[$parent_driver getInst] findITerm A]}]
+    if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} {
+      puts "Port alignment: $net_name has no buffer two levels up; its registers stay"
       continue
     }
-    set parent [$input getNet]
+    set feed [$parent_input getNet]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set name "port_align_out_$::port_align::count"
+    incr ::port_align::count
+    set inst [odb::dbInst_create $block $output_master $name]
+    $inst setLocation [expr {$x / [llength $pins] - [$output_master getWidth] / 2}] [expr {$y / [llength $pins] - [$output_master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $feed
+    [$inst findITerm Y] connect $net
     foreach pin $pins {
       set iterm [sta::sta_to_db_pin $pin]
       $iterm disconnect
-      $iterm connect $parent
+      $iterm connect $net
       incr moved
     }
+    incr buffers
   }
   estimate_parasitics -placement
   ::port_align::report "after" [::port_align::offsets $corner $output_pins] output
-  puts "Port alignment: $moved output registers moved one level up"
+  puts "Port alignment: $moved output registers moved one level up, behind $buffers buffers of their own"
 }
