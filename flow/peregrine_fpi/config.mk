@@ -122,7 +122,11 @@ export TOP_TREE_ROUNDS = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# SRAM clock pins later than their clock's register mean by more than this
+# (ps) at SS move one tree level up, for at most this many rounds
+export SRAM_CLOCK_TOLERANCE = 25
+export SRAM_CLOCK_ROUNDS = 4
 # The divider flops take clk_core through a buffer of their own
 export TOP_DIVIDER_FLOPS = u_clock_reset.half_q* u_clock_reset.quarter_q*
 export TOP_DIVIDER_BUFFER = BUFx4_ASAP7_75t_L
@@ -131,6 +135,13 @@ export TOP_LEAF_DISTANCE = 25
 # Hold repair aims 20 ps over: with 10, nine PCS inputs missed hold by up to
 # 3.9 ps at FF after routing (top-route-1)
 export HOLD_SLACK_MARGIN = 20
+# Input port registers short of 15 ps of hold after the repair get one
+# measured buffer each (port_hold.tcl): dac_skew_err missed hold by 8.6 ps at
+# FF after routing with the margin above (top-route-2)
+export PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+export PORT_HOLD_MARGIN = 15
+export PORT_HOLD_SETUP_MARGIN = 50
+export PORT_ALIGN_SKIP = clk_core clk_pcs clk_ctrl scan_en scan_in* scan_out* test_mode rst_*
 # Slew and capacitance repair with margin: the routed top exceeded the slew
 # limit at SS on 102 pins (top-route-1), mostly long nets into lane pins
 export SLEW_MARGIN = 30

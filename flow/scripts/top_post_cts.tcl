@@ -15,6 +15,12 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  # Only the tree builder's own buffers: a repeater that it put on a long net
+  # (wire*) stands where the net needs it, and moved to its registers it left
+  # them 87 ps late (top-route-2)
+  if {![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
   set sinks {}
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -59,6 +65,7 @@ source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 # Hang each SRAM clock pin beside the nearest leaf of its clock's register tree:
 # its own buffer takes the leaf buffer's input, so that the pin sits at the
 # level of the registers and not one buffer below them
+set ::sram_clock_buffers {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin root_name
   set inst [$block findInst $inst_name]
@@ -108,8 +115,10 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "top_post_cts: no register leaf below $root_name for $inst_name/$pin"
   }
-  # Drive the pin from a buffer of its own next to it, a peer of the leaf's
-  # buffer on the leaf's parent net
+  # Drive the pin from a buffer of its own beside the leaf's buffer, on the
+  # leaf's parent net, which then stays short; the buffer drives the wire to
+  # the pin. Standing at the pin, it left the parent net over 100 um long and
+  # the read clocks 110 ps after the quarter flops (top-route-2).
   set leaf_buffer [[$best getFirstOutput] getInst]
   set parent [[$leaf_buffer findITerm A] getNet]
   if {$parent eq "NULL"} {
@@ -122,8 +131,9 @@ foreach entry $::sram_clock_pins {
   set name "sram_clock_[string map {. _} $inst_name]_$pin"
   set buffer [odb::dbInst_create $block $master $name]
   set core [$block getCoreArea]
-  $buffer setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
-    [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$leaf_buffer getLocation] leaf_x leaf_y
+  $buffer setLocation [expr {min(max($leaf_x, [$core xMin]), [$core xMax] - [$master getWidth])}] \
+    [expr {min(max($leaf_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   set pin_net [odb::dbNet_create $block ${name}_clk]
@@ -132,8 +142,73 @@ foreach entry $::sram_clock_pins {
   $iterm connect $pin_net
   puts [format "SRAM clock pin %s/%s beside %s on %s through %s, %.1f um from the leaf's driver" $inst_name $pin [$best getName] [$parent getName] \
     $name [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  lappend ::sram_clock_buffers [list $name $inst_name $pin]
 }
 global_connect
+
+# Bring each SRAM clock pin to its clock's mean register arrival
+# The SRAMs at the far end of the row lie up to 150 um from the nearest leaf of
+# their clock, and that wire left their read clocks up to 130 ps after the
+# quarter flops (top-route-2). Each round, every SRAM clock buffer whose pin
+# arrives more than SRAM_CLOCK_TOLERANCE (ps) after its clock's mean register
+# arrival at SS takes its input one level further up the tree, where the
+# level's driver is a buffer. The registers' mean does not move.
+proc ::sram_pin_arrival {inst_name pin} {
+  return [get_property [get_pins $inst_name/$pin] arrival_max_rise]
+}
+proc ::clock_register_mean {clock} {
+  set values {}
+  foreach clock_pin [all_registers -edge_triggered -rise_clock $clock -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend values [get_property $clock_pin arrival_max_rise]
+  }
+  if {[llength $values] == 0} {
+    error "top_post_cts: no register on $clock"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+estimate_parasitics -placement
+set sram_means {}
+for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
+  set raised 0
+  foreach entry $::sram_clock_buffers {
+    lassign $entry name inst_name pin
+    set clocks [lmap clock [get_property [get_pins $inst_name/$pin] clocks] {get_name $clock}]
+    if {[llength $clocks] != 1} {
+      error "top_post_cts: $inst_name/$pin has the clocks {$clocks}, not one"
+    }
+    set clock [lindex $clocks 0]
+    if {![dict exists $sram_means $clock]} {
+      dict set sram_means $clock [::clock_register_mean $clock]
+    }
+    set late [expr {[::sram_pin_arrival $inst_name $pin] - [dict get $sram_means $clock]}]
+    if {$late <= $::env(SRAM_CLOCK_TOLERANCE)} {
+      continue
+    }
+    set input [[$block findInst $name] findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    incr raised
+    puts [format "SRAM clock round %d: %s/%s %.1f ps after the %s registers' mean, now on %s" $round $inst_name $pin $late $clock [$upper getName]]
+  }
+  if {$raised == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+foreach entry $::sram_clock_buffers {
+  lassign $entry name inst_name pin
+  set clock [get_name [lindex [get_property [get_pins $inst_name/$pin] clocks] 0]]
+  puts [format "SRAM clock final: %s/%s %.1f ps from the %s registers' mean" $inst_name $pin \
+    [expr {[::sram_pin_arrival $inst_name $pin] - [dict get $sram_means $clock]}] $clock]
+}
 
 # Keep the clock-unit cells again through repair
 foreach name $::kept_clock_cells {
