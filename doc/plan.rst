@@ -245,10 +245,14 @@ BUFx4 stages between each branch's head and its tree until its registers' mean a
 at SS is within 14 ps of the lanes' mean flop arrival: the mean arrival at the lane
 pins plus the lane's own mean flop latency, which ``make lane-views`` records for each
 corner. ``clk_quarter`` is balanced to the core flops. Each SRAM clock pin is then hung
-beside the nearest register leaf of its clock, through a buffer of its own on that
-leaf's parent net, so that it sits at the registers' level: one level below them, the
-SRAM read clocks arrived about 130 ps after the quarter flops (run flat-1). Before the
-balance, any leaf buffer that stands more than 25 um from its registers moves to them.
+beside the nearest register leaf of its clock, through a buffer of its own (BUFx12f)
+that stands by the leaf's buffer on that leaf's parent net and drives the wire to the
+pin. Each round, every SRAM clock pin that arrives more than 25 ps after its clock's mean
+register arrival at SS takes its buffer's input one tree level further up. One level
+below the registers, the SRAM read clocks had arrived about 130 ps after the quarter
+flops (run flat-1), and at the registers' level still up to 110 ps at the far end of the
+row (flat-2). Before the balance, any buffer of the tree builder that stands more than
+25 um from its registers moves to them; its repeaters on long nets stay.
 The two divider flops take ``clk_core`` through one BUFx4 of their own inside the
 fence, so that the pin drives no register directly. They are left out of the scan
 chains: in test mode the clock muxes bypass them, and in a chain they would shift on

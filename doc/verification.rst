@@ -203,7 +203,7 @@ Scan shift and four-state runs
 through SI and QN, lockup latches, buffers and inverters, and at the top through each
 lane's chain. It fails on a broken or forked chain, a chain that ends on another port, a
 chain count other than 4 (lane) or 40 (top), a scan flop that is on no chain, a plain flop
-that is not a synchronizer stage, and a top chain on another clock than its family. It
+that is neither a synchronizer stage nor one of the top's two divider flops, and a top chain on another clock than its family. It
 then shifts a random pattern of twice the longest chain plus 64 bits through all chains at
 once in Icarus at 5 ns, and each ``scan_out`` must return its input after exactly its
 length, inverted by the traced parity, with no X or Z once the chain is full.
@@ -233,11 +233,16 @@ Scan, top (final, top-route-1)               40 chains, longest 420, pass       
 Four-state, RTL                              no unknown control output, pass             10 s
 Four-state, gates (trial)                    no unknown control output, pass             4 min
 Four-state, gates (lane-route-2, top-route-1)  no unknown control output, pass           4.5 min
+Scan, lane (final, lane-route-3)             4 chains of 420, 420, 420, 418 flops, pass  2 min
+Scan, top (final, top-route-2)               TOPSCAN
+Four-state, gates (lane-route-3, top-route-2)  no unknown control output, pass           5 min
 ===========================================  ==========================================  ==========
 
 The top's trial runs above used a stitch of the top's earlier placement made with the
 flow's stitch script outside the flow. The final runs read the sign-off netlists of
-lane-route-2 and top-route-1. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
+lane-route-2 and top-route-1, and then of lane-route-3 and top-route-2. On top-route-2
+the top's run first failed on the two divider flops, which are left out of scan since
+that run; the script now accepts them by name. Icarus 13 miscounts ``$countones`` of an expression, so the buffer's
 Gray-step assertions fire falsely in these runs. The runner lists those messages and
 fails on any other. In the RTL run an ``if`` on an unknown condition takes its else
 branch, so some unknowns can be hidden there; the gate run does not have that gap.
@@ -288,14 +293,14 @@ design against 35%. Taps, fill, decaps and endcaps are left out, and macros coun
 area only. The constraints set no limit on clock-path slew, so no clock slew script is
 needed.
 
-On the routed hierarchy of lane-route-2 and top-route-1 (run flat-1), the four sessions
-took about 7 minutes each. Worst setup at SS is −87.4 ps from ``scan_in[29]`` into a
-scan flop of lane 7; worst hold is −5.8 ps at FF from the top's ``coef_we`` register into
-lane 3's port register, and −34.3 ps from ``scan_en`` in shift. Insertion and skew at
-lane flops meet their limits in func mode (core 532.5 and 26.5 ps, half 622.6 and 70.3
-ps at SS); the quarter clock's skew with the SRAM read clocks (165.4 ps), the core and
-half against quarter crossings (−148.5 and −123.7 ps) and, in shift mode, the core
-clock's insertion (633.5 ps) and skew (128.8 ps) at lane flops are over their limits.
+On the routed hierarchy of lane-route-2 and top-route-1 (run flat-1), worst setup at
+SS was −87.4 ps, on scan paths across the die into lane 7. On lane-route-3 and
+top-route-2 (run flat-2), func mode at SS passes (setup +5.1 ps, hold +5.5 ps), and
+insertion and skew at lane flops meet their limits in both modes (core 546.0 and 60.0
+ps, half 587.2 and 56.7 ps in func at SS; core 576.4 and 91.7 ps in shift). Open: hold
+at FF from ``dac_skew_err`` (−4.8 ps), hold in shift from ``scan_en`` into the gearbox
+(−103.3 ps at SS), and the SRAM read clock of ``u_sram_g3_c2``, which is 110.7 ps
+from the quarter flops and 142.2 ps from a core flop it meets at SS.
 
 ECO stage
 ---------

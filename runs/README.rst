@@ -159,3 +159,33 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `top-route-2 <top-route-2.rst>`_
+     - peregrine_fpi
+     - cda4af3, 2f77d3e
+     - routed, GDS, sign-off
+     - +11.7
+     - 0.0
+     - −8.6
+     - 0
+     - 0
+     - 53.0%
+   * - `lane-route-4 <lane-route-4.rst>`_
+     - fpi_lane (trial)
+     - e54fdc9 from the tree
+     - routed, GDS, trial sign-off
+     - −2.8
+     - −2.8
+     - −1.4
+     - 0
+     - 0
+     - 17,621 cells, 59.2%
+   * - `flat-2 <flat-2.rst>`_
+     - both, flat
+     - e54fdc9
+     - flat timing, clock figures
+     - +5.1
+     - 0.0
+     - −4.8
+     - .
+     - .
+     - lane-route-3 with top-route-2

@@ -25,6 +25,9 @@ TOP_FAMILIES = {
     "clk_ctrl": range(39, 40),
 }
 SYNCHRONIZER_PATTERN = re.compile(r"stage[12]_q")
+# The top's two divider flops are left out of scan too (SCAN_EXCLUDE in
+# flow/peregrine_fpi/config.mk): the clock muxes bypass them in test mode
+DIVIDER_PATTERN = re.compile(r"^u_clock_reset\.(half|quarter)_q\$")
 SHIFT_PERIOD_NS = 5.0
 FLOP_DELAY_NS = 0.02
 THREADS = 4
@@ -381,7 +384,7 @@ class Level:
         return errors
 
     def check_flops(self):
-        """Every scan flop on exactly one chain, every other flop a synchronizer stage."""
+        """Every scan flop on exactly one chain, every other flop a synchronizer stage or a divider."""
         errors = []
         on_chains = {}
         for chain in self.chains.values():
@@ -399,14 +402,14 @@ class Level:
                 elif len(on_chains[name]) > 1:
                     errors.append(f"{self.name}: scan flop {name} is on chains {on_chains[name]}")
             elif base.startswith(("DFF", "SDFL")):
-                if base.startswith("DFFASR") or SYNCHRONIZER_PATTERN.search(name):
+                if base.startswith("DFFASR") or SYNCHRONIZER_PATTERN.search(name) or DIVIDER_PATTERN.search(name):
                     continue
                 plain.append(name)
         if off_chains:
             errors.append(f"{self.name}: {len(off_chains)} of {scan_flops} scan flops are on no chain, "
                           f"first {', '.join(off_chains[:3])}")
         if plain:
-            errors.append(f"{self.name}: {len(plain)} flops are neither scan flops nor synchronizer stages, "
+            errors.append(f"{self.name}: {len(plain)} flops are neither scan flops nor synchronizer stages or dividers, "
                           f"first {', '.join(plain[:3])}")
         return scan_flops, errors
 

@@ -8,26 +8,29 @@ interleaved phases. A skew loop trims the second phase from the DAC's skew-error
 It is built in ASAP7 as one top level, `peregrine_fpi`, holding eight copies of the
 hardened lane partition `fpi_lane`.
 
-![Top level after routing](runs/top-route-1.png)
+![Top level after routing](runs/top-route-2.png)
 
-The routed top (run top-route-1): eight lanes west to east, the SRAM row in the top
+The routed top (run top-route-2): eight lanes west to east, the SRAM row in the top
 strip, the DAC register row and the three clock trunks in the south strip, the PCS
-input at the east end. Its clock trees are pictured in `runs/top-route-1-clocks.png`
-and the routed lane in `runs/lane-route-2.png`.
+input at the east end. Its clock trees are pictured in `runs/top-route-2-clocks.png`
+and the routed lane in `runs/lane-route-3.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to GDS with scan chains and
 clock trees and no router violation, and the sign-off command has run every check on
-each: the lane in runs lane-route-2 (a second run on the same layout at commit
-165a2b2) and the top in run top-route-1. Neither level passes. The lane misses hold on
-its half-clock input registers, whose setup and hold windows are nearly closed, and one
-clock pin's slew. The top misses setup by 11 to 45 ps on scan paths through lanes 6 and
-7, hold by 4 ps on nine PCS inputs at FF and by up to 34 ps on `scan_en` in shift, and
-the slew limit on 102 pins at SS, and its levels check fails while the lane's does. Its crossing and unread-input entries were written
-after its run and have not been judged yet. Figures below come from commit
-165a2b2 (lane) and 165a2b2 (top), each named with its run in `runs/`. Open items stand
-in `signoff/pending`.
+each: the lane in run lane-route-3 (commit cda4af3) and the top, on that lane's views,
+in run top-route-2 (commits cda4af3 and 2f77d3e); both recorded in
+`runs/signoff.csv` at commit e54fdc9 and later. The lane passes 23 checks and misses
+hold by up to 3.6 ps on 18 to 25 half-clock input registers, 18 clock pins' slew and 8
+pins' slew at SS. The top passes 22 checks and meets setup; it misses hold on
+`dac_skew_err` at TT and FF and on `scan_en` in shift, 3 pins' slew, one port
+register's skew and 17 clock pins' slew, and its LEF check, since the lane was rebuilt
+after the top's floorplan. A trial on lane-route-3's placement with the lane flow of
+commit e54fdc9 (lane-route-4, not the recorded run) passes clocks and electrical and
+leaves setup −2.8 ps on one endpoint and hold −2.8 ps on up to 8. Flat timing of the
+routed hierarchy passes at SS in func mode (run flat-2). Figures below name their
+runs in `runs/`. Open items stand in `signoff/pending`.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
@@ -46,48 +49,46 @@ review or a failing test.
 | Channels between lanes | at most 12 um | 10 um | top-place-1 |
 | Outline | about 3:1, long side south | 486.5 x 178.5 um (2.73:1) | top-place-1 |
 | SLVT share | at most 35% | 0.3% lane, 0.4% top (placed) | lane-cts-1, top-place-1 |
-| Setup at SS, lane | 0 | −3.5 ps (`br_out` output budget), −0.2 ps inside | lane-route-2 |
-| Hold, lane | 0 | −48.3 ps at SS, −39.3 ps at FF (func), −88.3 ps at SS (shift), 77 half input registers | lane-route-2 |
-| Setup at SS, top | 0 | −11.4 ps (`scan_in[29]` to lane 7), −44.7 ps at `scan_out[28]` | top-route-1 |
-| Hold, top | 0 | −3.9 ps at FF (func, 9 PCS inputs), −34.2 ps at FF (shift, `scan_en`) | top-route-1 |
-| Router violations | 0 | 0 lane, 0 top | lane-route-2, top-route-1 |
-| Timing exceptions among core, half, quarter | none | none | lane-route-2 (sign-off exceptions check) |
-| Skew within a clock at lane flops | 100 ps | func SS: core 26.5 ps, half 70.3 ps, quarter 33.4 ps at its flops but 165.4 ps with the SRAM read clocks; shift SS: core 128.8 ps | flat-1 |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 532.5 ps, half 622.6 ps, quarter 676.1 ps (with the SRAM read clocks); shift SS: core 633.5 ps | flat-1 |
-| Core against divided clocks at crossing pairs | 100 ps | func SS: core/half −94.9 ps, core/quarter −148.5 ps, half/quarter −123.7 ps (both at an SRAM read clock) | flat-1 |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.21% (sign-off, 6.92 mW at SS); top 0.50% VDD, 0.49% VSS (sign-off, static, lanes and SRAMs as their views state) | lane-route-2, top-route-1 |
-| Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI | lane-route-2, ci-3 |
+| Setup at SS, lane | 0 | +5.1 ps (output budget +6.0 ps); trial −2.8 ps on one endpoint | lane-route-3, lane-route-4 |
+| Hold, lane | 0 | −2.6 ps at SS, −3.6 ps at TT, −2.0 ps at FF (func and shift), 18 to 25 half input registers; trial −2.8 ps at TT on 8 | lane-route-3, lane-route-4 |
+| Setup at SS, top | 0 | +11.7 ps | top-route-2 |
+| Hold, top | 0 | −8.6 ps at FF (func, `dac_skew_err`), −86.2 ps at SS (shift, `scan_en` into the gearbox) | top-route-2 |
+| Router violations | 0 | 0 lane, 0 top | lane-route-3, top-route-2 |
+| Timing exceptions among core, half, quarter | none | none | lane-route-3, top-route-2 (sign-off exceptions check) |
+| Skew within a clock at lane flops | 100 ps | func SS: core 60.0 ps, half 56.7 ps, quarter 33.1 ps at its flops but 110.7 ps with the SRAM read clocks; shift SS: core 91.7 ps | flat-2 |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 546.0 ps, half 587.2 ps, quarter 665.0 ps (with the SRAM read clocks); shift SS: core 576.4 ps | flat-2 |
+| Core against divided clocks at crossing pairs | 100 ps | func SS: core/half 69.0 ps, core/quarter 142.2 ps, half/quarter −113.1 ps (both at an SRAM read clock); all within 100 ps at FF | flat-2 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane passes (sign-off, 6.88 mW at SS); top 0.62% (sign-off, static, 119.8 mW with lanes and SRAMs as their views state) | lane-route-3, top-route-2 |
+| Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI | lane-route-3, ci-3 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
 Open:
-- Lane hold on the 77 half-clock input registers. The lane's 133 ps share must hold
-  40 ps of setup uncertainty, the setup and hold times and 5% of derate on both the
-  reference register's and the port register's 250 ps of tree, so setup slack plus hold
-  slack is 0 to 15 ps on these paths. The port alignment after the lane's tree moved
-  them 23 to 53 ps late, and neither the flow's hold repair nor the ECO stage could add
-  delay without breaking setup. What limits it is the share against the lane's
-  half-tree insertion; a shorter half tree, or a finer alignment step, is the next
-  attempt.
-- The alignment buffer in front of `rst_half_q_n` drives six registers over a long
-  wire: 63.8 ps of clock-pin slew at TT against 60 ps.
-- Output registers clocked late now move one level up the lane's tree
-  (`PORT_ALIGN_OUTPUT_TARGETS`), which should clear the −3.5 ps at `br_out`; no run
-  has used it yet.
+- Lane: 18 to 25 half input registers a few ps short of hold (lane-route-3). The
+  lane's 133 ps share leaves these paths about 17 ps between setup and hold at SS,
+  after 40 ps of setup uncertainty, the setup and hold times and OCV on the reference
+  register's and the port register's clock trees. The scripted half tree
+  (`lane_clock_tree.tcl`, about 185 ps instead of 260 at SS), the 40 ps hold credit and
+  the port hold step (`port_hold.tcl`) took the miss from 88 ps to 3.6 ps; the trial
+  lane-route-4 leaves 2.8 ps and one setup endpoint at −2.8 ps. Earlier attempts: the
+  flow's hold repair, port alignment alone (lane-route-2) and the ECO stage.
+- Lane: a clean run at the present flow (`make lane-final`), which lane-route-4 only
+  approximates, then the lane's views and the top on them again; the top's LEF check
+  fails until the top is floorplanned on the lane's final LEF.
+- Top: `scan_en` hold in shift (−86.2 ps) through a tree repeater that the leaf step
+  moved, `dac_skew_err` hold at TT and FF (−8.6 ps), the `dac_sync` register's port skew
+  (86.7 ps against 44.4), 17 `clk_pcs` clock pins' slew (70.1 ps against 60) and 3 pins'
+  slew at SS. The SRAM read clocks at the far end of the row come about 100 ps after the
+  quarter flops (flat-2); the SRAM clock balance of commit 622f6c2 brought all 24 SRAM
+  clock pins within −47 to +27 ps of their clocks' means at the clock-tree stage, and is
+  not routed yet.
+- Top power rose from 64.6 mW (top-route-1) to 119.8 mW (top-route-2), in the SRAMs'
+  share of the macro power; not explained yet.
 - The ECO stage (`make lane-eco`, `flow/scripts/eco.tcl`) ran to GDS on lane-route-1
-  and left setup −13.6 ps and hold −7.1 ps, since no kit cell adds hold there without
-  costing more setup. On lane-route-2 it stopped after routing with "the design has
-  unrouted nets", so the lane's sign-off stays on the base layout.
-- Top: the scan paths to and from lanes 6 and 7 cross the die from the scan pins on
-  the north edge west; the slew misses at SS (worst 0.46 ns at `_21755_/Y`); hold on
-  PCS inputs and on `scan_en` in shift. These are for the top's ECO stage.
-- The top's crossings (293 in func, 1,060 in shift) and its 16 unread `ctrl_wdata`
-  bits are listed in `signoff/peregrine_fpi.toml` since its run; the next run judges
-  them.
-- The own checks on the final netlists: the scan shift runs (lane 4 chains, top 40 chains) and
-  the four-state gate run pass. The flat timing and clock figures ran in full (flat-1) and
-  fail: setup −87.4 ps on scan paths into lane 7, hold −5.8 ps at FF into lane 3's
-  `coef_we` register, the SRAM read clocks about 130 ps behind the quarter flops, and
-  the core clock's insertion and skew at lane flops in shift mode.
+  and closed nothing; on lane-route-2 it stopped after routing on unrouted nets, which
+  it now names. It is not part of `make signoff`.
+- The own checks on the final netlists of lane-route-3 and top-route-2: the four-state
+  gate run passes; the scan shift runs are recorded in `doc/verification.rst`. The flat
+  timing and clock figures (flat-2) fail on the items above.
 
 ## Tools
 
