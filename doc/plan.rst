@@ -481,10 +481,12 @@ input port register that is clocked more than 6 ps ahead of its target behind a 
 of its own leaf: the core ones to the mean arrival, the half ones to 4 ps after it,
 since their setup window is the narrower one. Output port registers clocked more than
 8 ps after 10 ps ahead of the mean move one level up the tree. After timing repair,
-``flow/scripts/port_hold.tcl`` gives each input port register still short of hold one
-buffer in front of its data pin, the fastest of BUFx2 in SLVT, LVT and RVT with which
-both hold and setup meet on the placement parasitics; the resizer's own hold repair had
-refused these paths, since its estimate of a buffer's delay left no setup. Inputs are
+``flow/scripts/port_hold.tcl`` gives each input port register short of 6 ps of hold one
+buffer in front of its data pin: the fastest of BUFx2 in SLVT, LVT and RVT that reaches
+6 ps of hold and keeps 3 ps of setup on the placement parasitics, or else the one that
+gains most hold with that setup kept. The resizer's own hold repair had refused these
+paths, since its estimate of a buffer's delay left no setup. Output port registers clocked
+late get a buffer of their own, fed from two levels up, one buffer's delay earlier. Inputs are
 driven by BUFx2_ASAP7_75t_R and outputs load 5 fF.
 
 Floorplan

@@ -232,10 +232,10 @@ Scan, top (trial stitch, placed)             40 chains, longest 420, pass       
 Scan, top (final, top-route-1)               40 chains, longest 420, pass                18 min
 Four-state, RTL                              no unknown control output, pass             10 s
 Four-state, gates (trial)                    no unknown control output, pass             4 min
-Four-state, gates (lane-route-2, top-route-1)  no unknown control output, pass           4.5 min
+Four-state, gates (final, top-route-1)       no unknown control output, pass             4.5 min
 Scan, lane (final, lane-route-3)             4 chains of 420, 420, 420, 418 flops, pass  2 min
-Scan, top (final, top-route-2)               TOPSCAN
-Four-state, gates (lane-route-3, top-route-2)  no unknown control output, pass           5 min
+Scan, top (final, top-route-2)               40 chains, longest 420, pass                18 min
+Four-state, gates (final, top-route-2)       no unknown control output, pass             5 min
 ===========================================  ==========================================  ==========
 
 The top's trial runs above used a stitch of the top's earlier placement made with the

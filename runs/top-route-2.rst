@@ -70,6 +70,10 @@ Sign-off verdict::
        the SRAMs' Liberty power); the rise is in the SRAMs' share and is not explained
        yet
 
+After the run the two rows of ``signoff/pending`` under which nothing failed were
+removed, and ``signoff run signoff/peregrine_fpi.toml --only structure,crossings`` (its
+own output folder) then passed both checks.
+
 What the run shows:
 
 - The scan ports above their lanes close setup at the top (flat timing at SS too, run

@@ -86,9 +86,9 @@ Open:
 - The ECO stage (`make lane-eco`, `flow/scripts/eco.tcl`) ran to GDS on lane-route-1
   and closed nothing; on lane-route-2 it stopped after routing on unrouted nets, which
   it now names. It is not part of `make signoff`.
-- The own checks on the final netlists of lane-route-3 and top-route-2: the four-state
-  gate run passes; the scan shift runs are recorded in `doc/verification.rst`. The flat
-  timing and clock figures (flat-2) fail on the items above.
+- The own checks on the final netlists of lane-route-3 and top-route-2: both scan shift
+  runs (lane 4 chains, top 40 chains) and the four-state gate run pass. The flat timing
+  and clock figures (flat-2) fail on the items above.
 
 ## Tools
 
