@@ -189,3 +189,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - lane-route-3 with top-route-2
+   * - `ci-4 <ci-4.rst>`_
+     - both
+     - f43af52
+     - CI from a clean clone, 8 of 8 steps, 18.5 min
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
