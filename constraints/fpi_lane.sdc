@@ -86,15 +86,23 @@ set scan_outputs [lane_ports scan_out*]
 # least slew and load), and where the top's path is shorter than 40 ps at TT or
 # FF, the top's own timing on the lane's views holds it to the lane's hold
 # arcs and its hold repair adds the delay there, where these paths have their
-# setup room. Inside the lane the half input paths have almost none: the 133 ps
-# share holds 40 ps of uncertainty, the setup time and the derate on two trees.
+# setup room.
+#
+# Shares of the lane, pin to port register: 133 ps (15% of a core period) on
+# the core ports, so that a same-cycle exchange from lane 0 to lane 6 keeps
+# about 600 ps at the top; 25% of a half period (443.9 ps) on the half ports,
+# whose period is twice as long. At 133 ps a half input path had about 17 ps
+# between setup and hold (40 ps of uncertainty, the setup time and the derate
+# on two trees), too little for hold repair; 443.9 ps leaves the top's half
+# paths to the lanes 1,291.7 ps after the 40 ps of uncertainty.
 set core_clock [at_mean_arrival clk_core]
 set half_clock [at_mean_arrival clk_half]
 set launch_min 40.0
 if {$mode eq "func"} {
   set lane_share 133.0
+  set half_share [expr {0.25 * $half_period}]
   set core_budget [expr {$core_period - $lane_share}]
-  set half_budget [expr {$half_period - $lane_share}]
+  set half_budget [expr {$half_period - $half_share}]
   set scan_budget [expr {0.4 * $core_period}]
 } else {
   set core_budget [expr {0.4 * $core_period}]

@@ -429,10 +429,20 @@ Lane boundary budgets
 
 Every lane port is registered at its pin. ``br_out`` and ``dac_out`` come straight
 from a flop, and every input is captured in a flop next to its pin. The lane keeps at
-most 15% of a core period, 133.2 ps, on each port, and its own configuration sets
+most 15% of a core period, 133.2 ps, on each core port, and its own configuration sets
 these budgets. The rest of the cycle is the top's, for its route, the clock skew and
 OCV (finding R3). The longest same-cycle path is the exchange from lane 0 to lane 6,
 six lane pitches or about 360 um.
+
+The half ports (``coef_*``, ``trim_coef``, ``rst_half_n``) run on a period twice as
+long, and the lane keeps 25% of it, 443.9 ps, on each. The 15% rule was set for the
+core ports' same-cycle exchange; given to the half ports as the same 133.2 ps, it left
+their port registers about 17 ps between setup and hold (40 ps of setup uncertainty,
+the setup time and the derate on the reference register's and the port register's
+arrival), which three layouts (lane-route-1 to lane-route-3) could not close with hold
+repair. A quarter of the half period leaves the top 1,291.7 ps on each half path after
+its 40 ps of uncertainty, still more than twice the exchange's 596 ps, and the lane about
+300 ps of setup room for the hold delay that its port registers need.
 
 ===========================================  ===========================================  =========
 Path                                         Top's share                                  Figure
@@ -442,7 +452,7 @@ Same path, after the 100 ps skew limit       596 - 100                          
 Same path with 40% kept by each lane         887.8 - 2 x 355.1 - 25 (52.6 after skew)     152.6 ps
 Window, ``bank_sel`` to a lane input         887.8 - 133.2 - 25                           730 ps
 ``dac_out`` to the DAC register row          887.8 - 133.2 - 25                           730 ps
-``coef_*``, ``trim_coef`` (clk_half)         1,775.6 - 133.2 - 40                         1,602 ps
+``coef_*``, ``trim_coef`` (clk_half)         1,775.6 - 443.9 - 40                         1,292 ps
 DAC register row to pin (355 ps outside)     887.8 - 355 - 25                             508 ps
 ``pcs_*`` pin to input register              2,560 - 1,150 - 80                           1,330 ps
 ``dac_skew_err`` pin to register             3,551.1 - 1,775 - 80                         1,696 ps
@@ -458,13 +468,15 @@ register at the top or in another lane; the least clock-to-output of SDFHx1 or D
 in LVT is 50 ps at SS and 26 ps at FF. Where a path at the top is shorter than 40 ps at
 TT or FF, the top's own timing on the lane's views holds it to the lane's hold arcs, and
 the top's hold repair adds the delay on its side, where these paths have their setup
-room (over 600 ps on the exchange, over 1.6 ns on the half ports). Inside the lane the
-half input ports have little room either way: the 133.2 ps share holds 40 ps of setup
-uncertainty, about 20 ps of setup time and the derate on both the reference register's
-and the port register's arrival, which OpenSTA counts from the clock pin without
-reconvergence credit, while hold asks for 8 ps of uncertainty and the hold time. On the
-half tree of lane-route-2 (about 260 ps at SS) setup slack plus hold slack was 12 to 19
-ps on these paths; on the scripted tree below it is about 24 ps before alignment.
+room (over 600 ps on the exchange, over 1.2 ns on the half ports). Inside the lane the
+half input ports had little room either way while they had the 133.2 ps share: it held
+40 ps of setup uncertainty, about 20 ps of setup time and the derate on both the
+reference register's and the port register's arrival, which OpenSTA counts from the
+clock pin without reconvergence credit, while hold asks for 8 ps of uncertainty and the
+hold time. On the half tree of lane-route-2 (about 260 ps at SS) setup slack plus hold
+slack was 12 to 19 ps on these paths, and on the scripted tree below about 24 ps before
+alignment; lane-route-3 ended 2.0 to 3.6 ps short of hold on them. The 443.9 ps share
+adds about 310 ps to that sum.
 
 The lane's half clock tree is built by ``flow/scripts/lane_clock_tree.tcl`` before the
 tree builder, which then builds ``clk_core`` alone. Every half path has the same levels:
@@ -478,8 +490,8 @@ ps at SS (placement parasitics).
 
 After the lane's tree is built, ``flow/scripts/align_port_registers.tcl`` moves each
 input port register that is clocked more than 6 ps ahead of its target behind a buffer
-of its own leaf: the core ones to the mean arrival, the half ones to 4 ps after it,
-since their setup window is the narrower one. Output port registers clocked more than
+of its own leaf, to its clock's mean arrival (the half ones went to 4 ps after it while
+their share was 133.2 ps and their setup window the narrower one). Output port registers clocked more than
 8 ps after 10 ps ahead of the mean move one level up the tree. After timing repair,
 ``flow/scripts/port_hold.tcl`` gives each input port register short of 6 ps of hold one
 buffer in front of its data pin: the fastest of BUFx2 in SLVT, LVT and RVT that reaches
@@ -519,6 +531,13 @@ lanes (1,920 over 48,360 um2), it would be 4%. To reach 52% that way, with the S
 included, the core could only be 41,600 + 5,291 / 0.52 = 51,800 um2, which at 3:1 is
 394 x 131 um and narrower than the 470 um lane row. Eight lanes in one row under a 3:1
 outline cannot meet it.
+
+Both outlines were fixed at RTL freeze from the frozen netlist, by the same rules:
+the lane's 44.01 um core at 58% gives 46.17 x 106.11 um (4,899 um2 of die, goal at most
+4,925), and the top at 52% with eight lanes and twelve SRAMs gives 486.54 x 178.74 um
+(86,964 um2, goal at most 87,400). The flow sets them from ``LANE_DIE_AREA`` and
+``TOP_DIE_AREA`` and their core areas, so that a rebuild repeats them; the outline
+scripts still report what the rule would give on the netlist of the run.
 
 The channels between lanes may be at most 12 um wide. The plan uses 10 um, which gives
 the 520 um width with the east column and one more 10 um channel.

@@ -18,7 +18,8 @@ sdc = ["constraints/fpi_lane.sdc"]
 name = "shift"
 sdc = ["constraints/fpi_lane.sdc"]
 
-# Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every port.
+# Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every core port,
+# and 443.892 ps, 25% of a half period, on every half port.
 # Inputs count on 40 ps of the launching register and the top's route for hold, at every
 # corner and in both modes; the top's timing on the lane's views holds each path to it.
 [[timing.port]]
@@ -34,7 +35,7 @@ output_ns = [0.0, 0.754784]
 [[timing.port]]
 name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef", "rst_half_n"]
 modes = ["func"]
-input_ns = [0.040, 1.642568]
+input_ns = [0.040, 1.331676]
 
 # Shift mode keeps 40% of the period each way, and the same 40 ps for hold on functional inputs
 [[timing.port]]

@@ -36,13 +36,17 @@ export ABC_CLOCK_PERIOD_IN_PS = 887.784
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# The outline is sized from the netlist by lane_outline.tcl: a fixed core
-# width, and the height that gives the planned utilization. A 44 um core makes
-# the top's lane row, channels and east column about three times the height of
-# the lane column with its two strips, at the top's planned utilization.
+# The outline is fixed at its RTL freeze value: a 44 um core, whose height
+# gave 58% utilization on the frozen netlist (every flop at its scan size),
+# 4,899 um2 of die. A 44 um core makes the top's lane row, channels and east
+# column about three times the height of the lane column with its two strips,
+# at the top's planned utilization. lane_outline.tcl sets it and reports what
+# the netlist gives in it.
 export LANE_CORE_WIDTH = 44.010
 export LANE_UTILIZATION = 58
 export LANE_MARGIN = 1.08
+export LANE_DIE_AREA = 0 0 46.170 106.110
+export LANE_CORE_AREA = 1.080 1.080 45.090 105.030
 export LANE_PIN_LAYER = M5
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/lane_outline.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/lane_pins.tcl
@@ -79,14 +83,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -clk_nets clk_core
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Input port registers clocked more than 6 ps ahead of their target at SS are
-# moved behind a buffer of their leaf (align_port_registers.tcl): the core ones
-# to the mean, the half ones to 4 ps after it, since the half clock's 40 ps of
-# uncertainty leaves their setup window narrower than their hold window. The
-# half leaves hold at most 24 registers within 20 um, so that one buffer moves
-# them by about 25 ps at SS.
+# moved behind a buffer of their leaf (align_port_registers.tcl), to their
+# clock's mean. (The half ones went to 4 ps after it while the half ports had
+# the core ports' 133 ps share, which left their setup window narrower than
+# their hold window; with a quarter of the half period that no longer holds.)
+# The half leaves hold at most 24 registers within 20 um, so that one buffer
+# moves them by about 25 ps at SS.
 export PORT_ALIGN_CORNER = slow
 export PORT_ALIGN_BUFFER = BUFx4_ASAP7_75t_L
-export PORT_ALIGN_TARGETS = clk_core 0 clk_half 4
+export PORT_ALIGN_TARGETS = clk_core 0 clk_half 0
 export PORT_ALIGN_TOLERANCE = 6
 export PORT_ALIGN_ROUNDS = 3
 export PORT_ALIGN_SKIP = clk_core clk_half scan_en scan_in* scan_out* test_mode

@@ -47,10 +47,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 887.784
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# top_outline.tcl sizes the die: its width from the lane row, channels and the
-# east column, its height from the planned utilization.
+# The outline is fixed at its RTL freeze value, which top_outline.tcl's rule
+# gave then: its width from the lane row, channels and the east column, its
+# height from 52% utilization on the frozen netlist, 86,964 um2 of die.
 export TOP_UTILIZATION = 52
 export TOP_MARGIN = 1.08
+export TOP_DIE_AREA = 0 0 486.540 178.740
+export TOP_CORE_AREA = 1.080 1.080 485.460 177.660
 export LANE_CHANNEL = 10.0
 export EAST_COLUMN = 40.0
 export SOUTH_STRIP = 15.0
@@ -86,6 +89,11 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_clock_unit.tcl
 export CLOCK_UNIT_FENCE_WIDTH = 12.0
 export CLOCK_UNIT_FENCE_HEIGHT = 2.7
+# The dac_sync register stands in a fence of its own west of the clock unit,
+# beside its pin and the DAC register row
+export DAC_SYNC_CELLS = u_dac_row.dac_sync*
+export DAC_SYNC_FENCE_WIDTH = 3.0
+export DAC_SYNC_FENCE_HEIGHT = 1.08
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_free_ports.tcl
 export CASE_FREE_PORTS = test_mode
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
@@ -130,17 +138,27 @@ export SRAM_CLOCK_ROUNDS = 4
 # The divider flops take clk_core through a buffer of their own
 export TOP_DIVIDER_FLOPS = u_clock_reset.half_q* u_clock_reset.quarter_q*
 export TOP_DIVIDER_BUFFER = BUFx4_ASAP7_75t_L
-# Leaf buffers farther than this (um) from their registers move to them
-export TOP_LEAF_DISTANCE = 25
+# Leaf buffers of the tree builder farther than this (um) from their
+# registers' centre move to it: at 25 um, a clk_pcs leaf 26 um from five of
+# its registers gave them 70 ps of clock slew at TT (top-route-2)
+export TOP_LEAF_DISTANCE = 10
+# Leaf nets whose registers span more than this (um, half perimeter) are
+# split among copies of their driver; that clk_pcs leaf spanned 58 um
+export TOP_LEAF_SPAN = 30
 # Hold repair aims 20 ps over: with 10, nine PCS inputs missed hold by up to
 # 3.9 ps at FF after routing (top-route-1)
 export HOLD_SLACK_MARGIN = 20
-# Input port registers short of 15 ps of hold after the repair get one
-# measured buffer each (port_hold.tcl): dac_skew_err missed hold by 8.6 ps at
-# FF after routing with the margin above (top-route-2)
+# Input port registers short of 15 ps of hold after the repair get up to
+# three measured buffers each (port_hold.tcl): dac_skew_err missed hold by
+# 8.6 ps at FF after routing with the margin above (top-route-2). The fast
+# corner is judged in a session of its own, since this one gives the divided
+# clocks the slow latency up to their divider there, and the repair saw over
+# 15 ps of hold on those registers.
 export PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export PORT_HOLD_MARGIN = 15
 export PORT_HOLD_SETUP_MARGIN = 50
+export PORT_HOLD_DEPTH = 3
+export PORT_HOLD_ALONE_CORNERS = fast
 export PORT_ALIGN_SKIP = clk_core clk_pcs clk_ctrl scan_en scan_in* scan_out* test_mode rst_*
 # Slew and capacitance repair with margin: the routed top exceeded the slew
 # limit at SS on 102 pins (top-route-1), mostly long nets into lane pins

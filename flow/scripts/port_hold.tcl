@@ -17,9 +17,21 @@
 # is read on the resizer's own update of the nets that it changes, which drifts
 # by a few ps from a new estimate of the whole design.
 #
+# With several corners in the session, a divided clock gets the slow corner's
+# latency up to its divider at the fast corner too, and the session misjudged
+# hold at the fast corner on the top's dac_skew_err registers by about 25 ps
+# (top-route-2: -8.6 ps at sign-off's FF, over 15 ps here). For each corner of
+# PORT_HOLD_ALONE_CORNERS, the step therefore writes the database, reads the
+# hold slack of every port register input in a session that loads that corner
+# alone (corner_slack.tcl), and adds the difference to the session's own slack
+# at that corner. The difference lies in the clock paths, which this step
+# leaves alone, so it holds while buffers go in; their own delay is measured
+# in the session.
+#
 # Environment: PORT_HOLD_CELLS (buffer cells, fastest first), PORT_HOLD_MARGIN
 # and PORT_HOLD_SETUP_MARGIN (ps), PORT_ALIGN_SKIP (input port patterns left out: clocks, scan and test
-# ports).
+# ports); optional PORT_HOLD_DEPTH (buffers in a row, default 1) and
+# PORT_HOLD_ALONE_CORNERS (corners of CORNERS judged in a session of their own).
 
 foreach name {PORT_HOLD_CELLS PORT_HOLD_MARGIN PORT_HOLD_SETUP_MARGIN PORT_ALIGN_SKIP} {
   if {![info exists ::env($name)]} {
@@ -56,14 +68,99 @@ proc ::port_hold::input_pins {} {
   return [get_fanout -from $inputs -endpoints_only -flat]
 }
 
+# Hold slack at one corner of the session, in ps
+proc ::port_hold::corner_hold {pin corner} {
+  set paths [find_timing_paths -path_delay min -to $pin -corner $corner -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e30
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# Hold and setup slack; hold with each alone-judged corner's difference added
 proc ::port_hold::slacks {pin} {
-  return [list [get_property $pin slack_min] [get_property $pin slack_max]]
+  variable offsets
+  set hold [get_property $pin slack_min]
+  set name [get_full_name $pin]
+  foreach corner $::port_hold::alone_corners {
+    if {[dict exists $offsets $corner $name]} {
+      set hold [expr {min($hold, [::port_hold::corner_hold $pin $corner] + [dict get $offsets $corner $name])}]
+    }
+  }
+  return [list $hold [get_property $pin slack_max]]
+}
+
+# The difference at each alone-judged corner between a session of its own and
+# this one, for each port register input
+proc ::port_hold::measure_offsets {pins} {
+  variable offsets
+  set offsets {}
+  if {[llength $::port_hold::alone_corners] == 0} {
+    return
+  }
+  if {![info exists ::env(OPENROAD_EXE)]} {
+    error "port_hold: OPENROAD_EXE is not set"
+  }
+  set dir $::env(OBJECTS_DIR)
+  set odb $dir/port_hold.odb
+  set list_file $dir/port_hold_pins.txt
+  write_db $odb
+  set file [open $list_file w]
+  foreach pin $pins {
+    puts $file [get_full_name $pin]
+  }
+  close $file
+  foreach corner $::port_hold::alone_corners {
+    set libs_name [string toupper $corner]_LIB_FILES
+    if {![info exists ::env($libs_name)]} {
+      error "port_hold: $libs_name is not set for the corner $corner"
+    }
+    set out $dir/port_hold_$corner.txt
+    file delete $out
+    set log $::env(LOG_DIR)/4_1_port_hold_$corner.log
+    if {[catch {exec env CORNER_SLACK_CORNER=$corner CORNER_LIB_FILES=$::env($libs_name) \
+          CORNER_SLACK_ODB=$odb CORNER_SLACK_SDC=$::env(PROJECT_SDC) CORNER_SLACK_PINS=$list_file \
+          CORNER_SLACK_OUT=$out $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 \
+          $::env(FLOW_SCRIPTS)/corner_slack.tcl >& $log} message]} {
+      error "port_hold: the $corner session failed (see $log): $message"
+    }
+    set file [open $out]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    if {[llength $lines] != [llength $pins]} {
+      error "port_hold: the $corner session gave [llength $lines] slacks for [llength $pins] pins"
+    }
+    set largest 0.0
+    foreach line $lines {
+      lassign $line name alone
+      set own [::port_hold::corner_hold [get_pins $name] $corner]
+      if {$own > 1e20 || $alone > 1e20} {
+        continue
+      }
+      set offset [expr {$alone - $own}]
+      dict set offsets $corner $name $offset
+      if {abs($offset) > abs($largest)} {
+        set largest $offset
+        set largest_pin $name
+      }
+    }
+    puts [format "Port hold: %s alone differs from this session by up to %+.1f ps (%s)" $corner $largest \
+      [expr {[info exists largest_pin] ? $largest_pin : "none"}]]
+  }
 }
 
 set block [ord::get_db_block]
 set margin $::env(PORT_HOLD_MARGIN)
 set setup_margin $::env(PORT_HOLD_SETUP_MARGIN)
+set depth_limit [expr {[info exists ::env(PORT_HOLD_DEPTH)] ? $::env(PORT_HOLD_DEPTH) : 1}]
+set ::port_hold::alone_corners [expr {[info exists ::env(PORT_HOLD_ALONE_CORNERS)] ? $::env(PORT_HOLD_ALONE_CORNERS) : {}}]
+foreach corner $::port_hold::alone_corners {
+  if {$corner ni $::env(CORNERS)} {
+    error "port_hold: PORT_HOLD_ALONE_CORNERS names $corner, which is not in CORNERS ($::env(CORNERS))"
+  }
+}
 estimate_parasitics -placement
+::port_hold::measure_offsets [::port_hold::input_pins]
 set fixed 0
 set left {}
 # Put a buffer of the given cell in front of a data pin; return its name
@@ -103,43 +200,51 @@ proc ::port_hold::remove {buffer pin} {
 }
 
 foreach pin [::port_hold::input_pins] {
-  lassign [::port_hold::slacks $pin] hold setup
-  if {$hold >= $margin} {
-    continue
-  }
+  lassign [::port_hold::slacks $pin] first_hold first_setup
   set name [get_full_name $pin]
-  set kept ""
-  # The cell that reaches the margin, or else the one that gains most hold
-  # with setup kept positive
-  set best ""
-  set best_hold $hold
-  foreach cell $::env(PORT_HOLD_CELLS) {
-    set buffer [::port_hold::insert $pin $cell]
-    lassign [::port_hold::slacks $pin] new_hold new_setup
-    if {$new_hold >= $margin && $new_setup >= $setup_margin} {
-      set kept $cell
+  # Up to PORT_HOLD_DEPTH buffers in a row, each chosen as below
+  for {set depth 1} {$depth <= $depth_limit} {incr depth} {
+    lassign [::port_hold::slacks $pin] hold setup
+    if {$hold >= $margin} {
       break
     }
-    if {$new_setup >= $setup_margin && $new_hold > $best_hold} {
-      set best $cell
-      set best_hold $new_hold
+    # The cell that reaches the margin, or else the one that gains most hold
+    # with setup kept positive
+    set kept ""
+    set best ""
+    set best_hold $hold
+    foreach cell $::env(PORT_HOLD_CELLS) {
+      set buffer [::port_hold::insert $pin $cell]
+      lassign [::port_hold::slacks $pin] new_hold new_setup
+      if {$new_hold >= $margin && $new_setup >= $setup_margin} {
+        set kept $cell
+        break
+      }
+      if {$new_setup >= $setup_margin && $new_hold > $best_hold} {
+        set best $cell
+        set best_hold $new_hold
+      }
+      ::port_hold::remove $buffer $pin
     }
-    ::port_hold::remove $buffer $pin
-  }
-  if {$kept eq "" && $best ne ""} {
-    ::port_hold::insert $pin $best
-    lassign [::port_hold::slacks $pin] new_hold new_setup
-    set kept $best
-  }
-  if {$kept ne ""} {
+    if {$kept eq "" && $best ne ""} {
+      ::port_hold::insert $pin $best
+      lassign [::port_hold::slacks $pin] new_hold new_setup
+      set kept $best
+    }
+    if {$kept eq ""} {
+      puts [format "Port hold: %s hold %.1f setup %.1f ps, no cell of PORT_HOLD_CELLS gains hold with setup kept" $name $hold $setup]
+      break
+    }
     incr fixed
-    puts [format "Port hold: %s hold %.1f setup %.1f ps, now %.1f and %.1f behind %s" $name $hold $setup $new_hold $new_setup $kept]
-  } else {
+    puts [format "Port hold: %s hold %.1f setup %.1f ps, now %.1f and %.1f behind %s (%d of at most %d)" \
+      $name $hold $setup $new_hold $new_setup $kept $depth $depth_limit]
+  }
+  lassign [::port_hold::slacks $pin] hold setup
+  if {$first_hold < $margin && $hold < $margin} {
     lappend left $name
-    puts [format "Port hold: %s hold %.1f setup %.1f ps, no cell of PORT_HOLD_CELLS gains hold with setup kept" $name $hold $setup]
   }
 }
-puts "Port hold: $fixed registers given a buffer, [llength $left] left"
+puts "Port hold: $fixed buffers put in, [llength $left] registers left under the margin"
 
 # The port registers' worst slack on a new estimate of the whole design
 estimate_parasitics -placement

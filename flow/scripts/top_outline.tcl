@@ -1,10 +1,13 @@
 # Top outline
 
-# The width follows the lane row: a channel's half west of lane 0, eight lanes
-# with their channels, and the east column for the PCS side. The height gives
-# the planned utilization, counted as the flow counts it (top cells at their
-# scan size, SRAMs and lanes over the core), and is never less than the south
-# strip, the lane and the top strip need.
+# The outline was fixed at RTL freeze (TOP_DIE_AREA and TOP_CORE_AREA). It was
+# found by this rule, which the script still reports: the width follows the
+# lane row (a channel's half west of lane 0, eight lanes with their channels,
+# and the east column for the PCS side); the height gives the planned
+# utilization, counted as the flow counts it (top cells at their scan size,
+# SRAMs and lanes over the core), and is never less than the south strip, the
+# lane and the top strip need. The script stops if the frozen outline no
+# longer holds the lane row or the strips.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,11 +77,29 @@ set core_height [expr {ceil(max($least_height, $planned_height) / $row_height) *
 
 # Put the margin round the core
 set margin $::env(TOP_MARGIN)
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
-
 puts [format "Top outline: %d lanes of %.3f x %.3f um, cell and macro area %.0f um2" $lanes $lane_width $lane_height $cell_area]
-puts [format "Top outline: core %.3f x %.3f um (aspect %.2f), %.1f%% utilization, planned height %.1f um, least %.1f um" \
-  $core_width $core_height [expr {$core_width / $core_height}] [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
-  $planned_height $least_height]
+puts [format "Top outline: the rule would give core %.3f x %.3f um (planned height %.1f um, least %.1f um), die 0 0 %.3f %.3f" \
+  $core_width $core_height $planned_height $least_height [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]]
+
+# Set the frozen outline
+foreach name {TOP_DIE_AREA TOP_CORE_AREA} {
+  if {![info exists ::env($name)] || [llength $::env($name)] != 4} {
+    error "top_outline: $name must give four coordinates in um"
+  }
+}
+lassign $::env(TOP_CORE_AREA) x0 y0 x1 y1
+set frozen_width [expr {$x1 - $x0}]
+set frozen_height [expr {$y1 - $y0}]
+if {$frozen_width < $core_width - 0.001} {
+  error "top_outline: the frozen core is $frozen_width um wide, the lane row needs $core_width"
+}
+if {$frozen_height < $least_height} {
+  error "top_outline: the frozen core is $frozen_height um high, the strips and the lane need $least_height"
+}
+set ::env(CORE_AREA) $::env(TOP_CORE_AREA)
+set ::env(DIE_AREA) $::env(TOP_DIE_AREA)
+lassign $::env(DIE_AREA) d0 d1 d2 d3
+puts [format "Top outline: frozen core %.3f x %.3f um (aspect %.2f), %.1f%% utilization, die %.0f um2" \
+  $frozen_width $frozen_height [expr {$frozen_width / $frozen_height}] \
+  [expr {100.0 * $cell_area / ($frozen_width * $frozen_height)}] [expr {($d2 - $d0) * ($d3 - $d1)}]]
 puts "Top outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"
