@@ -5,6 +5,16 @@
 # their registers (top-route-1), whose clock pins then saw 182 ps of slew.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The tree builder's dummy loads (clkload*, an inverter whose output is left
+# open) sit on some leaf nets for balance; they count as no load here
+proc ::top_dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
 set leaf_limit [expr {$::env(TOP_LEAF_DISTANCE) * $dbu}]
 set moved 0
 foreach net [$block getNets] {
@@ -29,7 +39,7 @@ foreach net [$block getNets] {
     }
     if {[regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
       lappend sinks [$iterm getInst]
-    } else {
+    } elseif {![::top_dummy_load [$iterm getInst]]} {
       set leaf 0
     }
   }
@@ -55,7 +65,118 @@ foreach net [$block getNets] {
   }
 }
 puts "Top leaf: $moved leaf buffers moved"
-if {$moved > 0} {
+
+# Split leaves whose registers spread wide
+# The tree builder's H-tree ends in sub-regions about 51 um wide on the top
+# strip, and its long-wire repair then put repeaters on some leaf nets, so
+# that one buffer drove registers up to 150 um apart: 17 clk_pcs pins and the
+# gearbox window registers saw 60 to 70 ps of clock slew at TT, and the
+# window registers came 87 ps late (top-route-2). Each leaf net whose
+# registers span more than TOP_LEAF_SPAN um (half perimeter of their box) is
+# cut into groups by halving the longer side of the box until each group
+# spans less; the group nearest the driver keeps it, and each other group gets
+# a copy of the driver beside it, fed from the driver's own input, so that
+# every register stays at its depth in the tree.
+proc ::top_leaf_groups {sinks span} {
+  set x0 1e30; set y0 1e30; set x1 -1e30; set y1 -1e30
+  foreach sink $sinks {
+    lassign [lindex $sink 1] x y
+    set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+    set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+  }
+  if {[llength $sinks] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+  set sorted [lsort -real -index [list 1 $axis] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::top_leaf_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [::top_leaf_groups [lrange $sorted $half end] $span]]
+}
+set span_limit [expr {$::env(TOP_LEAF_SPAN) * $dbu}]
+set split 0
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    } elseif {![::top_dummy_load [$iterm getInst]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  set groups [::top_leaf_groups $sinks $span_limit]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  if {$input_net eq "NULL"} {
+    continue
+  }
+  lassign [$buffer getLocation] bx by
+  # The group nearest the driver keeps it
+  set nearest 0
+  set nearest_distance 1e30
+  set centres {}
+  foreach group $groups {
+    set cx 0.0; set cy 0.0
+    foreach sink $group {
+      lassign [lindex $sink 1] x y
+      set cx [expr {$cx + $x}]; set cy [expr {$cy + $y}]
+    }
+    set cx [expr {round($cx / [llength $group])}]
+    set cy [expr {round($cy / [llength $group])}]
+    lappend centres [list $cx $cy]
+    set distance [expr {abs($cx - $bx) + abs($cy - $by)}]
+    if {$distance < $nearest_distance} {
+      set nearest [expr {[llength $centres] - 1}]
+      set nearest_distance $distance
+    }
+  }
+  set master [$buffer getMaster]
+  set index 0
+  foreach group $groups centre $centres {
+    if {$index != $nearest} {
+      set name "[$buffer getName]_split_$index"
+      set copy [odb::dbInst_create $block $master $name]
+      lassign $centre cx cy
+      $copy setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input_net
+      set copy_net [odb::dbNet_create $block ${name}_clk]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr copies
+    }
+    incr index
+  }
+  incr split
+  puts [format "Top leaf: %s split, %d registers in %d groups" [$buffer getName] [llength $sinks] [llength $groups]]
+}
+puts "Top leaf: $split leaf nets split, $copies buffer copies"
+if {$moved > 0 || $copies > 0} {
+  global_connect
   detailed_placement
 }
 
