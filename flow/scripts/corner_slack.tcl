@@ -8,7 +8,8 @@
 # CORNER_LIB_FILES list them), the database, the constraints with the built
 # tree and placement parasitics, and writes the hold slack in ps of each pin
 # that CORNER_SLACK_PINS lists (one name a line) to CORNER_SLACK_OUT, as
-# "pin slack" lines. It stops on a pin that it can't find or time.
+# "pin slack" lines, or "pin none" where the pin has no hold check. It stops
+# on a pin that it can't find.
 
 foreach name {CORNER_SLACK_CORNER CORNER_LIB_FILES CORNER_SLACK_ODB CORNER_SLACK_SDC CORNER_SLACK_PINS
               CORNER_SLACK_OUT PLATFORM_DIR} {
@@ -42,16 +43,23 @@ if {[llength $names] == 0} {
   error "corner_slack: $::env(CORNER_SLACK_PINS) lists no pin"
 }
 set out [open $::env(CORNER_SLACK_OUT) w]
+set unchecked 0
 foreach name $names {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "corner_slack: no pin $name"
   }
   set slack [get_property $pin slack_min]
-  if {![string is double -strict $slack] || abs($slack) > 1e6} {
-    error "corner_slack: $name has no hold slack ($slack)"
+  if {![string is double -strict $slack]} {
+    error "corner_slack: $name has a slack that is no number ($slack)"
   }
-  puts $out [format "%s %.3f" $name $slack]
+  # A pin without a hold check is written as such
+  if {abs($slack) > 1e6} {
+    puts $out "$name none"
+    incr unchecked
+  } else {
+    puts $out [format "%s %.3f" $name $slack]
+  }
 }
 close $out
-puts "Corner slack: [llength $names] pins at $::env(CORNER_SLACK_CORNER) written to $::env(CORNER_SLACK_OUT)"
+puts "Corner slack: [llength $names] pins at $::env(CORNER_SLACK_CORNER) written to $::env(CORNER_SLACK_OUT), $unchecked without a hold check"

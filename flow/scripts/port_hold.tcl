@@ -133,8 +133,11 @@ proc ::port_hold::measure_offsets {pins} {
     set largest 0.0
     foreach line $lines {
       lassign $line name alone
+      if {$alone eq "none"} {
+        continue
+      }
       set own [::port_hold::corner_hold [get_pins $name] $corner]
-      if {$own > 1e20 || $alone > 1e20} {
+      if {$own > 1e20} {
         continue
       }
       set offset [expr {$alone - $own}]
