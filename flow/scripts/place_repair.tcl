@@ -38,7 +38,15 @@ foreach candidate $candidates {
 puts "Threshold recovery: [llength $candidates] SLVT cells with over $margin ps of slack moved to LVT"
 
 # Mend the slews of the slower drivers, then setup
-repair_design_helper
+# Where MAX_WIRE_LENGTH is set, nets longer than that are buffered too: at the
+# top, a BUFx3 drove the smp_win pins of four lanes over 220 um, which the
+# estimate passed and the routed net then missed (top-route-2).
+if {[info exists ::env(MAX_WIRE_LENGTH)]} {
+  log_cmd repair_design -verbose -max_wire_length $::env(MAX_WIRE_LENGTH) \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+} else {
+  repair_design_helper
+}
 repair_timing_helper -setup
 
 # Legalize the changes
