@@ -163,7 +163,7 @@ def main():
 
     # Read each session's reports
     summary_columns = ("mode", "corner", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
-                       "boundary_setup_ps", "boundary_hold_ps")
+                       "boundary_setup_ps", "boundary_hold_ps", "half_port_setup_ps", "half_port_hold_ps")
     arrival_columns = ("clock", "level", "cell", "pin", "late_ps", "early_ps")
     crossing_columns = ("launch_clock", "capture_clock", "launch_pin", "capture_pin",
                         "launch_late_ps", "capture_late_ps")
@@ -182,7 +182,8 @@ def main():
                 continue
             slack = {name: float(summary[0][name]) for name in summary_columns[2:]}
             print(f"{mode:5} {corner}  setup WNS {slack['setup_wns_ps']:8.1f} ps TNS {slack['setup_tns_ps']:11.1f} ps  "
-                  f"hold WNS {slack['hold_wns_ps']:8.1f} ps TNS {slack['hold_tns_ps']:11.1f} ps", flush=True)
+                  f"hold WNS {slack['hold_wns_ps']:8.1f} ps TNS {slack['hold_tns_ps']:11.1f} ps  "
+                  f"lane half ports setup {slack['half_port_setup_ps']:.1f} hold {slack['half_port_hold_ps']:.1f} ps", flush=True)
             result["sessions"][f"{mode}_{corner}"] = {
                 "slack": slack,
                 "clocks": clock_figures(mode, corner, arrivals),

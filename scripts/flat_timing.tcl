@@ -290,6 +290,37 @@ foreach side {max min} {
 set boundary_setup $boundary_worst(max)
 set boundary_hold $boundary_worst(min)
 
+# Report the paths into the lanes' half-clock ports
+# These are the top's half paths to the lanes, which the lane's own budget
+# gives 1,291.7 ps in func mode; they are reported apart from the rest.
+set half_pins [lmap pin $data_ports {
+  expr {[regexp {^(coef_|trim_coef|rst_half_n)} [lindex [split [get_full_name $pin] /] end]] ? $pin : [continue]}
+}]
+if {[llength $half_pins] == 0} {
+  stop "no lane half-clock port found"
+}
+set half_ends [get_fanout -from $half_pins -flat -endpoints_only]
+if {[llength $half_ends] == 0} {
+  stop "the lanes' half-clock ports reach no register"
+}
+set half_text ""
+foreach side {max min} {
+  append half_text [captured report_checks -path_delay $side -to $half_ends \
+    -group_path_count 5 -endpoint_path_count 1 -fields {slew cap input_pins} -digits 1]
+  set worst ""
+  foreach end [find_timing_paths -path_delay $side -to $half_ends -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+  }
+  if {$worst eq ""} {
+    stop "no [expr {$side eq {max} ? {setup} : {hold}}] path reaches the lanes' half-clock port registers"
+  }
+  set half_worst($side) $worst
+}
+write_text $out/half_port_paths.rpt $half_text
+puts [format "flat_timing: %d half-clock port registers in the lanes, setup %.1f ps, hold %.1f ps" \
+  [llength $half_ends] $half_worst(max) $half_worst(min)]
+
 # Record the clock arrivals at the registers
 # Arrivals are taken at the rising edge of rising-edge flops, late and early,
 # in ps from the clock's edge at its source port.
@@ -364,8 +395,8 @@ puts "flat_timing: crossings traced in [expr {[clock seconds] - $start_time}] s"
 
 # Write the summary
 set summary [open $out/summary.tsv w]
-puts $summary "mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\tboundary_setup_ps\tboundary_hold_ps\tleaf_instances\tunannotated_loaded"
-set figures [lmap value [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold] {format %.1f $value}]
+puts $summary "mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\tboundary_setup_ps\tboundary_hold_ps\thalf_port_setup_ps\thalf_port_hold_ps\tleaf_instances\tunannotated_loaded"
+set figures [lmap value [list $setup_wns $setup_tns $hold_wns $hold_tns $boundary_setup $boundary_hold $half_worst(max) $half_worst(min)] {format %.1f $value}]
 puts $summary [join [list $mode $corner {*}$figures $leaf_count [llength $loaded]] \t]
 close $summary
 puts [format "flat %-5s %s: setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps, across lane boundaries setup %.1f hold %.1f ps" \

@@ -89,11 +89,9 @@ export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/top_clock_unit.tcl
 export CLOCK_UNIT_FENCE_WIDTH = 12.0
 export CLOCK_UNIT_FENCE_HEIGHT = 2.7
-# The dac_sync register stands in a fence of its own west of the clock unit,
-# beside its pin and the DAC register row
+# The dac_sync register joins the clock unit's fence, over its pin and beside
+# the DAC register row
 export DAC_SYNC_CELLS = u_dac_row.dac_sync*
-export DAC_SYNC_FENCE_WIDTH = 3.0
-export DAC_SYNC_FENCE_HEIGHT = 1.08
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_free_ports.tcl
 export CASE_FREE_PORTS = test_mode
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

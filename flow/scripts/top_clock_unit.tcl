@@ -92,6 +92,27 @@ foreach name {u_clock_reset.half_q u_clock_reset.quarter_q} {
   }
 }
 
+# and the DAC sync register
+# dac_sync gives the DAC the phase of the data in the DAC register row, so its
+# register belongs to that row: at the south edge, at the same depth of the
+# clk_core tree as the 112 data registers. Left free, the placer put it in the
+# top strip beside the phase counter, 120 um from its pin, where it hung on a
+# repeater of the north tree and came 86.7 ps after the clk_core port
+# registers' mean at SS (top-route-2, limit 44.4 ps). Its pin stands 1 um west
+# of clk_core, under this fence. A fence of its own, one cell in 3 x 1 um,
+# made global placement diverge.
+set sync_cells {}
+foreach inst [$block getInsts] {
+  foreach pattern $::env(DAC_SYNC_CELLS) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend sync_cells $inst
+    }
+  }
+}
+if {[llength $sync_cells] != 1} {
+  error "top_clock_unit: DAC_SYNC_CELLS matches [llength $sync_cells] cells, not the one dac_sync register"
+}
+lappend unit_cells {*}$sync_cells
 
 # Fence them next to the pin
 set pin_box [[$block findBTerm clk_core] getBBox]
@@ -114,33 +135,3 @@ puts [format "Clock unit: %d cells in a %.1f x %.1f um fence at the clk_core pin
   [llength $unit_cells] $::env(CLOCK_UNIT_FENCE_WIDTH) $::env(CLOCK_UNIT_FENCE_HEIGHT) \
   [expr {100.0 * $area / ($width * $height)}]]
 
-# DAC sync register fence
-# dac_sync gives the DAC the phase of the data in the DAC register row, so its
-# register belongs to that row: at the south edge, at the same depth of the
-# clk_core tree as the 112 data registers. Left free, the placer put it in the
-# top strip beside the phase counter, 120 um from its pin, where it hung on a
-# repeater of the north tree and came 86.7 ps after the clk_core port
-# registers' mean at SS (top-route-2, limit 44.4 ps). A small fence beside the
-# clock unit's, west of it and next to the pin, keeps it there.
-set sync_cells {}
-foreach inst [$block getInsts] {
-  foreach pattern $::env(DAC_SYNC_CELLS) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend sync_cells $inst
-    }
-  }
-}
-if {[llength $sync_cells] != 1} {
-  error "top_clock_unit: DAC_SYNC_CELLS matches [llength $sync_cells] cells, not the one dac_sync register"
-}
-set sync_width [expr {round($::env(DAC_SYNC_FENCE_WIDTH) * $dbu)}]
-set sync_height [expr {round($::env(DAC_SYNC_FENCE_HEIGHT) * $dbu)}]
-set sync_region [odb::dbRegion_create $block dac_sync]
-$sync_region setRegionType EXCLUSIVE
-odb::dbBox_create $sync_region [expr {$x0 - $sync_width}] $y0 $x0 [expr {$y0 + $sync_height}]
-set sync_group [odb::dbGroup_create $sync_region dac_sync]
-foreach inst $sync_cells {
-  $sync_group addInst $inst
-}
-puts [format "DAC sync: %s in a %.2f x %.2f um fence west of the clock unit" [[lindex $sync_cells 0] getName] \
-  $::env(DAC_SYNC_FENCE_WIDTH) $::env(DAC_SYNC_FENCE_HEIGHT)]
