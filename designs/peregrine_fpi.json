@@ -89,7 +89,8 @@
       "+test=reset_buffer +seed=6",
       "+test=reset_traffic +seed=7",
       "+test=sweep_ctrl +seed=8",
-      "+test=sweep_pcs +seed=9"
+      "+test=sweep_pcs +seed=9",
+      "+test=reset_cross +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -90,8 +90,8 @@ Plusarg             Meaning
 Runs
 ----
 
-R1 to R8 are the findings of the design review. Cases 1 to 4 are the reset and target cases
-listed under the table.
+R1 to R8 and P1 to P5 are the findings of the design review. Cases 1 to 4 are the reset and
+target cases listed under the table.
 
 ==================================================================  ============================================================  ===================================
 Run                                                                 What it checks                                                Covers
@@ -153,14 +153,26 @@ Run                                                                 What it chec
                                                                     core reset interrupts in five phases, the last one checked
                                                                     in the output, and writes to bank 0 that the reset makes the
                                                                     active bank, which must then be refused.
-``+test=sweep_ctrl +seed=8``                                        40 ns resets of ``rst_ctrl_n``, ``rst_core_n`` and both,      Minimum-length resets, case 3, test
-                                                                    started in each ``clk_ctrl`` cycle of a register write. Test  mode
-                                                                    mode with ``scan_en`` at 0, in which register reads and
-                                                                    writes, a W1C and a refused coefficient write must work.
-``+test=sweep_pcs +seed=9``                                         40 ns resets of ``rst_pcs_n``, ``rst_core_n`` and both,       Minimum-length resets, R2,
-                                                                    started in each ``clk_pcs`` cycle of a frame and its          ``UNDERRUNS`` past 128
-                                                                    publication, each followed by a new frame that must be read.
-                                                                    130 frames of 3 payload words, each read out to an underrun.
+``+test=sweep_ctrl +seed=8``                                        40 ns resets of ``rst_ctrl_n``, ``rst_core_n`` and both,      Minimum-length resets, case 3,
+                                                                    started in each of 24 ``clk_ctrl`` cycles of a register       register port handshake, P3, test
+                                                                    write. Test mode with ``scan_en`` at 0, in which register     mode
+                                                                    reads and writes, a W1C and a refused coefficient write must
+                                                                    work.
+``+test=sweep_pcs +seed=9``                                         40 ns resets of ``rst_pcs_n``, ``rst_core_n`` and both,       Minimum-length resets, R2, P1,
+                                                                    each started at 40 ``clk_pcs`` offsets of a 6-word frame,     buffer crossing, ``UNDERRUNS``
+                                                                    from its header to past its last read. Each is followed by a  past 128
+                                                                    new frame that must be read and a read of ``FRAMES``. 130
+                                                                    frames of 3 payload words, each read out to an underrun.
+``+test=reset_cross +seed=10``                                      Each reset alone, then all three together, for 40 ns while    Resets in full traffic, counter
+                                                                    frames with bad CRCs arrive, the buffer is read, the skew     and flag crossing, ``BANK``
+                                                                    loop integrates and register reads are in flight.             handshake, first access after a
+                                                                    ``rst_pcs_n``, ``rst_core_n`` and both, started at 26         reset, P3
+                                                                    ``clk_pcs`` offsets of a frame with a bad CRC, each followed
+                                                                    by reads of ``STATUS`` and ``CRC_ERRORS``. ``rst_core_n``
+                                                                    started in each of 16 ``clk_ctrl`` cycles of a ``BANK``
+                                                                    write. A write raised in each of the first 4 ``clk_ctrl``
+                                                                    cycles after ``rst_ctrl_n`` ends and the first 12 after
+                                                                    ``rst_core_n`` ends.
 ==================================================================  ============================================================  ===================================
 
 The cases named in the table are these:
@@ -193,7 +205,7 @@ Figure                          Value     Run
 ==============================  ========  ==================================================
 
 The workload figures bound the window over which its activity stands for normal operation.
-All eleven runs take about 10 s together on Verilator, one after another, and up to 15 s on a
+All twelve runs take about 17 s together on Verilator, one after another, and up to 21 s on a
 busy machine.
 
 Scan shift and four-state runs
@@ -325,23 +337,158 @@ every delay cell that closed a hold miss on a half input register cost more setu
 the path had. On lane-route-2 it stopped after routing with "the design has unrouted
 nets", and the lane's sign-off stays on the base layout.
 
-Review findings
----------------
+Reset cases and review findings
+-------------------------------
 
-=======  ===========================================================================================
-Finding  Bench coverage
-=======  ===========================================================================================
-R1       The buffer run commits long frames near the target and near empty, and the buffer model
-         fails any read of an uncommitted word and any underrun while published words remain. A
-         multi-bit step of the crossed Gray pointer decodes correctly in a zero-delay
-         simulation, so only an assertion in the RTL can see it. The present assertion compares
-         the published pointer with its own successor and does not fire on a planted jump.
-R2       ``+test=reset_buffer`` and ``+test=sweep_pcs``.
-R7       ``+test=skew`` checks the step per quarter period exactly, and every run with the loop
-         enabled checks the odd lanes' output against the same integrator.
-R3 to    Not tested by the bench. They concern timing, the clock tree, the supply grid and the
-R6, R8   scan chains.
-=======  ===========================================================================================
+The tables below trace each reset case of the specification and each finding of the design
+review to the runs that cover it. Two sign-off bench runs are named here. bench-1 is
+``signoff run signoff/peregrine_fpi.toml --only lock,design,bench`` on commit 3ecc028, with the
+eleven runs of that time. bench-2 is the same command on commit 5b8398d with the testbench
+and the twelve runs of this page, and it passed all twelve (``BENCH PASS``, bench 17 of 17
+items). The gate-level runs are the sign-off command's ``gatesim`` check, which plays every
+run on the synthesized and the final netlist from three random starts and from all ones.
+Rows that name a layout run rest on that run's record and were not run again for this
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Reset case
+     - Runs
+     - Passed in
+   * - Each reset alone
+     - ``rst_pcs_n`` and ``rst_core_n`` alone with the buffer empty, at its target and near
+       512 words (``reset_buffer``). Each reset alone in mid-stream (``reset_traffic``).
+       ``rst_ctrl_n`` alone in each cycle of a transfer (``sweep_ctrl``).
+     - bench-1, bench-2
+   * - Each reset in mid-traffic
+     - ``reset_traffic``: each reset alone while frames are read, ``rst_ctrl_n`` and
+       ``rst_core_n`` in mid-transfer, and ``rst_core_n`` ending inside a frame.
+       ``reset_cross``: each reset alone, then all three, while frames with bad CRCs arrive,
+       the buffer is read, the skew loop integrates and a register read is in flight.
+     - bench-1 (``reset_traffic``), bench-2
+   * - An access in the first cycle after each reset ends
+     - ``rst_pcs_n``: a frame start in the first ``clk_pcs`` cycle (``reset_traffic``).
+       ``rst_core_n``: a frame start and a register read in the first cycles
+       (``reset_traffic``), and a write raised in each of the first 12 ``clk_ctrl`` cycles,
+       past the cycle in which the register block leaves reset (``reset_cross``).
+       ``rst_ctrl_n``: a request in the first cycle (``reset_traffic``) and in each of the
+       first 4 (``reset_cross``).
+     - bench-1, bench-2
+   * - Each reset at its 40 ns minimum, alone
+     - ``sweep_ctrl`` (``rst_ctrl_n``, ``rst_core_n``), ``sweep_pcs`` (``rst_pcs_n``,
+       ``rst_core_n``), ``reset_traffic`` and ``reset_cross``.
+     - bench-1, bench-2
+   * - The resets at 40 ns together
+     - All three at the start of every run, and in full traffic in ``reset_cross``.
+       ``rst_core_n`` with ``rst_ctrl_n`` in ``sweep_ctrl``, and with ``rst_pcs_n`` in
+       ``sweep_pcs``, ``reset_cross`` and between the vector cases.
+     - bench-1, bench-2
+   * - From a random start state
+     - Every run under ``gatesim``, on the synthesized and the final netlist. Nothing is
+       judged before the first reset has acted.
+     - top-route-2 and lane-route-3, with the eleven runs of bench-1. ``reset_cross`` and the
+       longer sweeps of bench-2 have not run at gate level yet.
+   * - Each cycle of the register port's four-phase handshake
+     - ``sweep_ctrl``: ``rst_ctrl_n``, ``rst_core_n`` and both, started in each of 24
+       ``clk_ctrl`` cycles of a write, past the fall of ``ctrl_ack``.
+     - bench-2 (bench-1 started both resets in every second cycle only)
+   * - Each cycle of the PCS-to-core buffer
+     - ``sweep_pcs``: ``rst_pcs_n``, ``rst_core_n`` and both at each of 40 ``clk_pcs``
+       offsets of a 6-word frame, through its commit, its publication, the read side's
+       reads and the read pointer's way back. The run fails if its last offset does not
+       come at least four ``clk_pcs`` cycles after the frame's last read.
+     - bench-2 (bench-1 covered 15 offsets, each reset at 10 of them)
+   * - Each cycle of the counters' and flags' crossing into the register block
+     - ``reset_cross``: ``rst_pcs_n``, ``rst_core_n`` and both at each of 26 ``clk_pcs``
+       offsets of a frame with a bad CRC, then ``STATUS`` and ``CRC_ERRORS`` read. The run
+       fails if its last offset comes less than 50 ns after the CRC word.
+     - bench-2
+   * - Each cycle of a ``BANK`` write, whose swap reaches the core domain before the
+       acknowledge
+     - ``reset_cross``: ``rst_core_n`` started in each of 16 ``clk_ctrl`` cycles of the
+       write, past the fall of ``ctrl_ack``, then ``BANK`` read. The run fails if its last
+       offset falls inside the transfer.
+     - bench-2
+   * - The half domain's release told to the register port
+     - ``sweep_ctrl`` (``rst_core_n`` in each cycle) and ``reset_cross`` (requests after
+       ``rst_core_n``).
+     - bench-1, bench-2
+
+A reset planted on the register block's count-parity flops, in a copy of the RTL, is found
+by ``reset_cross`` alone: after ``rst_core_n`` with an odd ``CRC_ERRORS`` count,
+``STATUS.crc_error`` reads 1 with no event since it was cleared. The other eleven runs pass
+with that fault.
+
+``rst_ctrl_n`` is not swept over a ``BANK`` write, because an abandoned ``BANK`` write may
+or may not have been carried out and the bench does not model both outcomes. It stops on
+such a write instead. The crossings among ``clk_core``, ``clk_half`` and ``clk_quarter`` are
+synchronous and share ``rst_core_n``, so none of them has a reset of its own to sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Finding
+     - Test or run
+     - Passed in
+   * - R1
+     - The Gray-step assertions in ``fpi_buffer_write`` and ``fpi_buffer_read``, active in
+       every run, and the buffer run, which commits long frames near the target and near
+       empty. The buffer model fails any read of an uncommitted word and any underrun while
+       published words remain. A multi-bit step of the crossed pointer decodes correctly in
+       a zero-delay simulation, so only the assertion can see it. A planted jump of the
+       published pointer (word 40 to 45) fires it in the workload and buffer runs.
+     - bench-1, bench-2. The planted jump was run in bench-1 and again on this testbench.
+   * - R2
+     - ``reset_buffer``, ``sweep_pcs`` and ``reset_cross``.
+     - bench-1, bench-2
+   * - R3
+     - The lane's port budgets in the lane's sign-off timing, and flat timing of the routed
+       hierarchy.
+     - Flat timing in func mode at SS passes (flat-2). The lane's own hold misses by up to
+       3.6 ps (lane-route-3, open).
+   * - R4
+     - ``scripts/clock_figures.py`` on the routed hierarchy, per clock, at SS and FF.
+     - Core and half insertion and skew at lane flops pass (flat-2). ``clk_quarter`` skew
+       with the SRAM read clocks is 110.7 ps (flat-2, open).
+   * - R5
+     - The flow's unconnected-supply check at placement, and sign-off's grid and ir checks
+       at the top.
+     - top-route-2 (grid and ir pass, 0.62%)
+   * - R6
+     - Flat timing in shift mode at FF, and the scan shift simulation through every chain.
+     - Scan shift passes (lane-route-3, top-route-2). Flat shift hold misses by 79.9 ps at FF
+       from ``scan_en`` (flat-2, open).
+   * - R7
+     - ``skew`` checks the step per quarter period exactly, and every run with the loop
+       enabled (``workload``, ``vectors``, ``skew``, ``reset_cross``) checks the odd lanes'
+       output against the same integrator.
+     - bench-1, bench-2 (``reset_cross`` in bench-2 only)
+   * - R8
+     - The floorplan and scan check, which fails on a chain that holds a synchronizer stage,
+       and sign-off's crossings check.
+     - Floorplan and scan check in ci-4. The crossings check passes on top-route-2 once its
+       stale pending rows were removed.
+   * - P1
+     - ``reset_traffic`` (case 1) and ``sweep_pcs``.
+     - bench-1, bench-2
+   * - P2
+     - ``vectors`` with the ``crc_errors`` case, and case 2 in ``frames``.
+     - bench-1, bench-2
+   * - P3
+     - ``reset_traffic`` (case 3), ``sweep_ctrl`` and the requests after each reset in
+       ``reset_cross``.
+     - bench-1, bench-2
+   * - P4
+     - ``buffer`` (case 4).
+     - bench-1, bench-2
+   * - P5
+     - Sign-off timing in shift mode at FF.
+     - Not passed. In shift mode the lane misses hold by 2.0 ps at FF on its half inputs
+       (lane-route-3), and the top by 86.2 ps at SS from ``scan_en`` (top-route-2). Both are
+       open.
 
 What the bench cannot decide
 ----------------------------
@@ -351,7 +498,13 @@ stated window and does not claim more:
 
 * Whether a W1C and a flag event met in one cycle. Both cross clock domains, so an event that
   arrives within the synchronizer latency of the clear may read either way.
-* Counter values and flags within 50 ns of the event at the pins.
+* Counter values and flags within 50 ns of the event at the pins. A CRC, frame or overflow
+  event within 50 ns before ``rst_pcs_n`` can therefore lose its flag, because the reset
+  clears the deframer and the counts while the event may still be on its way.
+* A register read acknowledged just before a core reset, where the reset has already put
+  the bench's model back to the reset values. Such a read is checked only for ``ID`` and the
+  PCS counters, which the reset leaves as they were, and the outputs around a ``BANK`` or
+  ``TRIM_A`` write acknowledged then are left out.
 * Whether a frame whose header arrives within 17 words of the overflow limit is stored, while
   the buffer is being read. The bench's own frames avoid that window.
 * PCS words within 12 ``clk_pcs`` cycles after a reset ends, and within two cycles before a

@@ -290,12 +290,10 @@ module peregrine_fpi_tb;
     odd_latest.push_back(latest);
   endfunction
 
+  // Keep the taps of earlier launches, which the checker still judges after a core reset
   function automatic void reset_odd_taps(longint from);
-    odd_taps.delete();
-    odd_earliest.delete();
-    odd_latest.delete();
+    if (odd_taps.size() == 0) odd_index = 0;
     push_odd_taps(pack_taps(0, 4096, 0, 0), from, from);
-    odd_index = 0;
   endfunction
 
   // Scoreboard arithmetic
@@ -1245,6 +1243,11 @@ module peregrine_fpi_tb;
     real now;
     now = $realtime;
     pcs_fall_ns = now;
+
+    // A PCS event within the flags' 50 ns window before the reset may be lost with the deframer's contents
+    for (int i = 0; i < st_early.size(); i++) begin
+      if (st_bit[i] != ST_UNDERRUN && st_bit[i] != ST_COEF_REFUSED && st_early[i] > now - 50.0) st_maybe[i] = 1'b1;
+    end
     end_epoch(1'b1);
     mon_state = MON_WAIT_SOF;
     for (int slot = 0; slot < 6; slot++) if (slot != CNT_UNDERRUN) clear_counter(slot, FAR);
@@ -1643,8 +1646,11 @@ module peregrine_fpi_tb;
   int transfers_done = 0;
   int transfers_abandoned = 0;
 
+  int resets_at_ack = 0;
+
   // Check the handshake where ctrl_ack rises and at every clk_ctrl cycle
   always @(posedge ctrl_ack) begin
+    resets_at_ack = core_resets;
     if (bench_started) begin
       real now;
       now = $realtime;
@@ -1821,6 +1827,26 @@ module peregrine_fpi_tb;
     endcase
   endfunction
 
+  // A transfer acknowledged just before a core reset
+  // The reset has already put the model's registers back to their reset
+  // values, so a write leaves only the outputs around it open, and a read is
+  // checked only where the reset leaves the register as it was.
+  function automatic void model_after_ack(bit we, logic [11:0] addr, logic [31:0] value, real t_req, real t_ack,
+                                          longint c_req);
+    if (we && addr == REG_BANK) begin
+      bank_seg_from.push_back(c_req - 16);
+      bank_seg_snap.push_back(take_snapshot(0, 1'b1));
+    end
+    else if (we && addr >= REG_TRIM_A0 && addr < REG_TRIM_A0 + 4) begin
+      trim_seg_from.push_back(c_req - MAX_DELAY - 8);
+      trim_seg_until.push_back(NEVER);
+      trim_seg_value.push_back(pack_taps(0, 4096, 0, 0));
+    end
+    else if (!we && (addr == REG_ID || (addr >= REG_CRC_ERRORS && addr <= REG_FRAMES && addr != REG_UNDERRUNS))) begin
+      model_read(addr, value, t_req, t_ack, c_req, c_req, 1'b0);
+    end
+  endfunction
+
   // An abandoned write may or may not have been carried out
   function automatic void model_abandon(logic [11:0] addr, logic [31:0] data);
     if (addr == REG_FILL_TARGET) begin
@@ -1986,8 +2012,9 @@ module peregrine_fpi_tb;
       resets_before = core_resets;
       model_begin(request.we, request.addr, request.data);
       ctrl_transfer(request.we, request.addr, request.data, rdata, done, t_req, t_ack, c_req, c_ack, request.hold);
-      if (done && request.we) model_write(request.addr, request.data, t_req, t_ack, c_req, c_ack, core_resets != resets_before);
-      else if (done) model_read(request.addr, rdata, t_req, t_ack, c_req, c_ack, core_resets != resets_before);
+      if (done && core_resets != resets_at_ack) model_after_ack(request.we, request.addr, rdata, t_req, t_ack, c_req);
+      else if (done && request.we) model_write(request.addr, request.data, t_req, t_ack, c_req, c_ack, resets_at_ack != resets_before);
+      else if (done) model_read(request.addr, rdata, t_req, t_ack, c_req, c_ack, resets_at_ack != resets_before);
       else if (request.we) model_abandon(request.addr, request.data);
       cfg_hold_from = NEVER;
       if (quiet) begin
@@ -3144,11 +3171,11 @@ module peregrine_fpi_tb;
     for (int pass = 0; pass < 3; pass++) begin
       string names [3] = '{"rst_ctrl_n", "rst_core_n", "rst_ctrl_n and rst_core_n"};
       int steps;
-      steps = pass == 2 ? 12 : 24;
+      steps = 24;
       note($sformatf("%s at 40 ns, starting in each clk_ctrl cycle of a transfer", names[pass]));
       for (int k = 0; k < steps; k++) begin
         int cycle;
-        cycle = pass == 2 ? 2 * k : k;
+        cycle = k;
         fork
           reg_access(1'b1, REG_SKEW_CTRL, 32'((k + 1 + 40 * pass) << 8), value, done);
           begin
@@ -3223,22 +3250,37 @@ module peregrine_fpi_tb;
   endtask
 
   // Reset sweep over a frame
+  // Each reset starts at every clk_pcs offset of one 6-word frame, from its
+  // header through its publication, the read side's reads and the read
+  // pointer's way back. The last offset is checked to lie past all of that.
+
+  localparam int SWEEP_PCS_CYCLES = 40;
+  localparam int SWEEP_COUNT_CYCLES = 26;
+  localparam int SWEEP_BANK_CYCLES = 16;
 
   task automatic test_sweep_pcs();
     string names [3] = '{"rst_pcs_n", "rst_core_n", "both resets"};
+    int reads_before;
     setup_light();
     prime_alignment();
-    for (int k = 0; k < 30; k++) begin
+    for (int k = 0; k < 3 * SWEEP_PCS_CYCLES; k++) begin
       int kind;
       kind = k % 3;
       if (target_model != 4) reg_write(REG_FILL_TARGET, 4);
       stop_stream();
       if (reading) wait_underrun(5000.0, "acc_before a sweep step");
-      note($sformatf("%s at 40 ns, %0d clk_pcs cycles after a frame start", names[kind], k / 2));
+      note($sformatf("%s at 40 ns, %0d clk_pcs cycles after a frame start", names[kind], k / 3));
+      reads_before = reads_total;
       queue_frame(6, FRAME_GOOD, 0);
       @(posedge clk_pcs);
-      wait_pcs(k / 2);
+      wait_pcs(k / 3);
       #(real'(random32() % 2560) / 1000.0);
+
+      // Check that the last offsets come after the read pointer's way back
+      if (k / 3 == SWEEP_PCS_CYCLES - 1 && (reads_total - reads_before != 8 || $realtime - last_read_ns < 4.0 * pcs_period)) begin
+        bench_fault($sformatf("the sweep ends %0.1f ns after the frame's last read, with %0d of its 8 words read",
+                              $realtime - last_read_ns, reads_total - reads_before));
+      end
       pulse_reset(kind != 0, kind != 1, 1'b0, MIN_RESET_NS);
       pcs_drain();
       wait_core(60);
@@ -3246,9 +3288,9 @@ module peregrine_fpi_tb;
       send_paced(3, FRAME_GOOD, 0, 100);
       wait_reading(2000.0, "frame after a swept reset");
       wait_underrun(2000.0, "frame after a swept reset");
+      reg_check(REG_FRAMES);
       if (k % 5 == 4) begin
         reg_check(REG_DROPPED_WORDS);
-        reg_check(REG_FRAMES);
         reg_check(REG_UNDERRUNS);
       end
     end
@@ -3267,6 +3309,185 @@ module peregrine_fpi_tb;
     wait_reading(3000.0, "after the frame sweep");
     wait_core(400);
     settle("frame sweep end");
+    check_all_registers();
+  endtask
+
+  // Resets in full traffic and across the other crossings
+
+  // Wait until a frame is on the PCS bus while the buffer is being read
+  task automatic wait_in_flight(real timeout_ns);
+    real start;
+    start = $realtime;
+    while (!(reading && pcs_queue.size() > 4 && ctrl_req)) begin
+      @(negedge clk_pcs);
+      if ($realtime - start > timeout_ns) begin
+        fail($sformatf("watchdog: no frame on the bus during a read and a transfer within %0.0f ns", timeout_ns));
+        return;
+      end
+    end
+  endtask
+
+  // Pulse one reset at 40 ns while frames, buffer reads, the skew loop and register reads all run
+  task automatic reset_in_traffic(int kind);
+    string names [4] = '{"rst_pcs_n alone", "rst_core_n alone", "rst_ctrl_n alone", "all three resets together"};
+    logic [11:0] addresses [8] = '{REG_STATUS, REG_FRAMES, REG_FILL_LEVEL, REG_SKEW_ACC, REG_CRC_ERRORS, REG_FRAME_ERRORS,
+                                   REG_DROPPED_WORDS, REG_UNDERRUNS};
+    bit core;
+    bit pcs;
+    bit ctrl;
+    int lost;
+    bit pulsed;
+    pcs = kind == 0 || kind == 3;
+    core = kind == 1 || kind == 3;
+    ctrl = kind == 2 || kind == 3;
+    wait_reading(4000.0, "traffic before a reset");
+    wait_core(random_range(100, 400));
+    note($sformatf("%s at 40 ns with frames, buffer reads, the skew loop and register reads running", names[kind]));
+    lost = 0;
+    pulsed = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 8 || !pulsed; i++) begin
+          logic [31:0] value;
+          bit done;
+          reg_access(1'b0, addresses[i % 8], '0, value, done);
+          if (!done) lost++;
+        end
+      end
+      begin
+        wait (ctrl_req);
+        wait_ctrl(random_range(0, 6));
+        #(real'(random32() % 4000) / 1000.0);
+        wait_in_flight(4000.0);
+        pulse_reset(core, pcs, ctrl, MIN_RESET_NS);
+        pulsed = 1'b1;
+      end
+    join
+    if (!ctrl) require(lost == 0, "a register read was lost to a reset that leaves the register port running");
+    else require(lost <= 1, $sformatf("rst_ctrl_n abandoned %0d register reads, at most the one in progress may be", lost));
+
+    // Restore the configuration that a core reset cleared
+    if (core) begin
+      setup_light();
+      reg_write(REG_SKEW_CTRL, 32'h0000_1801);
+    end
+    if (target_model != 64) reg_write(REG_FILL_TARGET, 64);
+    wait_reading(6000.0, "traffic after a reset");
+    wait_core(600);
+    reg_check(REG_STATUS);
+    reg_check(REG_CRC_ERRORS);
+    reg_check(REG_FRAME_ERRORS);
+    reg_check(REG_DROPPED_WORDS);
+    reg_check(REG_FRAMES);
+    reg_check(REG_UNDERRUNS);
+    reg_check(REG_SKEW_CTRL);
+    reg_check(REG_SKEW_ACC);
+  endtask
+
+  // Raise a request so that clk_ctrl samples it first at the given edge after a reset ends
+  task automatic request_after_release(bit core, int cycle);
+    logic [31:0] value;
+    bit done;
+    logic [31:0] data;
+    data = 32'(20 + cycle + (core ? 40 : 0));
+    if (core) rst_core_n = 1'b0;
+    else rst_ctrl_n = 1'b0;
+    #(MIN_RESET_NS);
+    @(negedge clk_ctrl);
+    fork
+      begin
+        @(posedge clk_ctrl);
+        #((0.05 + 0.15 * real'(random32() % 1000) / 1000.0) * ctrl_period);
+        if (core) rst_core_n = 1'b1;
+        else rst_ctrl_n = 1'b1;
+      end
+      begin
+        wait_ctrl(cycle);
+        reg_access(1'b1, REG_FILL_TARGET, data, value, done, 1'b1);
+        require(done, $sformatf("a request raised in clk_ctrl cycle %0d after %s ended was not acknowledged",
+                                cycle, core ? "rst_core_n" : "rst_ctrl_n"));
+      end
+    join
+    reg_check(REG_FILL_TARGET);
+  endtask
+
+  task automatic test_reset_cross();
+    string names [3] = '{"rst_pcs_n", "rst_core_n", "both resets"};
+    setup_light();
+    reg_write(REG_FILL_TARGET, 64);
+    prime_alignment();
+
+    note("each reset alone, then all three, in full traffic with bad frames and the skew loop running");
+    skew_bias = -200;
+    skew_noise = 900;
+    skew_mode = SKEW_DRIFT;
+    reg_write(REG_SKEW_CTRL, 32'h0000_1801);
+    stream_bad_permille = 150;
+    start_stream(24, 96, 100, 200);
+    for (int kind = 0; kind < 4; kind++) reset_in_traffic(kind);
+    stream_bad_permille = 0;
+    stop_stream();
+    if (reading) wait_underrun(20000.0, "after the traffic resets");
+    skew_mode = SKEW_ZERO;
+
+    note("rst_pcs_n, rst_core_n and both at 40 ns, starting in each clk_pcs cycle of a frame with a bad CRC and its count's crossing");
+    for (int k = 0; k < 3 * SWEEP_COUNT_CYCLES; k++) begin
+      int kind;
+      kind = k % 3;
+      if (target_model != 4) reg_write(REG_FILL_TARGET, 4);
+      reg_write(REG_STATUS, 32'h0000_001F);
+      note($sformatf("%s at 40 ns, %0d clk_pcs cycles after the start of a frame with a bad CRC", names[kind], k / 3));
+      queue_frame(3, FRAME_BAD_CRC, 0);
+      @(posedge clk_pcs);
+      wait_pcs(k / 3);
+      #(real'(random32() % 2560) / 1000.0);
+      if (k / 3 == SWEEP_COUNT_CYCLES - 1) begin
+        real crc_ns;
+        crc_ns = FAR;
+        foreach (st_early[i]) if (st_bit[i] == ST_CRC_ERROR) crc_ns = st_early[i];
+        if ($realtime - crc_ns < 50.0) bench_fault("the counter sweep ends inside the flags' 50 ns window after the CRC word");
+      end
+      pulse_reset(kind != 0, kind != 1, 1'b0, MIN_RESET_NS);
+      pcs_drain();
+      wait_core(60);
+      if (reading) wait_underrun(2000.0, "bad frame after a swept reset");
+      reg_check(REG_STATUS);
+      reg_check(REG_CRC_ERRORS);
+      if (k % 4 == 3) reg_check(REG_FRAMES);
+    end
+
+    note("BANK writes that rst_core_n interrupts, starting in each clk_ctrl cycle of the transfer");
+    setup_light();
+    for (int k = 0; k < SWEEP_BANK_CYCLES; k++) begin
+      if (bank_model != 0) reg_write(REG_BANK, 0);
+      note($sformatf("rst_core_n at 40 ns, starting in clk_ctrl cycle %0d of a BANK write", k));
+      fork
+        reg_write(REG_BANK, 1);
+        begin
+          wait (ctrl_req);
+          wait_ctrl(k);
+          @(posedge clk_ctrl);
+          #((0.55 + 0.4 * real'(random32() % 1000) / 1000.0) * ctrl_period);
+          if (k == SWEEP_BANK_CYCLES - 1 && (ctrl_req || ctrl_ack)) bench_fault("the BANK sweep ends inside the transfer");
+          pulse_reset(1'b1, 1'b0, 1'b0, MIN_RESET_NS);
+        end
+      join
+      reg_check(REG_BANK);
+      if (k % 4 == 3) reg_check(REG_STATUS);
+    end
+
+    note("a request in each of the first clk_ctrl cycles after rst_ctrl_n ends");
+    for (int cycle = 0; cycle < 4; cycle++) request_after_release(1'b0, cycle);
+    note("a request in each of the first clk_ctrl cycles after rst_core_n ends, past the register block's release");
+    for (int cycle = 0; cycle < 12; cycle++) request_after_release(1'b1, cycle);
+
+    note("the data path after the sweeps");
+    setup_light();
+    reg_write(REG_FILL_TARGET, 48);
+    start_stream(12, 48, 100, 80);
+    wait_reading(3000.0, "after the crossing sweeps");
+    wait_core(400);
+    settle("crossing sweep end");
     check_all_registers();
   endtask
 
@@ -3343,6 +3564,7 @@ module peregrine_fpi_tb;
       "reset_traffic": test_reset_traffic();
       "sweep_ctrl": test_sweep_ctrl();
       "sweep_pcs": test_sweep_pcs();
+      "reset_cross": test_reset_cross();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
