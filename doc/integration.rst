@@ -1,182 +1,598 @@
 Peregrine-FPI integration notes
 ===============================
 
-Peregrine-FPI is delivered as one hard block, ``peregrine_fpi``, with a planned core
-outline of about 520 x 173 um (long side south, final size in ``runs/``) that contains
-eight ``fpi_lane`` partitions and twelve SRAM macros. It uses metal up to M7, and its
-supply pins are its M7 straps. Every signal port is registered at its pin, apart from
-the clocks, resets, ``test_mode`` and ``scan_en``, so the boundary arcs of the
-functional ports are a port flop's setup, hold or clock-to-output. The function of
-each port is given in the interface specification (``doc/interface.rst``), and the
-floorplan and clocking in the plan (``doc/plan.rst``).
+Peregrine-FPI is delivered as one hard block, ``peregrine_fpi``, in ASAP7 at 1.1264 GHz.
+It holds eight placements of the hardened lane partition ``fpi_lane`` in one row, twelve
+``fakeregfile_128x64`` SRAMs above lanes 4 to 6, and the top's own logic in a strip
+along the south edge, a strip along the north edge and a column at the east end. The
+block uses M1 to M7 and takes its supply on M7 straps. Every functional input is
+captured by a register and every functional output comes straight from one, so each
+boundary path ends at a port register of one clock. The behaviour at the ports and in
+the registers is given in the interface specification (``doc/interface.rst``), and the
+floorplan and clocking are derived in the plan (``doc/plan.rst``).
+
+The block is not signed off yet. Each figure below names the run in ``runs/`` that
+measured it.
+
+Outline
+-------
+
+Both outlines were fixed at RTL freeze. The flow sets them from its configuration
+(``flow/peregrine_fpi/config.mk`` and ``flow/fpi_lane/config.mk``), so every rebuild
+repeats them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setting
+     - Die (um)
+     - Core (um)
+     - Die area
+   * - ``peregrine_fpi``
+     - ``TOP_DIE_AREA``, ``TOP_CORE_AREA``
+     - 0 0 486.540 178.740
+     - 1.080 1.080 485.460 177.660
+     - 86,964 um\ :sup:`2` (goal at most 87,400)
+   * - ``fpi_lane``
+     - ``LANE_DIE_AREA``, ``LANE_CORE_AREA``
+     - 0 0 46.170 106.110
+     - 1.080 1.080 45.090 105.030
+     - 4,899 um\ :sup:`2` (goal at most 4,925)
+
+The long side of the block faces south, an aspect ratio of 2.72:1. In the layout of
+top-route-2 the lanes stand in orientation R0 from y = 16.08 to 122.19 um, with lane k's
+west edge at about 6.1 + 56.17k um, and the SRAMs stand as six mirrored pairs from
+x = 230.8 to 389.3 um and y = 128.2 to 161.8 um.
 
 Pins
 ----
 
-=====================  ==========================================  ==========================  ===========  ==============
-Group                  Pins                                        Edge                        Clock        Outside budget
-=====================  ==========================================  ==========================  ===========  ==============
-DAC data               ``dac_data[111:0]`` out                     south, under the lane row   clk_core     355 ps
-DAC phase              ``dac_sync`` out                            south, middle               clk_core     355 ps
-Skew error             ``dac_skew_err[15:0]`` in                   south, middle               clk_quarter  1,775 ps
-Core clock, reset      ``clk_core``, ``rst_core_n``                south, middle
-PCS data               ``pcs_data[255:0]``, ``pcs_valid``,         south, east end             clk_pcs      1,150 ps
-                       ``pcs_sof`` in
-PCS clock, reset       ``clk_pcs``, ``rst_pcs_n``                  south, east end
-Register port          ``ctrl_req``, ``ctrl_we``, ``ctrl_addr``,   north                       clk_ctrl     2.0 ns each way
-                       ``ctrl_wdata`` in, ``ctrl_ack``,
-                       ``ctrl_rdata`` out
-Control clock, reset   ``clk_ctrl``, ``rst_ctrl_n``                north
-Test                   ``test_mode``, ``scan_en``,                 north, west part            shift        2.0 ns each way
-                       ``scan_in[39:0]``, ``scan_out[39:0]``
-=====================  ==========================================  ==========================  ===========  ==============
+``flow/scripts/top_pins.tcl`` places every pin on the die edge, and the layout of
+top-route-2 has them at the positions below. Positions are pin centres in um from the
+die's west edge. Pins are on M5 (0.024 x 0.084 um shapes, ``TOP_PIN_LAYER``), except
+each lane's scan ports (``TOP_LANE_SCAN_PIN_LAYER``) and half of the PCS pins, which are
+on M7 (0.032 x 0.070 um). The east and west edges have no pins.
 
-``dac_data`` follows the DAC's input flops. It is bit-interleaved with lanes 0 to 7
-west to east within each bit, so ``dac_data[8*b+k]`` (bit b of lane k) rises in index
-from west to east, about 4.1 um apart. Indices 0 to 55 lie west of the middle and 56
-to 111 east of it, and the middle holds ``clk_core``, ``rst_core_n``, ``dac_sync`` and
-``dac_skew_err``. The PCS pins take the last 40 um of the south edge, at the east end.
+South edge (y = 0):
 
-The outside budget is the part of the cycle that the chip may spend outside the block,
-counted from the mean clock arrival at the block's port registers. When you time a
-boundary path from your own clock, add the block's measured insertion delay to its
-port registers, which is delivered with the views. The block assumes that each input
-is driven by a BUFx2_ASAP7_75t_R and that each output drives 5 fF. In shift mode every
-port has 40% of its 5 ns period (2.0 ns) outside.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Order
+   * - ``dac_data[0]`` to ``dac_data[55]``
+     - M5
+     - 7.93 to 213.90
+     - index rising west to east, 3.74 um apart
+   * - ``dac_skew_err[0]`` to ``dac_skew_err[7]``
+     - M5
+     - 217.21 to 223.31
+     - index rising west to east, 0.87 um apart
+   * - ``dac_sync``
+     - M5
+     - 224.75
+     -
+   * - ``clk_core``
+     - M5
+     - 225.76
+     - in the channel between lanes 3 and 4
+   * - ``rst_core_n``
+     - M5
+     - 226.76
+     -
+   * - ``dac_skew_err[8]`` to ``dac_skew_err[15]``
+     - M5
+     - 228.20 to 234.30
+     - index rising west to east, 0.87 um apart
+   * - ``dac_data[56]`` to ``dac_data[111]``
+     - M5
+     - 237.61 to 443.58
+     - index rising west to east, 3.74 um apart
+   * - ``clk_pcs``
+     - M5
+     - 450.44
+     - at the west end of the east column
+   * - ``rst_pcs_n``
+     - M5
+     - 451.45
+     -
+   * - ``pcs_valid``, ``pcs_sof``, ``pcs_data[0]`` to ``pcs_data[255]``
+     - M5 and M7 in turn
+     - 452.51 to 485.46
+     - in that order, 0.128 um apart, with ``pcs_valid`` and the even data bits on M5,
+       ``pcs_sof`` and the odd data bits on M7
+
+North edge (y = 178.74 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Layer
+     - x (um)
+     - Order
+   * - ``test_mode``, ``scan_en``, ``scan_in[32]`` to ``scan_in[39]``, ``scan_out[32]``
+       to ``scan_out[39]``
+     - M5
+     - 4.76 to 132.49
+     - in that order, 7.51 um apart
+   * - ``clk_ctrl``, ``rst_ctrl_n``, ``ctrl_req``, ``ctrl_we``, ``ctrl_addr[0]`` to
+       ``[11]``, ``ctrl_wdata[0]`` to ``[31]``, ``ctrl_ack``, ``ctrl_rdata[0]`` to ``[31]``
+     - M5
+     - 156.59 to 300.73
+     - in that order, 1.80 um apart
+   * - Scan ports of lane k: ``scan_in[4k]``, ``scan_out[4k]``, ``scan_in[4k+1]`` and so
+       on to ``scan_out[4k+3]``
+     - M7
+     - about 10.70 + 56.17k to 47.63 + 56.17k (lane 0 from 10.70, lane 7 to 440.78)
+     - in that order, 5.27 um apart, above lane k
+
+``dac_data`` follows the order of the DAC's input flops. Bit b of lane k is
+``dac_data[8*b+k]``, so the eight lanes' copies of one bit lie side by side with lane 0
+westmost. Bits 0 to 6 of every lane lie west of ``clk_core`` and bits 7 to 13 east of
+it. Even lanes drive DAC phase A and odd lanes phase B, and core cycle m carries sample
+u[8m] on lane 0 to u[8m+7] on lane 7.
+
+The PCS bus enters at the south-east corner and runs north through the east column to
+the SRAM row. On the north edge the M7 scan pins of lanes 0 to 5 share their stretches
+with the M5 test and register port pins. Each lane's scan ports stand above that lane,
+because their func-mode budget of 40% of a core period left too little time for a route
+from the west end (top-route-1 missed setup by up to 44.7 ps on them).
 
 Clocks
 ------
 
-=============  =============  ==========================  =============================
-Pin            Frequency      Setup uncertainty allowed   Source
-=============  =============  ==========================  =============================
-``clk_core``   1.1264 GHz     25 ps                       the DAC's PLL
-``clk_pcs``    390.625 MHz    80 ps                       the optical PCS
-``clk_ctrl``   250 MHz        100 ps                      the system clock
-=============  =============  ==========================  =============================
+.. list-table::
+   :header-rows: 1
 
-Hold uncertainty is 8 ps on every clock. The block makes ``clk_half`` (563.2 MHz) and
-``clk_quarter`` (281.6 MHz) itself by dividing ``clk_core``, and gives the DAC the
-quarter clock's phase on ``dac_sync``. ``clk_pcs`` and ``clk_ctrl`` may have any phase
-against ``clk_core`` and each other, because every crossing inside is synchronized.
+   * - Clock pin
+     - Period, func (ps)
+     - Setup uncertainty (ps)
+     - Source
+   * - ``clk_core``
+     - 887.784 (1.1264 GHz)
+     - 25
+     - the DAC's PLL
+   * - ``clk_pcs``
+     - 2,560 (390.625 MHz)
+     - 80
+     - the optical PCS, asynchronous to the others
+   * - ``clk_ctrl``
+     - 4,000 (250 MHz)
+     - 100
+     - the system clock, asynchronous to the others
 
-All three clocks must run whenever any reset pin is low, because each side of the
-block learns of the other sides' resets through their clocks. ``test_mode`` is a
-static input. Tie it to 0 in the application and hold it at 1 for the whole of a test
-session.
+Hold uncertainty is 8 ps on every clock, and in scan shift all three pins run at 5,000
+ps. The block makes ``clk_half`` (563.2 MHz) and ``clk_quarter`` (281.6 MHz) itself by
+dividing ``clk_core``, and their rising edges fall on rising edges of ``clk_core``.
+``clk_pcs`` and ``clk_ctrl`` may have any phase against ``clk_core`` and each other,
+because every crossing inside is synchronized.
+
+The clock unit (``rtl/top/fpi_clock_reset.sv``) stands in a 12 x 2.7 um fence at the
+``clk_core`` pin (``flow/scripts/top_clock_unit.tcl``). Only the two divider flops take
+the pin's own clock, through one BUFx4 of their own. Every other core register is
+clocked through a delay line of five BUFx2 and a mux cell (AO22x2) of the same kind as
+the one that passes each divided clock, so the three clocks leave the unit together.
+With ``test_mode`` at 1 the half and quarter muxes take the delayed ``clk_core`` in place
+of the dividers. From the unit, ``flow/scripts/top_clock_tree.tcl`` builds the trunks
+below. The tree builder then makes the register branches and the whole ``clk_pcs`` and
+``clk_ctrl`` trees, and ``top_clock_balance.tcl`` delays each register branch with BUFx4
+stages until its registers' mean arrival at SS lies within 14 ps of the lanes' mean flop
+arrival. Each SRAM clock pin hangs on a BUFx12f of its own beside the nearest register
+leaf of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Path
+     - Sinks
+   * - ``clk_core``
+     - Delay line and mux, then a root BUFx24, two half-row BUFx24, four lane-pair
+       BUFx12f and one BUFx12f at each lane's clock pin, with equal wire to every lane,
+       on a track 5 um above the core's south edge. A register branch hangs beside each
+       lane's pin buffer, and a north branch of three BUFx24 runs up the channel between
+       lanes 3 and 4.
+     - the lanes' ``clk_core`` pins, gearbox output, window, bank select, exchange
+       copies, DAC register row, sequencer
+   * - ``clk_half``
+     - Divider, output cell (BUFx2) and mux, then the same trunk on a track 8 um up.
+     - the lanes' ``clk_half`` pins, register block, skew loop, trim taps
+   * - ``clk_quarter``
+     - Divider, output cell and mux, then a root BUFx24 on a track 11 um up and the north
+       branch alone.
+     - buffer read side, SRAM read clocks, skew-error input register
+   * - ``clk_pcs``
+     - The tree builder's tree from the pin.
+     - PCS input register, deframer, write side, SRAM write clocks
+   * - ``clk_ctrl``
+     - The tree builder's tree from the pin.
+     - control side of the register port
+
+Inside each lane the clocks enter at the middle of its south edge. The lane's flops sit
+a mean of 135.5 ps (``clk_core``) and 169.0 ps (``clk_half``) below its pins at SS, and
+91.9 and 112.5 ps at FF (lane-route-3, from the lane views).
+
+The latency from each clock pin to its port registers is given below from the latest
+records. Where no record gives a figure, none is stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Latency
+   * - ``clk_core``
+     - DAC register row and ``dac_sync`` register, scan ports of chains 0 to 35
+     - No record gives the port registers' own arrival. Their branches ended within 10
+       ps of the lanes' mean flop arrival at SS after the tree, except the north branch at
+       +16.7 ps (top-route-2, placement parasitics). At the lane flops ``clk_core``
+       arrives at most 546.0 ps after the pin at SS and 341.9 ps at FF, with 60.0 and
+       42.3 ps of skew (flat-2). The ``dac_sync`` register came 86.7 ps after the mean
+       of the ``clk_core`` port registers at SS (top-route-2). It now stands in a fence
+       beside its pin, which no routed run has checked yet.
+   * - ``clk_quarter``
+     - skew-error input register
+     - ``clk_quarter`` reaches its flops at most 587.4 ps after the ``clk_core`` pin at
+       SS and 358.4 ps at FF, with 33.1 and 31.1 ps of skew (flat-2). At FF the quarter
+       branch ended 45.5 ps after its target (top-route-2).
+   * - ``clk_pcs``
+     - PCS input register, scan ports of chains 36 to 38
+     - not given by any run record
+   * - ``clk_ctrl``
+     - control side of the register port, scan ports of chain 39
+     - not given by any run record
+
+``clk_half`` has no port register at the top.
+
+Port budgets
+------------
+
+The budgets below are the part of each period that your chip may use outside the
+block. They count from the mean clock arrival at the port registers of the clock named
+(``at_mean_arrival`` in ``constraints/peregrine_fpi.sdc``), not from the clock pin. To
+time a boundary path from your own clock, add the block's latency from its clock pin to
+those registers. The sign-off command's clock check holds every port register within
+5% of the period of that mean at every corner (44.4 ps on ``clk_core``). Every input,
+clock pins included, is assumed to be driven by a BUFx2_ASAP7_75t_R, and every output
+drives 5 fF (``signoff/peregrine_fpi.limits.toml``, ``[[timing.port]]``). The least
+delay is 0 ps on every port, so an input must not change before the mean arrival, and
+no output changes before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - func: clock, outside (ps)
+     - func: left inside (ps)
+     - shift: clock, outside (ps)
+   * - ``dac_data``, ``dac_sync``
+     - out
+     - ``clk_core``, 355
+     - 508
+     - ``clk_core``, 2,000
+   * - ``dac_skew_err``
+     - in
+     - ``clk_quarter``, 1,775
+     - 1,696
+     - ``clk_core``, 2,000
+   * - ``pcs_data``, ``pcs_valid``, ``pcs_sof``
+     - in
+     - ``clk_pcs``, 1,150
+     - 1,330
+     - ``clk_pcs``, 2,000
+   * - ``ctrl_req``, ``ctrl_we``, ``ctrl_addr``, ``ctrl_wdata``
+     - in
+     - ``clk_ctrl``, 2,000
+     - 1,900
+     - ``clk_ctrl``, 2,000
+   * - ``ctrl_ack``, ``ctrl_rdata``
+     - out
+     - ``clk_ctrl``, 2,000
+     - 1,900
+     - ``clk_ctrl``, 2,000
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``, ``test_mode``, ``scan_en``
+     - in, out
+     - ``clk_core``, 355.1
+     - .
+     - ``clk_core``, 2,000
+   * - ``scan_in[38:36]``, ``scan_out[38:36]``
+     - in, out
+     - ``clk_pcs``, 1,024
+     - .
+     - ``clk_pcs``, 2,000
+   * - ``scan_in[39]``, ``scan_out[39]``
+     - in, out
+     - ``clk_ctrl``, 1,600
+     - .
+     - ``clk_ctrl``, 2,000
+   * - ``rst_core_n``
+     - in
+     - ``clk_core``, 355.1, within 1,775.6
+     - .
+     - ``clk_core``, 2,000, within 10,000
+   * - ``rst_pcs_n``
+     - in
+     - ``clk_pcs``, 1,024, within 2,560
+     - .
+     - ``clk_pcs``, 2,000, within 5,000
+   * - ``rst_ctrl_n``
+     - in
+     - ``clk_ctrl``, 1,600, within 4,000
+     - .
+     - ``clk_ctrl``, 2,000, within 5,000
+
+The figures left inside are the plan's, the period less the outside budget and the
+setup uncertainty. The scan, test and reset ports get 40% of their clock's period, as
+every port does in shift, where every clock runs at 5 ns. A reset pin's path is also
+bounded by the figure after "within", counted without clock latency, and has no hold or
+removal check, because every reset is released through a synchronizer. ``test_mode``
+is held by case analysis in both modes, and sign-off holds ``scan_en`` at 0 in func
+mode.
+
+The block captures ``dac_skew_err`` at each rising edge of ``clk_quarter``, the start of
+the core cycle in which ``dac_sync`` is launched as 1. The DAC must hold each word for a
+quarter period. A new word may appear from the capturing edge up to 1,775 ps after it,
+and must then stay stable until the next quarter edge. A DAC that launches each word on
+the core edge at which it captures ``dac_sync`` = 1 falls in that window, because that
+edge comes 888 ps after the quarter edge.
+
+The register port's inputs are held stable by its four-phase handshake from before
+``ctrl_req`` rises until ``ctrl_ack`` rises, and ``ctrl_rdata`` is valid while
+``ctrl_ack`` is high. A transfer takes about 8 ``clk_ctrl`` cycles.
 
 Resets
 ------
 
-``rst_core_n``, ``rst_pcs_n`` and ``rst_ctrl_n`` are asynchronous and active low. Each
-is synchronized inside the block, so you can drive them from any reset source without
-synchronizing them to their clocks. Each must stay low for at least 40 ns. They may be
-asserted in any order and at any time, alone or together. What each one clears is
-listed in the interface specification.
+``rst_core_n``, ``rst_pcs_n`` and ``rst_ctrl_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer of its own clock, so you
+can drive them from any reset source. Each must stay low for at least 40 ns, which
+covers the longest chain that a reset must clear (23.1 ns, for ``rst_ctrl_n``). They may
+be asserted in any order and at any time, alone or together.
 
-While the logic behind a port is in reset, that port accepts nothing. PCS words are
+``clk_core``, ``clk_pcs`` and ``clk_ctrl`` must all run while any reset pin is low,
+because each side of the block learns of another side's reset through its own clock.
+``rst_core_n`` is synchronized into ``clk_pcs`` and ``clk_ctrl``, and ``rst_pcs_n`` into
+``clk_quarter``. While ``rst_core_n`` is low the dividers are stopped, so ``clk_half``
+and ``clk_quarter`` do not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - After the pin rises
+   * - ``rst_core_n``
+     - the dividers and the core, half and quarter logic: lanes, buffer read side,
+       gearbox, register block (every register to its reset value), skew loop and bank
+       select. The write side drops PCS words until the reset ends.
+     - The core logic leaves reset within 3 core cycles (2.7 ns) and the half and quarter
+       logic 16 core cycles later (14.2 ns). The register port acknowledges again about
+       29 ns after the pin rises.
+   * - ``rst_pcs_n``
+     - the PCS input register, the deframer, the write side with its pointers and the
+       PCS-domain counters (``CRC_ERRORS``, ``FRAME_ERRORS``, ``OVERFLOWS``,
+       ``DROPPED_WORDS``, ``FRAMES``). The buffer is then empty, and the read side sends
+       zeros and counts an underrun if it was reading.
+     - The write side trusts the read pointer three PCS cycles (7.7 ns) after both resets
+       have ended on its side, and the read side trusts the write pointer three quarter
+       cycles (10.7 ns) after that on its side.
+   * - ``rst_ctrl_n``
+     - the control side of the register port. A transfer in progress is abandoned, and
+       the register block keeps its contents.
+     - The control side leaves reset when its synchronizer releases.
+
+No port accepts a transfer while the logic behind it is in reset. PCS words are
 dropped, and after a PCS or core reset the block stores data again from the next
-``pcs_sof`` word. ``ctrl_ack`` stays 0, and a request that you raise meanwhile is
-carried out once after the reset. The register port acknowledges again about 29 ns
-after ``rst_core_n`` rises (three core cycles for the synchronizer, 16 for the
-sequencer and three ``clk_ctrl`` cycles for the ready flag). What the DAC output
-carries after a reset is given in the interface specification.
+``pcs_sof`` word. ``ctrl_ack`` stays 0, and a request raised meanwhile is carried out
+once after the reset. The read side sends zeros until the fill reaches ``FILL_TARGET``
+(192 words after reset, 0.68 us of signal). The coefficient banks have no reset value,
+so you must load a bank through the register port before you select it.
 
-When ``test_mode`` is 1, the reset synchronizers are bypassed and the reset pins act
-directly on the logic behind them.
-
-Register port
--------------
-
-The register port is a four-phase handshake on ``clk_ctrl``, and all its pins are
-timed to that clock with 2.0 ns outside the block in each direction.
-
-#. Raise ``ctrl_req`` with ``ctrl_we``, ``ctrl_addr`` and ``ctrl_wdata`` valid.
-#. Hold all four until ``ctrl_ack`` is 1. For a read, ``ctrl_rdata`` is valid while
-   ``ctrl_ack`` is 1.
-#. Lower ``ctrl_req``. The block then lowers ``ctrl_ack``.
-#. Raise the next request once ``ctrl_ack`` is 0.
-
-A transfer takes about 8 ``clk_ctrl`` cycles (6 from ``ctrl_req`` rising to
-``ctrl_ack`` rising, 2 more for the return to idle), because the request crosses into the
-block's ``clk_half`` register block and the acknowledge crosses back.
-
-DAC interface
--------------
-
-The block launches ``dac_data`` and ``dac_sync`` from flops next to the pins on the
-rising edge of ``clk_core``, and the DAC captures them on its next core edge with the
-355 ps outside budget. Each core cycle carries eight samples, u[8m] on lane 0 to
-u[8m+7] on lane 7. Even lanes drive DAC phase A and odd lanes phase B.
-
-``dac_sync`` is 1 in every fourth cycle, the one launched at the start of core cycle 0
-of a quarter period. The DAC uses it to find the phase of ``clk_quarter``, which times
-the skew-error word.
-
-``dac_skew_err`` is the DAC's signed 16-bit phase-B skew error. The block captures it
-at each rising edge of ``clk_quarter`` (the start of core cycle 0), and integrates
-each captured word once while ``SKEW_CTRL.enable`` is 1. The DAC must hold each word
-for a quarter period. A new word may appear any time from the capturing edge up to
-1,775 ps after it, which is the first two core cycles of the quarter period, and must
-then stay stable until the next quarter edge. A DAC that launches a new word on the
-core edge at which it captures ``dac_sync`` = 1 falls in that window, because that
-edge starts core cycle 1, 888 ps after the quarter edge, and leaves 887 ps for its
-clock-to-output and the flight to the block. ``SKEW_ERR`` reads back the last captured
-word.
+With ``test_mode`` at 1 the synchronizers are bypassed, and each reset pin acts directly
+on the logic behind it.
 
 Scan
 ----
 
-For test, set ``test_mode`` to 1 and run ``clk_core``, ``clk_pcs`` and ``clk_ctrl`` at
-up to 200 MHz. The dividers are bypassed, so the logic on the divided clocks runs on
-``clk_core``. ``scan_en`` = 1 shifts the chains and ``scan_en`` = 0 captures. Both are
-timed at 200 MHz with 2.0 ns outside the block on every test pin.
+The block has 40 chains, stitched after global placement by
+``flow/scripts/scan_stitch.tcl`` along serpentine bands from north to south. No chain
+mixes the core family, ``clk_pcs`` and ``clk_ctrl``.
 
-=============  ============================  ============
-Chains         Contents                      Shift clock
-=============  ============================  ============
-[4k+c]         chain c of lane k             clk_core
-[35:32]        top, core family              clk_core
-[38:36]        top, PCS logic                clk_pcs
-[39]           top, control side             clk_ctrl
-=============  ============================  ============
+.. list-table::
+   :header-rows: 1
 
-No chain mixes two clock pins, so the three test clocks need not be aligned with each
-other while shifting. Chain lengths are listed in ``runs/``. In functional mode hold
-``test_mode`` and ``scan_en`` at 0, and ``scan_out`` then stays 0.
+   * - Chains
+     - Ports
+     - Shift clock
+     - Flops (run)
+   * - chain c of lane k
+     - ``scan_in[4k+c]``, ``scan_out[4k+c]``, above lane k
+     - ``clk_core``
+     - 420, 420, 420 and 418 in each lane (lane-cts-1)
+   * - top, core family
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - ``clk_core``
+     - 219, 219, 219, 217 (top-cts-1)
+   * - top, PCS side
+     - ``scan_in[38:36]``, ``scan_out[38:36]``
+     - ``clk_pcs``
+     - 190, 190, 188 (top-cts-1)
+   * - top, control side
+     - ``scan_in[39]``, ``scan_out[39]``
+     - ``clk_ctrl``
+     - 54 (top-cts-1)
 
-Supply
-------
+The lane figures sum to the 1,678 registers that lane-route-3 also has. The top's
+figures predate top-route-2, which took the two divider flops out of the core family's
+chains, and no later record gives the lengths.
 
-The block has one supply pair, VDD and VSS. Its supply pins are the M7 straps that run
-over the whole outline, and your upper mesh should land on them from the layers above
-M7. The block uses M1 to M7 over its outline, so route chip signals over it only above
-M7.
+For test, hold ``test_mode`` at 1 for the whole session. The clock muxes then bypass the
+dividers, so every flop of the core family runs on ``clk_core``, and the reset
+synchronizers pass the pins straight to their logic. Run ``clk_core``, ``clk_pcs`` and
+``clk_ctrl`` at up to 200 MHz, the shift mode of ``signoff/*.limits.toml``. ``scan_en`` =
+1 shifts and ``scan_en`` = 0 captures. The shift mode of the constraints leaves
+``scan_en`` free, so both shift and capture paths are timed at 200 MHz. The lanes' bank
+clock gates take their test enable from ``scan_en``, so they are open while the chains
+shift. Hold the reset pins steady while the chains shift. Paths between ``clk_core``,
+``clk_pcs`` and ``clk_ctrl`` are timed in shift mode only as crossings, bounded to 5 ns
+without clock latency and with no hold check, so a capture that pulses two of these
+clocks together is not covered by the block's timing.
 
-The block's static IR-drop budget is 3% per rail at the slow corner (0.63 V), shared
-as 2.0% inside each lane and 1.0% at the top, counted from the M7 straps with 3 mW for
-each SRAM. The chip's own drop down to the straps is not part of this budget, and must
-be planned on top of it.
+Where a chain passes from a ``clk_half`` or ``clk_quarter`` flop to a ``clk_core`` flop,
+or back, the stitch puts a lockup latch (DLLx1_ASAP7_75t_R, named ``scan_lockup_*``)
+clocked by the launching flop's clock. Each lane has one, in chain 1 (lane-cts-1), and
+the top's core-family chains had two (top-cts-1). Each scan flop feeds the next link
+from its QN output, so a chain may invert its data. Take each chain's parity from the
+delivered netlist, as ``scripts/scan_shift.py`` does.
+
+``SCAN_EXCLUDE`` keeps the flops named ``*stage1_q*`` and ``*stage2_q*`` out of the chains
+at both levels, and at the top also the two divider flops (``u_clock_reset.half_q``,
+``u_clock_reset.quarter_q``). The clock muxes bypass the divider flops in test mode, and
+their clock, the pin's own, runs about 500 ps ahead of every other flop. The patterns
+match both stages of every reset synchronizer, which are asynchronously reset
+DFFASRHQNx1 because the kit has no scan flop with an asynchronous reset, and the first
+stage of every data synchronizer. Synthesis names the second stage of a data
+synchronizer after the synchronizer's output, so that stage is a scan flop (for example
+``u_latency_buffer.u_sync_published.q`` in top-route-2). Shifting sets neither the
+unscanned flops nor the twelve SRAMs, so your patterns must treat them as unknown.
+
+In the application, tie ``test_mode``, ``scan_en`` and ``scan_in`` to 0. Each
+``scan_out`` is driven by the last link of its chain through buffers, so in functional
+mode it follows that flop. Leave the scan outputs unconnected, or ignore them, outside
+test.
+
+Power grid
+----------
+
+The block has one supply pair, VDD and VSS, in one voltage domain. You connect it at
+the top's M7 straps, which run north to south over the whole core, lanes and SRAMs
+included. Land your upper mesh on them from M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Connection
+     - Layer
+     - Geometry
+     - Script
+   * - Block supply pins
+     - M7, vertical
+     - VSS and VDD straps 0.544 um wide and 0.096 um apart, one pair every 5.4 um,
+       from y = 1.07 to 177.67 um. In top-route-2 the westmost pair has VSS at x = 2.81
+       to 3.35 um and VDD at 3.45 to 3.99 um, and every pair has VSS to the west.
+     - ``top_pdn.tcl``
+   * - Top grid below them
+     - M5 and M6 straps at 5.4 um, M1 and M2 rails
+     - V6 arrays at 78 nm cut pitch from M7 to M6
+     - ``top_pdn.tcl``
+   * - Each lane's supply pins
+     - M6, horizontal
+     - straps 0.288 um wide at 5.4 um across the lane's width, on which the top's M7
+       straps land, with the lane's M5 straps every 2.7 um below them
+     - ``lane_pdn.tcl``
+   * - Each SRAM's supply pins
+     - M4
+     - met by M5 straps at 2.0 um over the SRAM, joined through horizontal M6 straps at
+       5.4 um to M7
+     - ``top_pdn.tcl``
+
+Static IR drop is limited to 3% per rail at SS (0.63 V). The drops of the two levels
+add, so the limit is shared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - Measured (run)
+   * - ``fpi_lane``
+     - 2.0%
+     - 12.6 mV
+     - the sign-off IR check passes at 6.88 mW, with no figure recorded (lane-route-3),
+       and 0.21% at 6.92 mW (lane-route-2)
+   * - ``peregrine_fpi``
+     - 1.0%
+     - 6.3 mV
+     - 0.62% at 119.8 mW (top-route-2)
+   * - Total
+     - 3.0%
+     - 18.9 mV
+     -
+
+Each level's drop is counted from its own supply pins (the M7 straps at the top and the
+M6 straps in each lane), at the power of the sustained workload. Your chip's drop down
+to the M7 straps is not part of these figures.
+
+The specification counts 3 mW for each SRAM (``macro_mw`` in
+``signoff/peregrine_fpi.limits.toml``), 36 mW for the row, about 57 mA at 0.63 V. In
+top-route-2 the macros drew 114.3 mW, of which the eight lanes took 55.0 mW at 6.88 mW
+each. That leaves about 59.3 mW, or 4.9 mW for each SRAM, more than the 3 mW assumed.
+The record does not explain the rise since top-route-1 (64.6 mW in all).
+
+Keep-outs
+---------
+
+The block uses every layer from M1 to M7 over its whole outline. Each lane's abstract
+obstructs M1 to M6 over the lane, because its LEF is written with the occupied layers
+bloated. The top routes signals on M2 to M7 (``MIN_ROUTING_LAYER``,
+``MAX_ROUTING_LAYER``), and its grid uses M1, M2 and M5 to M7. Route chip signals over
+the block only on M8 and M9, and let your vias down to M7 land only on the supply
+straps, since M7 also carries the top's signal wires and pins. Place no cells or fill of
+your own inside the outline. The pins lie on the die edge, so your wires reach them from
+outside the outline on the pin's own layer.
+
+Estimates
+---------
+
+The SRAM (``fakeregfile_128x64``) has a typical Liberty view only (0.7 V, 25 C), so the
+constraints give its instances 10% derates in place of 5%. These figures rest on that
+view and are therefore estimates:
+
+* setup and hold slack on the paths into and out of the SRAMs, among them the one-cycle
+  path from the read data to the gearbox, at every corner
+* ``clk_quarter`` insertion and skew with the SRAM read clocks (665.0 and 110.7 ps at SS,
+  flat-2), and the crossing pairs that end at an SRAM read clock (``clk_core`` against
+  ``clk_quarter`` 142.2 ps, ``clk_half`` against ``clk_quarter`` −113.1 ps at SS, flat-2)
+* the top's power (119.8 mW) and its static IR drop (0.62%), in top-route-2
+
+No port budget passes through an SRAM, because every port is registered. The SRAM is
+the kit's abstract macro and has no layout of its own, so the top's GDS holds an empty
+cell for each of the twelve (``GDS_ALLOW_EMPTY``).
 
 Hand-off views
 --------------
 
-The Makefile's hand-off target builds the views below from the final layout.
+``make handoff`` copies the final views of each level into ``build/handoff/``.
 
-================================  ==================================================================
-View                              Use
-================================  ==================================================================
-GDS of ``peregrine_fpi``          the whole block, lanes and SRAMs merged
-Liberty of ``peregrine_fpi``      chip timing with the block as one cell, at SS, TT and FF
-Netlists of both levels           flat timing and equivalence at the chip
-SPEF of both levels               flat timing at the chip
-LEF and Liberty of ``fpi_lane``   flat timing across the block's hierarchy, Liberty at SS, TT and FF
-SDC of both levels                the block's own constraints for ``func`` and ``shift``
-Insertion delays, crossing skews  clock balancing at the boundary, per clock, corner and mode
-================================  ==================================================================
+.. list-table::
+   :header-rows: 1
 
-The Liberty views are written from an SDC without a driving cell on the clock ports,
-so you must apply your own clock drivers. The SRAM views (``fakeregfile_128x64``) are
-the kit's own and are not part of the hand-off. The SRAM has only a typical Liberty
-view, so timing figures on paths through it are estimates, but no boundary arc passes
-through an SRAM.
+   * - Level
+     - Views
+   * - ``fpi_lane``
+     - GDS, netlist, SPEF and SDC of the final layout (``6_final.*``), the abstract
+       ``fpi_lane.lef``, Liberty at SS, TT and FF (``fpi_lane_slow.lib``,
+       ``fpi_lane_typical.lib``, ``fpi_lane_fast.lib``) and ``constraints/fpi_lane.sdc``
+   * - ``peregrine_fpi``
+     - GDS with the lanes merged, netlist, SPEF and SDC of the final layout
+       (``6_final.*``) and ``constraints/peregrine_fpi.sdc``
+
+The hand-off holds no LEF or Liberty view of ``peregrine_fpi`` itself. Time the block
+flat in your chip, from its netlist and SPEF with the lanes' Liberty views (or their
+netlist and SPEF) and the kit's SRAM view. ``constraints/peregrine_fpi.sdc`` reads its
+mode from the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), sources the
+sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, loads every output
+with 5 fF, and sets the BUFx2 driver on every input unless ``WRITE_VIEWS`` is 1. Each lane
+Liberty view is written in a session with its corner alone, from constraints without a
+driving cell.
+
+Measured clock figures
+----------------------
+
+The tables in this section come from the flat timing of the final routed run.
