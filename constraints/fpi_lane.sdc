@@ -74,7 +74,10 @@ set_load 5.0 [all_outputs]
 # Port groups
 set core_inputs [lane_ports smp_win* bank_sel nbr_in* rst_core_n]
 set core_outputs [lane_ports br_out* dac_out*]
-set half_inputs [lane_ports coef_we coef_bank coef_tap* coef_data* trim_coef* rst_half_n]
+set half_inputs [lane_ports coef_we coef_bank coef_tap* coef_data* trim_coef*]
+# The half reset is captured on clk_half but launched at the top by the core
+# clock's release register, so it is budgeted as a core input
+set core_launched_half_inputs [lane_ports rst_half_n]
 set scan_inputs [lane_ports test_mode scan_en scan_in*]
 set scan_outputs [lane_ports scan_out*]
 
@@ -89,9 +92,10 @@ set scan_outputs [lane_ports scan_out*]
 # setup room.
 #
 # Shares of the lane, pin to port register: 133 ps (15% of a core period) on
-# the core ports, so that a same-cycle exchange from lane 0 to lane 6 keeps
-# about 600 ps at the top; 25% of a half period (443.9 ps) on the half ports,
-# whose period is twice as long. At 133 ps a half input path had about 17 ps
+# the core ports and the half reset, so that a same-cycle exchange from lane 0
+# to lane 6 keeps about 600 ps at the top; 25% of a half period (443.9 ps) on
+# the half ports that the top launches on clk_half, whose period is twice as
+# long. At 133 ps a half input path had about 17 ps
 # between setup and hold (40 ps of uncertainty, the setup time and the derate
 # on two trees), too little for hold repair; 443.9 ps leaves the top's half
 # paths to the lanes 1,291.7 ps after the 40 ps of uncertainty.
@@ -119,6 +123,8 @@ set_output_delay {*}$core_clock -min 0.0 $core_outputs
 # Half ports
 set_input_delay {*}$half_clock -max $half_budget $half_inputs
 set_input_delay {*}$half_clock -min $launch_min $half_inputs
+set_input_delay {*}$core_clock -max $core_budget $core_launched_half_inputs
+set_input_delay {*}$core_clock -min $launch_min $core_launched_half_inputs
 
 # Test and scan ports
 set_input_delay {*}$core_clock -max $scan_budget $scan_inputs

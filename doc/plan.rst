@@ -434,8 +434,11 @@ these budgets. The rest of the cycle is the top's, for its route, the clock skew
 OCV (finding R3). The longest same-cycle path is the exchange from lane 0 to lane 6,
 six lane pitches or about 360 um.
 
-The half ports (``coef_*``, ``trim_coef``, ``rst_half_n``) run on a period twice as
-long, and the lane keeps 25% of it, 443.9 ps, on each. The 15% rule was set for the
+The half ports that the top launches on ``clk_half`` (``coef_*``, ``trim_coef``) run on a
+period twice as long, and the lane keeps 25% of it, 443.9 ps, on each. ``rst_half_n`` is
+captured on ``clk_half`` too, but the top launches it from the clock unit's release
+register on ``clk_core``, so its path has one core period, and it keeps the core ports'
+133.2 ps. The 15% rule was set for the
 core ports' same-cycle exchange; given to the half ports as the same 133.2 ps, it left
 their port registers about 17 ps between setup and hold (40 ps of setup uncertainty,
 the setup time and the derate on the reference register's and the port register's

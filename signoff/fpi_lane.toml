@@ -18,12 +18,13 @@ sdc = ["constraints/fpi_lane.sdc"]
 name = "shift"
 sdc = ["constraints/fpi_lane.sdc"]
 
-# Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every core port,
-# and 443.892 ps, 25% of a half period, on every half port.
+# Lane boundary budgets: the lane keeps 133 ps, 15% of a core period, on every core port and
+# on rst_half_n, which the top launches on clk_core, and 443.892 ps, 25% of a half period, on
+# the half ports that the top launches on clk_half.
 # Inputs count on 40 ps of the launching register and the top's route for hold, at every
 # corner and in both modes; the top's timing on the lane's views holds each path to it.
 [[timing.port]]
-name = ["smp_win", "bank_sel", "nbr_in", "rst_core_n"]
+name = ["smp_win", "bank_sel", "nbr_in", "rst_core_n", "rst_half_n"]
 modes = ["func"]
 input_ns = [0.040, 0.754784]
 
@@ -33,7 +34,7 @@ modes = ["func"]
 output_ns = [0.0, 0.754784]
 
 [[timing.port]]
-name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef", "rst_half_n"]
+name = ["coef_we", "coef_bank", "coef_tap", "coef_data", "trim_coef"]
 modes = ["func"]
 input_ns = [0.040, 1.331676]
 

@@ -162,8 +162,12 @@ export PORT_ALIGN_SKIP = clk_core clk_pcs clk_ctrl scan_en scan_in* scan_out* te
 # limit at SS on 102 pins (top-route-1), mostly long nets into lane pins
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
-# Nets longer than this (um) are buffered at placement and again after the
-# global route's timing repair (grt_repair.tcl); 3 nets of about 220 um into
-# lane pins missed the slew limit by up to 9 ps at SS (top-route-2)
+# Nets longer than this (um) are buffered at placement, and nets over
+# GRT_MAX_WIRE_LENGTH again after the global route's timing repair
+# (grt_repair.tcl); 3 nets of about 220 um into lane pins missed the slew
+# limit by up to 9 ps at SS (top-route-2). At 120 um there, 600 nets took a
+# buffer after the hold repair; the resizer finds 151 um the least length at
+# which buffering costs no delay.
 export MAX_WIRE_LENGTH = 120
+export GRT_MAX_WIRE_LENGTH = 180
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
