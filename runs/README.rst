@@ -199,3 +199,23 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `top-power-1 <top-power-1.rst>`_
+     - peregrine_fpi
+     - .
+     - reading of top-route-1's and top-route-2's power checks
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 119.8 mW explained
+   * - `lane-route-5 <lane-route-5.rst>`_
+     - fpi_lane
+     - 6fc26fc (layout), a6aecf5 (sign-off)
+     - routed, GDS, views, SIGNOFF PASS
+     - +4.7
+     - 0.0
+     - +5.3
+     - 0
+     - 0
+     - 19,009 cells, 58.9%, 4,899 um² die

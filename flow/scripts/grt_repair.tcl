@@ -7,17 +7,20 @@
 # repaired once more on the global routes, timing is repaired after them,
 # since new buffers take delay out of hold-repaired paths, and the changed
 # nets are routed.
-log_cmd global_route -start_incremental
+# Repair on the global routes, then legalize and route the changed nets, as
+# the flow's own steps before this do; repair_timing inside an incremental
+# route stopped with GRT-0228
 log_cmd estimate_parasitics -global_routing
 log_cmd repair_design -verbose -max_wire_length $::env(GRT_MAX_WIRE_LENGTH) \
   -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
 
 # Repair timing again on the new buffers
-log_cmd global_route -start_incremental
 log_cmd estimate_parasitics -global_routing
 repair_timing_helper
+log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_timing.rpt
 log_cmd estimate_parasitics -global_routing
