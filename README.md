@@ -17,20 +17,14 @@ and the routed lane in `runs/lane-route-3.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS with scan chains and
-clock trees and no router violation, and the sign-off command has run every check on
-each: the lane in run lane-route-3 (commit cda4af3) and the top, on that lane's views,
-in run top-route-2 (commits cda4af3 and 2f77d3e); both recorded in
-`runs/signoff.csv` at commit e54fdc9 and later. The lane passes 23 checks and misses
-hold by up to 3.6 ps on 18 to 25 half-clock input registers, 18 clock pins' slew and 8
-pins' slew at SS. The top passes 22 checks and meets setup; it misses hold on
-`dac_skew_err` at TT and FF and on `scan_en` in shift, 3 pins' slew, one port
-register's skew and 17 clock pins' slew, and its LEF check, since the lane was rebuilt
-after the top's floorplan. A trial on lane-route-3's placement with the lane flow of
-commit e54fdc9 (lane-route-4, not the recorded run) passes clocks and electrical and
-leaves setup −2.8 ps on one endpoint and hold −2.8 ps on up to 8. Flat timing of the
-routed hierarchy passes at SS in func mode (run flat-2). Figures below name their
-runs in `runs/`. Open items stand in `signoff/pending`.
+The lane partition `fpi_lane` **is signed off**: run lane-route-5 (layout of commit
+6fc26fc, sign-off of commit a6aecf5) gives `SIGNOFF PASS fpi_lane` with 27 checks
+passed (setup +4.7 ps, hold +5.3 ps, recorded in `runs/signoff.csv`). The top
+`peregrine_fpi` is **not signed off**: its last recorded run is top-route-2 (commits
+cda4af3 and 2f77d3e), with the open items below; it is being rebuilt from its
+floorplan on lane-route-5's views. Flat timing of the routed hierarchy passes at SS in
+func mode (run flat-2). Figures below name their runs in `runs/`. Open items stand in
+`signoff/pending`.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
