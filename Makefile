@@ -55,13 +55,17 @@ signoff:
 utilization:
 	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
 
-# Hand-off views: GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-HANDOFF := build/handoff
+# Hand-off views of each level and their check against the layout
+# The top's timing models of every corner are written on the SRAM's only
+# Liberty view, which is typical (0.7 V, 25 C). The flat timing reports come
+# from scripts/clock_figures.py --run, which make signoff runs first.
+HANDOFF ?= build/handoff
+HANDOFF_LANE_RESULTS ?= $(LANE_VIEW_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS)
+HANDOFF_FLAT_REPORTS ?= build/flat_timing
 handoff:
-	mkdir -p $(HANDOFF)/fpi_lane $(HANDOFF)/peregrine_fpi
-	cp $(LANE_VIEW_RESULTS)/6_final.gds $(LANE_VIEW_RESULTS)/6_final.v $(LANE_VIEW_RESULTS)/6_final.spef \
-	  $(LANE_VIEW_RESULTS)/6_final.sdc $(LANE_VIEWS)/fpi_lane.lef $(LANE_VIEWS)/fpi_lane_*.lib \
-	  constraints/fpi_lane.sdc $(HANDOFF)/fpi_lane/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef \
-	  $(TOP_RESULTS)/6_final.sdc constraints/peregrine_fpi.sdc $(HANDOFF)/peregrine_fpi/
-	ls -l $(HANDOFF)/*
+	env HANDOFF_OUT=$(HANDOFF) HANDOFF_LANE_RESULTS=$(HANDOFF_LANE_RESULTS) \
+	  HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS) \
+	  HANDOFF_FLAT_REPORTS=$(HANDOFF_FLAT_REPORTS) FLOW_HOME=$(FLOW_HOME) OPENROAD=$(OPENROAD) \
+	  scripts/handoff.sh

@@ -1,0 +1,131 @@
+Hand-off views
+==============
+
+Chip integration receives each level of Peregrine-FPI, the lane partition ``fpi_lane``
+and the top ``peregrine_fpi``, as a set of views written from its routed layout. You
+build the set with ``make handoff``. It lands in ``build/handoff/``, with one folder for
+each level, and a check of the views against the layout runs at the end.
+
+Views
+-----
+
+============================  =======================================================
+File                          Contents and source
+============================  =======================================================
+``NAME.gds``                  The flow's ``6_final.gds``. The top's GDS contains the
+                              eight lanes, merged from the lane's own GDS, and twelve
+                              ``fakeregfile_128x64`` cells.
+``NAME.lef``                  Abstract with pins, obstructions and supply pins. The
+                              lane's is the LEF that the top was built on
+                              (``build/flow/fpi_lane/views``). The top's is written
+                              from its routed database.
+``NAME.v``                    Gate netlist after routing (``6_final.v``).
+``NAME.spef``                 Parasitics of the final extraction (``6_final.spef``).
+``NAME_MODE_CORNER.lib``      Timing model of mode ``func`` or ``shift`` at SS, TT or
+                              FF.
+``NAME_MODE_CORNER.sdc``      Constraints of that mode, written out as sign-off reads
+                              them at that corner.
+============================  =======================================================
+
+ASAP7 has one set of extraction rules, so the single SPEF of a level serves every
+corner. The SRAM has only a typical Liberty view (0.7 V, 25 C). The top's models of
+every corner are written on it, so every figure on a path through an SRAM is an
+estimate. The kit ships no layout for the SRAM, and its cells in the top's GDS are
+empty.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of its own, which
+loads the cell libraries of one corner, the routed database and its SPEF, and the
+level's constraints for the mode. With several corners loaded, every model would take
+the slow clock-to-output. The constraints are read with ``WRITE_VIEWS=1``, which drops
+the driving cell on the inputs, because the model writer would count it into every arc
+and the parent would count it again. The top's model of a mode and corner is written on
+the lane's model of the same mode and corner.
+
+These models are separate from the lane views in ``build/flow/fpi_lane/views``, which
+the top's own flow reads. Those views are of the ``func`` mode with ``scan_en`` left
+free, so that one view serves the top's flow in both modes. The hand-off models hold
+``scan_en`` as sign-off does: at 0 in ``func``, and free in ``shift``.
+
+Constraints
+~~~~~~~~~~~
+
+Sign-off reads ``constraints/fpi_lane.sdc`` and ``constraints/peregrine_fpi.sdc`` with
+``SIGNOFF_MODE`` set to ``func`` or ``shift``. These files take their port budgets from
+the mean clock arrival at the registers, which is measured on the layout at each corner,
+and the reference register that they choose can differ between corners. The hand-off
+therefore holds one expanded SDC for each mode and corner, each written by
+``write_sdc`` from a session that read the source as sign-off does.
+
+Building the views
+------------------
+
+``make handoff`` runs ``scripts/handoff.sh``, which runs 24 sessions of
+``scripts/write_handoff_views.tcl`` one after another on 2 threads. It reads the results of the base
+layouts, or of the variant that ``LANE_VARIANT`` names. You can point it elsewhere with
+make variables:
+
+========================  ===============================================  =====================================
+Variable                  Default                                          Contents
+========================  ===============================================  =====================================
+``HANDOFF``               ``build/handoff``                                output folder, emptied first
+``HANDOFF_LANE_RESULTS``  ``build/flow/fpi_lane/results/.../base``         lane ``6_final`` files
+``HANDOFF_TOP_RESULTS``   ``build/flow/peregrine_fpi/results/.../base``    top ``6_final`` files
+``HANDOFF_LANE_VIEWS``    ``build/flow/fpi_lane/views``                    lane LEF that the top was built on
+``HANDOFF_FLAT_REPORTS``  ``build/flat_timing``                            flat timing reports
+========================  ===============================================  =====================================
+
+The check needs the flat timing of the same layouts, which
+``scripts/clock_figures.py --run`` writes and ``make signoff`` runs before the
+hand-off. Run ``$PYTHON_EXE scripts/view_check.py --handoff build/handoff --flat
+build/flat_timing`` to repeat the check alone.
+
+Check against the layout
+------------------------
+
+``scripts/view_check.py`` fails on any of the items below, and on a file that is
+missing, empty or cannot be read.
+
+======================  ==========================================================
+Check                   Fails when
+======================  ==========================================================
+Pins                    A rectangle of a LEF pin has no pin shape of the same layer
+                        and place in the level's GDS (datatype 251 of the KLayout
+                        layer map of ASAP7), a pin's label in the GDS is missing or
+                        names another pin, a GDS pin shape is in no LEF pin, or the
+                        outline differs from the LEF size.
+Merged GDS              The top's GDS does not place 8 lanes and 12 SRAM cells, or
+                        a cell of the lane's tree differs from the lane's own GDS.
+Arcs                    A port that reaches a register, or is driven by one, has no
+                        timing arc in a model. Supplies, clocks, ports that case
+                        analysis holds constant, and unread inputs are left out.
+Timing                  A figure is missing, or the flat timing read other netlists
+                        or SPEF than the hand-off holds.
+======================  ==========================================================
+
+The timing check times the top on the lane models at SS and FF in both modes, with the
+same SPEF and constraints as the flat timing of the routed hierarchy, and prints worst
+setup and hold over every path and across the lane boundaries from both, with their
+differences. It sets no bound on the differences. A flat worst path that lies inside
+one lane is marked, because the lane models contain no such path.
+
+Known limits
+------------
+
+* ``write_timing_model`` writes setup, hold and clock-to-output arcs only against clocks
+  defined on ports. The top's ``func`` models therefore have no arcs for ports timed
+  against ``clk_half`` or ``clk_quarter``, which the SDC creates on the dividers' output
+  cells: ``dac_skew_err`` and the scan ports whose chain starts or ends at a half or
+  quarter register. The arcs check fails on them.
+* A model arc holds one delay for each transition, and the parent uses it for both setup
+  and hold. The models are also written at zero input slew, and their check arcs are
+  scalar. Timing of the top on the lane models is therefore optimistic against flat
+  timing on paths that enter or leave a lane.
+* The flat timing script runs on netlists alone, so its mean clock arrival counts the
+  lanes' registers as well. The top's session on the lane models counts the top's own
+  registers, as the top's sign-off does, and port paths at the top differ by that.
+* The top's GDS carries the shapes of every cell that it shares with the lane's GDS
+  twice, because the flow reads the lane's GDS into a layout that already holds cells of
+  the same names.

@@ -1,0 +1,140 @@
+#!/usr/bin/env bash
+# Hand-off views of both levels
+set -uo pipefail
+cd "$(dirname "$0")/.."
+root=$PWD
+
+lane_results=${HANDOFF_LANE_RESULTS:-build/flow/fpi_lane/results/asap7/fpi_lane/base}
+top_results=${HANDOFF_TOP_RESULTS:-build/flow/peregrine_fpi/results/asap7/peregrine_fpi/base}
+lane_views=${HANDOFF_LANE_VIEWS:-build/flow/fpi_lane/views}
+flat_reports=${HANDOFF_FLAT_REPORTS:-build/flat_timing}
+out=${HANDOFF_OUT:-build/handoff}
+threads=${HANDOFF_THREADS:-2}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+openroad=${OPENROAD:-openroad}
+python=${PYTHON_EXE:-python3}
+sram_lib=$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+modes="func shift"
+corners="SS TT FF"
+
+stop() {
+    echo "handoff: FAIL $*"
+    exit 1
+}
+
+# Check the inputs
+for file in "$lane_results"/6_final.{odb,spef,v,gds} "$top_results"/6_final.{odb,spef,v,gds} \
+        "$lane_views/fpi_lane.lef" "$sram_lib" constraints/fpi_lane.sdc constraints/peregrine_fpi.sdc; do
+    [ -s "$file" ] || stop "$file is missing or empty"
+done
+echo "handoff: lane from $lane_results, its abstract from $lane_views"
+echo "handoff: top from $top_results"
+
+# Clear the previous views
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+rm -rf "${out:?}/fpi_lane" "${out:?}/peregrine_fpi" "${out:?}/check" "${out:?}/logs" "${out:?}/README"
+mkdir -p "$out/fpi_lane" "$out/peregrine_fpi" "$out/check" "$out/logs"
+
+# Copy the layouts, netlists, parasitics and the lane's abstract
+cp "$lane_results/6_final.gds" "$out/fpi_lane/fpi_lane.gds"
+cp "$lane_results/6_final.v" "$out/fpi_lane/fpi_lane.v"
+cp "$lane_results/6_final.spef" "$out/fpi_lane/fpi_lane.spef"
+cp "$lane_views/fpi_lane.lef" "$out/fpi_lane/fpi_lane.lef"
+cp "$top_results/6_final.gds" "$out/peregrine_fpi/peregrine_fpi.gds"
+cp "$top_results/6_final.v" "$out/peregrine_fpi/peregrine_fpi.v"
+cp "$top_results/6_final.spef" "$out/peregrine_fpi/peregrine_fpi.spef"
+echo "handoff: copied GDS, netlists, SPEF and the lane's LEF"
+
+# Run one session of write_handoff_views.tcl, its log under logs/
+session() {
+    local level=$1 mode=$2 corner=$3 role=$4
+    shift 4
+    local log=$out/logs/${level}_${mode}_${corner}_$role.log
+    local start=$SECONDS
+    if ! env HANDOFF_LEVEL="$level" HANDOFF_MODE="$mode" HANDOFF_CORNER="$corner" HANDOFF_ROLE="$role" \
+            HANDOFF_THREADS="$threads" "$@" \
+            "$openroad" -threads "$threads" -no_init -no_splash -exit "$root/scripts/write_handoff_views.tcl" \
+            >"$log" 2>&1; then
+        tail -n 5 "$log"
+        stop "$level $mode $corner $role session failed, see $log"
+    fi
+    grep -q "^handoff_views: PASS" "$log" || stop "$level $mode $corner $role session did not finish, see $log"
+    echo "handoff: $level $mode $corner $role done in $((SECONDS - start)) s"
+}
+
+# Write the lane's models and constraints, one corner per session
+lane_inputs=(HANDOFF_ODB="$lane_results/6_final.odb" HANDOFF_SPEF="$out/fpi_lane/fpi_lane.spef"
+    HANDOFF_SDC="$root/constraints/fpi_lane.sdc")
+for mode in $modes; do
+    for corner in $corners; do
+        name=fpi_lane_${mode}_$corner
+        session fpi_lane "$mode" "$corner" model "${lane_inputs[@]}" \
+            HANDOFF_LIB="$out/fpi_lane/$name.lib" HANDOFF_PORTS="$out/check/$name.ports"
+        session fpi_lane "$mode" "$corner" timing "${lane_inputs[@]}" \
+            HANDOFF_SDC_OUT="$out/fpi_lane/$name.sdc" HANDOFF_SUMMARY="$out/check/$name.tsv" \
+            HANDOFF_REPORT="$out/check/$name.rpt"
+    done
+done
+
+# Write the top's models and constraints on the lane's models of the same mode and corner
+top_inputs=(HANDOFF_ODB="$top_results/6_final.odb" HANDOFF_SPEF="$out/peregrine_fpi/peregrine_fpi.spef"
+    HANDOFF_SDC="$root/constraints/peregrine_fpi.sdc")
+for mode in $modes; do
+    for corner in $corners; do
+        name=peregrine_fpi_${mode}_$corner
+        macros="$out/fpi_lane/fpi_lane_${mode}_$corner.lib $sram_lib"
+        abstract=
+        [ "$mode $corner" = "func SS" ] && abstract=$out/peregrine_fpi/peregrine_fpi.lef
+        session peregrine_fpi "$mode" "$corner" model "${top_inputs[@]}" HANDOFF_MACRO_LIBS="$macros" \
+            HANDOFF_LIB="$out/peregrine_fpi/$name.lib" HANDOFF_PORTS="$out/check/$name.ports" \
+            HANDOFF_LEF="$abstract"
+        session peregrine_fpi "$mode" "$corner" timing "${top_inputs[@]}" HANDOFF_MACRO_LIBS="$macros" \
+            HANDOFF_SDC_OUT="$out/peregrine_fpi/$name.sdc" HANDOFF_SUMMARY="$out/check/$name.tsv" \
+            HANDOFF_REPORT="$out/check/$name.rpt"
+    done
+done
+
+# Describe the views
+cat >"$out/README" <<EOF
+Peregrine-FPI hand-off views, written by scripts/handoff.sh (make handoff)
+
+Lane results:  $(cd "$lane_results" && pwd)
+Lane abstract: $(cd "$lane_views" && pwd)/fpi_lane.lef
+Top results:   $(cd "$top_results" && pwd)
+
+Each level's folder holds:
+  NAME.gds               layout from the flow's 6_final.gds
+  NAME.lef               abstract: the lane's is the one the top was built on,
+                         the top's is written from its routed database
+  NAME.v                 gate netlist after routing (6_final.v)
+  NAME.spef              parasitics from the final extraction (6_final.spef)
+  NAME_MODE_CORNER.lib   timing model for modes func and shift at SS, TT and FF
+  NAME_MODE_CORNER.sdc   constraints of the mode as sign-off reads them at that corner
+
+The top's GDS holds the eight lanes from the lane's own GDS. Its twelve
+fakeregfile_128x64 instances are empty cells, because the kit ships no layout
+for that macro.
+
+ASAP7 has one set of extraction rules, so the one SPEF of each level serves
+every corner.
+
+Each timing model was written in a session that loaded its one corner, from
+the routed database and its SPEF, with the constraints of its mode read
+without a driving cell on the inputs. The top's models were written on the
+lane's models of the same mode and corner, and on the SRAM's only Liberty
+view, which is typical (0.7 V, 25 C) at every corner. Figures through an
+SRAM are estimates.
+
+Sign-off reads constraints/fpi_lane.sdc and constraints/peregrine_fpi.sdc
+with SIGNOFF_MODE set to func or shift. Those files take their port budgets
+from the mean clock arrival at the registers, measured on the layout at each
+corner, so the constraints are written out once per mode and corner, each
+from a session that read them as sign-off does.
+
+The check of the views against the layout is in check/ (scripts/view_check.py).
+EOF
+
+# Check the views against the layout
+echo "handoff: views in $out, checking them"
+"$python" scripts/view_check.py --handoff "$out" --flat "$flat_reports"
