@@ -213,8 +213,8 @@ leaf of its clock.
      - control side of the register port
 
 Inside each lane the clocks enter at the middle of its south edge. The lane's flops sit
-a mean of 135.5 ps (``clk_core``) and 169.0 ps (``clk_half``) below its pins at SS, and
-91.9 and 112.5 ps at FF (lane-route-3, from the lane views).
+a mean of 137.1 ps (``clk_core``) and 157.8 ps (``clk_half``) below its pins at SS, and
+92.6 and 101.6 ps at FF (lane-route-5, from the lane views).
 
 The latency from each clock pin to its port registers is given below from the latest
 records. Where no record gives a figure, none is stated.
@@ -427,7 +427,7 @@ mixes the core family, ``clk_pcs`` and ``clk_ctrl``.
      - ``clk_ctrl``
      - 54 (top-cts-1)
 
-The lane figures sum to the 1,678 registers that lane-route-3 also has. The top's
+The lane figures sum to the 1,678 registers that lane-route-5 also has. The top's
 figures predate top-route-2, which took the two divider flops out of the core family's
 chains, and no later record gives the lengths.
 
@@ -514,8 +514,7 @@ add, so the limit is shared.
    * - ``fpi_lane``
      - 2.0%
      - 12.6 mV
-     - the sign-off IR check passes at 6.88 mW, with no figure recorded (lane-route-3),
-       and 0.21% at 6.92 mW (lane-route-2)
+     - 0.25% at 7.00 mW (lane-route-5, sign-off)
    * - ``peregrine_fpi``
      - 1.0%
      - 6.3 mV
