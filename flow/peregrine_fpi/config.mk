@@ -147,16 +147,17 @@ export TOP_LEAF_SPAN = 30
 # 3.9 ps at FF after routing (top-route-1)
 export HOLD_SLACK_MARGIN = 20
 # Input port registers short of 15 ps of hold after the repair get up to
-# three measured buffers each (port_hold.tcl): dac_skew_err missed hold by
+# six measured buffers each (port_hold.tcl): dac_skew_err missed hold by
 # 8.6 ps at FF after routing with the margin above (top-route-2). The fast
 # corner is judged in a session of its own, since this one gives the divided
 # clocks the slow latency up to their divider there, and the repair saw over
-# 15 ps of hold on those registers.
+# 15 ps of hold on those registers; SS in shift mode too, which the flow does
+# not time, and where dac_skew_err missed hold by 97 ps (top-route-3).
 export PORT_HOLD_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
 export PORT_HOLD_MARGIN = 15
 export PORT_HOLD_SETUP_MARGIN = 50
-export PORT_HOLD_DEPTH = 3
-export PORT_HOLD_ALONE_CORNERS = fast
+export PORT_HOLD_DEPTH = 6
+export PORT_HOLD_ALONE_CORNERS = fast slow:shift
 export PORT_ALIGN_SKIP = clk_core clk_pcs clk_ctrl scan_en scan_in* scan_out* test_mode rst_*
 # Slew and capacitance repair with margin: the routed top exceeded the slew
 # limit at SS on 102 pins (top-route-1), mostly long nets into lane pins

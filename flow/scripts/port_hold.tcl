@@ -26,12 +26,16 @@
 # alone (corner_slack.tcl), and adds the difference to the session's own slack
 # at that corner. The difference lies in the clock paths, which this step
 # leaves alone, so it holds while buffers go in; their own delay is measured
-# in the session.
+# in the session. An entry CORNER:MODE reads that corner in the other mode
+# (shift), whose port budgets count from another clock's mean: the top's
+# skew-error registers missed shift-mode hold by 97 ps at SS (top-route-3),
+# which this session, in func mode, does not time.
 #
 # Environment: PORT_HOLD_CELLS (buffer cells, fastest first), PORT_HOLD_MARGIN
 # and PORT_HOLD_SETUP_MARGIN (ps), PORT_ALIGN_SKIP (input port patterns left out: clocks, scan and test
 # ports); optional PORT_HOLD_DEPTH (buffers in a row, default 1) and
-# PORT_HOLD_ALONE_CORNERS (corners of CORNERS judged in a session of their own).
+# PORT_HOLD_ALONE_CORNERS (corners of CORNERS, or CORNER:MODE, judged in a
+# session of their own).
 
 foreach name {PORT_HOLD_CELLS PORT_HOLD_MARGIN PORT_HOLD_SETUP_MARGIN PORT_ALIGN_SKIP} {
   if {![info exists ::env($name)]} {
@@ -82,9 +86,10 @@ proc ::port_hold::slacks {pin} {
   variable offsets
   set hold [get_property $pin slack_min]
   set name [get_full_name $pin]
-  foreach corner $::port_hold::alone_corners {
-    if {[dict exists $offsets $corner $name]} {
-      set hold [expr {min($hold, [::port_hold::corner_hold $pin $corner] + [dict get $offsets $corner $name])}]
+  foreach entry $::port_hold::alone_corners {
+    if {[dict exists $offsets $entry $name]} {
+      set corner [lindex [split $entry :] 0]
+      set hold [expr {min($hold, [::port_hold::corner_hold $pin $corner] + [dict get $offsets $entry $name])}]
     }
   }
   return [list $hold [get_property $pin slack_max]]
@@ -110,15 +115,19 @@ proc ::port_hold::measure_offsets {pins} {
     puts $file [get_full_name $pin]
   }
   close $file
-  foreach corner $::port_hold::alone_corners {
+  foreach entry $::port_hold::alone_corners {
+    lassign [split $entry :] corner mode
+    if {$mode eq ""} {
+      set mode $::env(SIGNOFF_MODE)
+    }
     set libs_name [string toupper $corner]_LIB_FILES
     if {![info exists ::env($libs_name)]} {
       error "port_hold: $libs_name is not set for the corner $corner"
     }
-    set out $dir/port_hold_$corner.txt
+    set out $dir/port_hold_${corner}_$mode.txt
     file delete $out
-    set log $::env(LOG_DIR)/4_1_port_hold_$corner.log
-    if {[catch {exec env CORNER_SLACK_CORNER=$corner CORNER_LIB_FILES=$::env($libs_name) \
+    set log $::env(LOG_DIR)/4_1_port_hold_${corner}_$mode.log
+    if {[catch {exec env SIGNOFF_MODE=$mode CORNER_SLACK_CORNER=$corner CORNER_LIB_FILES=$::env($libs_name) \
           CORNER_SLACK_ODB=$odb CORNER_SLACK_SDC=$::env(PROJECT_SDC) CORNER_SLACK_PINS=$list_file \
           CORNER_SLACK_OUT=$out $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads 1 \
           $::env(FLOW_SCRIPTS)/corner_slack.tcl >& $log} message]} {
@@ -141,13 +150,13 @@ proc ::port_hold::measure_offsets {pins} {
         continue
       }
       set offset [expr {$alone - $own}]
-      dict set offsets $corner $name $offset
+      dict set offsets $entry $name $offset
       if {abs($offset) > abs($largest)} {
         set largest $offset
         set largest_pin $name
       }
     }
-    puts [format "Port hold: %s alone differs from this session by up to %+.1f ps (%s)" $corner $largest \
+    puts [format "Port hold: %s in %s mode alone differs from this session by up to %+.1f ps (%s)" $corner $mode $largest \
       [expr {[info exists largest_pin] ? $largest_pin : "none"}]]
   }
 }
@@ -157,9 +166,13 @@ set margin $::env(PORT_HOLD_MARGIN)
 set setup_margin $::env(PORT_HOLD_SETUP_MARGIN)
 set depth_limit [expr {[info exists ::env(PORT_HOLD_DEPTH)] ? $::env(PORT_HOLD_DEPTH) : 1}]
 set ::port_hold::alone_corners [expr {[info exists ::env(PORT_HOLD_ALONE_CORNERS)] ? $::env(PORT_HOLD_ALONE_CORNERS) : {}}]
-foreach corner $::port_hold::alone_corners {
+foreach entry $::port_hold::alone_corners {
+  lassign [split $entry :] corner mode
   if {$corner ni $::env(CORNERS)} {
     error "port_hold: PORT_HOLD_ALONE_CORNERS names $corner, which is not in CORNERS ($::env(CORNERS))"
+  }
+  if {$mode ni {"" func shift}} {
+    error "port_hold: PORT_HOLD_ALONE_CORNERS names the mode $mode, not func or shift"
   }
 }
 estimate_parasitics -placement

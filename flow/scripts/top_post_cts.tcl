@@ -104,6 +104,12 @@ foreach net [$block getNets] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
+  # Only the tree builder's own buffers: copies of a long-wire repeater fed
+  # from its input stretched that net to 160 um, and its registers saw 75 ps
+  # of clock slew at TT (top-route-3)
+  if {![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
   set sinks {}
   set leaf 1
   foreach iterm [$net getITerms] {
@@ -179,9 +185,6 @@ if {$moved > 0 || $copies > 0} {
   global_connect
   detailed_placement
 }
-
-# Delay the register branches of the scripted trunks to the lanes' flops
-source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 
 # Hang each SRAM clock pin beside the nearest leaf of its clock's register tree:
 # its own buffer takes the leaf buffer's input, so that the pin sits at the
@@ -291,6 +294,10 @@ proc ::clock_register_mean {clock} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 estimate_parasitics -placement
+set branch_heads {}
+dict for {group entry} $::top_tree_groups {
+  lappend branch_heads [lindex $entry 1]
+}
 set sram_means {}
 for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
   set raised 0
@@ -309,6 +316,10 @@ for {set round 1} {$round <= $::env(SRAM_CLOCK_ROUNDS)} {incr round} {
       continue
     }
     set input [[$block findInst $name] findITerm A]
+    # Stay at or below the branch head, where the balance's delay buffers go
+    if {[[$input getNet] getName] in $branch_heads} {
+      continue
+    }
     set driver [[$input getNet] getFirstOutput]
     if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL" || [[[$driver getInst] findITerm A] getNet] eq "NULL"} {
       continue
@@ -330,6 +341,13 @@ foreach entry $::sram_clock_buffers {
   puts [format "SRAM clock final: %s/%s %.1f ps from the %s registers' mean" $inst_name $pin \
     [expr {[::sram_pin_arrival $inst_name $pin] - [dict get $sram_means $clock]}] $clock]
 }
+
+# Delay the register branches of the scripted trunks to the lanes' flops
+# This comes after the SRAM clock pins hang on the tree, whose buffers it
+# then counts: balanced first, the quarter branch took SRAM clock buffers on
+# its delay buffers afterwards, and its registers came 190 ps after the core
+# family's reference register in shift mode at SS (top-route-3).
+source $::env(FLOW_SCRIPTS)/top_clock_balance.tcl
 
 # Keep the clock-unit cells again through repair
 foreach name $::kept_clock_cells {
