@@ -219,3 +219,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 19,009 cells, 58.9%, 4,899 um² die
+   * - `top-route-3 <top-route-3.rst>`_
+     - peregrine_fpi
+     - 6e4ceb3 (to the tree), 53420c4
+     - routed, GDS, sign-off, flat-3
+     - +13.2 (flat)
+     - 0.0
+     - −97.0 (shift, SS)
+     - 0
+     - 0
+     - 86,964 um² die, on lane-route-5
