@@ -9,7 +9,7 @@ export TMPDIR := /tmp
 include flow/flow.mk
 
 .PHONY: all ci test cases model-test bench bench-lane mutants mutants-lane
-.PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization
+.PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization layout-picture
 
 all: bench
 
@@ -50,6 +50,14 @@ signoff-early-top:
 # Every level to GDS, the sign-off command and the own checks
 signoff:
 	scripts/signoff.sh
+
+# Picture of the routed top: lane row, SRAM row, DAC register row, clock nets
+PICTURE_ODB ?= $(TOP_RESULTS)/6_final.odb
+layout-picture:
+	mkdir -p build/pictures
+	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_SVG=build/pictures/top.svg \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl
+	convert -font DejaVu-Sans build/pictures/top.svg -colors 256 build/pictures/top.png
 
 # Utilization and SLVT share of both levels' final layouts
 utilization:
