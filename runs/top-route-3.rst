@@ -30,8 +30,9 @@ Stage times: floorplan 1.6 min, placement 24.7 (global placement 21.2, in 13
 routability rounds), clock tree 4.8, global route 10.3, detailed route 39.0, finish 6.5.
 Detailed routing ended with 0 violations.
 
-Sign-off (top-signoff-3), every check that ended before the next layout replaced this
-one::
+Sign-off (top-signoff-3, 41 min at 8 cores)::
+
+   SIGNOFF FAIL peregrine_fpi (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
    FAIL  slack        39 of 42 items passed
         fail hold/shift/SS: -0.096986 ns (at least 0), dac_skew_err[3] to u_skew_loop.skew_err[3]$_DFF_P_/D; 16 of 6262 endpoints miss
@@ -39,9 +40,11 @@ one::
         fail hold/shift/FF: -0.041167 ns ...
    FAIL  clocks       26 of 28 items passed
         fail slew/func/TT: 75.283 ps (at most 60), u_gearbox.window[21]$_DFF_P_/CLK; 3 of 1612 pins over
-   PASS  electrical, macros, crossings, structure, routing, lvs, power, ir, gatesim, bench, coverage
+   PASS  electrical, macros, levels, crossings, structure, routing, drc, lvs, power, ir, gatesim, bench, coverage, mutants, goals
 
-Func-mode setup and hold pass at every corner, the port skew of ``dac_sync`` passes,
+Sign-off figures: setup +13.2 ps at SS, power 121.4 mW at SS (of it 115.2 mW in the lanes
+and SRAMs, see top-power-1), static IR drop 0.67% against the top's 1.0%, 19,039 placed
+cells over 53.2% of the core. Func-mode setup and hold pass at every corner, the port skew of ``dac_sync`` passes,
 the lane LEF matches the one the top was placed with, and no pin is over the slew limit.
 
 Causes of the two failures:
