@@ -229,3 +229,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 86,964 um² die, on lane-route-5
+   * - `top-route-4 <top-route-4.rst>`_
+     - peregrine_fpi
+     - a3bb2b6 (from the tree)
+     - routed, GDS, sign-off, flat-4
+     - +14.8 (flat)
+     - 0.0
+     - −2.3 (shift, SS)
+     - 0
+     - 0
+     - 86,964 um² die, on lane-route-5
