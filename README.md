@@ -8,81 +8,59 @@ interleaved phases. A skew loop trims the second phase from the DAC's skew-error
 It is built in ASAP7 as one top level, `peregrine_fpi`, holding eight copies of the
 hardened lane partition `fpi_lane`.
 
-![Top level after routing](runs/top-route-2.png)
+![The routed top: lane row, SRAM row, DAC register row and clock nets](runs/top-route-4-floorplan.png)
 
-The routed top (run top-route-2): eight lanes west to east, the SRAM row in the top
-strip, the DAC register row and the three clock trunks in the south strip, the PCS
-input at the east end. Its clock trees are pictured in `runs/top-route-2-clocks.png`
-and the routed lane in `runs/lane-route-3.png`.
+The routed top of run top-route-4 (`make layout-picture`): the eight lanes west to
+east, the twelve SRAMs in the top strip above lanes 4 to 6, the DAC register row along
+the south edge, and each clock net drawn from its driver to its loads, so that the
+three trunks from the clock unit at the centre of the south edge and their branches
+show. The supply grid is left out.
 
 ## Status
 
-The lane partition `fpi_lane` **is signed off**: run lane-route-5 (layout of commit
-6fc26fc, sign-off of commit a6aecf5) gives `SIGNOFF PASS fpi_lane` with 27 checks
-passed (setup +4.7 ps, hold +5.3 ps, recorded in `runs/signoff.csv`). The top
-`peregrine_fpi` is **not signed off**: its last recorded run is top-route-2 (commits
-cda4af3 and 2f77d3e), with the open items below; it is being rebuilt from its
-floorplan on lane-route-5's views. Flat timing of the routed hierarchy passes at SS in
-func mode (run flat-2). Figures below name their runs in `runs/`. Open items stand in
-`signoff/pending`.
+Figures come from commit a3bb2b6 and the runs named below; each run's record in
+`runs/` gives its own commits.
+
+- **`fpi_lane` is signed off.** Run lane-route-5 gives `SIGNOFF PASS fpi_lane`, 27
+  checks passed: setup +4.7 ps at SS, hold +5.3 ps at FF, clock-pin slew 29.2 ps, IR
+  drop 0.25%. Its scan shift simulation passes.
+- **`peregrine_fpi` is not signed off.** Run top-route-4 on lane-route-5's views passes
+  27 checks (structure, crossings, equivalence, electrical, macros, levels, LVS, power,
+  IR drop and the rest) and fails two: hold in shift mode, −2.3 ps on two skew-error
+  input registers, which the ECO stage (`make top-eco`) mends on the routed database,
+  and clock-pin slew, 203.8 ps at TT on 13 gearbox registers behind a long-wire repeater
+  of the tree builder (best of three treatments: 75.3 ps on 3 pins, top-route-3).
+- **Flat timing** of the routed hierarchy (flat-4) passes func mode at SS and FF
+  (setup +14.8 ps, hold +5.3 ps) and misses shift hold by 7.2 ps before the ECO stage.
+  The clock figures pass at lane flops; the read clock of the SRAM at the far east end
+  of the row takes clk_quarter's skew to 116.1 ps and its crossings to 127.5 ps.
+- Every open item stands in `signoff/pending` with its best figure and cause.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
 fired at 4 ns in every random-initialization gate run of sign-off (lane-route-2); they
-now also wait for the link in the present cycle. Synthesis removes that code, and the
-lane's gate runs then passed. A later RTL change needs a reason from a report, a
-review or a failing test.
+now also wait for the link in the present cycle. Synthesis removes that code.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| DAC samples per core cycle | 8 | 8.00 | bench-1, lane-route-2 (sign-off) |
-| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, lane-route-2 (sign-off) |
+| DAC samples per core cycle | 8 | 8.00 | bench-1, lane-route-5 and top-route-4 (sign-off) |
+| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, top-route-4 (sign-off) |
 | Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,475 with the flow's synthesis) | lane-synthesis-1 |
-| Starting utilization, lane | 58% | 57.9% | lane-place-1 |
-| Starting utilization, top | 52% | 51.9% | top-place-1 |
+| Outline, lane | at most 4,925 um² (RTL freeze) | 4,899 um², 46.17 x 106.11 um | lane-route-5 |
+| Outline, top | at most 87,400 um², about 3:1, long side south | 86,964 um², 486.54 x 178.74 um (2.72:1) | top-route-4 |
+| Starting utilization, lane and top | 58% and 52% | 57.9% and 51.9% | lane-route-5, top-route-3 (floorplan) |
 | Channels between lanes | at most 12 um | 10 um | top-place-1 |
-| Outline | about 3:1, long side south | 486.5 x 178.5 um (2.73:1) | top-place-1 |
-| SLVT share | at most 35% | 0.3% lane, 0.4% top (placed) | lane-cts-1, top-place-1 |
-| Setup at SS, lane | 0 | +5.1 ps (output budget +6.0 ps); trial −2.8 ps on one endpoint | lane-route-3, lane-route-4 |
-| Hold, lane | 0 | −2.6 ps at SS, −3.6 ps at TT, −2.0 ps at FF (func and shift), 18 to 25 half input registers; trial −2.8 ps at TT on 8 | lane-route-3, lane-route-4 |
-| Setup at SS, top | 0 | +11.7 ps | top-route-2 |
-| Hold, top | 0 | −8.6 ps at FF (func, `dac_skew_err`), −86.2 ps at SS (shift, `scan_en` into the gearbox) | top-route-2 |
-| Router violations | 0 | 0 lane, 0 top | lane-route-3, top-route-2 |
-| Timing exceptions among core, half, quarter | none | none | lane-route-3, top-route-2 (sign-off exceptions check) |
-| Skew within a clock at lane flops | 100 ps | func SS: core 60.0 ps, half 56.7 ps, quarter 33.1 ps at its flops but 110.7 ps with the SRAM read clocks; shift SS: core 91.7 ps | flat-2 |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 546.0 ps, half 587.2 ps, quarter 665.0 ps (with the SRAM read clocks); shift SS: core 576.4 ps | flat-2 |
-| Core against divided clocks at crossing pairs | 100 ps | func SS: core/half 69.0 ps, core/quarter 142.2 ps, half/quarter −113.1 ps (both at an SRAM read clock); all within 100 ps at FF | flat-2 |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane passes (sign-off, 6.88 mW at SS); top 0.62% (sign-off, static, 119.8 mW with lanes and SRAMs as their views state) | lane-route-3, top-route-2 |
-| Coverage | 90% of lines and branches | 100% lines and branches (sign-off); passes in CI | lane-route-3, ci-3 |
+| SLVT share | at most 35% | 0.3% lane, 0.0% top (placed) | lane-route-5, top-route-3 |
+| Setup at SS | 0 | lane +4.7 ps; top +14.8 ps (flat) | lane-route-5, flat-4 |
+| Hold | 0 | lane +5.3 ps (FF); top func +5.3 ps (FF, flat), shift −2.3 ps (SS, sign-off) | lane-route-5, top-route-4, flat-4 |
+| Router violations | 0 | 0 lane, 0 top | lane-route-5, top-route-4 |
+| Timing exceptions among core, half, quarter | none | none | lane-route-5, top-route-4 (sign-off exceptions check) |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 535.3, half 548.1, quarter 623.1 ps (with its SRAM read clocks); shift SS: core 539.8 ps | flat-4 |
+| Skew within a clock at lane flops | 100 ps | func SS: core 64.3, half 37.8 ps; quarter 35.2 ps at its flops, 94.4 ps (SS) and 116.1 ps (FF) with the SRAM read clocks; shift SS: core 70.2 ps | flat-4 |
+| Core against divided clocks at crossing pairs | 100 ps | core/half 64.9 ps (SS), 68.4 ps (FF); core/quarter 127.5 ps (SS), 115.0 ps (FF); half/quarter −93.6 ps (SS), −102.6 ps (FF) | flat-4 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.25% (7.00 mW); top 0.67% (121.4 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | lane-route-5, top-route-3 |
+| Coverage | 90% of lines and branches | 100% lines and branches | lane-route-5, top-route-4 (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
-
-Open:
-- Lane: 18 to 25 half input registers a few ps short of hold (lane-route-3). The
-  lane's 133 ps share leaves these paths about 17 ps between setup and hold at SS,
-  after 40 ps of setup uncertainty, the setup and hold times and OCV on the reference
-  register's and the port register's clock trees. The scripted half tree
-  (`lane_clock_tree.tcl`, about 185 ps instead of 260 at SS), the 40 ps hold credit and
-  the port hold step (`port_hold.tcl`) took the miss from 88 ps to 3.6 ps; the trial
-  lane-route-4 leaves 2.8 ps and one setup endpoint at −2.8 ps. Earlier attempts: the
-  flow's hold repair, port alignment alone (lane-route-2) and the ECO stage.
-- Lane: a clean run at the present flow (`make lane-final`), which lane-route-4 only
-  approximates, then the lane's views and the top on them again; the top's LEF check
-  fails until the top is floorplanned on the lane's final LEF.
-- Top: `scan_en` hold in shift (−86.2 ps) through a tree repeater that the leaf step
-  moved, `dac_skew_err` hold at TT and FF (−8.6 ps), the `dac_sync` register's port skew
-  (86.7 ps against 44.4), 17 `clk_pcs` clock pins' slew (70.1 ps against 60) and 3 pins'
-  slew at SS. The SRAM read clocks at the far end of the row come about 100 ps after the
-  quarter flops (flat-2); the SRAM clock balance of commit 622f6c2 brought all 24 SRAM
-  clock pins within −47 to +27 ps of their clocks' means at the clock-tree stage, and is
-  not routed yet.
-- Top power rose from 64.6 mW (top-route-1) to 119.8 mW (top-route-2), in the SRAMs'
-  share of the macro power; not explained yet.
-- The ECO stage (`make lane-eco`, `flow/scripts/eco.tcl`) ran to GDS on lane-route-1
-  and closed nothing; on lane-route-2 it stopped after routing on unrouted nets, which
-  it now names. It is not part of `make signoff`.
-- The own checks on the final netlists of lane-route-3 and top-route-2: both scan shift
-  runs (lane 4 chains, top 40 chains) and the four-state gate run pass. The flat timing
-  and clock figures (flat-2) fail on the items above.
 
 ## Tools
 
@@ -106,12 +84,13 @@ a count of passed and failed steps.
 | `make mutants`, `make mutants-lane` | mutant runs |
 | `make cases` | test inputs in `tests/cases/` from the reference model |
 | `make lane-place`, `make lane-cts`, `make lane-final` | the lane through placement, the clock tree, or to GDS |
-| `make lane-eco` | the ECO stage on the routed lane, as the `eco` variant of its flow (`make top-eco` for the top) |
+| `make lane-eco`, `make top-eco` | the ECO stage on the routed level, as the `eco` variant of its flow; the top's runs in shift mode, and `make signoff` runs it |
 | `make lane-views` | the lane's LEF, and its Liberty for each corner in a session of its own |
 | `make top-place`, `make top-cts`, `make top-final` | the top on the lane's views |
 | `make signoff` | every level to GDS, the sign-off command at each level, and the own checks below |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level in `build/handoff/` |
 | `make utilization` | utilization, channels and SLVT share of both final layouts |
+| `make layout-picture` | the picture above, from the top's final database |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan and scan plan check |
 
 The own checks that `make signoff` runs after the sign-off command are
