@@ -7,7 +7,7 @@ clock and power plans, and the design's own hazards. A second review of the plan
 added cases P1 to P5. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Runs named ``+test=NAME`` are
 runs of the top-level testbench (``doc/verification.rst``). A row whose coverage is
-still to come says so and is listed in ``signoff/pending``.
+still open says so and is listed in ``signoff/pending``.
 
 Findings
 --------
@@ -52,8 +52,9 @@ Findings
      - Every lane port is registered at its pin and the lane keeps at most 133 ps (15%
        of a core period) on each port, which leaves about 600 ps for the top.
      - The lane's port budgets in ``signoff/fpi_lane.toml``, timed by the lane's
-       sign-off. Flat timing of the exchange, window, ``bank_sel`` and ``dac_out``
-       paths at SS is still to come (``signoff/pending``).
+       sign-off (lane-route-5). Flat timing of the routed hierarchy
+       (``scripts/clock_figures.py``) times every path across the lane boundaries:
+       setup +38.3 ps and hold +23.6 ps at SS in func mode (flat-4).
    * - R4
      - A clock trunk that drops taps along its length gives 115 to 184 ps between lane
        4 and lane 0, over the 100 ps skew. Padding every tap to the farthest brings core
@@ -62,15 +63,17 @@ Findings
      - A balanced tree with equal wire and buffer count to each lane tap, the clock
        entry at the centre of the lane row, and each insertion cap split between the top
        and the lane in the plan.
-     - The insertion and skew script on the routed hierarchy, per clock, at SS and FF.
-       Still to come (``signoff/pending``).
+     - The insertion and skew script on the routed hierarchy, per clock, at SS and FF
+       (flat-4): at lane flops core 535.3 ps and 64.3 ps of skew at SS. The quarter
+       clock with its SRAM read clocks (116.1 ps of skew at FF) stays open in
+       ``signoff/pending``.
    * - R5
      - M5 and M7 both run vertically, so M5 straps over the SRAMs never meet an M7
        strap and the SRAMs' 36 mW has no defined path to the top's supply pins.
      - medium
      - Horizontal M6 straps over the SRAM row join the M5 straps to M7.
      - The flow's unconnected-supply check at placement, and sign-off's grid and ir
-       checks at the top (still to come).
+       checks at the top, which pass (top-route-4; 0.67% of drop in top-route-3).
    * - R6
      - In shift mode the bypass mux skips the divider's clock-to-output delay, so
        divided-clock flops get the shift clock 40 to 80 ps before their core
@@ -79,8 +82,8 @@ Findings
      - The bypass input carries a delay matched to the divider path (five BUFx2 stages
        against the divider's scan flop and output cell). Chain links between a
        divided-clock flop and a core flop go through a lockup latch.
-     - Flat timing in shift mode at FF and the scan shift simulation through every
-       chain. Still to come (``signoff/pending``).
+     - Flat timing in shift mode at FF (hold +5.3 ps, flat-4) and the scan shift
+       simulation through every chain (lane-route-5 and top-route-2's top).
    * - R7
      - The skew-error word is held for a quarter period but the integrator runs on
        ``clk_half``, so each word would be added twice.
@@ -153,5 +156,6 @@ Second review
      - The shift-mode constraints set only ``test_mode``, and leave ``scan_en`` without
        a case value, so functional paths between the bypassed clocks are timed in
        shift mode too.
-     - Sign-off timing in shift mode at FF. Placed timing in shift mode is in the run
-       records; the routed run is still to come.
+     - Sign-off timing in shift mode at SS, TT and FF (top-route-4): func-to-divided
+       paths pass; two skew-error inputs miss hold at SS by 2.3 ps, which the ECO stage
+       mends, and stay listed in ``signoff/pending`` until its sign-off run.
