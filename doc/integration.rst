@@ -594,4 +594,103 @@ driving cell.
 Measured clock figures
 ----------------------
 
-The tables in this section come from the flat timing of the final routed run.
+The tables in this section come from the flat timing of the routed hierarchy in run
+flat-4 (lane-route-5 under top-route-4, sign-off's extraction, commit a3bb2b6), made
+by ``scripts/clock_figures.py --run``. Insertion delay is the latest arrival at a clock
+pin after the clock's edge at the ``clk_core`` pin, and skew the spread of arrivals,
+both at the slow (late) edge. The top's ECO stage adds hold buffers on data paths only.
+
+.. list-table:: Insertion delay and skew
+   :header-rows: 1
+
+   * - Mode, corner
+     - Clock and pins
+     - Pins
+     - Insertion (limit)
+     - Skew (limit 100 ps)
+   * - func, SS
+     - clk_core at lane flops
+     - 9,672
+     - 535.3 ps (595)
+     - 64.3 ps
+   * - func, SS
+     - clk_half at lane flops
+     - 3,752
+     - 548.1 ps (714)
+     - 37.8 ps
+   * - func, SS
+     - clk_quarter at top flops
+     - 101
+     - 563.8 ps (714)
+     - 35.2 ps
+   * - func, SS
+     - clk_quarter at top flops and SRAM read clocks
+     - 113
+     - 623.1 ps (714)
+     - 94.4 ps
+   * - func, FF
+     - clk_core at lane flops
+     - 9,672
+     - 329.2 ps (595)
+     - 44.0 ps
+   * - func, FF
+     - clk_half at lane flops
+     - 3,752
+     - 333.5 ps (714)
+     - 33.8 ps
+   * - func, FF
+     - clk_quarter at top flops
+     - 101
+     - 335.0 ps (714)
+     - 35.9 ps
+   * - func, FF
+     - clk_quarter at top flops and SRAM read clocks
+     - 113
+     - 415.3 ps (714)
+     - 116.1 ps  (over)
+   * - shift, SS
+     - clk_core at lane flops
+     - 13,424
+     - 539.8 ps (595)
+     - 70.2 ps
+   * - shift, FF
+     - clk_core at lane flops
+     - 13,424
+     - 328.4 ps (595)
+     - 44.0 ps
+
+.. list-table:: Skew between ``clk_core`` and each divided clock at the crossing register pairs, SRAM clock pins included (launch minus capture, limit 100 ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Pair
+     - Register pairs
+     - Worst
+   * - func, SS
+     - clk_core/clk_half
+     - 208,291
+     - 64.9 ps
+   * - func, SS
+     - clk_core/clk_quarter
+     - 893
+     - 127.5 ps  (over)
+   * - func, SS
+     - clk_half/clk_quarter
+     - 641
+     - -93.6 ps
+   * - func, FF
+     - clk_core/clk_half
+     - 208,291
+     - 68.4 ps
+   * - func, FF
+     - clk_core/clk_quarter
+     - 893
+     - 115.0 ps  (over)
+   * - func, FF
+     - clk_half/clk_quarter
+     - 641
+     - -102.6 ps  (over)
+
+In shift mode the dividers are bypassed, so no divided clock runs and there is no
+crossing pair. Every figure over its limit is listed in ``signoff/pending``: each is
+set by the read clock of ``u_sram_g3_c2`` at the far east end of the SRAM row.
