@@ -52,7 +52,7 @@ signoff:
 	scripts/signoff.sh
 
 # Picture of the routed top: lane row, SRAM row, DAC register row, clock nets
-PICTURE_ODB ?= $(TOP_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
 layout-picture:
 	mkdir -p build/pictures
 	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_SVG=build/pictures/top.svg \
@@ -69,7 +69,7 @@ utilization:
 # from scripts/clock_figures.py --run, which make signoff runs first.
 HANDOFF ?= build/handoff
 HANDOFF_LANE_RESULTS ?= $(LANE_VIEW_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS)
 HANDOFF_FLAT_REPORTS ?= build/flat_timing
 handoff:

@@ -50,6 +50,12 @@ LANE_ECO_RESULTS = $(LANE_WORK)/results/asap7/fpi_lane/$(ECO_VARIANT)
 LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 
 # Top
+# The top's ECO runs in shift mode: its port hold step judged SS in shift mode
+# on placement parasitics, and routing took 17 ps back on two skew-error
+# registers (top-route-4: hold -2.3 ps at SS in shift). Func-mode paths
+# through those inputs have over 1.4 ns of setup.
+TOP_ECO_MODE ?= shift
+TOP_ECO_HOLD_MARGIN ?= 6
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_ODB ?= $(TOP_ECO_SOURCE)/6_final.odb
 TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_SOURCE)/6_final.spef
@@ -62,5 +68,6 @@ TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 lane-eco:
 	$(call eco_stage,$(LANE_ECO_ORFS),$(LANE_ECO_ODB),$(FLOW_ROOT)/constraints/fpi_lane.sdc,$(LANE_ECO_SPEF_SLOW),$(LANE_ECO_SPEF_FAST),$(LANE_ECO_RESULTS))
 
+top-eco: ECO_HOLD_MARGIN = $(TOP_ECO_HOLD_MARGIN)
 top-eco:
-	$(call eco_stage,$(TOP_ECO_ORFS),$(TOP_ECO_ODB),$(FLOW_ROOT)/constraints/peregrine_fpi.sdc,$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_RESULTS))
+	$(call eco_stage,$(TOP_ECO_ORFS) SIGNOFF_MODE=$(TOP_ECO_MODE),$(TOP_ECO_ODB),$(FLOW_ROOT)/constraints/peregrine_fpi.sdc,$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_RESULTS))

@@ -23,12 +23,14 @@ step() {
     echo "signoff: ${results[-1]}"
 }
 
-# Layout of the lane and its views, then the top on them. The ECO stage
-# (make lane-eco) is not part of this build: the lane's sign-off configuration
-# names the base layout, and the views must come from the same one.
+# Layout of the lane and its views, then the top on them, and the top's ECO
+# stage, whose layout the top's sign-off configuration names. The lane's ECO
+# stage (make lane-eco) is not part of this build: the lane's sign-off
+# configuration names the base layout, and the views come from the same one.
 step lane_layout make lane-final
 step lane_views make lane-views
 step top_layout make top-final
+step top_eco make top-eco
 
 # The sign-off command on each level, lane first
 step lane_signoff signoff run signoff/fpi_lane.toml -j "$jobs"

@@ -5,8 +5,9 @@ patience = 4
 
 [files]
 synth = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/base/1_2_yosys.v"
-odb = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/base/6_final.odb"
-gds = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/base/6_final.gds"
+# The ECO stage's layout (make top-eco), which make signoff builds on the base one
+odb = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco/6_final.odb"
+gds = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco/6_final.gds"
 
 [[mode]]
 name = "func"
