@@ -68,6 +68,11 @@ Insertion delay at lane flops at SS: clk_core 535.3 ps (limit 595), clk_half 548
 clk_quarter 623.1 ps with its SRAM read clocks (limit 714); skew at lane flops: clk_core
 64.3 ps, clk_half 37.8 ps (flat-4).
 
+The own checks on its final netlists (with lane-route-5's): the scan shift simulation
+through all 40 chains of the top (1,494 scan flops of its own, and the lanes' 1,678 each) passes (``SCAN SHIFT PASS``, 18 min), and the
+four-state gate run passes (``FOUR STATE CHECK PASS``); the lane's own scan shift run on
+lane-route-5 passes.
+
 Causes of what is left:
 
 - Shift hold: the port hold step judged shift mode on placement parasitics with a 15 ps
