@@ -26,7 +26,9 @@ At the tree (placement parasitics, SS)::
 Stage times: clock tree 4.6 min, global route 14.4, detailed route 34.9, finish 5.4.
 Detailed routing ended with 0 violations.
 
-Sign-off (top-signoff-4)::
+Sign-off (top-signoff-4, 46 min at 8 cores)::
+
+   SIGNOFF FAIL peregrine_fpi (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
    FAIL  slack   41 of 42 items passed
         fail hold/shift/SS: -0.002294 ns (at least 0), dac_skew_err[9] to u_skew_loop.skew_err[9]$_DFF_P_/D; 2 of 6262 endpoints miss
@@ -63,6 +65,10 @@ Sign-off (top-signoff-4)::
    * - Clock-pin slew at TT
      - 75.3 ps, 3 pins
      - 203.8 ps, 13 pins
+
+Every other check passes, drc, LVS, macros and levels among them. Sign-off figures: setup
++14.8 ps at SS, power 121.2 mW at SS, static IR drop 0.67% against the top's 1.0%,
+19,564 placed cells over 53.2% of the core.
 
 Insertion delay at lane flops at SS: clk_core 535.3 ps (limit 595), clk_half 548.1 ps and
 clk_quarter 623.1 ps with its SRAM read clocks (limit 714); skew at lane flops: clk_core

@@ -58,7 +58,7 @@ now also wait for the link in the present cycle. Synthesis removes that code.
 | Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 535.3, half 548.1, quarter 623.1 ps (with its SRAM read clocks); shift SS: core 539.8 ps | flat-4 |
 | Skew within a clock at lane flops | 100 ps | func SS: core 64.3, half 37.8 ps; quarter 35.2 ps at its flops, 94.4 ps (SS) and 116.1 ps (FF) with the SRAM read clocks; shift SS: core 70.2 ps | flat-4 |
 | Core against divided clocks at crossing pairs | 100 ps | core/half 64.9 ps (SS), 68.4 ps (FF); core/quarter 127.5 ps (SS), 115.0 ps (FF); half/quarter −93.6 ps (SS), −102.6 ps (FF) | flat-4 |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.25% (7.00 mW); top 0.67% (121.4 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | lane-route-5, top-route-3 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.25% (7.00 mW); top 0.67% (121.2 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | lane-route-5, top-route-4 |
 | Coverage | 90% of lines and branches | 100% lines and branches | lane-route-5, top-route-4 (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
