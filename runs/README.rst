@@ -239,3 +239,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 86,964 um² die, on lane-route-5
+   * - `ci-5 <ci-5.rst>`_
+     - both
+     - b2d2d82
+     - CI from a clean clone, 8 of 8 steps, 32.4 min on a loaded machine
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
