@@ -259,3 +259,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - 22 cells
+   * - `bench-2 <bench-2.rst>`_
+     - both
+     - 4567c14
+     - testbench, twelve runs
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
