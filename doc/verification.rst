@@ -343,7 +343,7 @@ Reset cases and review findings
 The tables below trace each reset case of the specification and each finding of the design
 review to the runs that cover it. Two sign-off bench runs are named here. bench-1 is
 ``signoff run signoff/peregrine_fpi.toml --only lock,design,bench`` on commit 3ecc028, with the
-eleven runs of that time. bench-2 is the same command on commit 5b8398d with the testbench
+eleven runs of that time. bench-2 is the same command with the testbench of commit 4567c14
 and the twelve runs of this page, and it passed all twelve (``BENCH PASS``, bench 17 of 17
 items). The gate-level runs are the sign-off command's ``gatesim`` check, which plays every
 run on the synthesized and the final netlist from three random starts and from all ones.
