@@ -269,3 +269,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `handoff-1 <handoff-1.rst>`_
+     - both
+     - 854945d
+     - hand-off views and their check, on top-route-4
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 3 of the top's 6 models lack 45 arcs
