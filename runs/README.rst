@@ -252,10 +252,10 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
    * - `top-eco-1 <top-eco-1.rst>`_
      - peregrine_fpi
      - a3bb2b6, 854945d
-     - ECO stage in shift mode, stopped in detailed routing
+     - ECO stage in shift mode, routed, partial sign-off
      - .
      - .
-     - +10.2 (estimated)
+     - +4.2 (shift, FF)
      - .
      - .
      - 22 cells

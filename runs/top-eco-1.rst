@@ -17,7 +17,21 @@ In the ECO's session (both corners loaded, shift mode)::
 
 The session reads the flow's extraction and sees seven endpoints short of hold, where
 sign-off saw two (−2.3 ps); the resizer's hold repair mended all of them on its own, so
-no delay cell was needed. Detailed routing of the changed nets runs over the whole top
-at 4 threads, about 25 minutes an iteration on a loaded machine; it was in its second
-iteration, with 266 violations left from the first, when the session ended, so the run
-has no database, no extraction and no sign-off run. Nothing in it is judged yet.
+no delay cell was needed. Detailed routing of the changed nets ran over the whole top
+at 4 threads on a loaded machine (about 50 minutes, two iterations) and ended clean::
+
+   ECO after: slow setup WNS  1079.8 TNS      0.0 ps, hold WNS     7.1 TNS      0.0 ps
+   ECO after: fast setup WNS  1840.4 ... hold WNS     4.2 TNS      0.0 ps
+   ECO after: 0 setup and 0 hold endpoints violated
+
+``make top-eco`` then wrote the ``eco`` variant's final database, extraction and GDS.
+On that layout ``signoff run signoff/peregrine_fpi.toml --only slack,clocks,electrical,routing -j 8
+--out build/signoff-eco-check`` (a partial run, no sign-off) gave::
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        42 of 43 items passed
+        fail pending/*: nothing fails under the pending row peregrine_fpi:slack: remove the row
+
+Setup and hold now pass in both modes at every corner; the row was removed. The clock
+slew on the gearbox registers is unchanged by the ECO. No full sign-off run, flat timing
+or hand-off of this layout was made in the session.

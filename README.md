@@ -28,8 +28,9 @@ Figures come from commit a3bb2b6 and the runs named below; each run's record in
   27 checks (structure, crossings, equivalence, electrical, macros, levels, LVS, power,
   IR drop and the rest) and fails two: hold in shift mode, −2.3 ps on two skew-error
   input registers, which the ECO stage (`make top-eco`, now part of `make signoff`)
-  repairs on the routed database (run top-eco-1 estimated +10.2 ps, but ended in
-  detailed routing, so no ECO layout has been signed off yet), and clock-pin slew, 203.8 ps at TT on 13 gearbox registers behind a long-wire repeater
+  repairs on the routed database: on its layout (run top-eco-1) a partial sign-off
+  run passes setup and hold in both modes at every corner, and no full sign-off run
+  of it has been made yet. The other failure is clock-pin slew, 203.8 ps at TT on 13 gearbox registers behind a long-wire repeater
   of the tree builder (best of three treatments: 75.3 ps on 3 pins, top-route-3).
 - **Flat timing** of the routed hierarchy (flat-4) passes func mode at SS and FF
   (setup +14.8 ps, hold +5.3 ps) and misses shift hold by 7.2 ps before the ECO stage.
