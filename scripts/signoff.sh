@@ -1,52 +1,82 @@
 #!/usr/bin/env bash
 # Build and sign off every level
+#
+# Steps that need each other's results run in order; the others run beside
+# them in the background, so that the lane's sign-off and scan run, for
+# example, use the cores while the top is built. Each step's log is
+# build/signoff-logs/NAME.log and its verdict line NAME.result.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/signoff-logs
 mkdir -p "$out"
+rm -f "$out"/*.result
 jobs=${SIGNOFF_JOBS:-4}
-results=()
-failed=0
 
-# Run a named step, its log under build/signoff-logs
+# Run a named step, its log and verdict under build/signoff-logs
 step() {
     local name=$1
     shift
-    echo "signoff: start $name"
+    echo "signoff: start $name ($(date -u +%H:%M:%S))"
     if "$@" >"$out/$name.log" 2>&1; then
-        results+=("pass $name: $(tail -n 1 "$out/$name.log")")
+        echo "pass $name: $(tail -n 1 "$out/$name.log")" >"$out/$name.result"
     else
-        results+=("FAIL $name: $(tail -n 1 "$out/$name.log")")
-        failed=$((failed + 1))
+        echo "FAIL $name: $(tail -n 1 "$out/$name.log")" >"$out/$name.result"
     fi
-    echo "signoff: ${results[-1]}"
+    echo "signoff: $(cat "$out/$name.result") ($(date -u +%H:%M:%S))"
 }
 
-# Layout of the lane and its views, then the top on them, and the top's ECO
-# stage, whose layout the top's sign-off configuration names. The lane's ECO
-# stage (make lane-eco) is not part of this build: the lane's sign-off
-# configuration names the base layout, and the views come from the same one.
+# Layout of the lane and its views
 step lane_layout make lane-final
 step lane_views make lane-views
+
+# Beside the top's build: the lane's sign-off and scan run, and the RTL's
+# four-state run
+(
+    step lane_signoff signoff run signoff/fpi_lane.toml -j "$jobs"
+    step scan_lane python3 scripts/scan_shift.py build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-lane
+) &
+lane_side=$!
+step four_state_rtl python3 scripts/four_state.py rtl &
+rtl_side=$!
+
+# The top on the lane's views, and the top's ECO stage, whose layout the
+# top's sign-off configuration names. The lane's ECO stage (make lane-eco) is
+# not part of this build: the lane's sign-off configuration names the base
+# layout, and the views come from the same one.
 step top_layout make top-final
 step top_eco make top-eco
+wait "$lane_side" "$rtl_side"
 
-# The sign-off command on each level, lane first
-step lane_signoff signoff run signoff/fpi_lane.toml -j "$jobs"
+# The sign-off command on the top, once the lane's has ended
 step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs"
 
-# Own checks: flat timing and clock figures, utilization, scan and four-state runs
+# Own checks on the signed-off layouts: scan and four-state runs beside flat
+# timing and clock figures, then utilization and the hand-off views, which
+# compare themselves with flat timing
+step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi/layout/final.v \
+    --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top &
+scan_side=$!
+step four_state_gates python3 scripts/four_state.py gates &
+gates_side=$!
 step flat_timing python3 scripts/clock_figures.py --run
 step utilization make utilization
-step scan_lane python3 scripts/scan_shift.py build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-lane
-step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi/layout/final.v \
-    --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top
-step four_state_rtl python3 scripts/four_state.py rtl
-step four_state_gates python3 scripts/four_state.py gates
 step handoff make handoff
+wait "$scan_side" "$gates_side"
 
-# Summary
-printf '%s\n' "${results[@]}"
-echo "signoff: $(( ${#results[@]} - failed )) passed, $failed failed"
+# Summary, in the order of the steps
+failed=0
+count=0
+for name in lane_layout lane_views lane_signoff scan_lane four_state_rtl top_layout top_eco \
+        top_signoff scan_top four_state_gates flat_timing utilization handoff; do
+    count=$((count + 1))
+    if [ ! -s "$out/$name.result" ]; then
+        echo "FAIL $name: no verdict"
+        failed=$((failed + 1))
+        continue
+    fi
+    cat "$out/$name.result"
+    grep -q '^pass ' "$out/$name.result" || failed=$((failed + 1))
+done
+echo "signoff: $((count - failed)) passed, $failed failed"
 [ "$failed" -eq 0 ]

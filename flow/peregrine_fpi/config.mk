@@ -113,6 +113,11 @@ export TOP_TREE_ROOT_Y = clk_core 5.0 clk_half 8.0 clk_quarter 11.0
 export TOP_TREE_BUFFERS = BUFx24_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export TOP_TREE_FREE_CLOCKS = clk_pcs clk_ctrl
 export TOP_TREE_CTS_ARGS = -sink_clustering_enable -repair_clock_nets
+# North registers wider apart than this (um) take branches of their own
+# (top_clock_tree.tcl): on one branch, twelve gearbox window registers
+# 70 to 135 um west of the builder's buffers saw 203.8 ps of clock slew at
+# TT (top-route-4)
+export TOP_TREE_NORTH_SPAN = 120
 # Branch balancing (top_clock_balance.tcl): the lanes' mean flop latency below
 # their pins at SS and FF, as make lane-views records it, and the lane clock
 # that each top clock meets
@@ -129,6 +134,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# SRAM clock wires longer than SRAM_CLOCK_NEAR (um) get a repeater of that
+# cell at the pin, and more so that no step is longer than SRAM_CLOCK_REPEAT:
+# at 127 um, one read clock saw 266 ps of slew at SS (top-route-4)
+export SRAM_CLOCK_NEAR = 10
+export SRAM_CLOCK_REPEAT = 65
 # SRAM clock pins later than their clock's register mean by more than this
 # (ps) at SS move one tree level up, for at most this many rounds
 export SRAM_CLOCK_TOLERANCE = 25

@@ -8,7 +8,9 @@
 # TOP_TREE_TOLERANCE of the lanes' mean flop arrival at TOP_TREE_CORNER: the
 # mean arrival at the lane pins plus TOP_TREE_LANE_LATENCY. TOP_TREE_TARGETS
 # names the lane clock that each top clock is balanced to; clk_quarter, which
-# has no lane pin, meets the core flops.
+# has no lane pin, meets the core flops. A last step takes delay buffers out
+# again where that brings a group's offsets at TOP_TREE_REPORT_CORNERS
+# nearer to zero.
 #
 # Environment: TOP_TREE_CORNER, TOP_TREE_REPORT_CORNERS, TOP_TREE_LANE_LATENCY (for each
 # corner, lane clock and ps in pairs, from the lane's own run), TOP_TREE_TARGETS (top clock and lane clock,
@@ -30,6 +32,7 @@ if {[llength [get_lib_cells -quiet */$delay_cell]] == 0} {
 }
 set block [ord::get_db_block]
 set ::top_tree_delays 0
+set ::top_tree_delay_names {}
 
 # Time the built tree
 set ::clock_tree_built 1
@@ -142,6 +145,7 @@ for {set round 1} {$round <= $::env(TOP_TREE_ROUNDS)} {incr round} {
       insert_buffer -buffer_cell $delay_cell -net [get_nets $net_name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
         -buffer_name $name -net_name ${name}_clk
+      dict incr ::top_tree_delay_names $group
     }
     incr moved $count
   }
@@ -165,6 +169,100 @@ for {set round 1} {$round <= $::env(TOP_TREE_ROUNDS)} {incr round} {
     puts [format "Top clock balance: %.1f ps a %s" $step $delay_cell]
   }
 }
+# Trim for both corners
+# Balanced at SS alone, the quarter branch, whose clock starts at a divider
+# flop, came 38.8 ps after the lanes' core flops at FF, where the delay
+# buffers and the flop scale otherwise than the lanes' trunk (estimate at the
+# tree stage). A group whose later offset at the report corners is positive
+# loses its last delay buffer, one at a time, while that lowers the larger
+# of its offsets' magnitudes at those corners.
+proc balance_worst {group offsets_by_corner} {
+  set worst 0.0
+  dict for {corner offsets} $offsets_by_corner {
+    set worst [expr {max($worst, abs([lindex [dict get $offsets $group] 1]))}]
+  }
+  return $worst
+}
+proc balance_all_corners {} {
+  set result {}
+  foreach corner $::env(TOP_TREE_REPORT_CORNERS) {
+    dict set result $corner [balance_offsets $corner]
+  }
+  return $result
+}
+set by_corner [balance_all_corners]
+set trimmed 0
+set settled {}
+for {set round 1} {$round <= $::env(TOP_TREE_ROUNDS)} {incr round} {
+  set removed {}
+  dict for {group entry} $::top_tree_groups {
+    if {![dict exists $::top_tree_delay_names $group] || [dict get $::top_tree_delay_names $group] == 0 || $group in $settled} {
+      continue
+    }
+    set latest -1e9
+    dict for {report_corner offsets} $by_corner {
+      set latest [expr {max($latest, [lindex [dict get $offsets $group] 1])}]
+    }
+    if {$latest <= 0} {
+      continue
+    }
+    # Take out the delay buffer that drives the branch's head net, the last
+    # one put in (insert_buffer puts each new buffer between the net and its
+    # driver, and makes its name unique): the buffer before it then drives
+    # the head net
+    set head_net [$block findNet [lindex [dict get $::top_tree_groups $group] 1]]
+    set driver [$head_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ${group}_delay_* [[$driver getInst] getName]]} {
+      error "top_clock_balance: the head net of $group has no delay buffer for a driver"
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set upper [[$inst findITerm A] getNet]
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL"} {
+      error "top_clock_balance: the input of $name has no driver"
+    }
+    odb::dbInst_destroy $inst
+    $upper_driver disconnect
+    $upper_driver connect $head_net
+    odb::dbNet_destroy $upper
+    lappend removed $group $name [balance_worst $group $by_corner]
+  }
+  if {[llength $removed] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set after [balance_all_corners]
+  # Put back each buffer whose removal made its group worse, and stop there
+  set kept 0
+  foreach {group name before} $removed {
+    set now [balance_worst $group $after]
+    if {$now < $before} {
+      dict incr ::top_tree_delay_names $group -1
+      incr trimmed
+      incr kept
+      puts [format "Top clock balance trim: %s without %s, worst offset %.1f ps, was %.1f" $group $name $now $before]
+    } else {
+      set head [lindex [dict get $::top_tree_groups $group] 1]
+      set head_net [$block findNet $head]
+      lassign [[[$head_net getFirstOutput] getInst] getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $delay_cell -net [get_nets $head] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 0.27}]] \
+        -buffer_name $name -net_name ${name}_clk
+      lappend settled $group
+      puts [format "Top clock balance trim: %s keeps %s, worst offset %.1f ps without it, %.1f with" $group $name $now $before]
+    }
+  }
+  estimate_parasitics -placement
+  set by_corner [balance_all_corners]
+  if {$kept == 0} {
+    break
+  }
+}
+puts "Top clock balance trim: $trimmed delay buffers taken out"
+set ::top_tree_delays [expr {$::top_tree_delays - $trimmed}]
+
 foreach other_corner $::env(TOP_TREE_REPORT_CORNERS) {
   balance_report "final at $other_corner" [balance_offsets $other_corner]
 }

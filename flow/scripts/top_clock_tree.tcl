@@ -8,7 +8,8 @@
 # one buffer at each lane's pin. A branch for the top's own registers hangs
 # beside each lane's pin buffer, for the registers south of the lanes' middle
 # in that lane's column, and one branch runs north through the centre channel
-# for the registers of the top strip. clk_quarter has no lane pin and only the
+# for the registers of the top strip, where it ends in one buffer for each
+# group of registers no wider than TOP_TREE_NORTH_SPAN. clk_quarter has no lane pin and only the
 # north branch. The tree builder then builds the register branches alone
 # (CTS_ARGS -clk_nets), together with the clk_pcs and clk_ctrl trees, and
 # top_clock_balance.tcl delays each register branch to the lanes' flops.
@@ -17,9 +18,10 @@
 # with the lane pin or "-"), TOP_TREE_ROOT_Y (um above the core's south edge
 # of each clock's trunk), TOP_TREE_BUFFERS (cells for the root and halves, and
 # for the lower levels), TOP_TREE_FREE_CLOCKS (ports whose trees the builder
-# makes whole), TOP_TREE_CTS_ARGS (the builder's other arguments).
+# makes whole), TOP_TREE_CTS_ARGS (the builder's other arguments),
+# TOP_TREE_NORTH_SPAN (um, the widest group of north registers on one branch).
 
-foreach name {TOP_TREE_CLOCKS TOP_TREE_ROOT_Y TOP_TREE_BUFFERS TOP_TREE_FREE_CLOCKS TOP_TREE_CTS_ARGS} {
+foreach name {TOP_TREE_CLOCKS TOP_TREE_ROOT_Y TOP_TREE_BUFFERS TOP_TREE_FREE_CLOCKS TOP_TREE_CTS_ARGS TOP_TREE_NORTH_SPAN} {
   if {![info exists ::env($name)]} {
     error "top_clock_tree: $name is not set"
   }
@@ -75,6 +77,27 @@ proc tree_sinks {net} {
     }
   }
   return $sinks
+}
+
+# Cut registers sorted by x ({iterm x} pairs) at the widest gap between
+# neighbours until no group spans more than span um
+proc tree_north_groups {sorted span} {
+  set first [lindex $sorted 0 1]
+  set last [lindex $sorted end 1]
+  if {[llength $sorted] < 2 || $last - $first <= $span} {
+    return [list $sorted]
+  }
+  set cut 1
+  set widest -1.0
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index 1] - [lindex $sorted [expr {$index - 1}] 1]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  return [concat [tree_north_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+    [tree_north_groups [lrange $sorted $cut end] $span]]
 }
 
 lassign $::env(TOP_TREE_BUFFERS) upper_name lower_name
@@ -253,16 +276,47 @@ foreach {clock mux_name lane_pin} $::env(TOP_TREE_CLOCKS) {
     }
   }
 
-  # North branch: up the centre channel to the top strip
+  # North branch: up the centre channel to the top strip, then one branch
+  # buffer for each group of north registers. The top strip is 480 um wide,
+  # and the builder's tree over all of a clock's north registers hung twelve
+  # gearbox window registers, 70 to 135 um west of its level-4 buffers in the
+  # channel, on one long-wire repeater: 203.8 ps of clock slew at TT
+  # (top-route-4). The registers are therefore cut, at the widest gap
+  # between neighbours in x, into groups no wider than TOP_TREE_NORTH_SPAN
+  # um, and each group gets its buffer at its centre, fed from the channel,
+  # and is a branch of its own for the builder and the balance step.
   if {[llength $north] > 0} {
     set net [tree_buffer ${clock}_north_0 $upper $root [expr {$pin_x + 1.5}] [expr {$trunk_y + 1.0}]]
     set net [tree_buffer ${clock}_north_1 $upper $net [expr {$pin_x + 1.5}] $lane_middle]
-    set branch [tree_buffer ${clock}_north_2 $upper $net [expr {$pin_x + 1.5}] [expr {$lane_north + 2.0}]]
+    set placed {}
     foreach iterm $north {
-      $iterm connect $branch
+      set box [[$iterm getInst] getBBox]
+      lappend placed [list $iterm [tree_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
     }
-    lappend register_nets [$branch getName]
-    dict set ::top_tree_groups ${clock}_north [list $clock [$branch getName]]
+    set groups [tree_north_groups [lsort -real -index 1 $placed] $::env(TOP_TREE_NORTH_SPAN)]
+    if {[llength $groups] == 1} {
+      set branch [tree_buffer ${clock}_north_2 $upper $net [expr {$pin_x + 1.5}] [expr {$lane_north + 2.0}]]
+      foreach iterm $north {
+        $iterm connect $branch
+      }
+      lappend register_nets [$branch getName]
+      dict set ::top_tree_groups ${clock}_north [list $clock [$branch getName]]
+    } else {
+      set index 0
+      foreach group $groups {
+        set xs [lmap entry $group {lindex $entry 1}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set branch [tree_buffer ${clock}_north_2_$index $upper $net $x [expr {$lane_north + 2.0}]]
+        foreach entry $group {
+          [lindex $entry 0] connect $branch
+        }
+        lappend register_nets [$branch getName]
+        dict set ::top_tree_groups ${clock}_north_$index [list $clock [$branch getName]]
+        puts [format "Top clock tree: %s north group %d, %d registers from x %.1f to %.1f um" \
+          $clock $index [llength $group] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+        incr index
+      }
+    }
   }
   puts [format "Top clock tree: %s, %d lane pins, %d south registers in %d branches, %d north registers" \
     $clock [llength $lane_iterms] [llength [concat {*}[dict values $south]]] [dict size $south] [llength $north]]

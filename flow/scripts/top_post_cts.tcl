@@ -270,6 +270,76 @@ foreach entry $::sram_clock_pins {
 }
 global_connect
 
+# Repeat the long SRAM clock wires
+# The wire from a buffer beside the leaf to an SRAM's clock pin at the east
+# end of the row runs up to 130 um, and its resistance in front of the pin's
+# 25 fF, not the driver, set the pin's slew: 266 ps at SS on the read clock
+# of u_sram_g3_c2, which came 68 ps after the quarter flops (top-route-4
+# after its ECO stage). Repeaters at equal steps of at most 40 um left the
+# pin behind the last step's wire, at up to 77 ps (estimate at the tree
+# stage). Each SRAM clock net longer than SRAM_CLOCK_NEAR um (from its buffer
+# up or down to the pin's height, then along to the pin) therefore gets a
+# repeater of the same cell at the pin, and more at equal steps on the path
+# so that no step is longer than SRAM_CLOCK_REPEAT um.
+proc ::sram_repeat {name inst_name pin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set step_limit [expr {$::env(SRAM_CLOCK_REPEAT) * $dbu}]
+  set buffer [$block findInst $name]
+  set master [$buffer getMaster]
+  set pin_box [[[$block findInst $inst_name] findITerm $pin] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$buffer getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set rise [expr {abs($pin_y - $y0)}]
+  set run [expr {abs($pin_x - $x0)}]
+  set length [expr {$rise + $run}]
+  if {$length <= $::env(SRAM_CLOCK_NEAR) * $dbu} {
+    return 0
+  }
+  set count [expr {int(ceil(double($length) / $step_limit))}]
+  set net [[$buffer findITerm Y] getNet]
+  set core [$block getCoreArea]
+  for {set index 1} {$index <= $count} {incr index} {
+    # The point at this share of the path: up or down first, then along
+    set along [expr {double($length) * $index / $count}]
+    if {$along <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($pin_y > $y0 ? 1 : -1) * $along}]
+    } else {
+      set x [expr {$x0 + ($pin_x > $x0 ? 1 : -1) * ($along - $rise)}]
+      set y $pin_y
+    }
+    set x [expr {min(max(round($x) - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(round($y) - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set repeater [odb::dbInst_create $block $master ${name}_repeat_$index]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    # Each repeater hangs on the net before it and drives a new one
+    set next [odb::dbNet_create $block ${name}_repeat_${index}_clk]
+    $next setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $next
+    set net $next
+  }
+  # The pin hangs on the last repeater
+  set sram_pin [[$block findInst $inst_name] findITerm $pin]
+  $sram_pin disconnect
+  $sram_pin connect $net
+  puts [format "SRAM clock pin %s/%s: %d repeaters on %.1f um" $inst_name $pin $count [expr {double($length) / $dbu}]]
+  return $count
+}
+set repeaters 0
+foreach entry $::sram_clock_buffers {
+  incr repeaters [::sram_repeat {*}$entry]
+}
+puts "SRAM clock repeaters: $repeaters"
+if {$repeaters > 0} {
+  global_connect
+}
+
 # Bring each SRAM clock pin to its clock's mean register arrival
 # The SRAMs at the far end of the row lie up to 150 um from the nearest leaf of
 # their clock, and that wire left their read clocks up to 130 ps after the
