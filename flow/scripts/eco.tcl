@@ -376,7 +376,16 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 log_cmd global_connect
 
-# Extract the new layout and report timing after
+# Write the database of the new variant before extraction, which drops the
+# router's patches: written after it, the top's ECO layout (top-eco-1) broke
+# the minimum area rule on 16,340 M2 shapes, with V1 enclosure and corner
+# spacing errors beside them, at sign-off (top-signoff-5)
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "ECO: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
+
+# Extract the new layout and report timing after; the stage fails on
+# negative slack, after the database is written
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(OBJECTS_DIR)/eco.spef
@@ -406,7 +415,3 @@ if {[llength $negative] > 0} {
   puts "ECO: negative slack left and allowed by ECO_ALLOW_NEGATIVE: [join $negative {, }]"
 }
 
-# Write the database of the new variant
-log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
-log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "ECO: wrote $::env(RESULTS_DIR)/6_1_fill.odb"
