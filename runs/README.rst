@@ -279,3 +279,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - 3 of the top's 6 models lack 45 arcs
+   * - `top-signoff-5 <top-signoff-5.rst>`_
+     - peregrine_fpi
+     - d868a69
+     - sign-off command on top-eco-1's layout: routing and drc fail (patches lost in the ECO stage)
+     - +14.8
+     - 0.0
+     - +9.6
+     - .
+     - 16,340 M2 min-area
+     - .
