@@ -181,8 +181,10 @@ of the dividers. From the unit, ``flow/scripts/top_clock_tree.tcl`` builds the t
 below. The tree builder then makes the register branches and the whole ``clk_pcs`` and
 ``clk_ctrl`` trees, and ``top_clock_balance.tcl`` delays each register branch with BUFx4
 stages until its registers' mean arrival at SS lies within 14 ps of the lanes' mean flop
-arrival. Each SRAM clock pin hangs on a BUFx12f of its own beside the nearest register
-leaf of its clock.
+arrival, then takes stages out where that brings a branch nearer at SS and FF together.
+Each SRAM clock pin hangs on a BUFx12f of its own beside the nearest register leaf of
+its clock, with a BUFx12f at the pin and more every 65 um at most where its wire is
+longer than 10 um.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +197,8 @@ leaf of its clock.
        BUFx12f and one BUFx12f at each lane's clock pin, with equal wire to every lane,
        on a track 5 um above the core's south edge. A register branch hangs beside each
        lane's pin buffer, and a north branch of three BUFx24 runs up the channel between
-       lanes 3 and 4.
+       lanes 3 and 4 to one BUFx24 for each group of top-strip registers no wider than
+       120 um (four groups).
      - the lanes' ``clk_core`` pins, gearbox output, window, bank select, exchange
        copies, DAC register row, sequencer
    * - ``clk_half``

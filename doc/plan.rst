@@ -238,21 +238,36 @@ the pin's own clock and every path into them from the core tree must stay short.
 and one buffer (BUFx12f) at each lane pin, each trunk on its own track in the south
 strip. Beside each lane's pin buffer hangs a branch for the top registers south of the
 lanes' middle in that lane's column, and a branch of three BUFx24 runs north through
-the centre channel for the registers of the top strip. ``clk_quarter`` has the north
-branch alone. The tree builder then builds these register branches and the
-``clk_pcs`` and ``clk_ctrl`` trees, and nothing else. ``top_clock_balance.tcl`` puts
-BUFx4 stages between each branch's head and its tree until its registers' mean arrival
-at SS is within 14 ps of the lanes' mean flop arrival: the mean arrival at the lane
-pins plus the lane's own mean flop latency, which ``make lane-views`` records for each
-corner. ``clk_quarter`` is balanced to the core flops. Each SRAM clock pin is then hung
-beside the nearest register leaf of its clock, through a buffer of its own (BUFx12f)
-that stands by the leaf's buffer on that leaf's parent net and drives the wire to the
-pin. Each round, every SRAM clock pin that arrives more than 25 ps after its clock's mean
-register arrival at SS takes its buffer's input one tree level further up. One level
-below the registers, the SRAM read clocks had arrived about 130 ps after the quarter
-flops (run flat-1), and at the registers' level still up to 110 ps at the far end of the
-row (flat-2). Before the balance, any buffer of the tree builder that stands more than
-25 um from its registers moves to them; its repeaters on long nets stay.
+the centre channel for the registers of the top strip. There the registers of each
+clock are cut at the widest gap in x into groups no wider than 120 um, and each group
+gets a BUFx24 of its own at its centre, fed from the channel: on one north branch, the
+tree builder had hung twelve gearbox window registers, 70 to 135 um west of its buffers
+in the channel, on one long-wire repeater, with 203.8 ps of clock-pin slew (top-route-4).
+``clk_quarter`` has the north branch alone. The tree builder then builds these register
+branches and the ``clk_pcs`` and ``clk_ctrl`` trees, and nothing else.
+
+Each SRAM clock pin is then hung beside the nearest register leaf of its clock, through
+a buffer of its own (BUFx12f) that stands by the leaf's buffer on that leaf's parent net.
+A wire to the pin longer than 10 um gets a BUFx12f at the pin and more at equal steps of
+at most 65 um: the SRAM clock pins have 25 fF, and behind 127 um of wire the far read
+clock saw 266 ps of slew and came 68 ps after the quarter flops (top-route-4). Each
+round, every SRAM clock pin that arrives more than 25 ps after its clock's mean register
+arrival at SS takes its buffer's input one tree level further up, no higher than its
+branch's head. One level below the registers, the SRAM read clocks had arrived about
+130 ps after the quarter flops (run flat-1), and at the registers' level still up to
+110 ps at the far end of the row (flat-2).
+
+``top_clock_balance.tcl`` then puts BUFx4 stages between each branch's head and its
+tree until its registers' mean arrival at SS is within 14 ps of the lanes' mean flop
+arrival: the mean arrival at the lane pins plus the lane's own mean flop latency, which
+``make lane-views`` records for each corner. ``clk_quarter`` is balanced to the core
+flops. A last step takes a group's delay stages out again, one at a time, while that
+lowers the larger of its offsets at SS and FF: the quarter branch starts at a divider
+flop and scales otherwise from SS to FF than the lanes' trunk, and balanced at SS alone
+it came 38.8 ps after the lanes' core flops at FF. Before the balance, any buffer of the
+tree builder that stands more than 10 um from its registers moves to them, and a leaf
+whose registers span more than 30 um is split among copies of its buffer; its repeaters
+on long nets stay.
 The two divider flops take ``clk_core`` through one BUFx4 of their own inside the
 fence, so that the pin drives no register directly. They are left out of the scan
 chains: in test mode the clock muxes bypass them, and in a chain they would shift on
