@@ -150,6 +150,11 @@ export TOP_DIVIDER_BUFFER = BUFx4_ASAP7_75t_L
 # registers' centre move to it: at 25 um, a clk_pcs leaf 26 um from five of
 # its registers gave them 70 ps of clock slew at TT (top-route-2)
 export TOP_LEAF_DISTANCE = 10
+# Registers farther than this (um) from the buffer that drives them move to
+# the nearest leaf of their tree that is less than half as far: the builder
+# left a PCS input register 160 um from its leaf, behind a repeater (65.5 ps
+# of clock-pin slew at TT, top-route-5 before its ECO stage)
+export TOP_STRAY_DISTANCE = 40
 # Leaf nets whose registers span more than this (um, half perimeter) are
 # split among copies of their driver; that clk_pcs leaf spanned 58 um
 export TOP_LEAF_SPAN = 30

@@ -15,6 +15,124 @@ proc ::top_dummy_load {inst} {
   }
   return 1
 }
+# Registers that the builder left far from their driver join the nearest leaf
+# The builder's clustering left a PCS input register 160 um east of its leaf
+# buffer, behind a long-wire repeater of its own, among registers of the
+# same tree that hang on leaves 25 um away: 65.5 ps of clock-pin slew at TT,
+# and 123 ps after the clk_pcs port registers' mean (top-route-5 before its
+# ECO stage, top-route-4). Each tree below a free clock's port or a register
+# branch's head is walked; every register farther than TOP_STRAY_DISTANCE um
+# from the buffer that drives it moves to the nearest leaf of the same tree
+# (a net that one of the builder's own buffers drives, with registers on it)
+# whose buffer is less than half as far.
+proc ::top_tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || $net in $found} {
+      continue
+    }
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+proc ::top_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set stray_limit [expr {$::env(TOP_STRAY_DISTANCE) * $dbu}]
+set roots {}
+foreach port $::env(TOP_TREE_FREE_CLOCKS) {
+  lappend roots [[$block findBTerm $port] getNet]
+}
+dict for {group entry} $::top_tree_groups {
+  lappend roots [$block findNet [lindex $entry 1]]
+}
+set strays 0
+set emptied {}
+foreach root $roots {
+  set nets [::top_tree_nets $root]
+  # Leaves: nets that a buffer of the builder drives, with registers on them
+  set leaves {}
+  set registers {}
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(SDFH|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend flops $iterm
+      }
+    }
+    if {[llength $flops] == 0} {
+      continue
+    }
+    lappend registers [list $net [::top_centre [$driver getInst]] $flops]
+    if {[string match clkbuf_* [[$driver getInst] getName]]} {
+      lappend leaves [list $net [::top_centre [$driver getInst]]]
+    }
+  }
+  foreach entry $registers {
+    lassign $entry net driver_xy flops
+    lassign $driver_xy dx dy
+    foreach iterm $flops {
+      lassign [::top_centre [$iterm getInst]] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance <= $stray_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach leaf $leaves {
+        lassign $leaf leaf_net leaf_xy
+        lassign $leaf_xy lx ly
+        set leaf_distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$leaf_net ne $net && $leaf_distance < $best_distance} {
+          set best $leaf_net
+          set best_distance $leaf_distance
+        }
+      }
+      if {$best eq "" || $best_distance >= $distance / 2} {
+        puts [format "Top stray: %s stays %.1f um from its driver, no leaf of its tree is half as far" \
+          [[$iterm getInst] getName] [expr {double($distance) / $dbu}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      lappend emptied $net
+      incr strays
+      puts [format "Top stray: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$net getName] [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+    }
+  }
+}
+# A buffer left with no load goes, with its net
+set removed 0
+foreach net [lsort -unique $emptied] {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$loads == 0 && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    puts "Top stray: [[$driver getInst] getName] drives nothing now and is removed"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "Top stray: $strays registers moved to a nearer leaf, $removed buffers removed"
+
 set leaf_limit [expr {$::env(TOP_LEAF_DISTANCE) * $dbu}]
 set moved 0
 foreach net [$block getNets] {
