@@ -121,6 +121,17 @@ set width [expr {round($::env(CLOCK_UNIT_FENCE_WIDTH) * $dbu)}]
 set height [expr {round($::env(CLOCK_UNIT_FENCE_HEIGHT) * $dbu)}]
 set x0 [expr {$pin_x - $width / 2}]
 set y0 [$core yMin]
+# On the site grid: a fence edge between two sites let the detailed placer
+# put the dac_sync register on a site that crosses it by 12 nm, and its
+# region check then stopped a clean build of the top (3_5_place_dp)
+set row [lindex [$block getRows] 0]
+lassign [$row getOrigin] row_x row_y
+set site_width [[$row getSite] getWidth]
+set site_height [[$row getSite] getHeight]
+set x0 [expr {$row_x + int(ceil(double($x0 - $row_x) / $site_width)) * $site_width}]
+set width [expr {int(floor(double($width) / $site_width)) * $site_width}]
+set y0 [expr {$row_y + int(ceil(double($y0 - $row_y) / $site_height)) * $site_height}]
+set height [expr {int(floor(double($height) / $site_height)) * $site_height}]
 set region [odb::dbRegion_create $block clock_unit]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]
