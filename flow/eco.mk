@@ -55,7 +55,11 @@ LANE_ECO_ORFS = $(LANE_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_CORES)
 # registers (top-route-4: hold -2.3 ps at SS in shift). Func-mode paths
 # through those inputs have over 1.4 ns of setup.
 TOP_ECO_MODE ?= shift
-TOP_ECO_HOLD_MARGIN ?= 6
+# A margin of 6 ps left +4.1 ps at sign-off but -3.6 ps in flat timing of the
+# hierarchy on dac_skew_err[2] (top-route-5, flat-5): the port's reference
+# there is the clock pin nearest the mean arrival over the lanes' flops too,
+# 7.7 ps earlier than sign-off's over the top's registers and lane models
+TOP_ECO_HOLD_MARGIN ?= 14
 TOP_ECO_SOURCE ?= $(TOP_RESULTS)
 TOP_ECO_ODB ?= $(TOP_ECO_SOURCE)/6_final.odb
 TOP_ECO_SPEF_SLOW ?= $(TOP_ECO_SOURCE)/6_final.spef
