@@ -64,9 +64,9 @@ Findings
        entry at the centre of the lane row, and each insertion cap split between the top
        and the lane in the plan.
      - The insertion and skew script on the routed hierarchy, per clock, at SS and FF
-       (flat-4): at lane flops core 535.3 ps and 64.3 ps of skew at SS. The quarter
-       clock with its SRAM read clocks (116.1 ps of skew at FF) stays open in
-       ``signoff/pending``.
+       (flat-5): at lane flops core 535.6 ps and 64.3 ps of skew at SS; the quarter
+       clock with its SRAM read clocks 80.3 ps (SS) and 77.4 ps (FF), and every crossing
+       pair within 62.3 ps.
    * - R5
      - M5 and M7 both run vertically, so M5 straps over the SRAMs never meet an M7
        strap and the SRAMs' 36 mW has no defined path to the top's supply pins.

@@ -230,26 +230,29 @@ records. Where no record gives a figure, none is stated.
      - Latency
    * - ``clk_core``
      - DAC register row and ``dac_sync`` register, scan ports of chains 0 to 35
-     - No record gives the port registers' own arrival. Their branches ended within 10
-       ps of the lanes' mean flop arrival at SS after the tree, except the north branch at
-       +16.7 ps (top-route-2, placement parasitics). At the lane flops ``clk_core``
-       arrives at most 546.0 ps after the pin at SS and 341.9 ps at FF, with 60.0 and
-       42.3 ps of skew (flat-2). The ``dac_sync`` register came 86.7 ps after the mean
-       of the ``clk_core`` port registers at SS (top-route-2). It now stands in a fence
-       beside its pin, which no routed run has checked yet.
+     - The port registers' mean arrival after the ``clk_core`` pin is 479.3 ps at SS in
+       func mode, and every one of them lies within 22.2 ps of it (limit 44.4 ps),
+       ``dac_sync`` among them (top-route-5, sign-off). At the lane flops ``clk_core``
+       arrives at most 535.6 ps after the pin at SS and 329.3 ps at FF, with 64.3 and
+       44.0 ps of skew (flat-5).
    * - ``clk_quarter``
      - skew-error input register
-     - ``clk_quarter`` reaches its flops at most 587.4 ps after the ``clk_core`` pin at
-       SS and 358.4 ps at FF, with 33.1 and 31.1 ps of skew (flat-2). At FF the quarter
-       branch ended 45.5 ps after its target (top-route-2).
+     - The port registers' mean arrival is 479.1 ps at SS (top-route-5, sign-off).
+       ``clk_quarter`` reaches its flops at most 538.4 ps after the ``clk_core`` pin at
+       SS and 317.3 ps at FF, with 32.5 and 33.0 ps of skew (flat-5).
    * - ``clk_pcs``
      - PCS input register, scan ports of chains 36 to 38
-     - not given by any run record
+     - The port registers' mean arrival after the ``clk_pcs`` pin is 326.2 ps at SS,
+       all within 39.1 ps of it (top-route-5, sign-off).
    * - ``clk_ctrl``
      - control side of the register port, scan ports of chain 39
-     - not given by any run record
+     - The port registers' mean arrival after the ``clk_ctrl`` pin is 108.3 ps at SS,
+       all within 2.2 ps of it (top-route-5, sign-off).
 
-``clk_half`` has no port register at the top.
+The sign-off command's clock check also counts three ``clk_half`` port registers in
+the skew loop (``u_skew_loop.delay2_q``), with a mean arrival of 501.2 ps at SS and all
+within 6.9 ps of it, and 18 ``clk_quarter`` port registers in all, the buffer's read
+pointer among them (top-route-5, sign-off).
 
 Port budgets
 ------------
@@ -558,10 +561,10 @@ view and are therefore estimates:
 
 * setup and hold slack on the paths into and out of the SRAMs, among them the one-cycle
   path from the read data to the gearbox, at every corner
-* ``clk_quarter`` insertion and skew with the SRAM read clocks (665.0 and 110.7 ps at SS,
-  flat-2), and the crossing pairs that end at an SRAM read clock (``clk_core`` against
-  ``clk_quarter`` 142.2 ps, ``clk_half`` against ``clk_quarter`` −113.1 ps at SS, flat-2)
-* the top's power (119.8 mW) and its static IR drop (0.62%), in top-route-2
+* ``clk_quarter`` insertion and skew with the SRAM read clocks (586.2 and 80.3 ps at SS,
+  flat-5), and the crossing pairs that end at an SRAM read clock (``clk_core`` against
+  ``clk_quarter`` −62.3 ps, ``clk_half`` against ``clk_quarter`` −48.9 ps at SS, flat-5)
+* the top's power (121.1 mW) and its static IR drop (0.47%), in top-route-5
 
 No port budget passes through an SRAM, because every port is registered. The SRAM is
 the kit's abstract macro and has no layout of its own, so the top's GDS holds an empty
@@ -598,10 +601,11 @@ Measured clock figures
 ----------------------
 
 The tables in this section come from the flat timing of the routed hierarchy in run
-flat-4 (lane-route-5 under top-route-4, sign-off's extraction, commit a3bb2b6), made
-by ``scripts/clock_figures.py --run``. Insertion delay is the latest arrival at a clock
-pin after the clock's edge at the ``clk_core`` pin, and skew the spread of arrivals,
-both at the slow (late) edge. The top's ECO stage adds hold buffers on data paths only.
+flat-5 (lane-route-5 under top-route-5's ECO layout, sign-off's extraction, commit
+51af829), made by ``scripts/clock_figures.py --run``. Insertion delay is the latest
+arrival at a clock pin after the clock's edge at the ``clk_core`` pin, and skew the
+spread of arrivals, both at the slow (late) edge. The top's ECO stage adds hold buffers
+on data paths only.
 
 .. list-table:: Insertion delay and skew
    :header-rows: 1
@@ -614,52 +618,52 @@ both at the slow (late) edge. The top's ECO stage adds hold buffers on data path
    * - func, SS
      - clk_core at lane flops
      - 9,672
-     - 535.3 ps (595)
+     - 535.6 ps (595)
      - 64.3 ps
    * - func, SS
      - clk_half at lane flops
      - 3,752
-     - 548.1 ps (714)
-     - 37.8 ps
+     - 547.2 ps (714)
+     - 36.5 ps
    * - func, SS
      - clk_quarter at top flops
      - 101
-     - 563.8 ps (714)
-     - 35.2 ps
+     - 538.4 ps (714)
+     - 32.5 ps
    * - func, SS
      - clk_quarter at top flops and SRAM read clocks
      - 113
-     - 623.1 ps (714)
-     - 94.4 ps
+     - 586.2 ps (714)
+     - 80.3 ps
    * - func, FF
      - clk_core at lane flops
      - 9,672
-     - 329.2 ps (595)
+     - 329.3 ps (595)
      - 44.0 ps
    * - func, FF
      - clk_half at lane flops
      - 3,752
-     - 333.5 ps (714)
-     - 33.8 ps
+     - 332.8 ps (714)
+     - 33.0 ps
    * - func, FF
      - clk_quarter at top flops
      - 101
-     - 335.0 ps (714)
-     - 35.9 ps
+     - 317.3 ps (714)
+     - 33.0 ps
    * - func, FF
      - clk_quarter at top flops and SRAM read clocks
      - 113
-     - 415.3 ps (714)
-     - 116.1 ps  (over)
+     - 361.7 ps (714)
+     - 77.4 ps
    * - shift, SS
      - clk_core at lane flops
      - 13,424
-     - 539.8 ps (595)
-     - 70.2 ps
+     - 539.2 ps (595)
+     - 69.2 ps
    * - shift, FF
      - clk_core at lane flops
      - 13,424
-     - 328.4 ps (595)
+     - 328.5 ps (595)
      - 44.0 ps
 
 .. list-table:: Skew between ``clk_core`` and each divided clock at the crossing register pairs, SRAM clock pins included (launch minus capture, limit 100 ps)
@@ -672,28 +676,29 @@ both at the slow (late) edge. The top's ECO stage adds hold buffers on data path
    * - func, SS
      - clk_core/clk_half
      - 208,291
-     - 64.9 ps
+     - 40.4 ps
    * - func, SS
      - clk_core/clk_quarter
      - 893
-     - 127.5 ps  (over)
+     - -62.3 ps
    * - func, SS
      - clk_half/clk_quarter
      - 641
-     - -93.6 ps
+     - -48.9 ps
    * - func, FF
      - clk_core/clk_half
      - 208,291
-     - 68.4 ps
+     - 26.3 ps
    * - func, FF
      - clk_core/clk_quarter
      - 893
-     - 115.0 ps  (over)
+     - -48.4 ps
    * - func, FF
      - clk_half/clk_quarter
      - 641
-     - -102.6 ps  (over)
+     - -42.7 ps
 
 In shift mode the dividers are bypassed, so no divided clock runs and there is no
-crossing pair. Every figure over its limit is listed in ``signoff/pending``: each is
-set by the read clock of ``u_sram_g3_c2`` at the far east end of the SRAM row.
+crossing pair. Every figure is within its limit. The worst crossings with
+``clk_quarter`` end at the read clock of ``u_sram_g3_c2`` at the far east end of the SRAM
+row, which comes early at both corners.

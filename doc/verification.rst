@@ -312,7 +312,11 @@ insertion and skew at lane flops meet their limits in both modes (core 546.0 and
 ps, half 587.2 and 56.7 ps in func at SS; core 576.4 and 91.7 ps in shift). Open: hold
 at FF from ``dac_skew_err`` (−4.8 ps), hold in shift from ``scan_en`` into the gearbox
 (−103.3 ps at SS), and the SRAM read clock of ``u_sram_g3_c2``, which is 110.7 ps
-from the quarter flops and 142.2 ps from a core flop it meets at SS.
+from the quarter flops and 142.2 ps from a core flop it meets at SS. On lane-route-5
+and top-route-5's ECO layout (run flat-5), func mode passes at SS and FF (setup +46.9
+ps, hold +5.3 ps), every insertion, skew and crossing figure meets its limit (the quarter
+clock with its SRAM read clocks 80.3 ps at SS, the worst crossing −62.3 ps), and shift
+mode misses hold at SS by 3.6 ps on ``dac_skew_err[2]`` (open, in ``signoff/pending``).
 
 ECO stage
 ---------
@@ -451,8 +455,8 @@ synchronous and share ``rst_core_n``, so none of them has a reset of its own to 
        3.6 ps (lane-route-3, open).
    * - R4
      - ``scripts/clock_figures.py`` on the routed hierarchy, per clock, at SS and FF.
-     - Core and half insertion and skew at lane flops pass (flat-2). ``clk_quarter`` skew
-       with the SRAM read clocks is 110.7 ps (flat-2, open).
+     - Every insertion, skew and crossing figure passes at SS and FF (flat-5); the
+       quarter clock with its SRAM read clocks is at 80.3 ps.
    * - R5
      - The flow's unconnected-supply check at placement, and sign-off's grid and ir checks
        at the top.

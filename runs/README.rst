@@ -289,3 +289,33 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - 16,340 M2 min-area
      - .
+   * - `top-route-5 <top-route-5.rst>`_
+     - peregrine_fpi
+     - 51af829
+     - tree to ECO on top-route-3's placement: north register groups, SRAM clock repeaters, two-corner trim, stray registers; sign-off passes every check but a stale pending row (top-signoff-6)
+     - +46.9
+     - 0.0
+     - +4.1
+     - 0
+     - 0
+     - 2,541 um² cells
+   * - `flat-5 <flat-5.rst>`_
+     - both
+     - 51af829
+     - flat timing and clock figures on lane-route-5 and top-route-5: every clock figure within its limit, shift SS hold −3.6 ps
+     - +46.9
+     - 0.0
+     - −3.6
+     - .
+     - .
+     - .
+   * - `release-check-1 <release-check-1.rst>`_
+     - both
+     - 51af829
+     - make signoff from a clean checkout: lane SIGNOFF PASS; top stopped in detailed placement (fence off the site grid)
+     - lane +3.2
+     - 0.0
+     - lane +7.0
+     - .
+     - 0 lane
+     - .
