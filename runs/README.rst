@@ -319,3 +319,43 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - 0 lane
      - .
+   * - `top-eco-2 <top-eco-2.rst>`_
+     - peregrine_fpi
+     - 119a823
+     - ECO at 14 ps on top-route-5; SIGNOFF PASS peregrine_fpi (top-signoff-7)
+     - +46.9
+     - 0.0
+     - +11.5
+     - 0
+     - 0
+     - 2,542 um² cells
+   * - `flat-6 <flat-6.rst>`_
+     - both
+     - 60fc066
+     - flat timing and clock figures on lane-route-5 and top-eco-2: PASS
+     - +46.9
+     - 0.0
+     - +5.3
+     - .
+     - .
+     - .
+   * - `handoff-2 <handoff-2.rst>`_
+     - both
+     - 60fc066
+     - hand-off views of lane-route-5 and top-eco-2 and their check
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 3 of the top's 6 models lack 45 arcs
+   * - `release-check-2 <release-check-2.rst>`_
+     - both
+     - aaf9f92
+     - make signoff again in release-check-1's checkout: the top builds to GDS; sign-off fails only on the checkout's stale pending row and recorded figures; flat timing passes
+     - top +35.4
+     - 0.0
+     - top +3.8
+     - 0
+     - 0
+     - .

@@ -19,16 +19,16 @@ peregrine_fpi,bench_dac_samples_per_cycle,8
 peregrine_fpi,bench_max_read_to_dac_cycles,17
 peregrine_fpi,bench_workload_end_ns,14425.2
 peregrine_fpi,bench_workload_start_ns,6920.2
-peregrine_fpi,cell_area_um2,2541.34
+peregrine_fpi,cell_area_um2,2541.92
 peregrine_fpi,core_area_um2,85531.8
 peregrine_fpi,die_area_um2,86964.2
 peregrine_fpi,excepted_endpoints,4230
 peregrine_fpi,exceptions,31
-peregrine_fpi,hold_slack_ns,0.004091
+peregrine_fpi,hold_slack_ns,0.011474
 peregrine_fpi,max_delays_ns,24.2234
 peregrine_fpi,period_ns,0.887784
 peregrine_fpi,power_mw,121.084
 peregrine_fpi,setup_slack_ns,0.046943
 peregrine_fpi,synth_cells,13144
 peregrine_fpi,timed_endpoints,12887
-peregrine_fpi,wire_length_um,377807
+peregrine_fpi,wire_length_um,377808

@@ -8,9 +8,9 @@ interleaved phases. A skew loop trims the second phase from the DAC's skew-error
 It is built in ASAP7 as one top level, `peregrine_fpi`, holding eight copies of the
 hardened lane partition `fpi_lane`.
 
-![The routed top: lane row, SRAM row, DAC register row and clock nets](runs/top-route-5.png)
+![The routed top: lane row, SRAM row, DAC register row and clock nets](runs/top-eco-2.png)
 
-The routed top of run top-route-5 after its ECO stage (`make layout-picture`): the
+The routed top of run top-eco-2, the signed-off layout (`make layout-picture`): the
 eight lanes west to east, the twelve SRAMs in the top strip above lanes 4 to 7, the DAC
 register row along the south edge, and each clock net drawn from its driver to its
 loads, so that the three trunks from the clock unit at the centre of the south edge,
@@ -19,28 +19,28 @@ out.
 
 ## Status
 
-Figures come from commit 51af829 and the runs named below; each run's record in
+Figures come from commit 60fc066 and the runs named below; each run's record in
 `runs/` gives its own commits.
 
 - **`fpi_lane` is signed off.** Run lane-route-5 gives `SIGNOFF PASS fpi_lane`, 27
   checks passed: setup +4.7 ps at SS, hold +5.3 ps at FF, clock-pin slew 29.2 ps, IR
   drop 0.25%. Its scan shift simulation passes. A clean build of the lane at 51af829
   (release-check-1) also gives `SIGNOFF PASS fpi_lane`.
-- **`peregrine_fpi` is not signed off yet.** On top-route-5's layout (a new top clock
-  tree and the ECO stage) the sign-off command passes every check (run top-signoff-6:
-  setup +46.9 ps, hold +4.1 ps, clock-pin slew 26.9 ps, routing and the deck clean, IR
-  drop 0.47%), and its one failure was the pending row on clock slew, which no longer
-  matched anything and is removed; the clock check alone then passes
-  (top-clocks-6). No full run has yet given `SIGNOFF PASS peregrine_fpi`.
-- **Flat timing** of the routed hierarchy (flat-5) passes func mode at SS and FF
-  (setup +46.9 ps, hold +5.3 ps) and misses hold in shift mode at SS by 3.6 ps on one
-  skew-error input, whose reference clock pin comes 7.7 ps earlier there than in
-  sign-off. The ECO stage's margin in shift mode is now 14 ps; its run is pending.
-  Every clock figure at lane flops and crossing pairs is within its limit (flat-5).
-- `make signoff` from a clean checkout has not yet run through at one commit: at 51af829
-  it built and signed off the lane and stopped in the top's detailed placement, on a
-  fence edge off the site grid (fixed in aaf9f92), see release-check-1.
-- Every open item stands in `signoff/pending` with its best figure and cause.
+- **`peregrine_fpi` is signed off on the layout of top-eco-2** (top-route-5 with its ECO
+  stage at 14 ps, on lane-route-5's views): `SIGNOFF PASS peregrine_fpi`, 29 checks
+  passed (top-signoff-7): setup +46.9 ps at SS, hold +11.5 ps, clock-pin slew 26.9 ps,
+  routing and the deck clean, IR drop 0.47%, 121.1 mW.
+- **Flat timing** of the routed hierarchy (flat-6) passes both modes at SS and FF
+  (setup +46.9 ps, hold +5.3 ps), and every clock figure at lane flops and crossing
+  pairs is within its limit.
+- **Not yet done:** `make signoff` from a clean checkout through both levels at one
+  commit. At 51af829 it signed off the lane and stopped in the top's placement (fixed
+  in aaf9f92, release-check-1); the same checkout, moved to aaf9f92 with the top's
+  build emptied, built the top to GDS and through sign-off, failing only on that
+  checkout's stale pending row and recorded figures (release-check-2). A clean build gives a lane slightly different from lane-route-5, so its top is
+  not top-eco-2's layout. Release 1.0 waits for that run.
+- Open in `signoff/pending`: the top's func-mode timing models lack arcs on 45 ports
+  (a 'tool:' item of OpenSTA's model writer, handoff-2).
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
@@ -49,23 +49,23 @@ now also wait for the link in the present cycle. Synthesis removes that code.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| DAC samples per core cycle | 8 | 8.00 | bench-1, lane-route-5 and top-route-5 (sign-off) |
-| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, top-route-5 (sign-off) |
+| DAC samples per core cycle | 8 | 8.00 | bench-1, lane-route-5 and top-eco-2 (sign-off) |
+| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, top-eco-2 (sign-off) |
 | Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,475 with the flow's synthesis) | lane-synthesis-1 |
 | Outline, lane | at most 4,925 um² (RTL freeze) | 4,899 um², 46.17 x 106.11 um | lane-route-5 |
 | Outline, top | at most 87,400 um², about 3:1, long side south | 86,964 um², 486.54 x 178.74 um (2.72:1) | top-route-5 |
 | Starting utilization, lane and top | 58% and 52% | 57.9% and 51.9% | lane-route-5, top-route-3 (floorplan) |
 | Channels between lanes | at most 12 um | 10 um | top-place-1 |
 | SLVT share | at most 35% | 0.3% lane, 0.0% top (placed) | lane-route-5, top-route-3 |
-| Setup at SS | 0 | lane +4.7 ps; top +46.9 ps (sign-off and flat) | lane-route-5, top-route-5, flat-5 |
-| Hold | 0 | lane +5.3 ps (FF); top +4.1 ps (shift, SS, sign-off); flat func +5.3 ps (FF), shift −3.6 ps (SS) | lane-route-5, top-route-5, flat-5 |
-| Router violations | 0 | 0 lane, 0 top | lane-route-5, top-route-5 |
-| Timing exceptions among core, half, quarter | none | none | lane-route-5, top-route-5 (sign-off exceptions check) |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 535.6, half 547.2, quarter 586.2 ps (with its SRAM read clocks); shift SS: core 539.2 ps | flat-5 |
-| Skew within a clock at lane flops | 100 ps | func SS: core 64.3, half 36.5 ps; quarter 32.5 ps at its flops, 80.3 ps (SS) and 77.4 ps (FF) with the SRAM read clocks; shift SS: core 69.2 ps | flat-5 |
-| Core against divided clocks at crossing pairs | 100 ps | core/half 40.4 ps (SS), 26.3 ps (FF); core/quarter −62.3 ps (SS), −48.4 ps (FF); half/quarter −48.9 ps (SS), −42.7 ps (FF) | flat-5 |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.25% (7.00 mW); top 0.47% (121.1 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | lane-route-5, top-route-5 |
-| Coverage | 90% of lines and branches | 100% lines and branches | lane-route-5, top-route-5 (sign-off) |
+| Setup at SS | 0 | lane +4.7 ps; top +46.9 ps (sign-off and flat) | lane-route-5, top-eco-2, flat-6 |
+| Hold | 0 | lane +5.3 ps (FF); top +11.5 ps (sign-off); flat +5.3 ps (FF, both modes) | lane-route-5, top-eco-2, flat-6 |
+| Router violations | 0 | 0 lane, 0 top | lane-route-5, top-eco-2 |
+| Timing exceptions among core, half, quarter | none | none | lane-route-5, top-eco-2 (sign-off exceptions check) |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 535.6, half 547.2, quarter 586.2 ps (with its SRAM read clocks); shift SS: core 539.2 ps | flat-5, flat-6 |
+| Skew within a clock at lane flops | 100 ps | func SS: core 64.3, half 36.5 ps; quarter 32.5 ps at its flops, 80.3 ps (SS) and 77.4 ps (FF) with the SRAM read clocks; shift SS: core 69.2 ps | flat-5, flat-6 |
+| Core against divided clocks at crossing pairs | 100 ps | core/half 40.4 ps (SS), 26.3 ps (FF); core/quarter −62.3 ps (SS), −48.4 ps (FF); half/quarter −48.9 ps (SS), −42.7 ps (FF) | flat-5, flat-6 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.25% (7.00 mW); top 0.47% (121.1 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | lane-route-5, top-eco-2 |
+| Coverage | 90% of lines and branches | 100% lines and branches | lane-route-5, top-eco-2 (sign-off) |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
 
 ## Tools
