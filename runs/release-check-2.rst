@@ -29,8 +29,16 @@ top-route-4's figures; both were brought up to date at 60fc066 from top-route-5.
 other check passed on this layout: setup +35.4 ps, hold +3.8 ps, 120.8 mW. Its flat
 timing passes in both modes (func SS setup +37.0 ps, shift SS hold +6.6 ps, the quarter
 clock with its SRAM read clocks 79.5 ps of skew, the worst core/quarter crossing −83.5
-ps at SS). The top's scan shift run and the hand-off step were still running when this
-record was written.
+ps at SS). The remaining steps::
+
+   signoff: pass scan_top: SCAN SHIFT PASS (17:09:19)
+   signoff: FAIL handoff (17:17:08)
+   signoff: 11 passed, 2 failed
+
+The hand-off step fails on the 45 arcs that the top's func models lack, as in
+handoff-2 (pending, 'tool:'); its LEF pins match its GDS, and its views agree with
+flat timing within 3.3 ps of setup and 14.8 ps of hold. The whole run took 3 hours 26
+minutes on a shared machine.
 
 The clean build's top is not top-eco-2's layout: its placement differs (a lane with a
 0.005 um narrower obstruction and other latencies, and the snapped fence), its north
