@@ -359,3 +359,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - .
+   * - `ci-6 <ci-6.rst>`_
+     - both
+     - 6f7f350
+     - CI from a clean clone with an empty HOME: 8 passed, 21 minutes
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
