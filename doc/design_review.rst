@@ -54,7 +54,7 @@ Findings
      - The lane's port budgets in ``signoff/fpi_lane.toml``, timed by the lane's
        sign-off (lane-route-5). Flat timing of the routed hierarchy
        (``scripts/clock_figures.py``) times every path across the lane boundaries:
-       setup +38.3 ps and hold +23.6 ps at SS in func mode (flat-4).
+       setup +54.5 ps and hold +23.4 ps at SS in func mode (flat-6).
    * - R4
      - A clock trunk that drops taps along its length gives 115 to 184 ps between lane
        4 and lane 0, over the 100 ps skew. Padding every tap to the farthest brings core
@@ -73,7 +73,7 @@ Findings
      - medium
      - Horizontal M6 straps over the SRAM row join the M5 straps to M7.
      - The flow's unconnected-supply check at placement, and sign-off's grid and ir
-       checks at the top, which pass (top-route-4; 0.67% of drop in top-route-3).
+       checks at the top, which pass (top-eco-2, 0.47% of drop).
    * - R6
      - In shift mode the bypass mux skips the divider's clock-to-output delay, so
        divided-clock flops get the shift clock 40 to 80 ps before their core
@@ -82,8 +82,9 @@ Findings
      - The bypass input carries a delay matched to the divider path (five BUFx2 stages
        against the divider's scan flop and output cell). Chain links between a
        divided-clock flop and a core flop go through a lockup latch.
-     - Flat timing in shift mode at FF (hold +5.3 ps, flat-4) and the scan shift
-       simulation through every chain (lane-route-5 and top-route-2's top).
+     - Flat timing in shift mode at FF (hold +5.3 ps, flat-6) and the scan shift
+       simulation through every chain (lane-route-5 and top-route-2's top; the top of
+       release-check-2).
    * - R7
      - The skew-error word is held for a quarter period but the integrator runs on
        ``clk_half``, so each word would be added twice.
@@ -156,6 +157,6 @@ Second review
      - The shift-mode constraints set only ``test_mode``, and leave ``scan_en`` without
        a case value, so functional paths between the bypassed clocks are timed in
        shift mode too.
-     - Sign-off timing in shift mode at SS, TT and FF (top-route-4): func-to-divided
-       paths pass; two skew-error inputs miss hold at SS by 2.3 ps, which the ECO stage
-       mends, and stay listed in ``signoff/pending`` until its sign-off run.
+     - Sign-off timing in shift mode at SS, TT and FF (top-eco-2): every path passes,
+       the skew-error inputs with +13.7 ps of hold at SS after the ECO stage; flat
+       timing in shift mode passes at SS and FF (flat-6).
