@@ -101,6 +101,10 @@ Merged GDS              The top's GDS does not place 8 lanes and 12 SRAM cells, 
 Arcs                    A port that reaches a register, or is driven by one, has no
                         timing arc in a model. Supplies, clocks, ports that case
                         analysis holds constant, and unread inputs are left out.
+                        Also when an input arc that the model step measured
+                        (``check/NAME.arcs``) is missing from the model, differs by
+                        more than 0.01 ps from the model writer's own arc on the
+                        same input, or when no measured arc could be compared.
 Timing                  A figure is missing, or the flat timing read other netlists
                         or SPEF than the hand-off holds.
 ======================  ==========================================================
@@ -115,10 +119,22 @@ Known limits
 ------------
 
 * ``write_timing_model`` writes setup, hold and clock-to-output arcs only against clocks
-  defined on ports. The top's ``func`` models therefore have no arcs for ports timed
-  against ``clk_half`` or ``clk_quarter``, which the SDC creates on the dividers' output
-  cells: ``dac_skew_err`` and the scan ports whose chain starts or ends at a half or
-  quarter register. The arcs check fails on them.
+  defined on ports. In the top's ``func`` models, the ports timed against ``clk_half``
+  or ``clk_quarter``, which the SDC creates on the dividers' output cells, get none:
+  ``dac_skew_err`` and the scan ports whose chain starts or ends at a half or quarter
+  register. The model step adds the setup and hold arcs of those inputs
+  (``scripts/generated_clock_arcs.tcl``): in the same session, it measures each input's
+  data delay to every endpoint of its fan-out, the capture register's setup or hold
+  time and the capture clock's delay from ``clk_core``, divider included, without
+  uncertainty, reconvergence pessimism or derates, as the model writer does. The same
+  measurement on a sample of the inputs that have the model writer's own arcs is
+  written to ``check/NAME.arcs``, and the arcs check fails where the two differ by more
+  than 0.01 ps. An added arc is against every ``clk_core`` edge, although the port's
+  register takes every second or fourth: a parent that reads it is conservative in
+  setup and exact in hold. The 10 ``scan_out`` outputs whose ``func``-mode chains end
+  on a divided clock still have no arc: the model writer's output tables (the driver's
+  delay against the load) could not be reproduced by measurement, so none is written,
+  and the arcs check fails on them.
 * A model arc holds one delay for each transition, and the parent uses it for both setup
   and hold. The models are also written at zero input slew, and their check arcs are
   scalar. Timing of the top on the lane models is therefore optimistic against flat

@@ -573,7 +573,8 @@ cell for each of the twelve (``GDS_ALLOW_EMPTY``).
 Hand-off views
 --------------
 
-``make handoff`` copies the final views of each level into ``build/handoff/``.
+``make handoff`` writes the views of each level into ``build/handoff/``;
+``doc/handoff.rst`` lists them and the check of them against the layout.
 
 .. list-table::
    :header-rows: 1
@@ -581,21 +582,28 @@ Hand-off views
    * - Level
      - Views
    * - ``fpi_lane``
-     - GDS, netlist, SPEF and SDC of the final layout (``6_final.*``), the abstract
-       ``fpi_lane.lef``, Liberty at SS, TT and FF (``fpi_lane_slow.lib``,
-       ``fpi_lane_typical.lib``, ``fpi_lane_fast.lib``) and ``constraints/fpi_lane.sdc``
+     - GDS, gate netlist and SPEF of the final layout, the abstract ``fpi_lane.lef`` that
+       the top was built on, a timing model for modes ``func`` and ``shift`` at SS, TT and
+       FF, and the SDC of each mode and corner as sign-off reads it
    * - ``peregrine_fpi``
-     - GDS with the lanes merged, netlist, SPEF and SDC of the final layout
-       (``6_final.*``) and ``constraints/peregrine_fpi.sdc``
+     - GDS with the eight lanes merged, gate netlist and SPEF of the final layout, the
+       abstract ``peregrine_fpi.lef``, a timing model for each mode and corner, and the
+       SDC of each mode and corner
 
-The hand-off holds no LEF or Liberty view of ``peregrine_fpi`` itself. Time the block
-flat in your chip, from its netlist and SPEF with the lanes' Liberty views (or their
-netlist and SPEF) and the kit's SRAM view. ``constraints/peregrine_fpi.sdc`` reads its
-mode from the environment variable ``SIGNOFF_MODE`` (``func`` or ``shift``), sources the
-sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, loads every output
-with 5 fF, and sets the BUFx2 driver on every input unless ``WRITE_VIEWS`` is 1. Each lane
-Liberty view is written in a session with its corner alone, from constraints without a
-driving cell.
+Each timing model is written in a session with its corner alone, from constraints
+without a driving cell. The top's ``func`` models carry the setup and hold arcs of the
+inputs timed on the divided clocks (``dac_skew_err`` and 19 scan inputs) against
+``clk_core``, measured by the model step, since the model writer gives arcs only against
+clocks defined on ports. The 10 ``scan_out`` outputs whose ``func``-mode chains end on a
+divided clock have no arc in those models: time them from the netlist and SPEF, or in
+``shift`` mode, whose models have every arc (``doc/handoff.rst``, Known limits).
+
+To time the block flat in your chip instead, read its netlist and SPEF with the lanes'
+netlist and SPEF (or their models) and the kit's SRAM view.
+``constraints/peregrine_fpi.sdc`` reads its mode from the environment variable
+``SIGNOFF_MODE`` (``func`` or ``shift``), sources the sign-off command's
+``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, loads every output with 5 fF, and sets
+the BUFx2 driver on every input unless ``WRITE_VIEWS`` is 1.
 
 Measured clock figures
 ----------------------

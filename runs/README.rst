@@ -369,3 +369,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `handoff-3 <handoff-3.rst>`_
+     - both
+     - after 0e4bce1
+     - the top's func models get measured setup and hold arcs on the 35 inputs timed on the divided clocks, equal to the model writer's own within 0.001 ps where both exist
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 10 scan_out outputs of the top's func models without an arc

@@ -70,7 +70,8 @@ for mode in $modes; do
     for corner in $corners; do
         name=fpi_lane_${mode}_$corner
         session fpi_lane "$mode" "$corner" model "${lane_inputs[@]}" \
-            HANDOFF_LIB="$out/fpi_lane/$name.lib" HANDOFF_PORTS="$out/check/$name.ports"
+            HANDOFF_LIB="$out/fpi_lane/$name.lib" HANDOFF_PORTS="$out/check/$name.ports" \
+            HANDOFF_ARCS="$out/check/$name.arcs"
         session fpi_lane "$mode" "$corner" timing "${lane_inputs[@]}" \
             HANDOFF_SDC_OUT="$out/fpi_lane/$name.sdc" HANDOFF_SUMMARY="$out/check/$name.tsv" \
             HANDOFF_REPORT="$out/check/$name.rpt"
@@ -88,7 +89,7 @@ for mode in $modes; do
         [ "$mode $corner" = "func SS" ] && abstract=$out/peregrine_fpi/peregrine_fpi.lef
         session peregrine_fpi "$mode" "$corner" model "${top_inputs[@]}" HANDOFF_MACRO_LIBS="$macros" \
             HANDOFF_LIB="$out/peregrine_fpi/$name.lib" HANDOFF_PORTS="$out/check/$name.ports" \
-            HANDOFF_LEF="$abstract"
+            HANDOFF_ARCS="$out/check/$name.arcs" HANDOFF_LEF="$abstract"
         session peregrine_fpi "$mode" "$corner" timing "${top_inputs[@]}" HANDOFF_MACRO_LIBS="$macros" \
             HANDOFF_SDC_OUT="$out/peregrine_fpi/$name.sdc" HANDOFF_SUMMARY="$out/check/$name.tsv" \
             HANDOFF_REPORT="$out/check/$name.rpt"
@@ -121,7 +122,15 @@ every corner.
 
 Each timing model was written in a session that loaded its one corner, from
 the routed database and its SPEF, with the constraints of its mode read
-without a driving cell on the inputs. The top's models were written on the
+without a driving cell on the inputs. write_timing_model writes arcs only
+against clocks defined on ports; the arcs of ports timed on the top's
+generated clocks (clk_half, clk_quarter) are measured in the same session
+against clk_core, from which those clocks are divided, and added to the
+model (scripts/generated_clock_arcs.tcl). Such an arc stands for every
+clk_core edge, so a parent that reads it is conservative in setup and exact
+in hold. check/NAME.arcs lists every measured arc; view_check.py compares
+the measurement with write_timing_model's own arcs on the ports that have
+both. The top's models were written on the
 lane's models of the same mode and corner, and on the SRAM's only Liberty
 view, which is typical (0.7 V, 25 C) at every corner. Figures through an
 SRAM are estimates.

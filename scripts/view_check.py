@@ -332,6 +332,113 @@ def check_arcs(handoff):
                       f"{len(bare)} timed without an arc", flush=True)
 
 
+# Measured arcs against write_timing_model's own
+
+# Largest difference allowed between an arc that generated_clock_arcs.tcl
+# measured and the one that write_timing_model wrote for the same port, in ps
+ARC_TOLERANCE_PS = 0.01
+
+
+def model_arcs(path):
+    """Pin name to its timing groups: (related pin, timing type) to {group: (index, values)}."""
+    arcs = {}
+    pin = None
+    group = None
+    related = kind = None
+    table = None
+    for line in path.read_text().splitlines():
+        stripped = line.strip()
+        found = re.match(r'pin\("([^"]+)"\)\s*\{', stripped)
+        if found:
+            pin = found.group(1)
+            continue
+        if stripped.startswith("bus("):
+            pin = None
+            continue
+        if pin is None:
+            continue
+        if stripped.startswith("timing()"):
+            group = {}
+            related = kind = None
+            continue
+        if group is None:
+            continue
+        found = re.match(r'related_pin\s*:\s*"?([^";]+)"?\s*;', stripped)
+        if found:
+            related = found.group(1)
+            continue
+        found = re.match(r"timing_type\s*:\s*(\w+)\s*;", stripped)
+        if found:
+            kind = found.group(1)
+            arcs.setdefault(pin, {})[(related, kind)] = group
+            continue
+        found = re.match(r"(\w+)\((\w+)\)\s*\{", stripped)
+        if found:
+            table = found.group(1)
+            group[table] = [None, None]
+            continue
+        found = re.match(r'(index_1|values)\("([^"]*)"\)', stripped)
+        if found and table is not None:
+            numbers = [float(value) for value in found.group(2).split(",")]
+            group[table][0 if found.group(1) == "index_1" else 1] = numbers
+    return arcs
+
+
+MEASURED_ARCS = {
+    "setup_rise": ("setup_rising", "rise_constraint"),
+    "setup_fall": ("setup_rising", "fall_constraint"),
+    "hold_rise": ("hold_rising", "rise_constraint"),
+    "hold_fall": ("hold_rising", "fall_constraint"),
+}
+
+
+def check_measured_arcs(handoff):
+    """The input arcs that the model step measured agree with write_timing_model's on the inputs that have both."""
+    print("view_check: measured arcs against the models' own", flush=True)
+    for level in LEVELS:
+        for mode in MODES:
+            for corner in CORNERS:
+                name = f"{level}_{mode}_{corner}"
+                lib = need(handoff / level / f"{name}.lib")
+                table = need(handoff / "check" / f"{name}.arcs")
+                if lib is None or table is None:
+                    continue
+                arcs = model_arcs(lib)
+                with table.open(newline="") as handle:
+                    rows = list(csv.DictReader(handle, delimiter="\t"))
+                compared = 0
+                largest = (0.0, "")
+                added = set()
+                for row in rows:
+                    port = row["port"]
+                    kind, group_name = MEASURED_ARCS[row["arc"]]
+                    group = arcs.get(port, {}).get((row["related"], kind))
+                    if row["role"] == "added":
+                        added.add(port)
+                        if group is None:
+                            fail(f"{name}: the arc {row['arc']} measured for {port} is not in the model")
+                        continue
+                    if group is None or group_name not in group:
+                        continue
+                    index, values = group[group_name]
+                    if index is not None or not values or len(values) != 1:
+                        fail(f"{name}: the model's {group_name} of {port} is not a single value")
+                        continue
+                    difference = float(row["value_ps"]) - values[0]
+                    compared += 1
+                    if abs(difference) > abs(largest[0]):
+                        largest = (difference, f"{port} {row['arc']}")
+                if compared == 0:
+                    fail(f"{name}: no measured arc could be compared with the model's own")
+                    continue
+                if abs(largest[0]) > ARC_TOLERANCE_PS:
+                    fail(f"{name}: a measured arc differs from the model's own by {largest[0]:+.2f} ps "
+                         f"({largest[1]}), over {ARC_TOLERANCE_PS} ps")
+                print(f"view_check: {name}: {compared} measured setup and hold values against the model's own, "
+                      f"largest difference {largest[0]:+.2f} ps ({largest[1] or 'none'}); arcs added for "
+                      f"{len(added)} inputs", flush=True)
+
+
 # Timing of the top on the models against flat timing
 
 def file_digest(path):
@@ -498,6 +605,7 @@ def main():
             check_merged_gds(db, top_gds, lane_gds)
     if "arcs" in checks:
         check_arcs(handoff)
+        check_measured_arcs(handoff)
     if "timing" in checks:
         check_timing(handoff, arguments.flat.resolve())
 

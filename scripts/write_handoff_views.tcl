@@ -49,6 +49,7 @@ proc worst_path {side args} {
   return $worst
 }
 
+set ::handoff_scripts [file dirname [file normalize [info script]]]
 set level [setting HANDOFF_LEVEL]
 set mode [setting HANDOFF_MODE]
 set corner [setting HANDOFF_CORNER]
@@ -172,6 +173,7 @@ if {$role eq "model"} {
   set file [open $ports_out w]
   puts $file "port\tdirection\tkind"
   set count {}
+  set port_rows {}
   foreach port [get_ports *] {
     set pin [sta::get_port_pin $port]
     set direction [get_property $port direction]
@@ -187,6 +189,7 @@ if {$role eq "model"} {
       set kind [expr {[llength [get_fanin -to $port -flat -startpoints_only]] > 0 ? "timed" : "undriven"}]
     }
     dict incr count $kind
+    lappend port_rows [list [get_full_name $port] $direction $kind]
     puts $file [join [list [get_full_name $port] $direction $kind] \t]
   }
   close $file
@@ -198,6 +201,11 @@ if {$role eq "model"} {
     need_file $::env(HANDOFF_LEF)
     puts "handoff_views: abstract $::env(HANDOFF_LEF)"
   }
+
+  # Add the arcs of the ports timed on generated clocks, and measure the
+  # others for view_check.py (generated_clock_arcs.tcl)
+  source [file join $::handoff_scripts generated_clock_arcs.tcl]
+  arcs::add $lib $port_rows [setting HANDOFF_ARCS]
   puts "handoff_views: PASS"
   exit 0
 }

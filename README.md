@@ -39,8 +39,9 @@ Figures come from commit 60fc066 and the runs named below; each run's record in
   build emptied, built the top to GDS and through sign-off, failing only on that
   checkout's stale pending row and recorded figures (release-check-2). A clean build gives a lane slightly different from lane-route-5, so its top is
   not top-eco-2's layout. Release 1.0 waits for that run.
-- Open in `signoff/pending`: the top's func-mode timing models lack arcs on 45 ports
-  (a 'tool:' item of OpenSTA's model writer, handoff-2).
+- Open in `signoff/pending`: the top's func-mode timing models lack arcs on 10
+  `scan_out` outputs (a 'tool:' item of OpenSTA's model writer). Since handoff-3 the
+  model step adds the measured arcs of the 35 inputs timed on the divided clocks.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
