@@ -70,5 +70,12 @@ clock. The model writer's output tables (delay and transition against the load) 
 not reproduced by measurement at the port: with the port's wire in the path, the
 measured delays differed by up to 60 ps from its own tables at small loads, so no
 output arc is written, and the arcs check fails on them (``signoff/pending``, 'tool:').
+A second try, on ``scan_out[9]`` in the ``shift`` SS model (launched on ``clk_core``),
+took the arrival at the output buffer's input without derates (717.6 ps rising) and
+the kit Liberty's BUFx2 tables at that input's slew: the transitions equal the model
+writer's at all seven loads, but its delays are a constant 19.9 ps (rising) and 16.0 ps
+(falling) above that sum, an offset that neither the port wire (15.2 and 14.8 ps) nor the
+buffer's delay at zero load explains. Without a rule that reproduces the writer's own
+tables, no output arc is added.
 The timing against flat timing is the same as in handoff-2, since the top's timing
 sessions do not read the top's models.
