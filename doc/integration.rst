@@ -216,8 +216,8 @@ longer than 10 um.
      - control side of the register port
 
 Inside each lane the clocks enter at the middle of its south edge. The lane's flops sit
-a mean of 137.1 ps (``clk_core``) and 157.8 ps (``clk_half``) below its pins at SS, and
-92.6 and 101.6 ps at FF (lane-route-5, from the lane views).
+a mean of 136.7 ps (``clk_core``) and 158.7 ps (``clk_half``) below its pins at SS, and
+92.4 and 102.2 ps at FF (release-1.0, from the lane views).
 
 The latency from each clock pin to its port registers is given below from the latest
 records. Where no record gives a figure, none is stated.
@@ -230,29 +230,29 @@ records. Where no record gives a figure, none is stated.
      - Latency
    * - ``clk_core``
      - DAC register row and ``dac_sync`` register, scan ports of chains 0 to 35
-     - The port registers' mean arrival after the ``clk_core`` pin is 479.3 ps at SS in
-       func mode, and every one of them lies within 22.2 ps of it (limit 44.4 ps),
-       ``dac_sync`` among them (top-route-5, sign-off). At the lane flops ``clk_core``
-       arrives at most 535.6 ps after the pin at SS and 329.3 ps at FF, with 64.3 and
-       44.0 ps of skew (flat-5).
+     - The 115 port registers' mean arrival after the ``clk_core`` pin is 481.6 ps at SS
+       in func mode, and every one of them lies within 25.5 ps of it (limit 44.4 ps),
+       ``dac_sync`` among them (release-1.0, sign-off). At the lane flops ``clk_core``
+       arrives at most 539.3 ps after the pin at SS and 333.2 ps at FF, with 65.1 and
+       45.5 ps of skew (release-1.0, flat timing).
    * - ``clk_quarter``
      - skew-error input register
-     - The port registers' mean arrival is 479.1 ps at SS (top-route-5, sign-off).
-       ``clk_quarter`` reaches its flops at most 538.4 ps after the ``clk_core`` pin at
-       SS and 317.3 ps at FF, with 32.5 and 33.0 ps of skew (flat-5).
+     - The port registers' mean arrival is 506.4 ps at SS (release-1.0, sign-off).
+       ``clk_quarter`` reaches its flops at most 555.6 ps after the ``clk_core`` pin at
+       SS and 329.7 ps at FF, with 28.2 and 27.3 ps of skew (release-1.0, flat timing).
    * - ``clk_pcs``
      - PCS input register, scan ports of chains 36 to 38
-     - The port registers' mean arrival after the ``clk_pcs`` pin is 326.2 ps at SS,
-       all within 39.1 ps of it (top-route-5, sign-off).
+     - The 260 port registers' mean arrival after the ``clk_pcs`` pin is 326.0 ps at SS,
+       all within 33.2 ps of it (release-1.0, sign-off).
    * - ``clk_ctrl``
      - control side of the register port, scan ports of chain 39
-     - The port registers' mean arrival after the ``clk_ctrl`` pin is 108.3 ps at SS,
-       all within 2.2 ps of it (top-route-5, sign-off).
+     - The 52 port registers' mean arrival after the ``clk_ctrl`` pin is 106.6 ps at SS,
+       all within 1.3 ps of it (release-1.0, sign-off).
 
 The sign-off command's clock check also counts three ``clk_half`` port registers in
-the skew loop (``u_skew_loop.delay2_q``), with a mean arrival of 501.2 ps at SS and all
-within 6.9 ps of it, and 18 ``clk_quarter`` port registers in all, the buffer's read
-pointer among them (top-route-5, sign-off).
+the skew loop, with a mean arrival of 496.8 ps at SS and all within 1.6 ps of it, and
+18 ``clk_quarter`` port registers in all, the buffer's read pointer among them
+(release-1.0, sign-off).
 
 Port budgets
 ------------
@@ -520,11 +520,11 @@ add, so the limit is shared.
    * - ``fpi_lane``
      - 2.0%
      - 12.6 mV
-     - 0.25% at 7.00 mW (lane-route-5, sign-off)
+     - 0.20% at 6.95 mW (release-1.0, sign-off)
    * - ``peregrine_fpi``
      - 1.0%
      - 6.3 mV
-     - 0.62% at 119.8 mW (top-route-2)
+     - 0.64% at 120.8 mW (release-1.0, sign-off)
    * - Total
      - 3.0%
      - 18.9 mV
@@ -561,10 +561,11 @@ view and are therefore estimates:
 
 * setup and hold slack on the paths into and out of the SRAMs, among them the one-cycle
   path from the read data to the gearbox, at every corner
-* ``clk_quarter`` insertion and skew with the SRAM read clocks (586.2 and 80.3 ps at SS,
-  flat-5), and the crossing pairs that end at an SRAM read clock (``clk_core`` against
-  ``clk_quarter`` −62.3 ps, ``clk_half`` against ``clk_quarter`` −48.9 ps at SS, flat-5)
-* the top's power (121.1 mW) and its static IR drop (0.47%), in top-route-5
+* ``clk_quarter`` insertion and skew with the SRAM read clocks (606.8 and 79.5 ps at SS,
+  release-1.0), and the crossing pairs that end at an SRAM read clock (``clk_core``
+  against ``clk_quarter`` −83.5 ps, ``clk_half`` against ``clk_quarter`` −73.9 ps at SS,
+  release-1.0)
+* the top's power (120.8 mW) and its static IR drop (0.64%), in release-1.0
 
 No port budget passes through an SRAM, because every port is registered. The SRAM is
 the kit's abstract macro and has no layout of its own, so the top's GDS holds an empty
@@ -609,11 +610,11 @@ Measured clock figures
 ----------------------
 
 The tables in this section come from the flat timing of the routed hierarchy in run
-flat-5 (lane-route-5 under top-route-5's ECO layout, sign-off's extraction, commit
-51af829), made by ``scripts/clock_figures.py --run``. Insertion delay is the latest
-arrival at a clock pin after the clock's edge at the ``clk_core`` pin, and skew the
-spread of arrivals, both at the slow (late) edge. The top's ECO stage adds hold buffers
-on data paths only.
+release-1.0 (the clean build of release 1.0, commit 0e4bce1, sign-off's extraction),
+made by ``scripts/clock_figures.py --run``. Insertion delay is the latest arrival at a
+clock pin after the clock's edge at the ``clk_core`` pin, and skew the spread of
+arrivals, both at the slow (late) edge. The top's ECO stage adds hold buffers on data
+paths only.
 
 .. list-table:: Insertion delay and skew
    :header-rows: 1
@@ -626,53 +627,53 @@ on data paths only.
    * - func, SS
      - clk_core at lane flops
      - 9,672
-     - 535.6 ps (595)
-     - 64.3 ps
+     - 539.3 ps (595)
+     - 65.1 ps
    * - func, SS
      - clk_half at lane flops
      - 3,752
-     - 547.2 ps (714)
-     - 36.5 ps
+     - 571.1 ps (714)
+     - 60.6 ps
    * - func, SS
      - clk_quarter at top flops
      - 101
-     - 538.4 ps (714)
-     - 32.5 ps
+     - 555.6 ps (714)
+     - 28.2 ps
    * - func, SS
      - clk_quarter at top flops and SRAM read clocks
      - 113
-     - 586.2 ps (714)
-     - 80.3 ps
+     - 606.8 ps (714)
+     - 79.5 ps
    * - func, FF
      - clk_core at lane flops
      - 9,672
-     - 329.3 ps (595)
-     - 44.0 ps
+     - 333.2 ps (595)
+     - 45.5 ps
    * - func, FF
      - clk_half at lane flops
      - 3,752
-     - 332.8 ps (714)
-     - 33.0 ps
+     - 353.2 ps (714)
+     - 54.2 ps
    * - func, FF
      - clk_quarter at top flops
      - 101
-     - 317.3 ps (714)
-     - 33.0 ps
+     - 329.7 ps (714)
+     - 27.3 ps
    * - func, FF
      - clk_quarter at top flops and SRAM read clocks
      - 113
-     - 361.7 ps (714)
-     - 77.4 ps
+     - 377.6 ps (714)
+     - 75.2 ps
    * - shift, SS
      - clk_core at lane flops
      - 13,424
-     - 539.2 ps (595)
-     - 69.2 ps
+     - 561.4 ps (595)
+     - 88.6 ps
    * - shift, FF
      - clk_core at lane flops
      - 13,424
-     - 328.5 ps (595)
-     - 44.0 ps
+     - 345.5 ps (595)
+     - 58.7 ps
 
 .. list-table:: Skew between ``clk_core`` and each divided clock at the crossing register pairs, SRAM clock pins included (launch minus capture, limit 100 ps)
    :header-rows: 1
@@ -684,29 +685,29 @@ on data paths only.
    * - func, SS
      - clk_core/clk_half
      - 208,291
-     - 40.4 ps
+     - 58.9 ps
    * - func, SS
      - clk_core/clk_quarter
      - 893
-     - -62.3 ps
+     - -83.5 ps
    * - func, SS
      - clk_half/clk_quarter
      - 641
-     - -48.9 ps
+     - -73.9 ps
    * - func, FF
      - clk_core/clk_half
      - 208,291
-     - 26.3 ps
+     - 41.2 ps
    * - func, FF
      - clk_core/clk_quarter
      - 893
-     - -48.4 ps
+     - -64.9 ps
    * - func, FF
      - clk_half/clk_quarter
      - 641
-     - -42.7 ps
+     - -60.1 ps
 
 In shift mode the dividers are bypassed, so no divided clock runs and there is no
 crossing pair. Every figure is within its limit. The worst crossings with
-``clk_quarter`` end at the read clock of ``u_sram_g3_c2`` at the far east end of the SRAM
-row, which comes early at both corners.
+``clk_quarter`` end at the read clock of ``u_sram_g2_c2``, which comes early at both
+corners.

@@ -530,3 +530,28 @@ stated window and does not claim more:
 
 These are not tested: counter wrap at 65,536, ``FILL_TARGET`` writes of 512 or more, reads of
 ``COEF`` addresses, scan shift, and clock periods other than the nominal ones.
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check passes at both levels (release-1.0: top 29 of 30
+and 19 of 20 in control logic, lane 30 of 30 and 18 of 20), and leaves four survivors
+that no test of the bench catches. They stay listed here; no test has been added for
+them, since each answer below says why the ports cannot show the fault within the
+specification:
+
+* Top, survivor 4: ``u_latency_buffer.u_deframer.need[2]`` stuck at 0 in the fit check
+  (``rtl/top/fpi_deframer.sv``, line 52). The bit matters only when the free space is 3
+  more than a multiple of 4 words, which whole frames never leave while the read side
+  is at rest (see the frame that misses the free space by 1 to 3 words, above).
+* Top, survivor 106: ``u_ctrl_port.start`` stuck at 1 as the load enable of the access
+  registers (``access_we``, ``access_addr``, ``access_wdata``;
+  ``rtl/top/fpi_ctrl_port.sv``, line 108). They then follow the command registers in
+  every cycle, and those hold their value through a request, so the access that reads
+  them at its start sees the same value; they are not read while they could differ.
+* Lane, survivors 101 and 103: ``rst_half_q_n`` stuck at 1, at the reset register
+  (``rtl/lane/fpi_lane.sv``, line 53) and at its one use, the reset of ``coef_we_q``
+  (line 73). Without that reset, a coefficient write held across a reset is replayed
+  once; the register port carries out the interrupted write again after the reset, and
+  the specification leaves the coefficients undefined until then, so the outputs that
+  the bench checks are the same.
