@@ -379,3 +379,23 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - 10 scan_out outputs of the top's func models without an arc
+   * - `release-1.0 <release-1.0.rst>`_
+     - both
+     - 0e4bce1
+     - release 1.0: make signoff from a clean checkout gives SIGNOFF PASS at both levels; flat timing, scan and four-state pass; the hand-off step fails on the pending 'tool:' item alone
+     - lane +3.2, top +35.0
+     - 0.0
+     - lane +7.0, top +10.8
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²
+   * - `handoff-4 <handoff-4.rst>`_
+     - both
+     - 0baf26b
+     - hand-off views of release-1.0's layouts with the measured input arcs: 35 of the 45 ports gain arcs
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 10 scan_out outputs of the top's func models without an arc
