@@ -8,40 +8,40 @@ interleaved phases. A skew loop trims the second phase from the DAC's skew-error
 It is built in ASAP7 as one top level, `peregrine_fpi`, holding eight copies of the
 hardened lane partition `fpi_lane`.
 
-![The routed top: lane row, SRAM row, DAC register row and clock nets](runs/top-eco-2.png)
+![The routed top: lane row, SRAM row, DAC register row and clock nets](runs/release-1.0.png)
 
-The routed top of run top-eco-2, the signed-off layout (`make layout-picture`): the
-eight lanes west to east, the twelve SRAMs in the top strip above lanes 4 to 7, the DAC
-register row along the south edge, and each clock net drawn from its driver to its
-loads, so that the three trunks from the clock unit at the centre of the south edge,
-the north register groups and the SRAM clock repeaters show. The supply grid is left
-out.
+The routed top of release 1.0 (run release-1.0, `make layout-picture`): the eight lanes
+west to east, the twelve SRAMs in the top strip above lanes 4 to 7, the DAC register
+row along the south edge, and each clock net drawn from its driver to its loads, so
+that the three trunks from the clock unit at the centre of the south edge, the north
+register groups and the SRAM clock repeaters show. The supply grid is left out.
 
 ## Status
 
-Figures come from commit 60fc066 and the runs named below; each run's record in
-`runs/` gives its own commits.
+**Release 1.0 is commit 0e4bce1, tag `v1.0`.** Figures come from run release-1.0: `make
+signoff` from a clean checkout of that commit (about 4 hours), and `signoff run
+--release` at each level on its layouts. The commits after it add records and the
+hand-off change of handoff-3; they change no RTL, constraint or flow step of the
+layouts.
 
-- **`fpi_lane` is signed off.** Run lane-route-5 gives `SIGNOFF PASS fpi_lane`, 27
-  checks passed: setup +4.7 ps at SS, hold +5.3 ps at FF, clock-pin slew 29.2 ps, IR
-  drop 0.25%. Its scan shift simulation passes. A clean build of the lane at 51af829
-  (release-check-1) also gives `SIGNOFF PASS fpi_lane`.
-- **`peregrine_fpi` is signed off on the layout of top-eco-2** (top-route-5 with its ECO
-  stage at 14 ps, on lane-route-5's views): `SIGNOFF PASS peregrine_fpi`, 29 checks
-  passed (top-signoff-7): setup +46.9 ps at SS, hold +11.5 ps, clock-pin slew 26.9 ps,
-  routing and the deck clean, IR drop 0.47%, 121.1 mW.
-- **Flat timing** of the routed hierarchy (flat-6) passes both modes at SS and FF
-  (setup +46.9 ps, hold +5.3 ps), and every clock figure at lane flops and crossing
-  pairs is within its limit.
-- **Not yet done:** `make signoff` from a clean checkout through both levels at one
-  commit. At 51af829 it signed off the lane and stopped in the top's placement (fixed
-  in aaf9f92, release-check-1); the same checkout, moved to aaf9f92 with the top's
-  build emptied, built the top to GDS and through sign-off, failing only on that
-  checkout's stale pending row and recorded figures (release-check-2). A clean build gives a lane slightly different from lane-route-5, so its top is
-  not top-eco-2's layout. Release 1.0 waits for that run.
-- Open in `signoff/pending`: the top's func-mode timing models lack arcs on 10
-  `scan_out` outputs (a 'tool:' item of OpenSTA's model writer). Since handoff-3 the
-  model step adds the measured arcs of the 35 inputs timed on the divided clocks.
+- **`fpi_lane` is signed off:** `SIGNOFF PASS fpi_lane`, 28 checks passed: setup +3.2
+  ps at SS, hold +7.0 ps at FF, clock-pin slew 29.6 ps, IR drop 0.20%, 6.95 mW. Its scan
+  shift simulation passes.
+- **`peregrine_fpi` is signed off:** `SIGNOFF PASS peregrine_fpi`, 30 checks passed:
+  setup +35.0 ps at SS, hold +10.8 ps (shift, FF), clock-pin slew 28.8 ps, routing and
+  the deck clean, IR drop 0.64%, 120.8 mW. Its scan shift simulation passes.
+- **Release runs:** `signoff run --release` gives `SIGNOFF PASS fpi_lane` (28 checks)
+  and `SIGNOFF PASS peregrine_fpi` (30 checks) on the same layouts.
+- **Own checks** on those layouts: scan shift at both levels, the four-state runs on the
+  RTL and on the final netlists, and utilization pass.
+- **Flat timing** of the routed hierarchy passes both modes at SS and FF (setup +37.0
+  ps, hold +5.1 ps at FF), and every clock figure at lane flops and crossing pairs is
+  within its limit.
+- **Open** in `signoff/pending` ('tool:'): at 0e4bce1 the top's func-mode timing models
+  lack arcs on 45 ports timed on the divided clocks, and `make handoff` fails on that
+  alone. Since handoff-3 (commit 5b84124, after the release) the model step adds the
+  measured arcs of the 35 inputs among them, and handoff-4 rebuilt the hand-off views of
+  release 1.0's layouts with it; 10 `scan_out` outputs stay without an arc.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
@@ -50,24 +50,24 @@ now also wait for the link in the present cycle. Synthesis removes that code.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| DAC samples per core cycle | 8 | 8.00 | bench-1, lane-route-5 and top-eco-2 (sign-off) |
-| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, top-eco-2 (sign-off) |
+| DAC samples per core cycle | 8 | 8.00 | bench-1, release-1.0 (sign-off, both levels) |
+| Buffer read to DAC pins | at most 22 core cycles | 17 | bench-1, release-1.0 (sign-off) |
 | Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,475 with the flow's synthesis) | lane-synthesis-1 |
-| Outline, lane | at most 4,925 um² (RTL freeze) | 4,899 um², 46.17 x 106.11 um | lane-route-5 |
-| Outline, top | at most 87,400 um², about 3:1, long side south | 86,964 um², 486.54 x 178.74 um (2.72:1) | top-route-5 |
-| Starting utilization, lane and top | 58% and 52% | 57.9% and 51.9% | lane-route-5, top-route-3 (floorplan) |
-| Channels between lanes | at most 12 um | 10 um | top-place-1 |
-| SLVT share | at most 35% | 0.3% lane, 0.0% top (placed) | lane-route-5, top-route-3 |
-| Setup at SS | 0 | lane +4.7 ps; top +46.9 ps (sign-off and flat) | lane-route-5, top-eco-2, flat-6 |
-| Hold | 0 | lane +5.3 ps (FF); top +11.5 ps (sign-off); flat +5.3 ps (FF, both modes) | lane-route-5, top-eco-2, flat-6 |
-| Router violations | 0 | 0 lane, 0 top | lane-route-5, top-eco-2 |
-| Timing exceptions among core, half, quarter | none | none | lane-route-5, top-eco-2 (sign-off exceptions check) |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 535.6, half 547.2, quarter 586.2 ps (with its SRAM read clocks); shift SS: core 539.2 ps | flat-5, flat-6 |
-| Skew within a clock at lane flops | 100 ps | func SS: core 64.3, half 36.5 ps; quarter 32.5 ps at its flops, 80.3 ps (SS) and 77.4 ps (FF) with the SRAM read clocks; shift SS: core 69.2 ps | flat-5, flat-6 |
-| Core against divided clocks at crossing pairs | 100 ps | core/half 40.4 ps (SS), 26.3 ps (FF); core/quarter −62.3 ps (SS), −48.4 ps (FF); half/quarter −48.9 ps (SS), −42.7 ps (FF) | flat-5, flat-6 |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.25% (7.00 mW); top 0.47% (121.1 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | lane-route-5, top-eco-2 |
-| Coverage | 90% of lines and branches | 100% lines and branches | lane-route-5, top-eco-2 (sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 19/20 | bench-1 |
+| Outline, lane | at most 4,925 um² (RTL freeze) | 4,899 um², 46.17 x 106.11 um | release-1.0 |
+| Outline, top | at most 87,400 um², about 3:1, long side south | 86,964 um², 486.54 x 178.74 um (2.72:1) | release-1.0 |
+| Starting utilization, lane and top | 58% and 52% | 57.9% and 51.9% at the floorplan; 58.2% and 52.8% final | lane-route-5, top-route-3; release-1.0 |
+| Channels between lanes | at most 12 um | 9.99 to 10.04 um | release-1.0 |
+| SLVT share | at most 35% | 0.4% | release-1.0 |
+| Setup at SS | 0 | lane +3.2 ps; top +35.0 ps (sign-off), +37.0 ps (flat) | release-1.0 |
+| Hold | 0 | lane +7.0 ps; top +10.8 ps (sign-off); flat +5.1 ps (func FF), +7.7 ps (shift FF) | release-1.0 |
+| Router violations | 0 | 0 lane, 0 top | release-1.0 |
+| Timing exceptions among core, half, quarter | none | none | release-1.0 (sign-off exceptions check) |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 539.3, half 571.1, quarter 606.8 ps (with its SRAM read clocks); shift SS: core 561.4 ps | release-1.0 |
+| Skew within a clock at lane flops | 100 ps | func SS: core 65.1, half 60.6 ps; quarter 28.2 ps at its flops, 79.5 ps (SS) and 75.2 ps (FF) with the SRAM read clocks; shift SS: core 88.6 ps | release-1.0 |
+| Core against divided clocks at crossing pairs | 100 ps | core/half 58.9 ps (SS), 41.2 ps (FF); core/quarter −83.5 ps (SS), −64.9 ps (FF); half/quarter −73.9 ps (SS), −60.1 ps (FF) | release-1.0 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.20% (6.95 mW); top 0.64% (120.8 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | release-1.0 |
+| Coverage | 90% of lines and branches | 100% lines and branches | release-1.0 (sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | top 29/30 and 19/20, lane 30/30 and 18/20 | release-1.0 (sign-off) |
 
 ## Tools
 
