@@ -399,3 +399,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - 10 scan_out outputs of the top's func models without an arc
+   * - `ci-7 <ci-7.rst>`_
+     - both
+     - 77a6039
+     - CI from a clean clone with an empty HOME: 8 passed, 14 minutes
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
