@@ -63,7 +63,9 @@ Building the views
 ------------------
 
 ``make handoff`` runs ``scripts/handoff.sh``, which runs 24 sessions of
-``scripts/write_handoff_views.tcl`` one after another on 2 threads. It reads the results of the base
+``scripts/write_handoff_views.tcl`` one after another on 2 threads (``HANDOFF_THREADS``),
+then reads each of the 12 models back in a session of its own (``scripts/read_models.tcl``),
+and fails unless every timed port of the model has an arc as OpenSTA reads it. It reads the results of the base
 layouts, or of the variant that ``LANE_VARIANT`` names. You can point it elsewhere with
 make variables:
 
@@ -101,10 +103,12 @@ Merged GDS              The top's GDS does not place 8 lanes and 12 SRAM cells, 
 Arcs                    A port that reaches a register, or is driven by one, has no
                         timing arc in a model. Supplies, clocks, ports that case
                         analysis holds constant, and unread inputs are left out.
-                        Also when an input arc that the model step measured
-                        (``check/NAME.arcs``) is missing from the model, differs by
-                        more than 0.01 ps from the model writer's own arc on the
-                        same input, or when no measured arc could be compared.
+                        Also when an arc that the model step measured
+                        (``check/NAME.arcs``: an input's setup or hold, a point of
+                        an output's delay or transition table) is missing from the
+                        model, differs by more than 0.01 ps from the model
+                        writer's own arc on the same port, or when no measured
+                        input or output arc could be compared.
 Timing                  A figure is missing, or the flat timing read other netlists
                         or SPEF than the hand-off holds.
 ======================  ==========================================================
@@ -121,20 +125,29 @@ Known limits
 * ``write_timing_model`` writes setup, hold and clock-to-output arcs only against clocks
   defined on ports. In the top's ``func`` models, the ports timed against ``clk_half``
   or ``clk_quarter``, which the SDC creates on the dividers' output cells, get none:
-  ``dac_skew_err`` and the scan ports whose chain starts or ends at a half or quarter
-  register. The model step adds the setup and hold arcs of those inputs
-  (``scripts/generated_clock_arcs.tcl``): in the same session, it measures each input's
-  data delay to every endpoint of its fan-out, the capture register's setup or hold
-  time and the capture clock's delay from ``clk_core``, divider included, without
-  uncertainty, reconvergence pessimism or derates, as the model writer does. The same
-  measurement on a sample of the inputs that have the model writer's own arcs is
-  written to ``check/NAME.arcs``, and the arcs check fails where the two differ by more
-  than 0.01 ps. An added arc is against every ``clk_core`` edge, although the port's
-  register takes every second or fourth: a parent that reads it is conservative in
-  setup and exact in hold. The 10 ``scan_out`` outputs whose ``func``-mode chains end
-  on a divided clock still have no arc: the model writer's output tables (the driver's
-  delay against the load) could not be reproduced by measurement, so none is written,
-  and the arcs check fails on them.
+  ``dac_skew_err`` (16), the scan inputs whose chain starts at a half or quarter
+  register (19) and the scan outputs whose chain ends at one (10). The model step adds
+  their arcs against ``clk_core``, the port clock that those clocks are divided from
+  (``scripts/generated_clock_arcs.tcl``), in the same session, without uncertainty,
+  reconvergence pessimism or derates, as the model writer does:
+
+  - an input's setup and hold: its data delay to every endpoint of its fan-out, the
+    capture register's setup or hold time and the capture clock's delay from
+    ``clk_core``, divider included;
+  - an output's delay and transition tables, built as the model writer builds its own:
+    the latest arrival at the port from the clock edge, less the port driver's delay
+    at the port's model capacitance (its load without the external load of the
+    constraints), plus the driver's delay at each load point of the driver's own
+    table, both taken from the kit Liberty at the transition on the driver's input;
+    the transitions are the driver's at the same points.
+
+  The same measurement on a sample of the ports that have the model writer's own arcs
+  (up to 48 inputs and 48 outputs a model) is written to ``check/NAME.arcs``, and the
+  arcs check fails where the two differ by more than 0.01 ps (handoff-5: within
+  0.001 ps on 176 to 180 setup and hold values and 952 to 1,316 table points a model).
+  An added arc is against every ``clk_core`` edge, although the port's register takes
+  every second or fourth: a parent that reads it is conservative in setup and exact in
+  hold, and sees an output change after every ``clk_core`` edge.
 * A model arc holds one delay for each transition, and the parent uses it for both setup
   and hold. The models are also written at zero input slew, and their check arcs are
   scalar. Timing of the top on the lane models is therefore optimistic against flat

@@ -1,36 +1,50 @@
-# Setup and hold arcs for the input ports that a level times on its
-# generated clocks
+# Arcs for the ports that a level times on its generated clocks
 #
 # Sourced by write_handoff_views.tcl in a model session, after
 # write_timing_model. OpenSTA's write_timing_model writes arcs only against
 # clocks defined on ports, so a port timed on clk_half or clk_quarter (the
 # top's dac_skew_err inputs and some scan ports in func mode) gets none. This
-# step measures an input's arcs against the port clock that the generated
+# step measures such a port's arcs against the port clock that the generated
 # clock is divided from (clk_core), in the same session and corner, and adds
-# them to the model:
+# them to the model.
+#
+# Inputs: setup and hold against the master port's rising edge,
 #   setup_rising = max (data delay + setup time - capture clock delay)
 #   hold_rising  = max (capture clock delay + hold time - data delay)
 # over the paths from the port to each endpoint of its fan-out, for a rising
 # and a falling input. The clock delay runs from the master port and holds the
-# divider, as the generated clock's propagated latency does. Uncertainty,
-# reconvergence pessimism and on-chip variation derates are left out, as
-# write_timing_model leaves them out.
+# divider, as the generated clock's propagated latency does.
 #
-# The same measurement is made on some of the inputs that write_timing_model
+# Outputs: a rising_edge (or falling_edge) arc with delay and transition
+# tables against the load, built as write_timing_model builds its own:
+#   delay(load)      = arrival at the port - driver delay(slew, C) + driver delay(slew, load)
+#   transition(load) = driver transition(slew, load)
+# where the arrival is the latest at the port from the clock edge (generated
+# clock latency included), slew is the transition at the port driver's input
+# for the edge that gives the output edge, C is the port's capacitance in the
+# model (the driver's load without the port's external load), and the driver
+# tables are the kit Liberty's, interpolated as OpenSTA interpolates them, at
+# the load points of the driver's own table.
+#
+# Uncertainty, reconvergence pessimism and on-chip variation derates are left
+# out, as write_timing_model leaves them out.
+#
+# The same measurement is made on some of the ports that write_timing_model
 # gave arcs, and written to a table beside the model, so that view_check.py
 # compares the two.
 #
 # An arc against clk_core stands for the generated clock's edges, which fall
-# on every second or fourth clk_core edge: a parent that checks such an input
-# at every clk_core edge is conservative in setup and exact in hold.
-#
-# Outputs launched on a generated clock are left without arcs: the output
-# tables that write_timing_model writes for a port clock could not be
-# reproduced by measurement here, so no such table is written.
+# on every second or fourth rising clk_core edge: a parent that checks such a
+# port at every clk_core edge is conservative in setup and exact in hold.
 
 namespace eval arcs {
-  # Inputs with write_timing_model's arcs that are measured for the comparison
+  # Ports of each direction with write_timing_model's arcs that are measured
+  # for the comparison
   variable compare_count 48
+  # Kit Liberty files of the session, their texts and parsed driver arcs
+  variable kit_files {}
+  variable kit_texts {}
+  variable kit_arcs {}
 }
 
 # Master port of each generated clock, from the constraints as read
@@ -61,23 +75,11 @@ proc arcs::find_masters {scratch} {
 
 # Port that a path end's capture clock comes from, or "" when it can't be told
 proc arcs::clock_port {path_end} {
-  variable masters
   set clock [$path_end target_clk]
   if {$clock eq "NULL" || $clock eq ""} {
     return ""
   }
-  if {[get_property $clock is_generated]} {
-    set name [get_name $clock]
-    if {![dict exists $masters $name]} {
-      stop "generated clock $name is not in the constraints as written"
-    }
-    return [dict get $masters $name]
-  }
-  set sources [get_property $clock sources]
-  if {[llength $sources] == 1 && [llength [get_ports -quiet [get_full_name $sources]]] == 1} {
-    return [get_full_name $sources]
-  }
-  return ""
+  return [clock_source_port $clock]
 }
 
 # Transition at the start of a data path: rise or fall
@@ -166,10 +168,327 @@ proc arcs::liberty {related values} {
   return $text
 }
 
-# Measure the timed inputs, add the arcs that the model lacks, write the table
+# End of the brace block that opens at the first "{" at or after start
+proc arcs::block_end {text start} {
+  set open [string first "\{" $text $start]
+  if {$open < 0} {
+    stop "no block at $start"
+  }
+  set depth 0
+  set length [string length $text]
+  for {set position $open} {$position < $length} {incr position} {
+    set char [string index $text $position]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}"} {
+      incr depth -1
+      if {$depth == 0} {
+        return $position
+      }
+    }
+  }
+  stop "unclosed block at $start"
+}
+
+# Numbers of a Liberty index or values string
+proc arcs::numbers {text} {
+  set values {}
+  foreach item [split [string map [list "\\\n" " " "\"" " " "\n" " "] $text] ", "] {
+    if {$item eq ""} {
+      continue
+    }
+    if {![string is double -strict $item]} {
+      stop "'$item' is not a number in a Liberty table"
+    }
+    lappend values $item
+  }
+  return $values
+}
+
+# Text of a kit cell, from the session's Liberty files
+proc arcs::kit_cell {cell} {
+  variable kit_files
+  variable kit_texts
+  set found {}
+  foreach file $kit_files {
+    if {![dict exists $kit_texts $file]} {
+      set channel [open $file rb]
+      set data [read $channel]
+      close $channel
+      if {[string match "*.gz" $file]} {
+        set data [zlib gunzip $data]
+      }
+      dict set kit_texts $file [encoding convertfrom utf-8 $data]
+    }
+    set text [dict get $kit_texts $file]
+    set start [string first "cell ($cell)" $text]
+    if {$start >= 0} {
+      lappend found [list $file $text $start]
+    }
+  }
+  if {[llength $found] != 1} {
+    stop "cell $cell is in [llength $found] of the session's kit libraries, not one"
+  }
+  lassign [lindex $found 0] file text start
+  return [list $file $text [string range $text $start [block_end $text $start]]]
+}
+
+# The kit's combinational arc of a driver cell into its output pin:
+# dict with from, sense and the tables cell_rise, cell_fall, rise_transition
+# and fall_transition, each {slew axis, load axis, rows}
+proc arcs::kit_arc {cell out_pin} {
+  variable kit_arcs
+  if {[dict exists $kit_arcs $cell,$out_pin]} {
+    return [dict get $kit_arcs $cell,$out_pin]
+  }
+  lassign [kit_cell $cell] file library cell_text
+  set pin_start [string first "pin ($out_pin)" $cell_text]
+  if {$pin_start < 0} {
+    stop "no pin $out_pin in cell $cell of $file"
+  }
+  set pin_text [string range $cell_text $pin_start [block_end $cell_text $pin_start]]
+  set groups {}
+  set position 0
+  while {[set start [string first "timing ()" $pin_text $position]] >= 0} {
+    set end [block_end $pin_text $start]
+    lappend groups [string range $pin_text $start $end]
+    set position $end
+  }
+  if {[llength $groups] != 1} {
+    stop "cell $cell has [llength $groups] timing groups on $out_pin, not one"
+  }
+  set group [lindex $groups 0]
+  if {![regexp {related_pin\s*:\s*"?([^";\s]+)"?\s*;} $group -> from]
+      || ![regexp {timing_sense\s*:\s*(\w+)\s*;} $group -> sense]
+      || ([regexp {timing_type\s*:\s*(\w+)\s*;} $group -> type] && $type ne "combinational")} {
+    stop "the timing group of $cell/$out_pin is not a combinational arc with a sense"
+  }
+  if {$sense ni {positive_unate negative_unate}} {
+    stop "the arc of $cell/$out_pin is $sense"
+  }
+  set arc [dict create from $from sense $sense]
+  foreach name {cell_rise cell_fall rise_transition fall_transition} {
+    if {![regexp "$name\\s*\\((\\w+)\\)\\s*\\\{\\s*index_1\\s*\\((\[^)\]*)\\)\\s*;\\s*index_2\\s*\\((\[^)\]*)\\)\\s*;\\s*values\\s*\\((\[^)\]*)\\)\\s*;" \
+          $group -> template index_1 index_2 values]} {
+      stop "no $name table with two indices in $cell/$out_pin"
+    }
+    # The template must put the input transition first and the load second
+    set template_start [string first "lu_table_template ($template)" $library]
+    if {$template_start < 0} {
+      stop "no template $template in $file"
+    }
+    set template_text [string range $library $template_start [block_end $library $template_start]]
+    if {![regexp {variable_1\s*:\s*input_net_transition\s*;} $template_text]
+        || ![regexp {variable_2\s*:\s*total_output_net_capacitance\s*;} $template_text]} {
+      stop "template $template of $file is not input transition by output load"
+    }
+    set slews [numbers $index_1]
+    set loads [numbers $index_2]
+    set flat [numbers $values]
+    if {[llength $flat] != [llength $slews] * [llength $loads]} {
+      stop "$name of $cell/$out_pin has [llength $flat] values for [llength $slews] by [llength $loads]"
+    }
+    set rows {}
+    for {set row 0} {$row < [llength $slews]} {incr row} {
+      lappend rows [lrange $flat [expr {$row * [llength $loads]}] [expr {($row + 1) * [llength $loads] - 1}]]
+    }
+    dict set arc $name [list $slews $loads $rows]
+  }
+  dict set kit_arcs $cell,$out_pin $arc
+  return $arc
+}
+
+# Segment of an axis for a value: lower index and fraction, extrapolating
+# from the end segments, as OpenSTA's table lookup does
+proc arcs::axis_segment {axis value} {
+  set last [expr {[llength $axis] - 2}]
+  if {$last < 0} {
+    stop "a table axis has one point"
+  }
+  set index 0
+  while {$index < $last && $value >= [lindex $axis [expr {$index + 1}]]} {
+    incr index
+  }
+  set low [lindex $axis $index]
+  set high [lindex $axis [expr {$index + 1}]]
+  return [list $index [expr {($value - $low) / double($high - $low)}]]
+}
+
+# Bilinear value of a table {slews loads rows} at a slew and a load
+proc arcs::lookup {table slew load} {
+  lassign $table slews loads rows
+  lassign [axis_segment $slews $slew] row row_fraction
+  lassign [axis_segment $loads $load] column column_fraction
+  set next_row [expr {$row + 1}]
+  set next_column [expr {$column + 1}]
+  set v00 [lindex $rows $row $column]
+  set v01 [lindex $rows $row $next_column]
+  set v10 [lindex $rows $next_row $column]
+  set v11 [lindex $rows $next_row $next_column]
+  return [expr {(1 - $row_fraction) * (1 - $column_fraction) * $v00 + (1 - $row_fraction) * $column_fraction * $v01
+    + $row_fraction * (1 - $column_fraction) * $v10 + $row_fraction * $column_fraction * $v11}]
+}
+
+# Port that a clock comes from: the master's for a generated clock
+proc arcs::clock_source_port {clock} {
+  variable masters
+  if {[get_property $clock is_generated]} {
+    set name [get_name $clock]
+    if {![dict exists $masters $name]} {
+      stop "generated clock $name is not in the constraints as written"
+    }
+    return [dict get $masters $name]
+  }
+  set sources [get_property $clock sources]
+  if {[llength $sources] == 1 && [llength [get_ports -quiet [get_full_name $sources]]] == 1} {
+    return [get_full_name $sources]
+  }
+  return ""
+}
+
+# Clock edges that launch paths to an output port: list of {clock edge}
+proc arcs::output_launches {port} {
+  set launches {}
+  foreach clock [all_clocks] {
+    foreach edge {rise fall} {
+      if {[llength [find_timing_paths -path_delay max -${edge}_from $clock -to $port \
+             -group_path_count 1 -endpoint_path_count 1]] > 0} {
+        lappend launches [list $clock $edge]
+      }
+    }
+  }
+  return $launches
+}
+
+# Output arc of a port for one launching clock edge, in ps:
+# dict with related, type, loads and the four tables as lists over the loads
+proc arcs::output_arc {port clock edge capacitance} {
+  set name [get_full_name $port]
+  set related [clock_source_port $clock]
+  if {$related eq ""} {
+    stop "the clock [get_name $clock] of output $name comes from no port"
+  }
+  # The port's driver, a kit cell with one arc into its output
+  # The fan-in's cells hold the top instance for the port itself
+  set cells {}
+  foreach cell [get_fanin -to $port -flat -pin_levels 1 -only_cells] {
+    if {[get_full_name $cell] ne ""} {
+      lappend cells $cell
+    }
+  }
+  if {[llength $cells] != 1} {
+    stop "output $name has [llength $cells] driving cells, not one"
+  }
+  set cell [lindex $cells 0]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength $outputs] != 1} {
+    stop "the driver [get_full_name $cell] of $name has [llength $outputs] outputs"
+  }
+  set master [get_property $cell ref_name]
+  set arc [kit_arc $master [get_property [lindex $outputs 0] lib_pin_name]]
+  set input [get_pins -quiet [get_full_name $cell]/[dict get $arc from]]
+  if {[llength $input] != 1} {
+    stop "no pin [dict get $arc from] on [get_full_name $cell]"
+  }
+  set waveform [$clock waveform]
+  set edge_time [lindex $waveform [expr {$edge eq "rise" ? 0 : 1}]]
+  set loads [lindex [dict get $arc cell_rise] 1]
+  set result [dict create related $related type [expr {$edge eq "rise" ? "rising_edge" : "falling_edge"}] \
+    loads $loads driver $master]
+  foreach out_edge {rise fall} {
+    set found [find_timing_paths -path_delay max -${edge}_from $clock -${out_edge}_to $port \
+      -group_path_count 100 -endpoint_path_count 100]
+    if {[llength $found] == 0} {
+      stop "no $out_edge path from [get_name $clock] $edge to $name"
+    }
+    set arrival ""
+    foreach path_end $found {
+      set value [expr {([[$path_end path] arrival] - $edge_time) * 1e12}]
+      if {$arrival eq "" || $value > $arrival} {
+        set arrival $value
+      }
+    }
+    set in_edge [expr {[dict get $arc sense] eq "positive_unate" ? $out_edge : ($out_edge eq "rise" ? "fall" : "rise")}]
+    set slew [get_property $input slew_max_$in_edge]
+    set delay_table [dict get $arc cell_$out_edge]
+    set slew_table [dict get $arc ${out_edge}_transition]
+    if {[lindex $slew_table 1] ne $loads || [lindex $delay_table 1] ne $loads} {
+      stop "the tables of $master have different load axes"
+    }
+    set self [lookup $delay_table $slew $capacitance]
+    dict set result cell_$out_edge [lmap load $loads {expr {$arrival - $self + [lookup $delay_table $slew $load]}}]
+    dict set result ${out_edge}_transition [lmap load $loads {lookup $slew_table $slew $load}]
+  }
+  return $result
+}
+
+# Liberty text of an output arc; template names the one whose loads it uses
+proc arcs::output_liberty {arc template} {
+  set index [join [lmap load [dict get $arc loads] {format %.5f $load}] ",  "]
+  set text "      timing() \{\n        related_pin : \"[dict get $arc related]\";\n        timing_type : [dict get $arc type];\n"
+  foreach name {cell_rise rise_transition cell_fall fall_transition} {
+    append text "        $name\($template\) \{\n          index_1(\"$index\");\n"
+    append text "          values(\"[join [lmap value [dict get $arc $name] {format %.5f $value}] ,]\");\n        \}\n"
+  }
+  append text "      \}\n"
+  return $text
+}
+
+# Name of the model's template over the given loads, adding one if none fits
+proc arcs::load_template {text_name loads} {
+  upvar 1 $text_name text
+  set last_end -1
+  set number 0
+  foreach {match name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $text] {
+    if {[regexp {template_(\d+)} $name -> count] && $count > $number} {
+      set number $count
+    }
+    if {[regexp {variable_1\s*:\s*total_output_net_capacitance} $body]
+        && [regexp {index_1\("([^"]*)"\)} $body -> index]} {
+      set axis [numbers $index]
+      if {[llength $axis] == [llength $loads]} {
+        set same 1
+        foreach a $axis b $loads {
+          if {abs($a - $b) > 1e-4} {
+            set same 0
+          }
+        }
+        if {$same} {
+          return $name
+        }
+      }
+    }
+  }
+  set name template_[incr number]
+  set last [string last "lu_table_template(" $text]
+  if {$last < 0} {
+    stop "the model has no table template"
+  }
+  set end [block_end $text $last]
+  set index [join [lmap load $loads {format %.5f $load}] ",  "]
+  set text [string replace $text $end $end "\}\n  lu_table_template($name) \{\n    variable_1 : total_output_net_capacitance;\n    index_1(\"$index\");\n  \}"]
+  return $name
+}
+
+# A port's capacitance in the model
+proc arcs::model_capacitance {text name} {
+  set start [string first "pin(\"$name\")" $text]
+  if {$start < 0} {
+    stop "pin $name is not in the model"
+  }
+  set body [string range $text $start [block_end $text $start]]
+  if {![regexp {capacitance\s*:\s*([-0-9.eE+]+)\s*;} $body -> value]} {
+    stop "pin $name has no capacitance in the model"
+  }
+  return $value
+}
+
+# Measure the timed ports, add the arcs that the model lacks, write the table
 # ports: list of {name direction kind}
-proc arcs::add {lib ports table} {
+proc arcs::add {lib ports table libraries} {
   variable compare_count
+  variable kit_files
+  set kit_files $libraries
   set channel [open $lib]
   set text [read $channel]
   close $channel
@@ -193,57 +512,92 @@ proc arcs::add {lib ports table} {
     }
   }
 
-  # The inputs to measure: every timed one without an arc, and every step-th
-  # of those with one (at most compare_count)
+  # The ports to measure: every timed one without an arc, and every step-th
+  # of those with one (at most compare_count of each direction)
   set chosen {}
-  set with_arc {}
-  set bare_outputs {}
-  foreach row $ports {
-    lassign $row name direction kind
-    if {$kind ne "timed"} {
-      continue
-    }
-    if {$direction ne "input"} {
-      if {![dict exists $armed $name]} {
-        lappend bare_outputs $name
+  foreach direction {input output} {
+    set with_arc {}
+    foreach row $ports {
+      lassign $row name port_direction kind
+      if {$kind ne "timed" || $port_direction ne $direction} {
+        continue
       }
-      continue
+      if {[dict exists $armed $name]} {
+        lappend with_arc $name
+      } else {
+        lappend chosen [list $name $direction 0]
+      }
     }
-    if {[dict exists $armed $name]} {
-      lappend with_arc $name
-    } else {
-      lappend chosen $name
+    set step [expr {max(1, ([llength $with_arc] + $compare_count - 1) / $compare_count)}]
+    for {set position 0} {$position < [llength $with_arc]} {incr position $step} {
+      lappend chosen [list [lindex $with_arc $position] $direction 1]
     }
   }
-  set step [expr {max(1, ([llength $with_arc] + $compare_count - 1) / $compare_count)}]
-  for {set position 0} {$position < [llength $with_arc]} {incr position $step} {
-    lappend chosen [lindex $with_arc $position]
-  }
-  puts "handoff_views: measuring the arcs of [llength $chosen] inputs"
+  puts "handoff_views: measuring the arcs of [llength $chosen] ports"
 
   set rows {}
   set added {}
   set unmeasured {}
-  foreach name $chosen {
-    set measured [input_arcs [get_ports $name]]
-    set has_arc [dict exists $armed $name]
-    if {$measured eq ""} {
+  set added_inputs 0
+  set added_outputs 0
+  foreach item $chosen {
+    lassign $item name direction has_arc
+    set port [get_ports $name]
+    set role [expr {$has_arc ? "compared" : "added"}]
+    if {$direction eq "input"} {
+      set measured [input_arcs $port]
+      if {$measured eq ""} {
+        if {!$has_arc} {
+          lappend unmeasured $name
+        }
+        continue
+      }
+      lassign $measured related values
+      foreach key {setup,rise setup,fall hold,rise hold,fall} {
+        lappend rows [join [list $name $role $related [string map {, _} $key] [format %.5f [dict get $values $key]]] \t]
+      }
       if {!$has_arc} {
-        lappend unmeasured $name
+        dict set added $name [liberty $related $values]
+        incr added_inputs
       }
       continue
     }
-    lassign $measured related values
-    set role [expr {$has_arc ? "compared" : "added"}]
-    foreach key {setup,rise setup,fall hold,rise hold,fall} {
-      lappend rows [join [list $name $role $related [string map {, _} $key] [format %.5f [dict get $values $key]]] \t]
+
+    # An output: one arc for each clock edge that launches paths to it. A
+    # port with the model's own arcs is compared on its port clocks; one
+    # without gets every edge's arc.
+    set capacitance [model_capacitance $text $name]
+    set pin_text ""
+    foreach launch [output_launches $port] {
+      lassign $launch clock edge
+      if {$has_arc && [get_property $clock is_generated]} {
+        stop "output $name has the model's arcs but also paths from [get_name $clock], which it can't hold"
+      }
+      set arc [output_arc $port $clock $edge $capacitance]
+      set related [dict get $arc related]
+      set type [dict get $arc type]
+      foreach group {cell_rise rise_transition cell_fall fall_transition} {
+        set position 0
+        foreach value [dict get $arc $group] {
+          lappend rows [join [list $name $role $related $type.$group.$position [format %.5f $value]] \t]
+          incr position
+        }
+      }
+      if {!$has_arc} {
+        append pin_text [output_liberty $arc [load_template text [dict get $arc loads]]]
+      }
     }
     if {!$has_arc} {
-      dict set added $name [liberty $related $values]
+      if {$pin_text eq ""} {
+        lappend unmeasured $name
+        continue
+      }
+      dict set added $name $pin_text
+      incr added_outputs
     }
   }
   if {[llength $unmeasured] > 0} {
-    stop "[llength $unmeasured] timed inputs without an arc could not be measured: [lrange $unmeasured 0 9]"
+    stop "[llength $unmeasured] timed ports without an arc could not be measured: [lrange $unmeasured 0 9]"
   }
 
   # Add the arcs before each bare pin's closing brace
@@ -252,8 +606,8 @@ proc arcs::add {lib ports table} {
     if {$start < 0} {
       stop "pin $name is not in $lib"
     }
-    set close [string first "\n    \}" $text $start]
-    set text [string replace $text $close $close "\n[string trimright [dict get $added $name] \n]\n"]
+    set line_end [string last "\n" $text [block_end $text $start]]
+    set text [string replace $text $line_end $line_end "\n[string trimright [dict get $added $name] \n]\n"]
   }
   if {[dict size $added] > 0} {
     set channel [open $lib w]
@@ -268,8 +622,5 @@ proc arcs::add {lib ports table} {
   }
   close $channel
   set measured_count [llength [lsort -unique [lmap row $rows {lindex [split $row \t] 0}]]]
-  puts "handoff_views: measured the arcs of $measured_count inputs, added those of [dict size $added] to the model, table $table"
-  if {[llength $bare_outputs] > 0} {
-    puts "handoff_views: [llength $bare_outputs] timed outputs have no arc in the model: [lrange $bare_outputs 0 9]"
-  }
+  puts "handoff_views: measured the arcs of $measured_count ports, added those of $added_inputs inputs and $added_outputs outputs to the model, table $table"
 }

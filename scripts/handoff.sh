@@ -96,6 +96,22 @@ for mode in $modes; do
     done
 done
 
+# Read every model back in OpenSTA: each timed port must have an arc there
+for level in fpi_lane peregrine_fpi; do
+    for mode in $modes; do
+        for corner in $corners; do
+            name=${level}_${mode}_$corner
+            log=$out/logs/${name}_read.log
+            if ! env MODEL_LIB="$out/$level/$name.lib" MODEL_PORTS="$out/check/$name.ports" MODEL_CELL="$level" \
+                    "$openroad" -threads 1 -no_init -no_splash -exit "$root/scripts/read_models.tcl" >"$log" 2>&1; then
+                tail -n 3 "$log"
+                stop "$name does not read back with an arc on each timed port, see $log"
+            fi
+            grep "^read_models: PASS" "$log" || stop "$name read-back did not finish, see $log"
+        done
+    done
+done
+
 # Describe the views
 cat >"$out/README" <<EOF
 Peregrine-FPI hand-off views, written by scripts/handoff.sh (make handoff)
@@ -126,11 +142,14 @@ without a driving cell on the inputs. write_timing_model writes arcs only
 against clocks defined on ports; the arcs of ports timed on the top's
 generated clocks (clk_half, clk_quarter) are measured in the same session
 against clk_core, from which those clocks are divided, and added to the
-model (scripts/generated_clock_arcs.tcl). Such an arc stands for every
-clk_core edge, so a parent that reads it is conservative in setup and exact
-in hold. check/NAME.arcs lists every measured arc; view_check.py compares
-the measurement with write_timing_model's own arcs on the ports that have
-both. The top's models were written on the
+model (scripts/generated_clock_arcs.tcl): setup and hold for an input, and
+for an output the delay and transition tables that write_timing_model builds
+from the port's arrival and its driver's kit tables. Such an arc stands for
+every clk_core edge, so a parent that reads it is conservative in setup and
+exact in hold. check/NAME.arcs lists every measured arc; view_check.py
+compares the measurement with write_timing_model's own arcs on the ports
+that have both, and every model is read back in OpenSTA with an arc on each
+timed port (logs/NAME_read.log). The top's models were written on the
 lane's models of the same mode and corner, and on the SRAM's only Liberty
 view, which is typical (0.7 V, 25 C) at every corner. Figures through an
 SRAM are estimates.

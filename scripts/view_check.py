@@ -392,8 +392,37 @@ MEASURED_ARCS = {
 }
 
 
+def measured_value(arcs, row):
+    """The model's own value for a measured row, or None where the model has no such arc.
+
+    An input's row names a setup or hold value (setup_rise ...); an output's
+    names a point of a delay or transition table (rising_edge.cell_rise.3).
+    """
+    port = row["port"]
+    if row["arc"] in MEASURED_ARCS:
+        kind, group_name = MEASURED_ARCS[row["arc"]]
+        position = None
+    else:
+        parts = row["arc"].split(".")
+        if len(parts) != 3 or not parts[2].isdigit():
+            raise ValueError(f"unknown arc '{row['arc']}' for {port}")
+        kind, group_name, position = parts[0], parts[1], int(parts[2])
+    group = arcs.get(port, {}).get((row["related"], kind))
+    if group is None or group_name not in group:
+        return None
+    index, values = group[group_name]
+    if position is None:
+        if index is not None or not values or len(values) != 1:
+            raise ValueError(f"the model's {group_name} of {port} is not a single value")
+        return values[0]
+    if index is None or values is None or len(index) != len(values) or position >= len(values):
+        raise ValueError(f"the model's {group_name} of {port} has no point {position}")
+    return values[position]
+
+
 def check_measured_arcs(handoff):
-    """The input arcs that the model step measured agree with write_timing_model's on the inputs that have both."""
+    """The arcs that the model step measured agree with write_timing_model's on the ports that have both,
+    and every arc that it added is in the model."""
     print("view_check: measured arcs against the models' own", flush=True)
     for level in LEVELS:
         for mode in MODES:
@@ -401,42 +430,52 @@ def check_measured_arcs(handoff):
                 name = f"{level}_{mode}_{corner}"
                 lib = need(handoff / level / f"{name}.lib")
                 table = need(handoff / "check" / f"{name}.arcs")
-                if lib is None or table is None:
+                ports = need(handoff / "check" / f"{name}.ports")
+                if lib is None or table is None or ports is None:
                     continue
                 arcs = model_arcs(lib)
                 with table.open(newline="") as handle:
                     rows = list(csv.DictReader(handle, delimiter="\t"))
-                compared = 0
-                largest = (0.0, "")
-                added = set()
+                with ports.open(newline="") as handle:
+                    directions = {row["port"]: row["direction"] for row in csv.DictReader(handle, delimiter="\t")
+                                  if row["kind"] == "timed"}
+                compared = Counter()
+                largest = {"input": (0.0, ""), "output": (0.0, "")}
+                added = {"input": set(), "output": set()}
                 for row in rows:
                     port = row["port"]
-                    kind, group_name = MEASURED_ARCS[row["arc"]]
-                    group = arcs.get(port, {}).get((row["related"], kind))
+                    direction = directions.get(port)
+                    if direction not in ("input", "output"):
+                        fail(f"{name}: measured port {port} is not a timed port")
+                        continue
+                    try:
+                        value = measured_value(arcs, row)
+                    except ValueError as error:
+                        fail(f"{name}: {error}")
+                        continue
                     if row["role"] == "added":
-                        added.add(port)
-                        if group is None:
+                        added[direction].add(port)
+                        if value is None:
                             fail(f"{name}: the arc {row['arc']} measured for {port} is not in the model")
                         continue
-                    if group is None or group_name not in group:
+                    if value is None:
                         continue
-                    index, values = group[group_name]
-                    if index is not None or not values or len(values) != 1:
-                        fail(f"{name}: the model's {group_name} of {port} is not a single value")
-                        continue
-                    difference = float(row["value_ps"]) - values[0]
-                    compared += 1
-                    if abs(difference) > abs(largest[0]):
-                        largest = (difference, f"{port} {row['arc']}")
-                if compared == 0:
-                    fail(f"{name}: no measured arc could be compared with the model's own")
-                    continue
-                if abs(largest[0]) > ARC_TOLERANCE_PS:
-                    fail(f"{name}: a measured arc differs from the model's own by {largest[0]:+.2f} ps "
-                         f"({largest[1]}), over {ARC_TOLERANCE_PS} ps")
-                print(f"view_check: {name}: {compared} measured setup and hold values against the model's own, "
-                      f"largest difference {largest[0]:+.2f} ps ({largest[1] or 'none'}); arcs added for "
-                      f"{len(added)} inputs", flush=True)
+                    difference = float(row["value_ps"]) - value
+                    compared[direction] += 1
+                    if abs(difference) > abs(largest[direction][0]):
+                        largest[direction] = (difference, f"{port} {row['arc']}")
+                for direction in ("input", "output"):
+                    if direction in directions.values() and compared[direction] == 0:
+                        fail(f"{name}: no measured {direction} arc could be compared with the model's own")
+                    difference, where = largest[direction]
+                    if abs(difference) > ARC_TOLERANCE_PS:
+                        fail(f"{name}: a measured {direction} arc differs from the model's own by "
+                             f"{difference:+.2f} ps ({where}), over {ARC_TOLERANCE_PS} ps")
+                print(f"view_check: {name}: {compared['input']} measured setup and hold values against the "
+                      f"model's own, largest difference {largest['input'][0]:+.3f} ps "
+                      f"({largest['input'][1] or 'none'}); {compared['output']} output table points, largest "
+                      f"difference {largest['output'][0]:+.3f} ps ({largest['output'][1] or 'none'}); arcs added "
+                      f"for {len(added['input'])} inputs and {len(added['output'])} outputs", flush=True)
 
 
 # Timing of the top on the models against flat timing

@@ -203,9 +203,10 @@ if {$role eq "model"} {
   }
 
   # Add the arcs of the ports timed on generated clocks, and measure the
-  # others for view_check.py (generated_clock_arcs.tcl)
+  # others for view_check.py (generated_clock_arcs.tcl), with the kit's
+  # tables of the output ports' drivers
   source [file join $::handoff_scripts generated_clock_arcs.tcl]
-  arcs::add $lib $port_rows [setting HANDOFF_ARCS]
+  arcs::add $lib $port_rows [setting HANDOFF_ARCS] $libraries
   puts "handoff_views: PASS"
   exit 0
 }
