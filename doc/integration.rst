@@ -595,9 +595,10 @@ Each timing model is written in a session with its corner alone, from constraint
 without a driving cell. The top's ``func`` models carry the setup and hold arcs of the
 inputs timed on the divided clocks (``dac_skew_err`` and 19 scan inputs) against
 ``clk_core``, measured by the model step, since the model writer gives arcs only against
-clocks defined on ports. The 10 ``scan_out`` outputs whose ``func``-mode chains end on a
-divided clock have no arc in those models: time them from the netlist and SPEF, or in
-``shift`` mode, whose models have every arc (``doc/handoff.rst``, Known limits).
+clocks defined on ports, and the clock-to-output arcs of the 10 ``scan_out`` outputs
+whose ``func``-mode chains end on a divided clock, built by the model writer's own rule
+(``doc/handoff.rst``, Known limits; run handoff-5). Each such arc is against every
+``clk_core`` edge, although its register takes every second or fourth.
 
 To time the block flat in your chip instead, read its netlist and SPEF with the lanes'
 netlist and SPEF (or their models) and the kit's SRAM view.

@@ -316,7 +316,7 @@ from the quarter flops and 142.2 ps from a core flop it meets at SS. On lane-rou
 and top-route-5's ECO layout (run flat-5), func mode passes at SS and FF (setup +46.9
 ps, hold +5.3 ps), every insertion, skew and crossing figure meets its limit (the quarter
 clock with its SRAM read clocks 80.3 ps at SS, the worst crossing −62.3 ps), and shift
-mode misses hold at SS by 3.6 ps on ``dac_skew_err[2]`` (open, in ``signoff/pending``).
+mode misses hold at SS by 3.6 ps on ``dac_skew_err[2]`` (then open, in ``signoff/pending``).
 
 ECO stage
 ---------

@@ -409,3 +409,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `handoff-5 <handoff-5.rst>`_
+     - both
+     - 93a3dfb
+     - hand-off views of release-1.0's layouts with output arcs for the 10 scan_out ports on the divided clocks (the writer's rule, equal to its own tables within 0.001 ps) and each model read back: the hand-off check passes
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .

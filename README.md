@@ -21,8 +21,8 @@ register groups and the SRAM clock repeaters show. The supply grid is left out.
 **Release 1.0 is commit 0e4bce1, tag `v1.0`.** Figures come from run release-1.0: `make
 signoff` from a clean checkout of that commit (about 4 hours), and `signoff run
 --release` at each level on its layouts. The commits after it add records and the
-hand-off change of handoff-3; they change no RTL, constraint or flow step of the
-layouts.
+hand-off model step of handoff-3 and handoff-5; they change no RTL, constraint or flow
+step of the layouts.
 
 - **`fpi_lane` is signed off:** `SIGNOFF PASS fpi_lane`, 28 checks passed: setup +3.2
   ps at SS, hold +7.0 ps at FF, clock-pin slew 29.6 ps, IR drop 0.20%, 6.95 mW. Its scan
@@ -37,11 +37,14 @@ layouts.
 - **Flat timing** of the routed hierarchy passes both modes at SS and FF (setup +37.0
   ps, hold +5.1 ps at FF), and every clock figure at lane flops and crossing pairs is
   within its limit.
-- **Open** in `signoff/pending` ('tool:'): at 0e4bce1 the top's func-mode timing models
-  lack arcs on 45 ports timed on the divided clocks, and `make handoff` fails on that
-  alone. Since handoff-3 (commit 5b84124, after the release) the model step adds the
-  measured arcs of the 35 inputs among them, and handoff-4 rebuilt the hand-off views of
-  release 1.0's layouts with it; 10 `scan_out` outputs stay without an arc.
+- **Hand-off views:** at 0e4bce1 the hand-off check failed on one item: the top's
+  func-mode timing models lacked arcs on 45 ports timed on the divided clocks, since
+  OpenSTA's `write_timing_model` writes arcs only against clocks defined on ports.
+  Since commit 93a3dfb the model step adds them, input and output, by the model
+  writer's own rule (equal to its own arcs within 0.001 ps where both exist), and
+  handoff-5 rebuilt the hand-off views of release 1.0's layouts with it: `make handoff`
+  passes, and every model reads back in OpenSTA with an arc on each timed port.
+- **Open:** nothing; `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
