@@ -1,41 +1,13 @@
-# Arcs for the ports that a level times on its generated clocks
-#
-# Sourced by write_handoff_views.tcl in a model session, after
-# write_timing_model. OpenSTA's write_timing_model writes arcs only against
-# clocks defined on ports, so a port timed on clk_half or clk_quarter (the
-# top's dac_skew_err inputs and some scan ports in func mode) gets none. This
-# step measures such a port's arcs against the port clock that the generated
-# clock is divided from (clk_core), in the same session and corner, and adds
-# them to the model.
-#
-# Inputs: setup and hold against the master port's rising edge,
-#   setup_rising = max (data delay + setup time - capture clock delay)
-#   hold_rising  = max (capture clock delay + hold time - data delay)
-# over the paths from the port to each endpoint of its fan-out, for a rising
-# and a falling input. The clock delay runs from the master port and holds the
-# divider, as the generated clock's propagated latency does.
-#
-# Outputs: a rising_edge (or falling_edge) arc with delay and transition
-# tables against the load, built as write_timing_model builds its own:
-#   delay(load)      = arrival at the port - driver delay(slew, C) + driver delay(slew, load)
-#   transition(load) = driver transition(slew, load)
-# where the arrival is the latest at the port from the clock edge (generated
-# clock latency included), slew is the transition at the port driver's input
-# for the edge that gives the output edge, C is the port's capacitance in the
-# model (the driver's load without the port's external load), and the driver
-# tables are the kit Liberty's, interpolated as OpenSTA interpolates them, at
-# the load points of the driver's own table.
-#
-# Uncertainty, reconvergence pessimism and on-chip variation derates are left
-# out, as write_timing_model leaves them out.
-#
-# The same measurement is made on some of the ports that write_timing_model
-# gave arcs, and written to a table beside the model, so that view_check.py
-# compares the two.
-#
-# An arc against clk_core stands for the generated clock's edges, which fall
-# on every second or fourth rising clk_core edge: a parent that checks such a
-# port at every clk_core edge is conservative in setup and exact in hold.
+# Arcs for ports on generated clocks
+
+# write_timing_model writes arcs only against clocks defined on ports, so a
+# port timed on clk_half or clk_quarter gets none. Such a port is measured
+# against clk_core, which those clocks are divided from, in the same session,
+# and its arcs are added to the model. Uncertainty, reconvergence pessimism
+# and derates are left out, as the model writer leaves them out. An arc
+# against clk_core stands for every clk_core edge although the register takes
+# every second or fourth, so a parent is conservative in setup and exact in
+# hold.
 
 namespace eval arcs {
   # Ports of each direction with write_timing_model's arcs that are measured
@@ -101,6 +73,10 @@ proc arcs::start_arrival {path} {
 }
 
 # Setup and hold of an input port, in ps, against its capture clock's port
+# setup is the largest of data delay + setup time - capture clock delay, and
+# hold the largest of capture clock delay + hold time - data delay, over the
+# paths to every endpoint of the port's fan-out, for each input edge. The
+# capture clock delay runs from the master port through the divider.
 # A path's own arrivals count from its launching clock edge; the path end's
 # data arrival adds that edge's offset in the check, so the data delay is
 # taken from the path's arrivals.
@@ -360,8 +336,13 @@ proc arcs::output_launches {port} {
   return $launches
 }
 
-# Output arc of a port for one launching clock edge, in ps:
-# dict with related, type, loads and the four tables as lists over the loads
+# Output arc of a port for one launching clock edge, in ps
+# The tables follow write_timing_model's own rule: at each load point of the
+# driver's kit table, the latest arrival at the port less the driver's delay
+# at the port's model capacitance (its load without the external load) plus
+# the driver's delay at that point, at the transition on the driver's input.
+# The transitions are the driver's at the same points. Returns a dict with
+# related, type, loads and the four tables as lists over the loads.
 proc arcs::output_arc {port clock edge capacitance} {
   set name [get_full_name $port]
   set related [clock_source_port $clock]
@@ -484,6 +465,8 @@ proc arcs::model_capacitance {text name} {
 }
 
 # Measure the timed ports, add the arcs that the model lacks, write the table
+# Ports that carry the model writer's own arcs are measured as well, up to
+# compare_count of each direction, so that view_check.py compares the two.
 # ports: list of {name direction kind}
 proc arcs::add {lib ports table libraries} {
   variable compare_count

@@ -1,11 +1,4 @@
-# Read a timing model in OpenSTA and check that each timed port has an arc
-#
-# Run by handoff.sh on every model that the model sessions wrote, in a session
-# of its own: MODEL_LIB names the Liberty file, MODEL_PORTS the port list of
-# write_handoff_views.tcl (port, direction, kind), MODEL_CELL the cell. A port
-# of kind "timed" must be the end of at least one of the cell's arc sets as
-# OpenSTA reads them (a setup or hold check for an input, a clock-to-output
-# arc for an output).
+# Timing model read-back
 
 proc stop {message} {
   puts "read_models: FAIL $message"
@@ -31,6 +24,7 @@ if {[llength $cells] != 1} {
 set cell [lindex $cells 0]
 
 # Count the arc sets into each port
+# A setup or hold check ends on its input, a clock-to-output arc on its output.
 set ends {}
 set total 0
 foreach arc_set [$cell timing_arc_sets] {
