@@ -419,3 +419,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `release-1.1 <release-1.1.rst>`_
+     - both
+     - 93a3dfb
+     - release 1.1: make signoff from a clean checkout passes all 13 steps, the hand-off check among them, on layouts equal to release-1.0's; SIGNOFF PASS at both levels, also with --release
+     - lane +3.2, top +35.0
+     - 0.0
+     - lane +7.0, top +10.8
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²

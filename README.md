@@ -18,11 +18,13 @@ register groups and the SRAM clock repeaters show. The supply grid is left out.
 
 ## Status
 
-**Release 1.0 is commit 0e4bce1, tag `v1.0`.** Figures come from run release-1.0: `make
-signoff` from a clean checkout of that commit (about 4 hours), and `signoff run
---release` at each level on its layouts. The commits after it add records and the
-hand-off model step of handoff-3 and handoff-5; they change no RTL, constraint or flow
-step of the layouts.
+**Release 1.1 is commit 93a3dfb, tag `v1.1`.** It holds release 1.0's RTL, constraints
+and flow (commit 0e4bce1, tag `v1.0`) and the complete hand-off model step. Figures
+come from run release-1.1: `make signoff` from a clean checkout of 93a3dfb (3 hours 35
+minutes, all 13 steps pass), and `signoff run --release` at each level on its layouts.
+Its layouts are release-1.0's, byte for byte apart from the GDS time stamps, and every
+figure equals run release-1.0's, which the table below names. The commits after
+93a3dfb add records and comments.
 
 - **`fpi_lane` is signed off:** `SIGNOFF PASS fpi_lane`, 28 checks passed: setup +3.2
   ps at SS, hold +7.0 ps at FF, clock-pin slew 29.6 ps, IR drop 0.20%, 6.95 mW. Its scan
@@ -37,13 +39,11 @@ step of the layouts.
 - **Flat timing** of the routed hierarchy passes both modes at SS and FF (setup +37.0
   ps, hold +5.1 ps at FF), and every clock figure at lane flops and crossing pairs is
   within its limit.
-- **Hand-off views:** at 0e4bce1 the hand-off check failed on one item: the top's
-  func-mode timing models lacked arcs on 45 ports timed on the divided clocks, since
-  OpenSTA's `write_timing_model` writes arcs only against clocks defined on ports.
-  Since commit 93a3dfb the model step adds them, input and output, by the model
-  writer's own rule (equal to its own arcs within 0.001 ps where both exist), and
-  handoff-5 rebuilt the hand-off views of release 1.0's layouts with it: `make handoff`
-  passes, and every model reads back in OpenSTA with an arc on each timed port.
+- **Hand-off views:** `make handoff` passes. Every timing model carries an arc on each
+  timed port, read back in OpenSTA. The arcs of the 45 ports that the top's func mode
+  times on the divided clocks, which OpenSTA's `write_timing_model` leaves out, are
+  added by the writer's own rule (equal to its own arcs within 0.001 ps where both
+  exist; handoff-5). At release 1.0 the hand-off check failed on those ports alone.
 - **Open:** nothing; `signoff/pending` is empty.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
