@@ -429,3 +429,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - lane 4,899 um², top 86,964 um²
+   * - `ci-8 <ci-8.rst>`_
+     - both
+     - 91ee59d
+     - CI from a clean clone with an empty HOME: 8 passed, 15 minutes
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
