@@ -249,6 +249,42 @@ At reset acc is 0, so the odd lanes start with d = (0, 4096, 0, 0), a delay of o
 sample, equal to the even lanes' reset taps. All four taps change on one ``clk_half``
 edge, no later than three quarter periods after the integrator step that made them.
 
+Integrator preset (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 you can load the integrator through ``SKEW_LOAD``, for example with a
+value saved from an earlier calibration, so that the odd lanes start at that delay
+instead of one sample. A write of ``SKEW_LOAD`` sets acc = {wdata[15:0], 4'b0000} on
+the ``clk_half`` edge that carries out the write, whatever ``SKEW_CTRL.enable`` is. The
+integrator's next value is therefore chosen in this order:
+
+* ``rst_core_n`` low: acc = 0
+* a write of ``SKEW_LOAD``: acc = {wdata[15:0], 4'b0000}, with no clamp
+* an integrator step: acc = clamp(acc + step, −2^19, 2^19 − 1)
+* otherwise acc keeps its value
+
+The load wins over a step on the same edge, and that step's error word is then not
+added. Every later error word is added once, as before, starting from the loaded
+value. A load therefore holds exactly even when the loop has run into either limit.
+All four odd-lane taps change on one ``clk_half`` edge, no later than three quarter
+periods after the load, as after a step. The write is acknowledged like any other.
+
+To save and restore the delay, read ``SKEW_ACC`` and keep bits [19:4], then write them
+to ``SKEW_LOAD`` [15:0]. This restores m = acc[19:8] exactly. Writing back the whole
+``SKEW_ACC`` word does not, because the load takes bits [19:4].
+
+Error words measured before the new taps reach the DAC still reflect the old delay.
+Firmware must therefore load in this order:
+
+1. Write ``SKEW_CTRL`` with enable = 0.
+2. Write ``SKEW_LOAD``.
+3. Write ``SKEW_CTRL`` with enable = 1 and the gain.
+
+A load with the loop enabled is carried out as described above, and the error words
+that follow move the loaded value.
+
+Release 1.1 has no ``SKEW_LOAD``: address 0x016 reads 0 there and ignores writes.
+
 Register port
 -------------
 
@@ -288,6 +324,9 @@ Address    Name               Access  Reset         Content
 0x013      ``DROPPED_WORDS``  RO      0             [15:0] PCS words dropped around a reset
 0x014      ``UNDERRUNS``      RO      0             [15:0] underruns
 0x015      ``FRAMES``         RO      0             [15:0] good frames committed
+0x016      ``SKEW_LOAD``      WO      .             [15:0] loads the skew integrator with
+                                                    {wdata[15:0], 4'b0000}; reads 0
+                                                    (release 1.2)
 0x100 to   ``COEF``           WO      .             [13:0] branch coefficient, see below
 0x1FF
 =========  =================  ======  ============  ======================================================
