@@ -535,10 +535,15 @@ M6 straps in each lane), at the power of the sustained workload. Your chip's dro
 to the M7 straps is not part of these figures.
 
 The specification counts 3 mW for each SRAM (``macro_mw`` in
-``signoff/peregrine_fpi.limits.toml``), 36 mW for the row, about 57 mA at 0.63 V. In
-top-route-2 the macros drew 114.3 mW, of which the eight lanes took 55.0 mW at 6.88 mW
-each. That leaves about 59.3 mW, or 4.9 mW for each SRAM, more than the 3 mW assumed.
-The record does not explain the rise since top-route-1 (64.6 mW in all).
+``signoff/peregrine_fpi.limits.toml``), 36 mW for the row, about 57 mA at 0.63 V. The
+sign-off command adds those 3 mW to the 1.94 mW that the SRAM's typical-only Liberty
+model states, so each SRAM counts with 4.94 mW, and each lane counts with the power of
+its own sign-off run (6.88 mW in top-route-2). In top-route-2 the macros drew 114.3 mW:
+55.0 mW for the eight lanes and 59.3 mW for the twelve SRAMs. The top's figure rose from
+64.6 mW at top-route-1 to 119.8 mW at top-route-2 because top-route-1 counted each lane
+at 0 mW, its timing view carrying no power; the SRAMs' share did not change. Record
+top-power-1 gives the split. Counted at the specification's 3 mW for each SRAM, the top
+would draw about 96.5 mW, so the top's power and IR drop are estimates on the high side.
 
 Keep-outs
 ---------

@@ -1,7 +1,7 @@
 release-1.0: make signoff from a clean checkout of the release commit
 =====================================================================
 
-Release 1.0 is commit 0e4bce1 (annotated tag ``v1.0``). This record gives the run of
+Release 1.0 is commit 0e4bce1. This record gives the run of
 ``make signoff`` from a clean checkout of that commit, the release runs of the sign-off
 command at each level, what is signed off, what is still open, and how each view is
 rebuilt.
@@ -119,7 +119,7 @@ No limit of the specification is eased and no exception lies among ``clk_core``,
 Rebuilding the views
 --------------------
 
-From a clean checkout of ``v1.0``, with the tools that the README names:
+From a clean checkout of commit 0e4bce1, with the tools that the README names:
 
 * ``make signoff`` builds both levels to GDS, runs the sign-off command at each level and
   the own checks, and ends with ``make handoff``.

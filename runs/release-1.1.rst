@@ -1,7 +1,7 @@
 release-1.1: make signoff from a clean checkout with the complete hand-off views
 ================================================================================
 
-Release 1.1 is commit 93a3dfb (annotated tag ``v1.1``). It holds the RTL, constraints
+Release 1.1 is commit 93a3dfb. It holds the RTL, constraints
 and flow of release 1.0 (0e4bce1) unchanged, and the hand-off model step of handoff-3
 and handoff-5, with which every timing model carries an arc on each timed port. This
 record gives one ``make signoff`` from a clean checkout of that commit and the release
@@ -87,7 +87,7 @@ empty. No limit of the specification is eased and no exception lies among ``clk_
 Rebuilding the views
 --------------------
 
-From a clean checkout of ``v1.1``, with the tools that the README names, ``make
+From a clean checkout of commit 93a3dfb, with the tools that the README names, ``make
 signoff`` builds both levels to GDS, runs the sign-off command at each level and the own
 checks, and ends with ``make handoff``, which writes every view into ``build/handoff/``
 (``doc/handoff.rst``). ``make layout-picture`` draws the README's picture; it is the
