@@ -160,3 +160,59 @@ Second review
      - Sign-off timing in shift mode at SS, TT and FF (top-eco-2): every path passes,
        the skew-error inputs with +13.7 ps of hold at SS after the ECO stage; flat
        timing in shift mode passes at SS and FF (flat-6).
+
+Review of ECO 1 (integrator preset)
+-----------------------------------
+
+The plan's ECO 1 section (release 1.2, ``SKEW_LOAD``) was reviewed with the interface
+specification and the frozen RTL of the register block and skew loop. The preset test
+runs in ``+test=skew_preset +seed=5``, after the skew test, on the patched RTL and on the
+ECO's netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``SKEW_ACC`` made read-write, a read returns acc[19:0] but a write would load
+       acc[19:4], so saving and restoring the read word corrupts the delay: acc = 2048
+       (m = 8) reads 0x800 and comes back as m = 128.
+     - medium
+     - A write-only register, ``SKEW_LOAD`` at 0x016 (reads 0), takes acc[19:4], and
+       ``SKEW_ACC`` stays read-only.
+     - ``+test=skew_preset +seed=5``: ``SKEW_ACC`` read, bits [19:4] written to
+       ``SKEW_LOAD`` after another load, and read back equal with the taps unchanged, for
+       positive and negative m, acc 2048 and 0x10000, large m and both clamps; the model's
+       round-trip test.
+   * - E2
+     - A load mux ahead of the clamp loses the load at a limit: acc = 0x7FFFF with a step
+       of +500 clamps to 0x7FFFF although a load of 0 was acknowledged, and with the
+       clamp after the mux a negative load (0xFF00) clamps to +2047.
+     - medium
+     - The load is the last choice at the integrator's input, after the clamp, and has
+       no clamp of its own.
+     - ``+test=skew_preset +seed=5``: loads with the integrator at each limit and a step
+       in the load's edge, and loads of 0x8000 and 0x7FFF; the model's limit tests.
+   * - E3
+     - A load with the loop enabled is moved by the error words measured under the old
+       taps, and which word is dropped depends on the half edge, which the host cannot
+       see.
+     - low
+     - The specification gives the sequence clear enable, load, set enable. A load with
+       the loop enabled stays defined: it wins on its edge and that word is not added.
+     - ``+test=skew_preset +seed=5``: the firmware sequence with ``SKEW_ACC``, the four
+       odd-lane taps and the odd lanes' DAC samples checked exactly, and loads with the
+       loop enabled whose requests fall on both half phases.
+   * - E4
+     - ECO steps that repair after routing and fill find no free site for a hold cell on
+       a new path, or leave a net unrouted.
+     - low
+     - The changed paths are repaired at SS and FF in both modes with placement
+       parasitics before incremental routing and fill, and checked after extraction.
+     - Run eco1-1: repair before and after, and the sign-off command's slack of the ECO
+       layout at SS, TT and FF in both modes.

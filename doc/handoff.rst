@@ -6,6 +6,11 @@ and the top ``peregrine_fpi``, as a set of views written from its routed layout.
 build the set with ``make handoff``. It lands in ``build/handoff/``, with one folder for
 each level, and a check of the views against the layout runs at the end.
 
+From release 1.2 the top's views come from the layout of ECO 1 (``make eco1``), and the
+lane's from the same base layout as at release 1.1, which the ECO does not touch. The
+top's ports, pins, outline and timing arcs keep release 1.1's names, so the views
+replace release 1.1's one for one.
+
 Views
 -----
 
@@ -65,8 +70,8 @@ Building the views
 ``make handoff`` runs ``scripts/handoff.sh``, which runs 24 sessions of
 ``scripts/write_handoff_views.tcl`` one after another on 2 threads (``HANDOFF_THREADS``),
 then reads each of the 12 models back in a session of its own (``scripts/read_models.tcl``),
-and fails unless every timed port of the model has an arc as OpenSTA reads it. It reads the results of the base
-layouts, or of the variant that ``LANE_VARIANT`` names. You can point it elsewhere with
+and fails unless every timed port of the model has an arc as OpenSTA reads it. It reads the lane's base layout,
+or the variant that ``LANE_VARIANT`` names, and the top's layout of ECO 1. You can point it elsewhere with
 make variables:
 
 ========================  ===============================================  =====================================
@@ -74,15 +79,18 @@ Variable                  Default                                          Conte
 ========================  ===============================================  =====================================
 ``HANDOFF``               ``build/handoff``                                output folder, emptied first
 ``HANDOFF_LANE_RESULTS``  ``build/flow/fpi_lane/results/.../base``         lane ``6_final`` files
-``HANDOFF_TOP_RESULTS``   ``build/flow/peregrine_fpi/results/.../base``    top ``6_final`` files
+``HANDOFF_TOP_RESULTS``   ``build/flow/peregrine_fpi/results/.../eco1``    top ``6_final`` files
 ``HANDOFF_LANE_VIEWS``    ``build/flow/fpi_lane/views``                    lane LEF that the top was built on
-``HANDOFF_FLAT_REPORTS``  ``build/flat_timing``                            flat timing reports
+``HANDOFF_FLAT_REPORTS``  ``build/flat_timing_eco1``                       flat timing reports
 ========================  ===============================================  =====================================
 
 The check needs the flat timing of the same layouts, which
 ``scripts/clock_figures.py --run`` writes and ``make signoff`` runs before the
-hand-off. Run ``$PYTHON_EXE scripts/view_check.py --handoff build/handoff --flat
-build/flat_timing`` to repeat the check alone.
+hand-off (``FLAT_TOP_RUN=peregrine_fpi_eco1``, reports in ``build/flat_timing_eco1``).
+Run ``$PYTHON_EXE scripts/view_check.py --handoff build/handoff --flat
+build/flat_timing_eco1`` to repeat the check alone. Release 1.1's views come from
+``make handoff HANDOFF_TOP_RESULTS=build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco
+HANDOFF_FLAT_REPORTS=build/flat_timing`` after the base top's flat timing.
 
 Check against the layout
 ------------------------

@@ -720,3 +720,57 @@ loaded every view gets the slow clock-to-output. The SDC for the views sets no d
 cell on the clock ports, because the timing model writer would count it into every arc
 (about 25 ps in ASAP7) and the chip would count it again. The Makefile's hand-off
 target builds these views.
+
+Release 1.2: integrator preset (ECO 1)
+--------------------------------------
+
+Release 1.2 adds ``SKEW_LOAD`` (0x016), which loads the skew loop's integrator
+(``doc/interface.rst``, "Integrator preset"). Because chip integration already holds the
+views of release 1.1, the change is made as an ECO on release 1.1's routed top, and
+nothing that integration holds moves except the cells of the change. The lane is not
+touched, and no register, port, pin, clock or scan chain changes.
+
+The RTL of release 1.1 stays as it is in ``rtl/``, so that ``make signoff`` still builds
+release 1.1 exactly. The change is a set of patches in ``eco/``, which ``make
+eco1-source`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``sim/`` in
+``build/eco1/src``:
+
+==================  ================================================================
+Patch               Change
+==================  ================================================================
+``rtl.patch``       The register block decodes a write of ``SKEW_LOAD`` into a load
+                    strobe with the 16-bit value, and the skew loop loads
+                    ``{value, 4'b0000}`` as the last choice at the integrator's input.
+                    Neither adds a register.
+``model.patch``     The reference model's ``SKEW_LOAD`` and its tests.
+``tb.patch``        The testbench's preset test.
+==================  ================================================================
+
+The ECO stage (``make eco1``, ``flow/eco1.mk``) runs on release 1.1's routed top after
+its timing ECO stage:
+
+1. The patched copy is synthesized with the top's own settings (``make eco1-synth``).
+2. ``scripts/eco_cones.py`` finds the registers whose next state differs between the
+   released and the patched netlist. Endpoints whose cone has the same structure in both
+   are equal. The others are simulated with the same random words in both, compared as
+   BDDs, and what the BDDs cannot decide is proved with ABC. The script stops if a
+   register outside the integrator changes, or if an endpoint stays undecided. It writes
+   the new fan-in cones of the changed registers as a plan, with the register outputs
+   that feed them.
+3. ``flow/scripts/eco1.tcl`` (step ``edit``, func mode) builds the new cones in the
+   routed database, moves the changed registers' inputs to them, and removes the old
+   logic that then drives nothing. Fill is taken out of a window around the changed
+   registers, which grows until it holds three times the new cells' area, and the new
+   cells are legalized there with every other cell locked.
+4. The changed paths are repaired with placement parasitics at SS and FF, in func mode
+   (step ``edit``) and then in shift mode (step ``repair``). Every cell and net that does
+   not touch a new cell carries the database's dont-touch flag meanwhile, so the repair
+   can change nothing else.
+5. Step ``route`` routes the changed nets incrementally, fills, compares every cell with
+   the start database (no start cell may move, and only the old logic and fill may be
+   missing), writes the database, extracts it and reports the changed paths.
+6. ORFS's final report and GDS steps write ``6_final.*`` as for the base layout.
+
+Threads are pinned (``ECO1_CORES``), so a clean checkout repeats the layout.
+``signoff/peregrine_fpi_eco1.toml`` signs the result off with the top's locked limits
+under their own name and a ``[frozen]`` table whose start is release 1.1's routed top.

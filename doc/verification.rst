@@ -341,6 +341,57 @@ every delay cell that closed a hold miss on a half input register cost more setu
 the path had. On lane-route-2 it stopped after routing with "the design has unrouted
 nets", and the lane's sign-off stays on the base layout.
 
+ECO 1 (release 1.2)
+-------------------
+
+The design of release 1.2 is release 1.1's RTL with ``eco/rtl.patch`` applied, and its
+bench is this bench with ``eco/tb.patch`` (``make eco1-source`` writes both into
+``build/eco1/src``). ``designs/peregrine_fpi_eco1.json`` names the patched files and the
+released ones beside them, and ``signoff/peregrine_fpi_eco1.toml`` runs the sign-off
+command on them (``make bench-eco1``, ``make mutants-eco1``). The twelve runs are those of
+release 1.1, except that the skew run also runs the preset test:
+
+===================================  ==========================================================  ====================
+Run                                  What it checks                                              Covers
+===================================  ==========================================================  ====================
+``+test=skew_preset +seed=5``        The skew run above, then the integrator preset.             R7, TRIM_B taps,
+                                     ``SKEW_LOAD`` reads 0. The firmware sequence twice in the   E1 to E3
+                                     stream, with ``SKEW_ACC``, ``TRIM_B0`` to ``TRIM_B3`` and
+                                     the odd lanes checked exactly. Save and restore for m
+                                     reached by the loop, for loaded m and at both clamps
+                                     (acc 2048 and 0x10000 among them). 18 loads with the loop
+                                     enabled at 12 request phases and at both clamps, each read
+                                     back as the load followed by every later word once, on the
+                                     step edge and on the other half edge. Loads of 0x8000,
+                                     0x7FFF and 0xFF00 held exactly. A load as the first access
+                                     after ``rst_core_n``, and ``rst_core_n`` pulsed in each of
+                                     12 ``clk_ctrl`` cycles of a load.
+===================================  ==========================================================  ====================
+
+A ``SKEW_LOAD`` write keeps one possible outcome for each error word captured around it
+until a read of ``SKEW_ACC`` with the loop stopped shows which one happened, and the odd
+lanes are not checked in between. The preset test fails on release 1.1's RTL at the first
+firmware load (``SKEW_ACC reads 164929 ... model 107184``). The patched model's tests run
+with ``make model-test-eco1``.
+
+The bench cannot decide these cases of the preset, and accepts them as stated:
+
+* A design that loads and also adds the step of the same edge (acc = load + step) looks
+  the same as a correct design whose write lands one half edge earlier, because the step
+  edge is found only from where the outcome moves.
+* The time of the tap change. The load's edge is known only to lie before the
+  acknowledge, so the taps must reach the DAC rows within 29 core cycles after the
+  acknowledge, looser than the three quarter periods of the specification.
+* About eight request phases of the quarter period can be reached, because ``clk_ctrl``
+  is close to a whole multiple of it, and one or two loads a run cannot be placed on a
+  half edge.
+* A load and a core reset on the same edge. The reset is shown to win only for resets
+  after the acknowledge.
+* A ``SKEW_LOAD`` abandoned by ``rst_ctrl_n`` in mid-transfer is not tested.
+
+No mutant of the release-1.2 draw, nor of five further draws (seeds 2 to 6), lands in the
+new load logic, so the mutant figures say nothing about the preset test.
+
 Reset cases and review findings
 -------------------------------
 
