@@ -70,8 +70,18 @@ LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_VIEW_RESULTS)/6_final.odb),6_final,$(i
 LANE_VIEW_TREE = $(if $(filter 4_cts 6_final,$(LANE_VIEW_STAGE)),1,0)
 LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_VIEW_RESULTS)/6_final.spef)
 
+# The views are written beside the folder, and only files whose content
+# changed replace the old ones, so that the top's stages, which read them,
+# are not redone by date alone
 lane-views:
-	mkdir -p $(LANE_VIEWS)
+	rm -rf $(LANE_VIEWS).new
+	mkdir -p $(LANE_VIEWS).new $(LANE_VIEWS)
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk LANE_VIEWS=$(LANE_VIEWS).new lane-views-write
+	rsync -r --checksum $(LANE_VIEWS).new/ $(LANE_VIEWS)/
+	rm -rf $(LANE_VIEWS).new
+
+.PHONY: lane-views-write
+lane-views-write:
 	for corner in SS:slow TT:typical FF:fast; do \
 	  env FLOW_HOME=$(FLOW_HOME) WRITE_VIEWS=1 SIGNOFF_MODE=func FLOW_SCAN_FREE=1 \
 	    VIEW_CORNER=$${corner%%:*} VIEW_ODB=$(LANE_VIEW_RESULTS)/$(LANE_VIEW_STAGE).odb \
@@ -150,3 +160,4 @@ check-floorplan-lane:
 check-floorplan-top:
 	$(call check_floorplan,peregrine_fpi,$(TOP_CONFIG),$(TOP_RESULTS))
 include $(FLOW_ROOT)/flow/eco.mk
+include $(FLOW_ROOT)/flow/eco1.mk
