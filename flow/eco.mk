@@ -75,3 +75,11 @@ lane-eco:
 top-eco: ECO_HOLD_MARGIN = $(TOP_ECO_HOLD_MARGIN)
 top-eco:
 	$(call eco_stage,$(TOP_ECO_ORFS) SIGNOFF_MODE=$(TOP_ECO_MODE),$(TOP_ECO_ODB),$(FLOW_ROOT)/constraints/peregrine_fpi.sdc,$(TOP_ECO_SPEF_SLOW),$(TOP_ECO_SPEF_FAST),$(TOP_ECO_RESULTS))
+
+# The same stage, run only when its database is older than its inputs, as
+# make signoff runs it
+.PHONY: top-eco-layout
+top-eco-layout: $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_ODB) $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/constraints/peregrine_fpi.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk top-eco

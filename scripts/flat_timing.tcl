@@ -63,8 +63,10 @@ if {$corner ni {SS FF}} {
 set signoff_dir [setting FLAT_SIGNOFF_DIR $root/build/signoff]
 set lane_netlist [input_file FLAT_LANE_NETLIST $signoff_dir/fpi_lane/layout/final.v]
 set lane_spef [input_file FLAT_LANE_SPEF $signoff_dir/fpi_lane/parasitics/$corner.spef]
-set top_netlist [input_file FLAT_TOP_NETLIST $signoff_dir/peregrine_fpi/layout/final.v]
-set top_spef [input_file FLAT_TOP_SPEF $signoff_dir/peregrine_fpi/parasitics/$corner.spef]
+# The top's sign-off run: the base layout's, or an ECO's (peregrine_fpi_eco1)
+set top_run [setting FLAT_TOP_RUN peregrine_fpi]
+set top_netlist [input_file FLAT_TOP_NETLIST $signoff_dir/$top_run/layout/final.v]
+set top_spef [input_file FLAT_TOP_SPEF $signoff_dir/$top_run/parasitics/$corner.spef]
 set sdc [input_file FLAT_SDC $root/constraints/peregrine_fpi.sdc]
 set out [setting FLAT_OUT $root/build/flat_timing/${mode}_$corner]
 file mkdir $out

@@ -32,12 +32,12 @@ def say(text):
     print(f"four_state: {text}", flush=True)
 
 
-def rtl_sources():
+def rtl_sources(rtl):
     groups = [
-        [ROOT / "rtl/fpi_pkg.sv"],
-        sorted((ROOT / "rtl/cells").glob("*.sv")),
-        sorted((ROOT / "rtl/top").glob("*.sv")),
-        sorted((ROOT / "rtl/lane").glob("*.sv")),
+        [rtl / "fpi_pkg.sv"],
+        sorted((rtl / "cells").glob("*.sv")),
+        sorted((rtl / "top").glob("*.sv")),
+        sorted((rtl / "lane").glob("*.sv")),
     ]
     for group in groups:
         if not group:
@@ -88,6 +88,8 @@ def main():
                         default=os.environ.get("FOUR_STATE_LANE_NETLIST",
                                                str(ROOT / "build/signoff/fpi_lane/layout/final.v")),
                         help="lane netlist (.v or .odb) for gates")
+    parser.add_argument("--rtl", default=str(ROOT / "rtl"),
+                        help="RTL tree for rtl, for example an ECO's patched copy")
     parser.add_argument("--bench", default=str(ROOT / "tb/four_state_tb.sv"), help="testbench")
     parser.add_argument("--out", default=None, help="work folder, default build/four-state/VIEW")
     parser.add_argument("--timeout", type=int, default=900, help="limit for each tool run, in seconds")
@@ -102,8 +104,9 @@ def main():
 
         # Collect the sources of the chosen view
         if arguments.view == "rtl":
-            design = rtl_sources()
-            check_outputs(top_outputs(ROOT / "rtl/top/peregrine_fpi.sv", TOP))
+            rtl = Path(arguments.rtl)
+            design = rtl_sources(rtl)
+            check_outputs(top_outputs(rtl / "top/peregrine_fpi.sv", TOP))
             models = sorted(scan_shift.kit_files())
             models = [path for path in models if path.name.startswith("asap7sc7p5t_")]
         else:

@@ -26,49 +26,62 @@ step() {
     echo "signoff: $(cat "$out/$name.result") ($(date -u +%H:%M:%S))"
 }
 
+# Dates of the sources by content, so that a kept build folder is reused
+python3 scripts/source_dates.py || exit 1
+
 # Layout of the lane and its views
 step lane_layout make lane-final
 step lane_views make lane-views
 
-# Beside the top's build: the lane's sign-off and scan run, and the RTL's
-# four-state run
+# Beside the top's build: the lane's sign-off and scan run, and the
+# four-state runs of the released and the patched RTL
 (
     step lane_signoff signoff run signoff/fpi_lane.toml -j "$jobs"
     step scan_lane python3 scripts/scan_shift.py build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-lane
 ) &
 lane_side=$!
+step eco1_source make eco1-source
 step four_state_rtl python3 scripts/four_state.py rtl &
 rtl_side=$!
+step four_state_rtl_eco1 python3 scripts/four_state.py rtl --rtl build/eco1/src/rtl --out build/four-state/rtl-eco1 &
+rtl_eco1_side=$!
 
-# The top on the lane's views, and the top's ECO stage, whose layout the
-# top's sign-off configuration names. The lane's ECO stage (make lane-eco) is
-# not part of this build: the lane's sign-off configuration names the base
-# layout, and the views come from the same one.
+# Release 1.1: the top on the lane's views and its timing ECO stage, whose
+# layout the top's sign-off configuration names. The lane's ECO stage (make
+# lane-eco) is not part of this build: the lane's sign-off configuration
+# names the base layout, and the views come from the same one.
 step top_layout make top-final
-step top_eco make top-eco
-wait "$lane_side" "$rtl_side"
+step top_eco make top-eco-layout
 
-# The sign-off command on the top, once the lane's has ended
-step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs"
+# Release 1.2: ECO 1 on release 1.1's routed top
+step eco1_layout make eco1
+wait "$lane_side" "$rtl_side" "$rtl_eco1_side"
 
-# Own checks on the signed-off layouts: scan and four-state runs beside flat
-# timing and clock figures, then utilization and the hand-off views, which
-# compare themselves with flat timing
-step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi/layout/final.v \
-    --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top &
+# The sign-off command on both tops, once the lane's has ended
+step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs" &
+top_side=$!
+step eco1_signoff signoff run signoff/peregrine_fpi_eco1.toml -j "$jobs"
+
+# Own checks on the ECO layout, the hand-off: scan and four-state runs
+# beside flat timing and clock figures, then utilization and the hand-off
+# views, which compare themselves with flat timing
+step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi_eco1/layout/final.v \
+    --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top-eco1 &
 scan_side=$!
-step four_state_gates python3 scripts/four_state.py gates &
+step four_state_gates python3 scripts/four_state.py gates \
+    --top-netlist build/signoff/peregrine_fpi_eco1/layout/final.v --out build/four-state/gates-eco1 &
 gates_side=$!
-step flat_timing python3 scripts/clock_figures.py --run
-step utilization make utilization
+step flat_timing env FLAT_TOP_RUN=peregrine_fpi_eco1 python3 scripts/clock_figures.py --run --reports build/flat_timing_eco1
+step utilization env UTIL_TOP_ODB=build/signoff/peregrine_fpi_eco1/layout/final.odb make utilization
 step handoff make handoff
-wait "$scan_side" "$gates_side"
+wait "$scan_side" "$gates_side" "$top_side"
 
 # Summary, in the order of the steps
 failed=0
 count=0
-for name in lane_layout lane_views lane_signoff scan_lane four_state_rtl top_layout top_eco \
-        top_signoff scan_top four_state_gates flat_timing utilization handoff; do
+for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl four_state_rtl_eco1 \
+        top_layout top_eco eco1_layout top_signoff eco1_signoff scan_top four_state_gates flat_timing \
+        utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then
         echo "FAIL $name: no verdict"
