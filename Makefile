@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 
-.PHONY: all ci test cases model-test bench bench-lane mutants mutants-lane
+.PHONY: all ci test cases model-test model-test-eco1 bench bench-lane bench-eco1 mutants mutants-lane mutants-eco1
 .PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization layout-picture
 
 all: bench
@@ -23,6 +23,11 @@ cases:
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# The patched model of ECO 1, on the committed test inputs
+model-test-eco1: eco1-source
+	cd build/eco1/src && FPI_CASES=$(CURDIR)/tests/cases PYTHONDONTWRITEBYTECODE=1 \
+	  $(PYTHON) -m pytest -q -p no:cacheprovider model
 
 lock:
 	$(SIGNOFF) lock
@@ -40,6 +45,13 @@ mutants:
 mutants-lane:
 	$(SIGNOFF) run signoff/fpi_lane.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-lane
 
+# The same on the patched design of ECO 1
+bench-eco1: eco1-source
+	$(SIGNOFF) run signoff/peregrine_fpi_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-eco1
+
+mutants-eco1: eco1-source
+	$(SIGNOFF) run signoff/peregrine_fpi_eco1.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-eco1
+
 # Constraints and taps before routing
 signoff-early-lane:
 	$(SIGNOFF) run signoff/fpi_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff/early-lane
@@ -51,27 +63,32 @@ signoff-early-top:
 signoff:
 	scripts/signoff.sh
 
-# Picture of the routed top: lane row, SRAM row, DAC register row, clock nets
-PICTURE_ODB ?= $(TOP_ECO_RESULTS)/6_final.odb
+# Picture of the routed top: lane row, SRAM row, DAC register row, routed
+# clock wires, and the cells that PICTURE_MARK lists (one instance a line)
+PICTURE_ODB ?= $(ECO1_RESULTS)/6_final.odb
+PICTURE_MARK ?= $(ECO1_RECORD)/added_all.txt
+PICTURE_OUT ?= build/pictures
 layout-picture:
-	mkdir -p build/pictures
-	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_SVG=build/pictures/top.svg \
+	mkdir -p $(PICTURE_OUT)
+	env PICTURE_ODB=$(PICTURE_ODB) PICTURE_SVG=$(PICTURE_OUT)/top.svg PICTURE_MARK=$(PICTURE_MARK) \
 	  $(OPENROAD) -no_init -no_splash -exit scripts/layout_picture.tcl
-	convert -font DejaVu-Sans build/pictures/top.svg -colors 256 build/pictures/top.png
+	convert -font DejaVu-Sans $(PICTURE_OUT)/top.svg -colors 256 $(PICTURE_OUT)/top.png
 
 # Utilization and SLVT share of both levels' final layouts
 utilization:
 	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
 
 # Hand-off views of each level and their check against the layout
+# The top's views are those of ECO 1 (release 1.2); release 1.1's come from
+# HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS) HANDOFF_FLAT_REPORTS=build/flat_timing.
 # The top's timing models of every corner are written on the SRAM's only
 # Liberty view, which is typical (0.7 V, 25 C). The flat timing reports come
 # from scripts/clock_figures.py --run, which make signoff runs first.
 HANDOFF ?= build/handoff
 HANDOFF_LANE_RESULTS ?= $(LANE_VIEW_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS)
-HANDOFF_FLAT_REPORTS ?= build/flat_timing
+HANDOFF_FLAT_REPORTS ?= build/flat_timing_eco1
 handoff:
 	env HANDOFF_OUT=$(HANDOFF) HANDOFF_LANE_RESULTS=$(HANDOFF_LANE_RESULTS) \
 	  HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS) \

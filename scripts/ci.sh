@@ -29,6 +29,7 @@ run() {
 start model_tests make model-test
 start top_function signoff run signoff/peregrine_fpi.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_top"
 start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_lane"
+start eco1_function bash -c "make eco1-source && make model-test-eco1 && signoff run signoff/peregrine_fpi_eco1.toml --only lock,design,bench -j 2 --out $out/signoff_eco1"
 start lane_place make ci-lane-place
 wait "${pids[-1]}"
 
@@ -46,7 +47,7 @@ wait
 # Count the outcomes
 passed=0
 failed=0
-for name in lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function; do
+for name in lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function eco1_function; do
     if [ ! -f "$out/$name.rc" ]; then
         failed=$((failed + 1))
         echo "ci: FAIL $name (not run, an earlier step failed)"
