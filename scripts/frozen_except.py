@@ -42,8 +42,11 @@ def main():
     if not pattern.search(text):
         print(f"frozen_except: error: {config} has no block between the markers", file=sys.stderr)
         return 1
-    logic = sum(1 for name in names if not name.startswith("FILLER_"))
-    block = [BEGIN, f"# {logic} cells of old logic and {len(names) - logic} fill cells", "except = ["]
+    # The placement check leaves fill out, so only the old logic is listed
+    fill = [name for name in names if name.startswith("FILLER_")]
+    names = [name for name in names if not name.startswith("FILLER_")]
+    block = [BEGIN, f"# {len(names)} cells of old logic; the {len(fill)} fill cells taken out are not listed",
+             "except = ["]
     block += ['  "' + name.replace("\\", "\\\\") + '",' for name in names]
     block += ["]", END]
     new_text = pattern.sub(lambda match: "\n".join(block) + "\n", text)
@@ -52,10 +55,10 @@ def main():
             print(f"frozen_except: error: {config} does not list the {len(names)} removed cells of "
                   f"{gone}; run scripts/frozen_except.py without --check", file=sys.stderr)
             return 1
-        print(f"frozen_except: {config} lists the {len(names)} removed cells")
+        print(f"frozen_except: {config} lists the {len(names)} removed cells of logic")
         return 0
     config.write_text(new_text)
-    print(f"frozen_except: wrote {len(names)} removed cells ({logic} of logic) into {config}")
+    print(f"frozen_except: wrote {len(names)} removed cells of logic into {config}")
     return 0
 
 

@@ -14,347 +14,10 @@ gds = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco1/6_final.gds"
 [frozen]
 start = "build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 removes the integrator's old input logic, which drives nothing once the new cones feed its registers, and the fill cells where the new cells stand"
+reason = "ECO 1 removes the integrator's old input logic, which drives nothing once the new cones feed its registers"
 # Removed cells, written by scripts/frozen_except.py from the ECO stage's record
-# 152 cells of old logic and 337 fill cells
+# 152 cells of old logic; the 337 fill cells taken out are not listed
 except = [
-  "FILLER_475_3291",
-  "FILLER_475_3293",
-  "FILLER_476_3287",
-  "FILLER_476_3289",
-  "FILLER_476_3305",
-  "FILLER_477_3210",
-  "FILLER_477_3293",
-  "FILLER_478_3295",
-  "FILLER_479_3206",
-  "FILLER_479_3284",
-  "FILLER_479_3306",
-  "FILLER_480_3276",
-  "FILLER_480_3313",
-  "FILLER_480_3319",
-  "FILLER_481_3282",
-  "FILLER_481_3286",
-  "FILLER_482_3258",
-  "FILLER_482_3262",
-  "FILLER_482_3269",
-  "FILLER_482_3291",
-  "FILLER_483_3169",
-  "FILLER_483_3191",
-  "FILLER_483_3201",
-  "FILLER_483_3293",
-  "FILLER_484_3195",
-  "FILLER_484_3217",
-  "FILLER_484_3262",
-  "FILLER_485_3136",
-  "FILLER_485_3158",
-  "FILLER_485_3180",
-  "FILLER_485_3202",
-  "FILLER_485_3224",
-  "FILLER_485_3230",
-  "FILLER_485_3275",
-  "FILLER_485_3279",
-  "FILLER_485_3293",
-  "FILLER_485_3295",
-  "FILLER_485_3299",
-  "FILLER_485_3301",
-  "FILLER_485_3313",
-  "FILLER_486_3117",
-  "FILLER_486_3129",
-  "FILLER_486_3139",
-  "FILLER_486_3141",
-  "FILLER_486_3153",
-  "FILLER_486_3168",
-  "FILLER_486_3182",
-  "FILLER_486_3188",
-  "FILLER_486_3250",
-  "FILLER_486_3283",
-  "FILLER_486_3291",
-  "FILLER_486_3295",
-  "FILLER_487_3148",
-  "FILLER_487_3204",
-  "FILLER_487_3226",
-  "FILLER_487_3248",
-  "FILLER_487_3254",
-  "FILLER_487_3273",
-  "FILLER_488_3112",
-  "FILLER_488_3122",
-  "FILLER_488_3144",
-  "FILLER_488_3164",
-  "FILLER_488_3178",
-  "FILLER_488_3182",
-  "FILLER_488_3191",
-  "FILLER_488_3201",
-  "FILLER_488_3220",
-  "FILLER_488_3250",
-  "FILLER_488_3254",
-  "FILLER_488_3269",
-  "FILLER_488_3291",
-  "FILLER_489_3142",
-  "FILLER_489_3156",
-  "FILLER_489_3178",
-  "FILLER_489_3182",
-  "FILLER_489_3189",
-  "FILLER_489_3191",
-  "FILLER_489_3195",
-  "FILLER_489_3205",
-  "FILLER_489_3215",
-  "FILLER_489_3265",
-  "FILLER_489_3294",
-  "FILLER_489_3308",
-  "FILLER_490_3098",
-  "FILLER_490_3128",
-  "FILLER_490_3142",
-  "FILLER_490_3148",
-  "FILLER_490_3155",
-  "FILLER_490_3177",
-  "FILLER_490_3196",
-  "FILLER_490_3224",
-  "FILLER_490_3242",
-  "FILLER_490_3269",
-  "FILLER_490_3291",
-  "FILLER_490_3293",
-  "FILLER_490_3300",
-  "FILLER_490_3314",
-  "FILLER_491_3111",
-  "FILLER_491_3174",
-  "FILLER_491_3196",
-  "FILLER_491_3210",
-  "FILLER_491_3223",
-  "FILLER_491_3227",
-  "FILLER_491_3233",
-  "FILLER_491_3281",
-  "FILLER_491_3283",
-  "FILLER_491_3302",
-  "FILLER_491_3316",
-  "FILLER_492_3166",
-  "FILLER_492_3187",
-  "FILLER_492_3209",
-  "FILLER_492_3215",
-  "FILLER_492_3219",
-  "FILLER_492_3233",
-  "FILLER_492_3236",
-  "FILLER_492_3258",
-  "FILLER_492_3313",
-  "FILLER_492_3319",
-  "FILLER_493_3112",
-  "FILLER_493_3199",
-  "FILLER_493_3201",
-  "FILLER_493_3211",
-  "FILLER_493_3213",
-  "FILLER_493_3226",
-  "FILLER_493_3248",
-  "FILLER_493_3254",
-  "FILLER_493_3270",
-  "FILLER_493_3293",
-  "FILLER_493_3295",
-  "FILLER_494_3114",
-  "FILLER_494_3116",
-  "FILLER_494_3129",
-  "FILLER_494_3151",
-  "FILLER_494_3155",
-  "FILLER_494_3201",
-  "FILLER_494_3213",
-  "FILLER_494_3232",
-  "FILLER_494_3236",
-  "FILLER_494_3258",
-  "FILLER_494_3270",
-  "FILLER_494_3274",
-  "FILLER_494_3313",
-  "FILLER_494_3315",
-  "FILLER_495_3104",
-  "FILLER_495_3193",
-  "FILLER_495_3214",
-  "FILLER_495_3222",
-  "FILLER_495_3228",
-  "FILLER_495_3254",
-  "FILLER_495_3260",
-  "FILLER_495_3304",
-  "FILLER_495_3318",
-  "FILLER_496_3126",
-  "FILLER_496_3148",
-  "FILLER_496_3170",
-  "FILLER_496_3192",
-  "FILLER_496_3205",
-  "FILLER_496_3227",
-  "FILLER_496_3233",
-  "FILLER_496_3250",
-  "FILLER_496_3279",
-  "FILLER_496_3285",
-  "FILLER_497_3224",
-  "FILLER_497_3264",
-  "FILLER_497_3266",
-  "FILLER_498_3233",
-  "FILLER_498_3258",
-  "FILLER_498_3272",
-  "FILLER_499_3168",
-  "FILLER_499_3190",
-  "FILLER_499_3204",
-  "FILLER_499_3210",
-  "FILLER_499_3217",
-  "FILLER_499_3239",
-  "FILLER_499_3261",
-  "FILLER_499_3288",
-  "FILLER_499_3310",
-  "FILLER_500_3106",
-  "FILLER_500_3108",
-  "FILLER_500_3112",
-  "FILLER_500_3132",
-  "FILLER_500_3141",
-  "FILLER_500_3163",
-  "FILLER_500_3218",
-  "FILLER_500_3232",
-  "FILLER_500_3250",
-  "FILLER_500_3254",
-  "FILLER_500_3302",
-  "FILLER_501_3158",
-  "FILLER_501_3162",
-  "FILLER_501_3174",
-  "FILLER_501_3186",
-  "FILLER_501_3208",
-  "FILLER_501_3210",
-  "FILLER_501_3287",
-  "FILLER_501_3309",
-  "FILLER_502_3080",
-  "FILLER_502_3082",
-  "FILLER_502_3089",
-  "FILLER_502_3111",
-  "FILLER_502_3141",
-  "FILLER_502_3147",
-  "FILLER_502_3149",
-  "FILLER_502_3179",
-  "FILLER_502_3198",
-  "FILLER_502_3212",
-  "FILLER_502_3258",
-  "FILLER_502_3280",
-  "FILLER_503_3142",
-  "FILLER_503_3146",
-  "FILLER_503_3158",
-  "FILLER_503_3172",
-  "FILLER_503_3176",
-  "FILLER_503_3188",
-  "FILLER_503_3201",
-  "FILLER_503_3213",
-  "FILLER_503_3271",
-  "FILLER_503_3293",
-  "FILLER_504_3072",
-  "FILLER_504_3078",
-  "FILLER_504_3094",
-  "FILLER_504_3120",
-  "FILLER_504_3141",
-  "FILLER_504_3160",
-  "FILLER_504_3182",
-  "FILLER_504_3184",
-  "FILLER_504_3196",
-  "FILLER_504_3258",
-  "FILLER_504_3289",
-  "FILLER_504_3299",
-  "FILLER_504_3312",
-  "FILLER_504_3314",
-  "FILLER_505_3087",
-  "FILLER_505_3101",
-  "FILLER_505_3117",
-  "FILLER_505_3124",
-  "FILLER_505_3161",
-  "FILLER_505_3183",
-  "FILLER_505_3205",
-  "FILLER_505_3211",
-  "FILLER_505_3265",
-  "FILLER_505_3279",
-  "FILLER_505_3283",
-  "FILLER_505_3309",
-  "FILLER_505_3311",
-  "FILLER_506_3086",
-  "FILLER_506_3094",
-  "FILLER_506_3116",
-  "FILLER_506_3138",
-  "FILLER_506_3148",
-  "FILLER_506_3166",
-  "FILLER_506_3188",
-  "FILLER_506_3210",
-  "FILLER_506_3223",
-  "FILLER_507_3094",
-  "FILLER_507_3096",
-  "FILLER_507_3102",
-  "FILLER_507_3124",
-  "FILLER_507_3138",
-  "FILLER_507_3160",
-  "FILLER_507_3174",
-  "FILLER_507_3198",
-  "FILLER_507_3220",
-  "FILLER_507_3275",
-  "FILLER_507_3304",
-  "FILLER_507_3318",
-  "FILLER_508_3065",
-  "FILLER_508_3091",
-  "FILLER_508_3105",
-  "FILLER_508_3125",
-  "FILLER_508_3130",
-  "FILLER_508_3140",
-  "FILLER_508_3182",
-  "FILLER_508_3196",
-  "FILLER_508_3218",
-  "FILLER_508_3280",
-  "FILLER_508_3302",
-  "FILLER_508_3316",
-  "FILLER_509_3022",
-  "FILLER_509_3044",
-  "FILLER_509_3066",
-  "FILLER_509_3087",
-  "FILLER_509_3097",
-  "FILLER_509_3108",
-  "FILLER_509_3115",
-  "FILLER_509_3117",
-  "FILLER_509_3126",
-  "FILLER_509_3133",
-  "FILLER_509_3157",
-  "FILLER_509_3171",
-  "FILLER_509_3187",
-  "FILLER_509_3197",
-  "FILLER_509_3211",
-  "FILLER_509_3279",
-  "FILLER_509_3316",
-  "FILLER_509_3318",
-  "FILLER_510_3074",
-  "FILLER_510_3083",
-  "FILLER_510_3097",
-  "FILLER_510_3109",
-  "FILLER_510_3135",
-  "FILLER_510_3145",
-  "FILLER_510_3160",
-  "FILLER_510_3174",
-  "FILLER_510_3189",
-  "FILLER_510_3211",
-  "FILLER_510_3233",
-  "FILLER_510_3250",
-  "FILLER_510_3309",
-  "FILLER_510_3311",
-  "FILLER_511_3114",
-  "FILLER_511_3128",
-  "FILLER_511_3140",
-  "FILLER_511_3154",
-  "FILLER_512_3088",
-  "FILLER_512_3098",
-  "FILLER_512_3136",
-  "FILLER_512_3150",
-  "FILLER_512_3304",
-  "FILLER_512_3306",
-  "FILLER_513_3169",
-  "FILLER_513_3191",
-  "FILLER_513_3308",
-  "FILLER_514_3085",
-  "FILLER_514_3100",
-  "FILLER_514_3272",
-  "FILLER_515_3092",
-  "FILLER_515_3114",
-  "FILLER_515_3249",
-  "FILLER_515_3251",
-  "FILLER_516_3077",
-  "FILLER_516_3088",
-  "FILLER_516_3110",
-  "FILLER_516_3132",
-  "FILLER_516_3146",
-  "FILLER_521_3226",
-  "FILLER_524_3302",
   "_17389_",
   "_17390_",
   "_17391_",
