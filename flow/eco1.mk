@@ -62,12 +62,13 @@ eco1_step = env ECO1_STEP=$(1) ECO1_ODB=$(3) ECO1_OUT=$(4) ECO1_SDC=$(ECO1_SDC) 
   $(ECO1_ORFS) NUM_CORES=$(ECO1_CORES) SIGNOFF_MODE=$(2) run RUN_SCRIPT=$(ECO1_TCL) RUN_LOG_NAME_STEM=6_0_eco1_$(1)
 
 # Plan the change: the registers whose next state differs and their new cones
+# A plan equal to the last one keeps its date, so the steps after it stand.
 $(ECO1_RESULTS)/eco1_plan.tcl: $(ECO1_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v $(FLOW_ROOT)/scripts/eco_cones.py
 	$(PYTHON) $(FLOW_ROOT)/scripts/eco_cones.py --base $(TOP_RESULTS)/1_2_yosys.v --new $(ECO1_RESULTS)/1_2_yosys.v \
 	  --liberty $(ECO1_LIBERTY) --expect '$(ECO1_EXPECT)' --work $(ECO1_RESULTS)/cones \
 	  --plan $@.new > $(ECO1_RESULTS)/eco1_plan.log 2>&1 || { tail -5 $(ECO1_RESULTS)/eco1_plan.log; exit 1; }
 	grep -v "eco_cones: changed" $(ECO1_RESULTS)/eco1_plan.log
-	mv $@.new $@
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Edit, place and repair in func mode; repair in shift mode; route
 $(ECO1_RESULTS)/6_0_eco1_edit.odb: $(ECO1_RESULTS)/eco1_plan.tcl $(ECO1_START) $(ECO1_TCL) $(ECO1_SDC)
@@ -94,3 +95,17 @@ eco1: eco1-plan
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk $(ECO1_RESULTS)/6_final.odb
 	$(PYTHON) $(FLOW_ROOT)/scripts/frozen_except.py $(FLOW_ROOT)/signoff/peregrine_fpi_eco1.toml \
 	  --record $(ECO1_RECORD) --check
+
+# Registers that the sign-off command's equivalence check leaves undecided on
+# the ECO layout, compared here by BDDs against the same synthesized netlist
+ECO1_POINTS ?= $(FLOW_ROOT)/build/signoff/peregrine_fpi_eco1/equiv/points.txt
+ECO1_LAYOUT_NETLIST ?= $(FLOW_ROOT)/build/signoff/peregrine_fpi_eco1/layout/final.v
+.PHONY: eco1-undecided
+eco1-undecided:
+	test -s $(ECO1_POINTS) || { echo "eco1-undecided: no $(ECO1_POINTS); run the ECO top's sign-off first"; exit 1; }
+	test -s $(ECO1_LAYOUT_NETLIST) || { echo "eco1-undecided: no $(ECO1_LAYOUT_NETLIST)"; exit 1; }
+	points=$$(awk '$$1 == "undecided" && $$2 == "registers" {print $$3 "/D"}' $(ECO1_POINTS)); \
+	if [ -z "$$points" ]; then echo "eco1-undecided: the equivalence check leaves nothing undecided"; exit 0; fi; \
+	echo "eco1-undecided: $$(echo $$points | wc -w) registers undecided by the sign-off command"; \
+	$(PYTHON) $(FLOW_ROOT)/scripts/eco_cones.py --compare-only --base $(ECO1_LAYOUT_NETLIST) \
+	  --new $(ECO1_RESULTS)/1_2_yosys.v --liberty $(ECO1_LIBERTY) --work $(ECO1_RESULTS)/undecided --only $$points

@@ -32,3 +32,20 @@ peregrine_fpi,setup_slack_ns,0.046943
 peregrine_fpi,synth_cells,13144
 peregrine_fpi,timed_endpoints,12887
 peregrine_fpi,wire_length_um,377808
+peregrine_fpi_eco1,bench_dac_samples_per_cycle,8
+peregrine_fpi_eco1,bench_max_read_to_dac_cycles,17
+peregrine_fpi_eco1,bench_workload_end_ns,14425.2
+peregrine_fpi_eco1,bench_workload_start_ns,6920.2
+peregrine_fpi_eco1,cell_area_um2,2603.45
+peregrine_fpi_eco1,core_area_um2,85531.8
+peregrine_fpi_eco1,die_area_um2,86964.2
+peregrine_fpi_eco1,excepted_endpoints,4230
+peregrine_fpi_eco1,exceptions,31
+peregrine_fpi_eco1,hold_slack_ns,0.0108
+peregrine_fpi_eco1,max_delays_ns,24.2234
+peregrine_fpi_eco1,period_ns,0.887784
+peregrine_fpi_eco1,power_mw,120.771
+peregrine_fpi_eco1,setup_slack_ns,0.024826
+peregrine_fpi_eco1,synth_cells,13190
+peregrine_fpi_eco1,timed_endpoints,12887
+peregrine_fpi_eco1,wire_length_um,384182

@@ -4,7 +4,6 @@
 import argparse
 import gzip
 import hashlib
-import fnmatch
 import re
 import subprocess
 import sys
@@ -547,6 +546,11 @@ def abc_compare(work, base, base_cones, base_points, new, new_cones, new_points,
     return differ
 
 
+def matches(name, pattern):
+    """Whether a name matches a pattern whose only wildcard is *"""
+    return re.fullmatch(".*".join(re.escape(part) for part in pattern.split("*")), name) is not None
+
+
 def digest(item):
     return hashlib.sha1(repr(item).encode()).hexdigest()
 
@@ -657,7 +661,7 @@ def main():
     if set(base_points) != set(new_points) and not args.compare_only:
         fail("the register and macro pins differ between the netlists")
     selected = [key for key in sorted(base_points)
-                if not args.only or any(fnmatch.fnmatchcase(f"{key[0]}/{key[1]}", pattern) for pattern in args.only)]
+                if not args.only or any(matches(f"{key[0]}/{key[1]}", pattern) for pattern in args.only)]
     if not selected:
         fail("no endpoint matches --only")
     missing = [key for key in selected if key not in new_points]
@@ -707,7 +711,7 @@ def main():
         print(f"eco_cones: all {len(selected)} endpoints compared are equal")
         return
     unexpected = [key for key in changed
-                  if key[0] == "port" or not any(fnmatch.fnmatchcase(key[0], pattern) for pattern in args.expect)]
+                  if key[0] == "port" or not any(matches(key[0], pattern) for pattern in args.expect)]
     if unexpected:
         fail(f"{len(unexpected)} endpoints change outside the expected registers: {unexpected[:8]}")
     if not changed:

@@ -61,6 +61,7 @@ wait "$lane_side" "$rtl_side" "$rtl_eco1_side"
 step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs" &
 top_side=$!
 step eco1_signoff signoff run signoff/peregrine_fpi_eco1.toml -j "$jobs"
+step eco1_undecided make eco1-undecided
 
 # Own checks on the ECO layout, the hand-off: scan and four-state runs
 # beside flat timing and clock figures, then utilization and the hand-off
@@ -80,7 +81,7 @@ wait "$scan_side" "$gates_side" "$top_side"
 failed=0
 count=0
 for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl four_state_rtl_eco1 \
-        top_layout top_eco eco1_layout top_signoff eco1_signoff scan_top four_state_gates flat_timing \
+        top_layout top_eco eco1_layout top_signoff eco1_signoff eco1_undecided scan_top four_state_gates flat_timing \
         utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then

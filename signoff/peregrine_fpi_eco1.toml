@@ -173,6 +173,23 @@ except = [
 ]
 # End of the removed cells
 
+# Goals of the ECO: no start cell moves, and the size of the change is recorded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_removed"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/peregrine_fpi.sdc"]
