@@ -70,18 +70,16 @@ LANE_VIEW_STAGE ?= $(if $(wildcard $(LANE_VIEW_RESULTS)/6_final.odb),6_final,$(i
 LANE_VIEW_TREE = $(if $(filter 4_cts 6_final,$(LANE_VIEW_STAGE)),1,0)
 LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_VIEW_RESULTS)/6_final.spef)
 
-# The views are written beside the folder, and only files whose content
-# changed replace the old ones, so that the top's stages, which read them,
-# are not redone by date alone
-lane-views:
-	rm -rf $(LANE_VIEWS).new
-	mkdir -p $(LANE_VIEWS).new $(LANE_VIEWS)
-	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/flow/flow.mk LANE_VIEWS=$(LANE_VIEWS).new lane-views-write
-	rsync -r --checksum $(LANE_VIEWS).new/ $(LANE_VIEWS)/
-	rm -rf $(LANE_VIEWS).new
+# The views are written again only when the lane's layout, the script or
+# the constraints changed. Two writes of the same layout gave some inputs'
+# arcs in the slow view another related pin (clk_core for clk_half), and a
+# new view makes every stage of the top, which reads it, run again.
+LANE_VIEW_INPUTS = $(LANE_VIEW_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl \
+  $(FLOW_ROOT)/constraints/fpi_lane.sdc
+lane-views: $(LANE_VIEWS)/fpi_lane_fast.lib
 
-.PHONY: lane-views-write
-lane-views-write:
+$(LANE_VIEWS)/fpi_lane_fast.lib: $(LANE_VIEW_INPUTS)
+	mkdir -p $(LANE_VIEWS)
 	for corner in SS:slow TT:typical FF:fast; do \
 	  env FLOW_HOME=$(FLOW_HOME) WRITE_VIEWS=1 SIGNOFF_MODE=func FLOW_SCAN_FREE=1 \
 	    VIEW_CORNER=$${corner%%:*} VIEW_ODB=$(LANE_VIEW_RESULTS)/$(LANE_VIEW_STAGE).odb \
