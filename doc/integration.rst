@@ -605,6 +605,17 @@ whose ``func``-mode chains end on a divided clock, built by the model writer's o
 (``doc/handoff.rst``, Known limits; run handoff-5). Each such arc is against every
 ``clk_core`` edge, although its register takes every second or fourth.
 
+From release 1.2 the top's views come from the layout of ECO 1. Its ports, pins, pin
+order, outline, placement of every release-1.1 cell and clock tree are those of release
+1.1, so the top's LEF and GDS frame are unchanged, and its netlist, SPEF, timing models and
+SDC replace release 1.1's. The lane's views are release 1.1's. The ECO's new cells hang
+on the nets of the register port's access registers and of ``rst_half_sync_n``, so some
+unchanged paths are slower: the top's setup slack at SS is +24.8 ps against +79.9 ps at
+release 1.1 (``rst_half_sync_n`` to ``u_latency_buffer.u_read.underruns[14]``), and in
+flat timing of the hierarchy the paths into the lanes' ``clk_half`` ports keep +3.1 ps at
+SS, where release 1.1 kept +66.1 ps (its worst flat path had +37.0 ps; run
+release-1.2).
+
 To time the block flat in your chip instead, read its netlist and SPEF with the lanes'
 netlist and SPEF (or their models) and the kit's SRAM view.
 ``constraints/peregrine_fpi.sdc`` reads its mode from the environment variable

@@ -439,3 +439,23 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `eco1-1 <eco1-1.rst>`_
+     - peregrine_fpi
+     - 1605983
+     - ECO 1 on release 1.1's routed top: 20 integrator registers get new cones (306 cells), 152 old cells removed, one hold cell, 404 nets routed to 0 violations, no start cell moved; its sign-off run fails only on the equivalence check's 32 undecided CRC registers and a fill list in [frozen] (since fixed)
+     - +24.8
+     - 0.0
+     - +10.8
+     - 0
+     - 0
+     - 86,964 um², 52.8%
+   * - `ci-9 <ci-9.rst>`_
+     - both
+     - f855d3a
+     - CI with the ECO design's bench and the patched model: 9 passed, 17 minutes
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
