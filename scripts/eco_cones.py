@@ -767,7 +767,10 @@ def main():
         fail("--plan is needed unless --compare-only is given")
     with open(args.plan, "w") as plan:
         plan.write("# ECO plan written by scripts/eco_cones.py\n")
-        plan.write(f"# base {args.base}\n# new {args.new}\n")
+        # Name the netlists without their folder, so that a checkout elsewhere
+        # writes the same plan
+        plan.write(f"# base {Path(args.base).parent.name}/{Path(args.base).name}\n"
+                   f"# new {Path(args.new).parent.name}/{Path(args.new).name}\n")
         plan.write("set eco_cells " + tcl_list((cell_names[cell], new.cells[cell][0]) for cell in cells) + "\n")
         plan.write("set eco_connections " + tcl_list(connections) + "\n")
         plan.write("set eco_endpoints " + tcl_list(endpoints_plan) + "\n")
