@@ -392,6 +392,19 @@ The bench cannot decide these cases of the preset, and accepts them as stated:
 No mutant of the release-1.2 draw, nor of five further draws (seeds 2 to 6), lands in the
 new load logic, so the mutant figures say nothing about the preset test.
 
+The ECO stage checks itself as it runs. ``scripts/eco_cones.py`` stops when a register
+outside ``ECO1_EXPECT`` changes, when the patched netlist has other ports or registers,
+or when an endpoint stays undecided. ``flow/scripts/eco1.tcl`` stops when a start cell
+moved, when a cell other than the removed logic and fill is missing, when a net is left
+without a wire, when detailed routing ends with a violation, and when a changed path has
+negative slack after extraction. ``scripts/frozen_except.py --check`` (run by ``make
+eco1``) fails unless the sign-off configuration lists exactly the removed cells of logic;
+it was seen to fail on a record with one more removed register. ``make eco1-undecided``
+compares the registers that the sign-off command's equivalence check leaves undecided,
+between the ECO layout's netlist and the resynthesized one, as BDDs; it was seen to fail
+on the integrator's registers between release 1.1's layout and the patched netlist
+(``20 endpoints differ``).
+
 Reset cases and review findings
 -------------------------------
 
