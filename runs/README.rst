@@ -459,3 +459,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `release-1.2 <release-1.2.rst>`_
+     - both
+     - ec5a265
+     - release 1.2: make signoff from a clean checkout rebuilds the ECO layout equal to eco1-1's; SIGNOFF PASS fpi_lane (also with --release) and peregrine_fpi (release 1.1's top), SIGNOFF OPEN for the ECO top on the equivalence check's tool item
+     - lane +3.2, ECO top +24.8
+     - 0.0
+     - lane +7.0, ECO top +10.8
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²

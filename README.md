@@ -57,11 +57,23 @@ this checkout `make signoff` builds release 1.1's layouts first, exactly as ther
   hold +5.1 ps at FF) with every clock figure within its limit, scan shift through every
   chain, the four-state runs on the released and the patched RTL and on the ECO netlist,
   and utilization pass.
+- **Hand-off views:** `make handoff` writes the lane's views and the ECO top's, and
+  the views check passes on them (every model's arcs against its own layout, and the
+  top on the lane models against flat timing of the ECO layout).
+- **`make signoff`** from a clean checkout of commit ec5a265 (record release-1.2) gave
+  `SIGNOFF PASS fpi_lane`, `SIGNOFF PASS peregrine_fpi` (release 1.1's top) and
+  `SIGNOFF OPEN peregrine_fpi_eco1` (open: equiv), rebuilt the ECO layout equal to run
+  eco1-1's byte for byte, and passed the own checks on it.
 - **Release 1.1 (commit 93a3dfb) stays signed off** as record release-1.1 gives it:
   `SIGNOFF PASS` at both levels. `make signoff` still builds its layouts and signs its
   top off as `signoff/peregrine_fpi.toml`.
-- **Open:** the equivalence item above (`tool:`); see record release-1.2 for the
-  release runs.
+- **Release runs:** `signoff run --release` gives `SIGNOFF PASS fpi_lane` (28 checks)
+  and `SIGNOFF FAIL peregrine_fpi_eco1` (30 passed; failed: equiv) on the ECO top, whose
+  release bars take no open item.
+- **Open:** the equivalence item above (`tool:`). Weaknesses that pass but are listed in
+  record release-1.2: the ECO's load on `rst_half_sync_n` leaves +3.1 ps of flat setup
+  into the lanes' `clk_half` ports, and its hold cell is of a kind the flow's list of
+  cells not to use leaves out.
 
 **RTL freeze** is declared at commit 8b1ac22. One change was made since, to
 assertion-only code: the buffer's Gray-step assertions read a flop without reset and
