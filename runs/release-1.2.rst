@@ -104,6 +104,14 @@ What stays open
   slow view (make lane-views now writes them only when their inputs change). Why the
   writer varies was not looked into.
 
+  Correction (record lane-views-1). Writing the view again from the same layout does
+  not change a related pin. Such a write lists ``scan_en``'s four timing groups (setup
+  and hold against ``clk_core`` and ``clk_half``) in another order, with equal values,
+  and a line diff shows that as changed ``related_pin`` lines. What does change the view
+  is the latency query that ``write_views.tcl`` runs before ``write_timing_model``.
+  Without it, the clock-to-output arcs of all 34 outputs come out 7.5 to 19.6 ps too
+  fast at SS.
+
 Rebuilding
 ----------
 
