@@ -616,6 +616,18 @@ flat timing of the hierarchy the paths into the lanes' ``clk_half`` ports keep +
 SS, where release 1.1 kept +66.1 ps (its worst flat path had +37.0 ps; run
 release-1.2).
 
+If you write the lane's views for the top's flow again (``make lane-views``, which runs
+``flow/scripts/write_views.tcl``), keep the latency query ahead of
+``write_timing_model``. The script reads the constraints before the SPEF, and their
+``at_mean_arrival`` times the lane once without parasitics. ``mean_clock_arrival``, the
+query, then makes the first delay calculation after ``read_spef``. Without it, the model
+writer makes that calculation itself, and every clock-to-output arc comes out 7.5 to
+19.6 ps too fast at SS. ``br_out[15]`` then reads 225.8 ps, where the view with the
+query reads 237.7 ps and the layout gives 237.5 ps, at 1.44 fF (run lane-views-1). A
+session that reads the SPEF before the constraints, as the hand-off models are written,
+gives the right view without the query. Two writes of one layout can list ``scan_en``'s
+four timing groups in another order, with equal values.
+
 To time the block flat in your chip instead, read its netlist and SPEF with the lanes'
 netlist and SPEF (or their models) and the kit's SRAM view.
 ``constraints/peregrine_fpi.sdc`` reads its mode from the environment variable
