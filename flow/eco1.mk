@@ -50,6 +50,8 @@ ECO1_WINDOW ?= 3.0
 ECO1_SETUP_MARGIN ?= 5
 ECO1_HOLD_MARGIN ?= 10
 ECO1_EXPECT ?= u_skew_loop.skew_acc*
+ECO1_ISOLATION_CELL ?= BUFx2_ASAP7_75t_R
+ECO1_ISOLATE_BELOW ?= 100
 ECO1_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO1_LIBERTY = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,$(wildcard $(ECO1_NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
                $(ECO1_NLDM)/fakeregfile_128x64.lib $(LANE_VIEWS)/fpi_lane_slow.lib
@@ -59,6 +61,7 @@ ECO1_SDC = $(FLOW_ROOT)/constraints/peregrine_fpi.sdc
 eco1_step = env ECO1_STEP=$(1) ECO1_ODB=$(3) ECO1_OUT=$(4) ECO1_SDC=$(ECO1_SDC) \
   ECO1_RECORD=$(ECO1_RECORD) ECO1_PLAN=$(ECO1_RESULTS)/eco1_plan.tcl ECO1_WINDOW=$(ECO1_WINDOW) \
   ECO1_SETUP_MARGIN=$(ECO1_SETUP_MARGIN) ECO1_HOLD_MARGIN=$(ECO1_HOLD_MARGIN) ECO1_START=$(ECO1_START) \
+  ECO1_ISOLATION_CELL=$(ECO1_ISOLATION_CELL) ECO1_ISOLATE_BELOW=$(ECO1_ISOLATE_BELOW) \
   $(ECO1_ORFS) NUM_CORES=$(ECO1_CORES) SIGNOFF_MODE=$(2) run RUN_SCRIPT=$(ECO1_TCL) RUN_LOG_NAME_STEM=6_0_eco1_$(1)
 
 # Plan the change: the registers whose next state differs and their new cones
@@ -82,8 +85,37 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_RESULTS)/6_0_eco1_repair.odb
 	cat $(ECO1_RECORD)/added.txt $(ECO1_RECORD)/repair_added_func.txt $(ECO1_RECORD)/repair_added_shift.txt \
 	  | grep . > $(ECO1_RECORD)/added_all.txt
 
+# Unchanged endpoints behind the shared nets against the start, each mode
+# and corner in a session of its own: with placement parasitics after the
+# repair, and with the stage's extraction after routing, where an endpoint
+# below 100 ps at the start may lose no more than 10 ps
+ECO1_COMPARE = $(PYTHON) $(FLOW_ROOT)/scripts/eco1_compare.py --start $(ECO1_START) \
+  --nets $(ECO1_RECORD)/shared_nets.txt --changed $(ECO1_RECORD)/endpoints.txt --sdc $(ECO1_SDC) \
+  --lib-dir $(ECO1_NLDM) --sram-lib $(ECO1_NLDM)/fakeregfile_128x64.lib --lane-views $(LANE_VIEWS) \
+  --openroad $(OPENROAD) --jobs $(ECO1_CORES)
+
+$(ECO1_RECORD)/compare_placed.txt: $(ECO1_RESULTS)/6_0_eco1_repair.odb $(FLOW_ROOT)/scripts/eco1_compare.py \
+    $(FLOW_ROOT)/flow/scripts/eco1_compare.tcl
+	$(ECO1_COMPARE) --label "placement parasitics after the repair" --eco $< \
+	  --work $(ECO1_RESULTS)/compare_placed --report $@.new
+	mv $@.new $@
+
+$(ECO1_RECORD)/compare_routed.txt: $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RECORD)/compare_placed.txt
+	$(ECO1_COMPARE) --label "extraction after routing" --eco $< \
+	  --start-spef $(TOP_ECO_RESULTS)/6_final.spef --eco-spef $(TOP_WORK)/objects/asap7/peregrine_fpi/eco1/eco1.spef \
+	  --work $(ECO1_RESULTS)/compare_routed --report $@.new --stop
+	mv $@.new $@
+
+# The cells of DONT_USE_CELLS in the layout, by origin
+$(ECO1_RECORD)/dont_use_cells.txt: $(ECO1_RESULTS)/6_1_fill.odb $(FLOW_ROOT)/flow/scripts/eco1_cells.tcl
+	env CELLS_ODB=$< CELLS_START=$(ECO1_START) CELLS_ADDED=$(ECO1_RECORD)/added_all.txt CELLS_OUT=$@.new \
+	  'DONT_USE_CELLS=$(FLOW_DONT_USE)' \
+	  $(OPENROAD) -no_init -no_splash -exit $(FLOW_ROOT)/flow/scripts/eco1_cells.tcl
+	mv $@.new $@
+
 # The final database, netlist, SPEF and GDS, as for the base layout
-$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
+$(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb $(ECO1_RECORD)/compare_routed.txt \
+    $(ECO1_RECORD)/dont_use_cells.txt
 	$(ECO1_ORFS) do-6_report do-gds
 	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_final.sdc
 

@@ -71,9 +71,9 @@ LANE_VIEW_TREE = $(if $(filter 4_cts 6_final,$(LANE_VIEW_STAGE)),1,0)
 LANE_VIEW_SPEF = $(if $(filter 6_final,$(LANE_VIEW_STAGE)),$(LANE_VIEW_RESULTS)/6_final.spef)
 
 # The views are written again only when the lane's layout, the script or
-# the constraints changed. Two writes of the same layout gave some inputs'
-# arcs in the slow view another related pin (clk_core for clk_half), and a
-# new view makes every stage of the top, which reads it, run again.
+# the constraints changed. A second write of the same layout can list
+# scan_en's timing groups in another order, with equal values (record
+# lane-views-1), and a new view makes every stage of the top run again.
 LANE_VIEW_INPUTS = $(LANE_VIEW_RESULTS)/$(LANE_VIEW_STAGE).odb $(FLOW_ROOT)/flow/scripts/write_views.tcl \
   $(FLOW_ROOT)/constraints/fpi_lane.sdc
 lane-views: $(LANE_VIEWS)/fpi_lane_fast.lib

@@ -29,6 +29,10 @@ set_thread_count $::env(NUM_CORES)
 # Read both corners' libraries, the database and the constraints
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO1_ODB)
+if {![env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  error "ECO1: DONT_USE_CELLS is not set"
+}
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -96,10 +100,42 @@ if {$step eq "edit"} {
   }
   source $::env(ECO1_PLAN)
 
-  # Record the start cells and their places
+  # Record the start cells, their places and each net's pin count
   set start {}
   foreach inst [$block getInsts] {
     dict set start [$inst getName] [$inst getLocation]
+  }
+  set start_pins {}
+  foreach net [$block getNets] {
+    dict set start_pins [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
+
+  # Note the worst slack through each shared net's driver before the change
+  log_cmd estimate_parasitics -placement
+  set shared {}
+  foreach entry $eco_connections {
+    lassign $entry inst_name pin_name kind a b
+    if {$kind eq "pin"} {
+      set source [$block findInst $a]
+      if {$source eq "NULL" || [$source findITerm $b] eq "NULL"} {
+        error "ECO1: cone input $a/$b is not in the database"
+      }
+      set net [[$source findITerm $b] getNet]
+      set driver "$a/$b"
+    } elseif {$kind eq "port"} {
+      set net [[$block findBTerm $a] getNet]
+      set driver $a
+    } else {
+      continue
+    }
+    if {$net eq "NULL" || [dict exists $shared [$net getName]]} {
+      continue
+    }
+    set pin [sta::find_pin $driver]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "ECO1: no timing pin $driver"
+    }
+    dict set shared [$net getName] [list $driver [get_property $pin slack_max] [get_property $pin slack_min]]
   }
 
   # Find the endpoints and the logic that drives them now
@@ -419,6 +455,111 @@ if {$step eq "edit"} {
     [llength $fill] [ord::dbu_to_microns $margin] [ord::dbu_to_microns [expr {$x_max - $x_min + 2 * $margin}]] \
     [ord::dbu_to_microns [expr {$y_max - $y_min + 2 * $margin}]]]
 
+  # Isolate the new branch of each shared net whose unchanged paths are short
+  # A buffer at the net's existing pin nearest the new loads drives them, so
+  # that the shared net keeps nearly its load and its route. Only setup
+  # decides: a new load can only delay the net, which does not cost hold.
+  set isolation_master [$db findMaster $::env(ECO1_ISOLATION_CELL)]
+  if {$isolation_master eq "NULL"} {
+    error "ECO1: no master $::env(ECO1_ISOLATION_CELL)"
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $::env(ECO1_ISOLATION_CELL)]} {
+      error "ECO1: the isolation cell $::env(ECO1_ISOLATION_CELL) is in DONT_USE_CELLS"
+    }
+  }
+  set isolation_lines {}
+  set isolated 0
+  foreach name [lsort [dict keys $shared]] {
+    lassign [dict get $shared $name] driver setup hold
+    set net [$block findNet $name]
+    set loads {}
+    set others {}
+    foreach term [$net getITerms] {
+      if {[lsearch -exact $new_cells [$term getInst]] >= 0} {
+        lappend loads $term
+      } else {
+        lappend others [[$term getInst] getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend others [$bterm getBBox]
+    }
+    set action kept
+    if {$setup < $::env(ECO1_ISOLATE_BELOW) && [llength $loads] > 0} {
+      set action isolated
+
+      # Find the existing pin nearest the new loads
+      set sum_x 0
+      set sum_y 0
+      foreach term $loads {
+        set box [[$term getInst] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+      }
+      set load_x [expr {$sum_x / [llength $loads]}]
+      set load_y [expr {$sum_y / [llength $loads]}]
+      set best 1e12
+      foreach box $others {
+        set box_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set distance [expr {abs($box_x - $load_x) + abs(([$box yMin] + [$box yMax]) / 2 - $load_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set x $box_x
+          set y [$box yMin]
+        }
+      }
+
+      # Hang the new loads on a buffer there
+      set buffer [odb::dbInst_create $block $isolation_master eco1_isolate_$isolated]
+      set branch [eco_net eco1_isolate_net_$isolated]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      foreach term $loads {
+        $term disconnect
+        $term connect $branch
+      }
+      $buffer setLocation [expr {$x - [$isolation_master getWidth] / 2}] $y
+      $buffer setPlacementStatus PLACED
+      lappend new_cells $buffer
+      incr isolated
+
+      # Free fill around it for the legalizer
+      set area [expr {[$isolation_master getWidth] * [$isolation_master getHeight]}]
+      set reach [ord::microns_to_dbu 1.0]
+      while {1} {
+        set near {}
+        set free 0
+        foreach inst [$block getInsts] {
+          if {![string match FILLER_* [$inst getName]]} {
+            continue
+          }
+          set box [$inst getBBox]
+          if {abs(([$box xMin] + [$box xMax]) / 2 - $x) <= $reach && abs([$box yMin] - $y) <= [$box getDY]} {
+            lappend near $inst
+            set free [expr {$free + [$box getDX] * [$box getDY]}]
+          }
+        }
+        if {$free >= 4 * $area || $reach >= [ord::microns_to_dbu 10.0]} {
+          break
+        }
+        set reach [expr {$reach + [ord::microns_to_dbu 1.0]}]
+      }
+      if {$free < 2 * $area} {
+        error "ECO1: no room for the isolation buffer of $name near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+      }
+      foreach inst $near {
+        lappend fill_names [$inst getName]
+        odb::dbInst_destroy $inst
+      }
+      puts [format "ECO1: %s isolated from %d new loads by [$buffer getName] at (%.2f, %.2f), %.1f um from their mean" \
+        $name [llength $loads] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $best]]
+    }
+    lappend isolation_lines [format "%s %s %s %.1f %.1f %d %s" $name $driver \
+      [dict get $start_pins $name] $setup $hold [llength $loads] $action]
+  }
+  puts "ECO1: $isolated of [dict size $shared] shared nets isolated"
+
   # Legalize with only the new cells free
   set locked {}
   foreach inst [$block getInsts] {
@@ -461,6 +602,17 @@ if {$step eq "edit"} {
   write_list $record/removed_logic.txt [lsort $removed]
   write_list $record/removed_fill.txt [lsort $fill_names]
   write_list $record/touched_nets.txt [lsort [dict keys $touched]]
+  write_list $record/isolation.txt $isolation_lines
+
+  # List the start's nets whose loads change, for the comparison with the start
+  set shared_nets {}
+  foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [dict exists $start_pins $name]} {
+      lappend shared_nets $name
+    }
+  }
+  write_list $record/shared_nets.txt $shared_nets
   write_list $record/endpoints.txt $endpoint_names
 }
 
