@@ -8,7 +8,7 @@ export TMPDIR := /tmp
 
 include flow/flow.mk
 
-.PHONY: all ci test cases model-test model-test-eco1 bench bench-lane bench-eco1 mutants mutants-lane mutants-eco1
+.PHONY: all ci test cases model-test model-test-eco1 bench bench-lane bench-eco1 mutants mutants-lane mutants-eco1 preset-probe
 .PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization layout-picture
 
 all: bench
@@ -51,6 +51,11 @@ bench-eco1: eco1-source
 
 mutants-eco1: eco1-source
 	$(SIGNOFF) run signoff/peregrine_fpi_eco1.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-eco1
+
+# The preset test on the patched RTL, with the integrator watched from inside;
+# outside sign-off, whose bench may not reach into the design
+preset-probe: eco1-source
+	PRESET_PROBE_JOBS=$(SIGNOFF_JOBS) scripts/preset_probe.sh
 
 # Constraints and taps before routing
 signoff-early-lane:
