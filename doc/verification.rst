@@ -355,9 +355,9 @@ release 1.1, except that the skew run also runs the preset test:
 Run                                  What it checks                                              Covers
 ===================================  ==========================================================  ====================
 ``+test=skew_preset +seed=5``        The skew run above, then the integrator preset.             R7, TRIM_B taps,
-                                     ``SKEW_LOAD`` reads 0. The firmware sequence twice in the   E1 to E3
-                                     stream, with ``SKEW_ACC``, ``TRIM_B0`` to ``TRIM_B3`` and
-                                     the odd lanes checked exactly. Save and restore for m
+                                     ``SKEW_LOAD`` reads 0. The firmware sequence twice in the   E1 to E3, the
+                                     stream, with ``SKEW_ACC``, ``TRIM_B0`` to ``TRIM_B3`` and   reset rules for
+                                     the odd lanes checked exactly. Save and restore for m       ``SKEW_LOAD``
                                      reached by the loop, for loaded m and at both clamps
                                      (acc 2048 and 0x10000 among them). 18 loads with the loop
                                      enabled at 12 request phases and at both clamps, each read
@@ -365,7 +365,13 @@ Run                                  What it checks                             
                                      step edge and on the other half edge. Loads of 0x8000,
                                      0x7FFF and 0xFF00 held exactly. A load as the first access
                                      after ``rst_core_n``, and ``rst_core_n`` pulsed in each of
-                                     12 ``clk_ctrl`` cycles of a load.
+                                     12 ``clk_ctrl`` cycles of a load and at 48 offsets half a
+                                     core period apart. ``rst_ctrl_n`` alone, and with
+                                     ``rst_core_n``, in each of 12 ``clk_ctrl`` cycles of a
+                                     load and at its acknowledge, each followed by a read of
+                                     ``SKEW_ACC`` or a load in the first ``clk_ctrl`` cycle
+                                     after the reset. ``SKEW_ACC`` and ``TRIM_B0`` to
+                                     ``TRIM_B3`` are checked exactly after every reset.
 ===================================  ==========================================================  ====================
 
 A ``SKEW_LOAD`` write keeps one possible outcome for each error word captured around it
@@ -374,20 +380,68 @@ lanes are not checked in between. The preset test fails on release 1.1's RTL at 
 firmware load (``SKEW_ACC reads 164929 ... model 107184``). The patched model's tests run
 with ``make model-test-eco1``.
 
-The bench cannot decide these cases of the preset, and accepts them as stated:
+A ``SKEW_LOAD`` that ``rst_ctrl_n`` abandons may already have been carried out, because
+the register block takes the command as soon as the request has crossed into the half
+domain. The bench then accepts the old value or the loaded one, learns which from the
+next read of ``SKEW_ACC`` and checks the taps exactly for it. With ``rst_core_n`` in the
+same cycles the integrator must read 0, because the core reset clears it and the
+abandoned request is not carried out again.
+
+Integrator probe
+~~~~~~~~~~~~~~~~
+
+The sign-off bench judges the preset at the ports. ``make preset-probe`` runs the preset
+test once more on the patched RTL, under ``tb/preset_probe_tb.sv`` (added by
+``eco/tb.patch``), which watches the skew loop inside ``dut`` at every ``clk_half``
+edge. It checks that:
+
+* the integrator after every edge is 0 in reset, {value, 4'b0000} on an edge that
+  carries a load, and otherwise the clamped sum or its old value, so a load is judged on
+  its own edge with the step of that edge dropped;
+* every acknowledged ``SKEW_LOAD`` loads its own word exactly once (twice at most when a
+  core reset interrupted it), and no load happens outside a ``SKEW_LOAD`` transfer;
+* after a load with the integrator otherwise at rest, the four odd lanes take the loaded
+  taps together, all four taps of each on one ``clk_half`` edge, at most six half edges
+  (three quarter periods) after the load. The taps are read at each lane's
+  ``trim_coef_q`` register.
+
+The run fails unless it has seen a load on a step edge with a nonzero step, a load
+between steps with the loop enabled, a load on the same edge as a core reset and a timed
+tap change. It passes with ``PROBE PASS``. The probe is not part of sign-off, because the
+sign-off command's design check fails a bench that reaches inside ``dut``
+(``bench/inside``). It does not run on the netlists either, where the integrator's
+registers carry other names (``\u_skew_loop.skew_acc[N]$_SDFFE_PP0P_`` in the
+synthesized netlist, and scan flops ``\u_skew_loop.skew_acc[N]$_SDFFE_PN0P_`` with an
+inverted output in the final one), so one reference cannot serve the RTL and both.
+
+Each of the probe's checks was seen to fail once, on a copy of the patched RTL with a
+fault put in by hand: the step added on the load's edge, the taps a quarter period late,
+and the load taken during reset. The sign-off bench reports nothing of its own on these
+copies (on the late-taps copy up to its limit of 40 mismatches). The new reset cases of
+the sign-off bench fail on a copy in which ``rst_ctrl_n`` also clears the integrator. Run
+bench-eco1-2 gives the lines.
+
+The sign-off bench still cannot decide these cases of the preset, and accepts them as
+stated:
 
 * A design that loads and also adds the step of the same edge (acc = load + step) looks
-  the same as a correct design whose write lands one half edge earlier, because the step
-  edge is found only from where the outcome moves.
+  the same at the ports as a correct design whose write lands one half edge earlier,
+  because the step edge is found only from where the outcome moves. The probe decides
+  this on the RTL.
 * The time of the tap change. The load's edge is known only to lie before the
   acknowledge, so the taps must reach the DAC rows within 29 core cycles after the
-  acknowledge, looser than the three quarter periods of the specification.
+  acknowledge, looser than the three quarter periods of the specification. The probe
+  times the change on the RTL at five half edges after the load.
 * About eight request phases of the quarter period can be reached, because ``clk_ctrl``
   is close to a whole multiple of it, and one or two loads a run cannot be placed on a
   half edge.
-* A load and a core reset on the same edge. The reset is shown to win only for resets
-  after the acknowledge.
-* A ``SKEW_LOAD`` abandoned by ``rst_ctrl_n`` in mid-transfer is not tested.
+* A load and a core reset on the same edge. A core reset that starts in the half cycle
+  after the register block takes a load stops the half clock with the load still
+  asserted, and the load then meets the reset on the first half edge after the restart.
+  Nothing at the ports shows which wins, because every half edge in reset clears the
+  integrator again and the lanes' outputs are undefined right after a reset. The sweep of
+  ``rst_core_n`` through a load makes this happen four times in the run, and the
+  probe checks that the integrator is 0 after each.
 
 No mutant of the release-1.2 draw, nor of five further draws (seeds 2 to 6), lands in the
 new load logic, so the mutant figures say nothing about the preset test.
