@@ -444,7 +444,10 @@ stated:
   probe checks that the integrator is 0 after each.
 
 No mutant of the release-1.2 draw, nor of five further draws (seeds 2 to 6), lands in the
-new load logic, so the mutant figures say nothing about the preset test.
+new load logic, so the mutant figures say nothing about the preset test. With the bench
+of run bench-eco1-2 the draw is unchanged: 29 of 30 caught and 19 of 20 in control logic,
+with survivors 4 and 106 (see Surviving mutants below), and coverage reaches all 467 lines
+and 179 branches.
 
 The ECO stage checks itself as it runs. ``scripts/eco_cones.py`` stops when a register
 outside ``ECO1_EXPECT`` changes, when the patched netlist has other ports or registers,

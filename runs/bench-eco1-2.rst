@@ -127,6 +127,23 @@ All twelve runs                     16.9 s              11.2 s
 The preset run gains 21 us of simulated time, which is about 1 s at the speed of the
 first sign-off run, so the twelve runs stay well under the sign-off command's 40 s.
 
+Coverage and mutants
+--------------------
+
+``make mutants-eco1`` with ``SIGNOFF_JOBS=4`` on commit 77b4e35 (the bench of de6c159),
+19.9 minutes::
+
+   PASS  coverage     3 of 3 items passed, 776 s
+   PASS  mutants      2 of 2 items passed, 1187 s
+           note: survivor 4 (all): rtl/top/fpi_deframer.sv:52: u_latency_buffer.u_deframer.need[2] stuck at 0 ...
+           note: survivor 106 (control): rtl/top/fpi_ctrl_port.sv:108: u_ctrl_port.start stuck at 1 ...
+
+Lines and branches are covered in full (467 of 467 and 179 of 179). The mutant draws give
+29 of 30 and 19 of 20, with the two survivors that the verification plan already lists.
+No mutant of this draw lands in the new load logic (the load's branch in
+``fpi_skew_loop`` or ``skew_load`` in ``fpi_regs``), so the mutant check says nothing
+about the new cases, and the four hand-made faults above stand in for it.
+
 What was not run
 ----------------
 
