@@ -445,7 +445,7 @@ stated:
 
 No mutant of the release-1.2 draw, nor of five further draws (seeds 2 to 6), lands in the
 new load logic, so the mutant figures say nothing about the preset test. With the bench
-of run bench-eco1-2 the draw is unchanged: 29 of 30 caught and 19 of 20 in control logic,
+of run bench-eco1-2 the check catches 29 of 30, and 19 of 20 in control logic,
 with survivors 4 and 106 (see Surviving mutants below), and coverage reaches all 467 lines
 and 179 branches.
 
