@@ -761,16 +761,68 @@ its timing ECO stage:
    routed database, moves the changed registers' inputs to them, and removes the old
    logic that then drives nothing. Fill is taken out of a window around the changed
    registers, which grows until it holds three times the new cells' area, and the new
-   cells are legalized there with every other cell locked.
+   cells are legalized there with every other cell locked. Where a register output that
+   feeds the new cones also feeds unchanged paths with less than 100 ps of setup slack,
+   the new loads hang on a buffer at the net's existing pin nearest to them (release
+   1.3).
 4. The changed paths are repaired with placement parasitics at SS and FF, in func mode
    (step ``edit``) and then in shift mode (step ``repair``). Every cell and net that does
    not touch a new cell carries the database's dont-touch flag meanwhile, so the repair
-   can change nothing else.
+   can change nothing else. The repair reads the flow's ``DONT_USE_CELLS`` (release
+   1.3).
 5. Step ``route`` routes the changed nets incrementally, fills, compares every cell with
    the start database (no start cell may move, and only the old logic and fill may be
    missing), writes the database, extracts it and reports the changed paths.
-6. ORFS's final report and GDS steps write ``6_final.*`` as for the base layout.
+6. ``scripts/eco1_compare.py`` times the unchanged endpoints behind every net whose
+   loads changed against the start, after the repair and after routing, and
+   ``flow/scripts/eco1_cells.tcl`` lists the layout's cells that ``DONT_USE_CELLS``
+   names (release 1.3).
+7. ORFS's final report and GDS steps write ``6_final.*`` as for the base layout.
 
 Threads are pinned (``ECO1_CORES``), so a clean checkout repeats the layout.
 ``signoff/peregrine_fpi_eco1.toml`` signs the result off with the top's locked limits
 under their own name and a ``[frozen]`` table whose start is release 1.1's routed top.
+
+Release 1.3: ECO 1 respin
+-------------------------
+
+Release 1.3 carries the same change as release 1.2, with the same patches, on the same
+start (release 1.1's routed top after its timing ECO stage), and is signed off by the
+same configuration. Only the ECO stage changed, so that the layout spends no margin of
+the unchanged logic:
+
+Shared nets
+   The new cones read 69 register outputs that also feed unchanged logic. Release 1.2
+   hung the new loads on those nets directly. One of them, the output of
+   ``u_clock_reset.rst_half_sync_n``, then ran 45 um into the top strip, and its slew at
+   SS rose from 53 to 144 ps. Every path from that register lost about 63 ps. Release
+   1.3 times each shared net's driver before the change. Where the worst setup slack
+   through it is below 100 ps (``ECO1_ISOLATE_BELOW``), a buffer
+   (``ECO1_ISOLATION_CELL``) is placed at the net's existing pin nearest to the new
+   loads and drives them, so the shared net gains one pin beside its old route. Only
+   setup decides, because a new load can only delay the net and so costs no hold.
+Comparison with the start
+   After the repair (placement parasitics) and after routing (the stage's extraction
+   against the start's), ``scripts/eco1_compare.py`` times every endpoint in the
+   fan-out of the nets whose loads changed, except the 20 changed registers, in func
+   and shift mode at SS and FF. Each database, mode and corner is timed in a session of
+   its own, because with both corners loaded the divided clocks take the slow corner's
+   latency at the fast one too. The stage stops when an endpoint that had less than
+   100 ps of slack at the start loses more than 10 ps after routing.
+Cell list
+   The repairs now read the flow's ``DONT_USE_CELLS``, which keeps the kit's weak
+   ``*xp*`` and ``*x1p*`` cells from the resizer. Release 1.2's hold repair had placed
+   an HB4xp67 delay cell. ``flow/scripts/eco1_cells.tcl`` lists every cell of the
+   final layout that the list names, with its origin, and fails on one that the stage
+   added.
+
+The list names three kinds of cell that the layout uses on purpose. Fill
+(``FILLERxp5``) is physical only. The scan flops (``SDFHx1``) are swapped in by the scan
+stage, because synthesis must not map to them. Release 1.1's timing ECO stage
+(``flow/scripts/eco.tcl``) places two HB1xp67 delay cells by name, in front of register
+inputs whose hold ``repair_timing`` could not close. One delay cell there gives the hold
+that would take a chain of buffers, on a single short net where its weak drive does not
+matter, and the stage keeps each one only where the input keeps its setup margin. That
+stage is frozen, so both cells stay. The ECO 1 stage places no cell by name and uses no
+listed cell.
+

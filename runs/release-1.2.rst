@@ -98,6 +98,10 @@ What stays open
   on the paths into the lanes' ``clk_half`` ports (release 1.1: +66.1 ps). Sign-off's
   own setup slack of the top fell from +79.9 to +24.8 ps on a path from the same register.
   Both pass.
+
+  Correction (record eco1-2). +79.9 ps was that path's slack at release 1.1, not the
+  top's worst. Release 1.1's sign-off setup slack of the top was +35.0 ps (record
+  release-1.1), so the top's worst setup fell from +35.0 to +24.8 ps.
 * The stage's hold repair used HB4xp67, a cell that the flow's ``DONT_USE_CELLS`` keeps
   from the resizer, because the stage does not apply that list.
 * A second write of the lane's views from the same layout gave other related pins in the

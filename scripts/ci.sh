@@ -25,11 +25,15 @@ run() {
     wait "${pids[-1]}"
 }
 
+# The patched sources of ECO 1, which two steps read
+run eco1_source make eco1-source
+
 # Functional checks and the flow side by side
 start model_tests make model-test
 start top_function signoff run signoff/peregrine_fpi.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_top"
 start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_lane"
-start eco1_function bash -c "make eco1-source && make model-test-eco1 && signoff run signoff/peregrine_fpi_eco1.toml --only lock,design,bench -j 2 --out $out/signoff_eco1"
+start eco1_function bash -c "make model-test-eco1 && signoff run signoff/peregrine_fpi_eco1.toml --only lock,design,bench -j 2 --out $out/signoff_eco1"
+start preset_probe env PRESET_PROBE_JOBS=2 PRESET_PROBE_OUT=$out/preset_probe scripts/preset_probe.sh
 start lane_place make ci-lane-place
 wait "${pids[-1]}"
 
@@ -47,7 +51,8 @@ wait
 # Count the outcomes
 passed=0
 failed=0
-for name in lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function eco1_function; do
+for name in eco1_source lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function eco1_function \
+        preset_probe; do
     if [ ! -f "$out/$name.rc" ]; then
         failed=$((failed + 1))
         echo "ci: FAIL $name (not run, an earlier step failed)"

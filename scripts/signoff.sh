@@ -45,6 +45,8 @@ step four_state_rtl python3 scripts/four_state.py rtl &
 rtl_side=$!
 step four_state_rtl_eco1 python3 scripts/four_state.py rtl --rtl build/eco1/src/rtl --out build/four-state/rtl-eco1 &
 rtl_eco1_side=$!
+step preset_probe env PRESET_PROBE_JOBS=2 scripts/preset_probe.sh &
+probe_side=$!
 
 # Release 1.1: the top on the lane's views and its timing ECO stage, whose
 # layout the top's sign-off configuration names. The lane's ECO stage (make
@@ -53,9 +55,9 @@ rtl_eco1_side=$!
 step top_layout make top-final
 step top_eco make top-eco-layout
 
-# Release 1.2: ECO 1 on release 1.1's routed top
+# ECO 1 on release 1.1's routed top
 step eco1_layout make eco1
-wait "$lane_side" "$rtl_side" "$rtl_eco1_side"
+wait "$lane_side" "$rtl_side" "$rtl_eco1_side" "$probe_side"
 
 # The sign-off command on both tops, once the lane's has ended
 step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs" &
@@ -81,7 +83,7 @@ wait "$scan_side" "$gates_side" "$top_side"
 failed=0
 count=0
 for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl four_state_rtl_eco1 \
-        top_layout top_eco eco1_layout top_signoff eco1_signoff eco1_undecided scan_top four_state_gates flat_timing \
+        preset_probe top_layout top_eco eco1_layout top_signoff eco1_signoff eco1_undecided scan_top four_state_gates flat_timing \
         utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then

@@ -1,0 +1,39 @@
+# Working on Peregrine-FPI
+
+## Build folder
+
+Every result lands in `build/`, which is not committed. Make it a link to a folder of
+its own under `/var/cache` before the first `make`, so that a new checkout, CI and a
+release run each start from an empty folder:
+
+    mkdir -p /var/cache/peregrine-fpi/NAME-build
+    ln -s /var/cache/peregrine-fpi/NAME-build build
+
+A build folder can outlive its checkout. `scripts/source_dates.py`, which `make signoff`
+runs first, gives each tracked file whose content equals the content recorded at an
+earlier run the date recorded with it, so that make redoes a stage only when the content
+of one of its inputs changed. Run it yourself before a single stage in a new checkout.
+
+## Threads
+
+The flow steps pin their thread counts (`FLOW_CORES`, `ECO_CORES`, `ECO1_CORES`), so a
+stage repeats its layout exactly. Keep them as they are when you compare a layout with a
+recorded one. `SIGNOFF_JOBS` sets the sign-off command's jobs and does not change a
+layout.
+
+## Release run
+
+A release is one `make signoff` from a clean checkout of the release commit with an empty
+build folder, followed by the release bars on the lane and on the ECO top once `make
+signoff` has built and judged them:
+
+    git clone REPOSITORY relNN && cd relNN
+    mkdir -p /var/cache/peregrine-fpi/relNN-build && ln -s /var/cache/peregrine-fpi/relNN-build build
+    SIGNOFF_JOBS=4 make signoff
+    signoff run signoff/fpi_lane.toml --release -j 3 --out build/signoff-release/fpi_lane
+    signoff run signoff/peregrine_fpi_eco1.toml --release -j 3 --out build/signoff-release/peregrine_fpi_eco1
+
+`build/signoff-logs/` holds one `.result` file for each step of `make signoff`, so the
+release runs can start as soon as `lane_signoff` and `eco1_layout` have theirs. The run
+takes about three hours on this machine, most of it in the lane's and the top's detailed
+routing and in the DRC decks of the top's sign-off runs.
