@@ -216,3 +216,81 @@ ECO's netlists.
        parasitics before incremental routing and fill, and checked after extraction.
      - Run eco1-1: repair before and after, and the sign-off command's slack of the ECO
        layout at SS, TT and FF in both modes.
+
+Defects of release 1.2 (ECO 1 respin, release 1.3)
+--------------------------------------------------
+
+These defects were found in release 1.2's layout, bench and records. Release 1.3 redoes
+the ECO stage on the same start with the same patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E5
+     - The new cones hang on register outputs that also feed unchanged logic. The
+       cone's buffer on ``rst_half_sync_n`` stood 45 um from the register, so the
+       register's output went from 3.3 to 11.0 fF and from 53 to 144 ps of slew at SS.
+       The top's sign-off setup fell from +35.0 to +24.8 ps, and flat setup into the
+       lanes' ``clk_half`` ports from +66.1 to +3.1 ps.
+     - medium
+     - Where a shared net's driver has less than 100 ps of setup slack, the new loads
+       hang on a buffer at the net's nearest existing pin. Every unchanged endpoint
+       behind a net whose loads change is timed against the start in both modes at SS
+       and FF, and the stage stops when one below 100 ps loses over 10 ps after
+       routing.
+     - Run eco1-2: the comparison fails on release 1.2's layout and passes on the new
+       one; sign-off setup +35.0 ps, flat setup +35.6 ps; record release-1.3.
+   * - E6
+     - The ECO stage did not read ``DONT_USE_CELLS``, so its hold repair placed an
+       HB4xp67 delay cell, which the flow keeps from the resizer.
+     - low
+     - Every repair of the stage reads the list. ``flow/scripts/eco1_cells.tcl`` lists
+       the layout's barred cells by origin and fails on one that the stage added.
+     - Run eco1-2: the list fails on release 1.2's layout and passes on the new one
+       (fill, scan flops and release 1.1's two HB1xp67 only). Those two come from the
+       base flow's slew repair in detailed placement, which has the same defect and is
+       frozen.
+   * - E7
+     - The lane's views depend on what the timer was asked before
+       ``write_timing_model``. Without the latency query, every clock-to-output arc of
+       the slow view is 7.5 to 19.6 ps fast (``br_out[15]`` 225.8 against 237.5 ps on
+       the layout).
+     - low
+     - The base flow stays as it is, with the query ahead of the writer. The
+       integration notes say why it must stay there.
+     - Run lane-views-1: the views check fails on a view written without the query and
+       passes on the build's own.
+   * - E8
+     - The preset test did not abandon a ``SKEW_LOAD`` by ``rst_ctrl_n``, nor take both
+       resets together, nor place an access right after a reset. It could not tell a
+       load that also adds its edge's step from an earlier load, time the tap change
+       within three quarter periods, or show that reset wins over a load on one edge.
+     - medium
+     - The preset run applies ``rst_ctrl_n`` alone and with ``rst_core_n`` in each
+       ``clk_ctrl`` cycle of a load, with an access in the first cycle after each. A
+       probe of its own (``make preset-probe``) watches the integrator on the patched
+       RTL, since the sign-off bench may not reach inside the design.
+     - Run bench-eco1-2: each new check fails on a copy with its fault put in by hand
+       and passes on the patched RTL.
+   * - E9
+     - Record release-1.2 said that two writes of one layout gave other related pins
+       in the slow view, and gave +79.9 ps as release 1.1's top setup, which was one
+       path's slack.
+     - low
+     - Both sentences carry a correction in the record. A second write only lists
+       ``scan_en``'s timing groups in another order, and release 1.1's top setup was
+       +35.0 ps.
+     - Runs lane-views-1 and eco1-2.
+   * - E10
+     - Release 1.2's release run used a copy of an earlier build folder, so its record
+       did not show that the release builds from nothing.
+     - low
+     - Release 1.3's ``make signoff`` runs on a clean checkout with an empty build
+       folder (``DEVELOPERS.md``).
+     - Record release-1.3.

@@ -605,16 +605,25 @@ whose ``func``-mode chains end on a divided clock, built by the model writer's o
 (``doc/handoff.rst``, Known limits; run handoff-5). Each such arc is against every
 ``clk_core`` edge, although its register takes every second or fourth.
 
-From release 1.2 the top's views come from the layout of ECO 1. Its ports, pins, pin
-order, outline, placement of every release-1.1 cell and clock tree are those of release
-1.1, so the top's LEF and GDS frame are unchanged, and its netlist, SPEF, timing models and
-SDC replace release 1.1's. The lane's views are release 1.1's. The ECO's new cells hang
-on the nets of the register port's access registers and of ``rst_half_sync_n``, so some
-unchanged paths are slower: the top's setup slack at SS is +24.8 ps against +79.9 ps at
-release 1.1 (``rst_half_sync_n`` to ``u_latency_buffer.u_read.underruns[14]``), and in
-flat timing of the hierarchy the paths into the lanes' ``clk_half`` ports keep +3.1 ps at
-SS, where release 1.1 kept +66.1 ps (its worst flat path had +37.0 ps; run
-release-1.2).
+From release 1.2 the top's views come from the layout of ECO 1, and from release 1.3 from
+its respin (run eco1-2). Its ports, pins, pin order, outline, placement of every
+release-1.1 cell and clock tree are those of release 1.1, so the top's LEF and GDS frame
+are unchanged, and its netlist, SPEF, timing models and SDC replace release 1.1's. The
+lane's views are release 1.1's. The ECO's new cells read the register port's access
+registers, the skew loop's own registers and ``rst_half_sync_n``. In release 1.2 the load
+on ``rst_half_sync_n`` cost every path from that register about 63 ps, and the top's
+setup slack at SS fell from +35.0 to +24.8 ps. Release 1.3 hangs that load on a buffer
+beside the register, and the top keeps +35.0 ps of setup and +10.8 ps of hold, as at
+release 1.1. In flat timing of the hierarchy the worst setup path is inside a lane
+(+35.6 ps, release 1.1 +37.0 ps), and the paths into the lanes' ``clk_half`` ports keep
++60.8 ps at SS, where release 1.1 kept +66.1 ps (run eco1-2).
+
+The layout holds cells that the flow's ``DONT_USE_CELLS`` keeps from the resizer, each on
+purpose: fill (``FILLERxp5``), the scan flops (``SDFHx1``), which the scan stage swaps in
+because synthesis must not map to them, and two HB1xp67 cells (``load_slew8307`` and
+``load_slew8309``) that the base flow's slew repair placed in release 1.1, in a step
+that does not read the list (``doc/plan.rst``, Release 1.3). The ECO 1 stage adds none of
+them. If you repair the block's netlist yourself, keep the list.
 
 If you write the lane's views for the top's flow again (``make lane-views``, which runs
 ``flow/scripts/write_views.tcl``), keep the latency query ahead of

@@ -816,13 +816,18 @@ Cell list
    final layout that the list names, with its origin, and fails on one that the stage
    added.
 
-The list names three kinds of cell that the layout uses on purpose. Fill
-(``FILLERxp5``) is physical only. The scan flops (``SDFHx1``) are swapped in by the scan
-stage, because synthesis must not map to them. Release 1.1's timing ECO stage
-(``flow/scripts/eco.tcl``) places two HB1xp67 delay cells by name, in front of register
-inputs whose hold ``repair_timing`` could not close. One delay cell there gives the hold
-that would take a chain of buffers, on a single short net where its weak drive does not
-matter, and the stage keeps each one only where the input keeps its setup margin. That
-stage is frozen, so both cells stay. The ECO 1 stage places no cell by name and uses no
-listed cell.
+The list names cells of four origins in the layout. Fill (``FILLERxp5``) is physical
+only. The scan flops (``SDFHx1``) are swapped in by the scan stage, because synthesis must
+not map to them. Release 1.1's timing ECO stage (``flow/scripts/eco.tcl``) may place the
+HB1xp67 delay cell by name in front of a register input whose hold ``repair_timing``
+could not close: one delay cell there gives the hold of a chain of buffers, on a single
+short net where its weak drive does not matter, and the stage keeps it only where the
+input keeps its setup margin. On release 1.1's top it placed none (``ECO: 0
+HB1xp67_ASAP7_75t_R cells inserted for hold``). The two HB1xp67 cells of the top
+(``load_slew8307`` and ``load_slew8309``) come from the base flow instead: the slew
+repair of ``flow/scripts/place_repair.tcl`` runs in the detailed placement step, which
+does not apply ``DONT_USE_CELLS``, and it buffered two long nets with them. That is the
+defect that the ECO 1 stage had, in the frozen flow of release 1.1, so both cells stay.
+They drive one net each and meet every slew and timing limit at sign-off. The ECO 1
+stage places no cell by name and uses no listed cell.
 

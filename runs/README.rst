@@ -469,3 +469,33 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - lane 4,899 um², top 86,964 um²
+   * - `lane-views-1 <lane-views-1.rst>`_
+     - fpi_lane
+     - 3b62486
+     - lane views written again with and without the latency query; the view without it is 7.5 to 19.6 ps fast on every clock-to-output arc, and the views check fails on it
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `bench-eco1-2 <bench-eco1-2.rst>`_
+     - peregrine_fpi
+     - de6c159
+     - preset run with the reset cases, and the integrator probe; each new check fails on its fault; bench, coverage and mutants pass on the patched design
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `eco1-2 <eco1-2.rst>`_
+     - peregrine_fpi
+     - 9208add
+     - ECO 1 again on release 1.1's routed top: one shared net isolated, unchanged endpoints timed against the start, no barred cell; routed, 313 cells added, 152 removed
+     - +35.0
+     - 0.0
+     - +10.8 (shift)
+     - 0
+     - 0
+     - 86,964 um²
