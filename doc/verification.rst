@@ -341,10 +341,10 @@ every delay cell that closed a hold miss on a half input register cost more setu
 the path had. On lane-route-2 it stopped after routing with "the design has unrouted
 nets", and the lane's sign-off stays on the base layout.
 
-ECO 1 (release 1.2)
--------------------
+ECO 1 (releases 1.2 and 1.3)
+----------------------------
 
-The design of release 1.2 is release 1.1's RTL with ``eco/rtl.patch`` applied, and its
+The design of release 1.2, and of release 1.3, is release 1.1's RTL with ``eco/rtl.patch`` applied, and its
 bench is this bench with ``eco/tb.patch`` (``make eco1-source`` writes both into
 ``build/eco1/src``). ``designs/peregrine_fpi_eco1.json`` names the patched files and the
 released ones beside them, and ``signoff/peregrine_fpi_eco1.toml`` runs the sign-off
@@ -407,7 +407,8 @@ edge. It checks that:
 
 The run fails unless it has seen a load on a step edge with a nonzero step, a load
 between steps with the loop enabled, a load on the same edge as a core reset and a timed
-tap change. It passes with ``PROBE PASS``. The probe is not part of sign-off, because the
+tap change. It passes with ``PROBE PASS``. ``make signoff`` and CI run it (step
+``preset_probe``). The probe is not part of sign-off, because the
 sign-off command's design check fails a bench that reaches inside ``dut``
 (``bench/inside``). It does not run on the netlists either, where the integrator's
 registers carry other names (``\u_skew_loop.skew_acc[N]$_SDFFE_PP0P_`` in the
@@ -461,6 +462,15 @@ compares the registers that the sign-off command's equivalence check leaves unde
 between the ECO layout's netlist and the resynthesized one, as BDDs; it was seen to fail
 on the integrator's registers between release 1.1's layout and the patched netlist
 (``20 endpoints differ``).
+
+Since release 1.3 the stage also compares itself with its start. ``scripts/eco1_compare.py``
+times every endpoint behind a net whose loads changed in both databases, each mode and
+corner in a session of its own, and fails when the two databases time other endpoints,
+when a session or its output is missing, or, after routing, when an endpoint below
+100 ps at the start loses more than 10 ps. ``flow/scripts/eco1_cells.tcl`` fails when a
+cell that ``DONT_USE_CELLS`` names was added by the stage. Both were seen to fail on
+release 1.2's layout (two ``underruns`` registers 51 and 62 ps slower; the HB4xp67 hold
+cell) and to pass on run eco1-2's.
 
 Reset cases and review findings
 -------------------------------
