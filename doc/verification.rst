@@ -469,7 +469,7 @@ corner in a session of its own, and fails when the two databases time other endp
 when a session or its output is missing, or, after routing, when an endpoint below
 100 ps at the start loses more than 10 ps. ``flow/scripts/eco1_cells.tcl`` fails when a
 cell that ``DONT_USE_CELLS`` names was added by the stage. Both were seen to fail on
-release 1.2's layout (two ``underruns`` registers 51 and 62 ps slower; the HB4xp67 hold
+release 1.2's layout (two ``underruns`` registers 62 ps slower each; the HB4xp67 hold
 cell) and to pass on run eco1-2's.
 
 Reset cases and review findings
