@@ -133,7 +133,13 @@ layout (5 minutes)::
    figures: period_ns=0.88778 setup_slack_ns=0.03501 hold_slack_ns=0.010799 ...
 
 The equivalence check leaves the same 32 CRC registers undecided as on release 1.2's
-layout, and nothing else. Flat timing of the routed hierarchy (``scripts/clock_figures.py
+layout, and nothing else. The installed command (signoff 1.6d) now gives ABC 50,000
+conflicts a point, where release 1.2's runs gave it 100, and ABC ends its script::
+
+   yosys-abc -s -c '&r abc.aig; &st; &fraig -x -C 50000; &sat -a -z -C 50000; &w abc.rest.aig; &put; write_cex abc.cases'
+
+A longer time-out (``patience``) therefore cannot decide them, and the ``tool:`` row
+stays, with this run's figures. Flat timing of the routed hierarchy (``scripts/clock_figures.py
 --run``, reports in ``build/flat_timing_eco1-2``) passes in both modes at SS and FF.
 
 =======================================  ===========  ===========  ===========
