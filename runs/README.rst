@@ -499,3 +499,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 86,964 um²
+   * - `ci-10 <ci-10.rst>`_
+     - both
+     - 9e4ba4e
+     - CI with the integrator probe: 11 passed, 17 minutes
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
