@@ -33,6 +33,6 @@ The probe's lines::
    PROBE PASS
    preset_probe: PASS
 
-The run's last line is ``11 passed, 0 failed``. The clone lies beside a copy of the
-locked files this time, so the lock check passed in every sign-off step. The longest step
+The run's last line is ``11 passed, 0 failed``. The clone could reach the locked files this time, so the lock check compared them and
+passed in every sign-off step. The longest step
 was ``top_function`` (mutants 1,006 s).
