@@ -164,6 +164,28 @@ Against the start, by the sign-off command's frozen check: ``cells_added`` 313 (
 the cones, the isolation buffer, six hold buffers), ``cells_removed`` 152,
 ``cells_resized`` 0, ``cells_moved`` 0, ``nets_rerouted`` 668.
 
+The whole sign-off run on this layout (``signoff run signoff/peregrine_fpi_eco1.toml -j
+4``, 100 minutes, with the bench of run bench-eco1-2)::
+
+   PASS  gatesim      24 of 24 items passed, 3550 s
+   PASS  ir           2 of 2 items passed, 3583 s
+   PASS  mutants      2 of 2 items passed, 5002 s
+   PASS  drc          3 of 3 items passed, 6010 s
+   SIGNOFF OPEN peregrine_fpi_eco1 (not signed off): 30 passed; open: equiv; not applicable: antenna, rebuilt, faults
+
+Power 120.8 mW, IR drop 0.64%, coverage 467 of 467 lines and 179 of 179 branches,
+mutants 29 of 30 and 19 of 20 in control (survivors 4 and 106). ``make eco1-undecided``
+on this layout::
+
+   eco_cones: BDDs prove 32 equal and show 0 different; 0 left to ABC
+   eco_cones: all 32 endpoints compared are equal
+
+The release run of commit 9e4ba4e, from a clean checkout with an empty build folder,
+rebuilt this layout: its ``6_final.v``, ``6_final.def`` and ``6_1_fill.sdc`` are equal to
+this run's byte for byte, its ``6_final.spef`` apart from the date line, its routing
+passes gave the same counts, and the stage's records (added cells, isolation, shared
+nets, both comparisons, barred cells) are equal.
+
 .. image:: eco1-2.png
 
 The ECO's 313 cells (magenta) stand above lane 3, and the isolation buffer with three
