@@ -45,7 +45,7 @@ ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
 - **`fpi_lane` is signed off**, unchanged since release 1.1: `SIGNOFF PASS fpi_lane`,
   28 checks passed, setup +3.2 ps at SS, hold +7.0 ps at FF, IR drop 0.20%, 6.95 mW.
 - **Release run of commit 9e4ba4e (not completed):** `make signoff` from a clean checkout
-  with an empty build folder started at 19:34 UTC. By 23:20 it had rebuilt the lane,
+  with an empty build folder started at 19:34 UTC. By 23:05 it had rebuilt the lane,
   release 1.1's top and its timing ECO stage equal to release 1.1's layouts byte for
   byte, and the ECO 1 layout equal to run eco1-2's, and passed `lane_signoff` (`SIGNOFF
   PASS fpi_lane`, 28 passed, lock included), the scan shift of the lane, both four-state
