@@ -180,6 +180,11 @@ on this layout::
    eco_cones: BDDs prove 32 equal and show 0 different; 0 left to ABC
    eco_cones: all 32 endpoints compared are equal
 
+The four-state run on this layout's netlist (``scripts/four_state.py gates``) passes
+(``FOUR STATE CHECK PASS``). The scan shift simulation of this layout was started but had
+not ended when the session closed, and ``make handoff`` with its views check was not run
+on it.
+
 The release run of commit 9e4ba4e, from a clean checkout with an empty build folder,
 rebuilt this layout: its ``6_final.v``, ``6_final.def`` and ``6_1_fill.sdc`` are equal to
 this run's byte for byte, its ``6_final.spef`` apart from the date line, its routing
