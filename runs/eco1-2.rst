@@ -181,9 +181,22 @@ on this layout::
    eco_cones: all 32 endpoints compared are equal
 
 The four-state run on this layout's netlist (``scripts/four_state.py gates``) passes
-(``FOUR STATE CHECK PASS``). The scan shift simulation of this layout was started but had
-not ended when the session closed, and ``make handoff`` with its views check was not run
-on it.
+(``FOUR STATE CHECK PASS``). The scan shift simulation of this layout, started in one
+session and run to its end in the next (``scripts/scan_shift.py`` with the lane's
+netlist, 40 chains, 904 shift cycles at 5.0 ns, 19 minutes), passes: every chain reads
+``mismatches 0 unknowns 0``, ``SCAN SHIFT PASS``. ``make handoff
+HANDOFF=build/handoff-eco1-2 HANDOFF_FLAT_REPORTS=build/flat_timing_eco1-2`` (16
+minutes) writes both levels' views, one session a level, mode and corner; every model
+reads back with an arc on each timed port, and the views check passes against this run's
+flat timing::
+
+   mode  corner figure                           flat ps  views ps views - flat
+   func  SS     setup WNS                           35.6      35.0         -0.6
+   func  SS     hold WNS                            20.9      35.6         14.7
+   func  FF     hold WNS                             5.1      14.9          9.8  flat worst path inside u_lane_5, which the models leave out
+   shift FF     hold WNS                             7.7      10.8          3.1  flat worst path inside u_lane_0, which the models leave out
+   view_check: largest difference in hold across lane boundaries: +14.7 ps (func SS)
+   view_check: PASS
 
 The release run of commit 9e4ba4e, from a clean checkout with an empty build folder,
 rebuilt this layout: its ``6_final.v``, ``6_final.def`` and ``6_1_fill.sdc`` are equal to

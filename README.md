@@ -80,7 +80,7 @@ ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
 - **Own checks on the release 1.3 layout:** flat timing of the routed hierarchy passes
   both modes at SS and FF with every clock figure within its limit, and the four-state
   run on its netlist and utilization pass (run eco1-2). Its scan shift simulation and
-  `make handoff` with the views check have not been run to the end on it. The
+  `make handoff` with the views check pass on it (eco1-2). The
   preset test, with the reset cases of `SKEW_LOAD`, passes on the patched RTL, and the
   integrator probe (`make preset-probe`) passes on it (bench-eco1-2, ci-10).
 - **Release 1.1 (commit 93a3dfb) stays signed off** as record release-1.1 gives it:
