@@ -509,3 +509,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `release-1.3 <release-1.3.rst>`_
+     - both
+     - 810c3be
+     - release 1.3: make signoff from a clean checkout with an empty build folder rebuilds release 1.1's layouts and eco1-2's ECO layout byte for byte; SIGNOFF PASS fpi_lane (also with --release) and peregrine_fpi (release 1.1's top); the ECO top OPEN, and FAIL under --release, on the equivalence check's tool item
+     - lane +3.2, ECO top +35.0
+     - 0.0
+     - lane +7.0, ECO top +10.8
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²

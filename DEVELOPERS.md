@@ -34,6 +34,8 @@ signoff` has built and judged them:
     signoff run signoff/peregrine_fpi_eco1.toml --release -j 3 --out build/signoff-release/peregrine_fpi_eco1
 
 `build/signoff-logs/` holds one `.result` file for each step of `make signoff`, so the
-release runs can start as soon as `lane_signoff` and `eco1_layout` have theirs. The run
-takes about three hours on this machine, most of it in the lane's and the top's detailed
-routing and in the DRC decks of the top's sign-off runs.
+release runs can start as soon as `lane_signoff` and `eco1_layout` have theirs. The run of
+release 1.3 (record release-1.3) took about seven hours on this machine with the lane's
+sign-off and release bars beside the top's layout: lane 55 minutes, top 96, its timing
+ECO stage 63, ECO 1 53, then the sign-off runs of both tops side by side, whose DRC decks
+take most of their two hours, and the own checks after them.

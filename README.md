@@ -20,21 +20,20 @@ register east of them. The supply grid is left out.
 
 ## Status
 
-**Release 1.3 (commit 9e4ba4e) is built but its release run has not completed, so the
-hand-off stays release 1.2 until record release-1.3 lands.** Release 1.3 carries the same
+**Release 1.3 (commit 810c3be) is the hand-off** (record release-1.3). It carries the same
 ECO 1 as release 1.2 (the integrator preset, `SKEW_LOAD` at 0x016, `doc/interface.rst`),
 made again on release 1.1's routed top so that the unchanged logic keeps release 1.1's
-margins (`doc/plan.rst`, Release 1.3). Its figures below come from run eco1-2, the ECO
-stage of commit 9208add, whose scripts release 1.3 holds unchanged, with its whole
-sign-off run, flat timing and utilization. The release run rebuilt that layout byte for
-byte, but did not complete.
+margins (`doc/plan.rst`, Release 1.3). The figures below come from the release run of commit 810c3be
+(record release-1.3): `make signoff` from a clean checkout with an empty build folder,
+which rebuilt release 1.1's layouts and run eco1-2's ECO layout byte for byte, and the
+release bars on both levels.
 
 | Release | Commit | Contents | Record |
 |---|---|---|---|
 | 1.0 | 0e4bce1 | both levels signed off; hand-off models without arcs on the divided clocks | release-1.0 |
 | 1.1 | 93a3dfb | release 1.0's layouts and the complete hand-off models | release-1.1 |
 | 1.2 | ec5a265 | release 1.1 with ECO 1 on the top | release-1.2 |
-| 1.3 | 9e4ba4e | release 1.1 with ECO 1 made again: shared nets isolated, no barred cell, reset cases and the integrator probe | eco1-2 (release run not completed) |
+| 1.3 | 810c3be | release 1.1 with ECO 1 made again: shared nets isolated, no barred cell, reset cases and the integrator probe | release-1.3, eco1-2 |
 
 Each release rebuilds from a checkout of its commit with an empty build folder and `make
 signoff` (`DEVELOPERS.md`). In every checkout from release 1.2 on, `make signoff` builds
@@ -43,16 +42,20 @@ unchanged), and then ECO 1 on them, with the ECO stage of that checkout. Release
 ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
 
 - **`fpi_lane` is signed off**, unchanged since release 1.1: `SIGNOFF PASS fpi_lane`,
-  28 checks passed, setup +3.2 ps at SS, hold +7.0 ps at FF, IR drop 0.20%, 6.95 mW.
-- **Release run of commit 9e4ba4e (not completed):** `make signoff` from a clean checkout
-  with an empty build folder started at 19:34 UTC. By 23:05 it had rebuilt the lane,
+  28 checks passed, also under `--release` (49 minutes), setup +3.2 ps at SS, hold +7.0
+  ps at FF, IR drop 0.20%, 6.95 mW (release-1.3).
+- **Release run of commit 810c3be (release-1.3):** `make signoff` from a clean checkout
+  with an empty build folder, started 23:45 UTC. It rebuilt the lane,
   release 1.1's top and its timing ECO stage equal to release 1.1's layouts byte for
-  byte, and the ECO 1 layout equal to run eco1-2's, and passed `lane_signoff` (`SIGNOFF
-  PASS fpi_lane`, 28 passed, lock included), the scan shift of the lane, both four-state
-  RTL runs and the integrator probe. `signoff run --release` on the lane gave `SIGNOFF
-  PASS fpi_lane` (28 passed, 34 minutes). The sign-off runs of both tops, the release bars
-  on the ECO top and the own checks after them had not ended when the session closed,
-  which stopped them, so there is no record release-1.3 yet.
+  byte, and the ECO 1 layout, its routing passes and its records equal to run eco1-2's.
+  `SIGNOFF PASS fpi_lane` and `SIGNOFF PASS peregrine_fpi` (release 1.1's top);
+  `SIGNOFF OPEN peregrine_fpi_eco1` on the equivalence item below; under `--release`,
+  `SIGNOFF PASS fpi_lane` and `SIGNOFF FAIL peregrine_fpi_eco1` (the release bars take
+  no open item). Every own check that had ended passed: four-state on both RTLs and
+  the ECO netlist, the integrator probe, the lane's scan shift, flat timing (its figures
+  equal run eco1-2's byte for byte) and utilization. The ECO top's scan shift and `make
+  handoff` had not ended when the record was written; both passed on run eco1-2's
+  identical layout, not in this run.
 - **The ECO top (`signoff/peregrine_fpi_eco1.toml`) is not signed off.** Every check
   passes but one item of the equivalence check: against the resynthesized netlist it
   leaves the deframer's 32 CRC registers undecided, with ABC at 50,000 conflicts a point.
@@ -68,7 +71,7 @@ ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
   `DONT_USE_CELLS` names was added.
 - **Timing against releases 1.1 and 1.2:**
 
-  | Figure (ps) | Release 1.1 | Release 1.2 | Release 1.3 (eco1-2) |
+  | Figure (ps) | Release 1.1 | Release 1.2 | Release 1.3 |
   |---|---|---|---|
   | Sign-off setup, top (func SS) | +35.0 | +24.8 | +35.0 |
   | Sign-off hold, top (shift FF) | +10.8 | +10.8 | +10.8 |
@@ -79,15 +82,16 @@ ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
 
 - **Own checks on the release 1.3 layout:** flat timing of the routed hierarchy passes
   both modes at SS and FF with every clock figure within its limit, and the four-state
-  run on its netlist and utilization pass (run eco1-2). Its scan shift simulation and
-  `make handoff` with the views check pass on it (eco1-2). The
+  run on its netlist and utilization pass (release-1.3, eco1-2). Its scan shift
+  simulation and `make handoff` with the views check pass on it (eco1-2). The
   preset test, with the reset cases of `SKEW_LOAD`, passes on the patched RTL, and the
   integrator probe (`make preset-probe`) passes on it (bench-eco1-2, ci-10).
 - **Release 1.1 (commit 93a3dfb) stays signed off** as record release-1.1 gives it:
-  `SIGNOFF PASS` at both levels. `make signoff` still builds its layouts and signs its
+  `SIGNOFF PASS` at both levels, and its top passed again in the release run of 1.3
+  (`SIGNOFF PASS peregrine_fpi`, 30 passed, release-1.3). `make signoff` still builds its layouts and signs its
   top off as `signoff/peregrine_fpi.toml`.
-- **Open:** the equivalence item above (`tool:`), so the ECO top is not signed off; the
-  clean release run of release 1.3 and its record; the flat setup into the lanes'
+- **Open:** the equivalence item above (`tool:`), so the ECO top is not signed off and
+  its release run fails; the flat setup into the lanes'
   `clk_half` ports keeps 5.3 ps less than at release 1.1, because the isolation buffer's
   pin and wire stay on `rst_half_sync_n`. The two HB1xp67 cells of release 1.1's top
   came from the base flow's slew repair in a step that does not read `DONT_USE_CELLS`,
@@ -101,31 +105,31 @@ now also wait for the link in the present cycle. Synthesis removes that code. Re
 1.2 and 1.3 change the RTL only through `eco/rtl.patch`, which is the same in both.
 
 The table gives release 1.3: the lane's figures, which ECO 1 leaves as they were, and the
-ECO top's from run eco1-2 (the ECO stage, its whole sign-off run, flat timing and
-utilization on its layout), which the release run of commit 9e4ba4e rebuilt byte for
-byte.
+ECO top's from the release run of commit 810c3be (record release-1.3: sign-off,
+release bars, flat timing and utilization) and run eco1-2 (the ECO stage's own records,
+clock figures), whose layout the release run rebuilt byte for byte.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| DAC samples per core cycle | 8 | 8.00 | eco1-2 (sign-off), release-1.2 (lane) |
-| Buffer read to DAC pins | at most 22 core cycles | 17 | eco1-2 (sign-off) |
+| DAC samples per core cycle | 8 | 8.00 | release-1.3 |
+| Buffer read to DAC pins | at most 22 core cycles | 17 | release-1.3 (sign-off) |
 | Lane size, TAPS | nearest 25,000 cells, TAPS 10 to 14 | 25,064 cells at TAPS 14 (19,475 with the flow's synthesis) | lane-synthesis-1 |
 | Outline, lane | at most 4,925 um² (RTL freeze) | 4,899 um², 46.17 x 106.11 um | release-1.0 |
 | Outline, top | at most 87,400 um², about 3:1, long side south | 86,964 um², 486.54 x 178.74 um (2.72:1), unchanged by the ECO | eco1-2 |
 | Starting utilization, lane and top | 58% and 52% | 57.9% and 51.9% at the floorplan; 58.2% and 52.8% final | lane-route-5, top-route-3; eco1-2 |
 | Channels between lanes | at most 12 um | 9.99 to 10.04 um | eco1-2 |
 | SLVT share | at most 35% | 0.4% of all cells (lane 0.4%, top 1.1%) | eco1-2 |
-| Setup at SS | 0 | lane +3.2 ps; top +35.0 ps (sign-off), +35.6 ps (flat) | release-1.2 (lane); eco1-2 |
-| Hold | 0 | lane +7.0 ps; top +10.8 ps (sign-off); flat +5.1 ps (func FF), +7.7 ps (shift FF) | release-1.2 (lane); eco1-2 |
-| Router violations | 0 | 0 lane, 0 top | release-1.2 (lane); eco1-2 |
-| Timing exceptions among core, half, quarter | none | none | eco1-2 (sign-off exceptions check) |
-| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 539.3, half 571.1, quarter 606.8 ps (with its SRAM read clocks); shift SS: core 561.4 ps | eco1-2 |
-| Skew within a clock at lane flops | 100 ps | func SS: core 65.1, half 60.6 ps; quarter 28.2 ps at its flops, 79.5 ps (SS) and 75.2 ps (FF) with the SRAM read clocks; shift SS: core 88.6 ps | eco1-2 |
-| Core against divided clocks at crossing pairs | 100 ps | core/half 58.9 ps (SS), 41.2 ps (FF); core/quarter −83.8 ps (SS), −65.1 ps (FF); half/quarter −73.9 ps (SS), −60.1 ps (FF) | eco1-2 |
-| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.20% (6.95 mW); top 0.64% (120.8 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | release-1.2 (lane); eco1-2 |
-| Coverage | 90% of lines and branches | 100% lines and branches, on the patched design too | eco1-2 (sign-off) |
-| Mutants caught | 85% of 30, 70% of 20 in control | ECO top 29/30 and 19/20, lane 30/30 and 18/20 | eco1-2, release-1.2 (sign-off) |
-| ECO 1: start cells moved | 0 | 0; 313 cells added, 152 removed, 0 resized, 668 nets rerouted | eco1-2 (sign-off frozen check) |
+| Setup at SS | 0 | lane +3.2 ps; top +35.0 ps (sign-off), +35.6 ps (flat) | release-1.3 |
+| Hold | 0 | lane +7.0 ps; top +10.8 ps (sign-off); flat +5.1 ps (func FF), +7.7 ps (shift FF) | release-1.3 |
+| Router violations | 0 | 0 lane, 0 top | release-1.3 |
+| Timing exceptions among core, half, quarter | none | none | release-1.3 (sign-off exceptions check) |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 539.3, half 571.1, quarter 606.8 ps (with its SRAM read clocks); shift SS: core 561.4 ps | release-1.3 (flat timing), eco1-2 |
+| Skew within a clock at lane flops | 100 ps | func SS: core 65.1, half 60.6 ps; quarter 28.2 ps at its flops, 79.5 ps (SS) and 75.2 ps (FF) with the SRAM read clocks; shift SS: core 88.6 ps | release-1.3 (flat timing), eco1-2 |
+| Core against divided clocks at crossing pairs | 100 ps | core/half 58.9 ps (SS), 41.2 ps (FF); core/quarter −83.8 ps (SS), −65.1 ps (FF); half/quarter −73.9 ps (SS), −60.1 ps (FF) | release-1.3 (flat timing), eco1-2 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.20% (6.95 mW); top 0.64% (120.8 mW, each SRAM at its Liberty's 1.94 mW plus the limits' 3 mW) | release-1.3 |
+| Coverage | 90% of lines and branches | 100% lines and branches, on the patched design too | release-1.3 (sign-off) |
+| Mutants caught | 85% of 30, 70% of 20 in control | ECO top 29/30 and 19/20, lane 30/30 and 18/20 | release-1.3 (sign-off) |
+| ECO 1: start cells moved | 0 | 0; 313 cells added, 152 removed, 0 resized, 668 nets rerouted | release-1.3 (sign-off frozen check) |
 | ECO 1: unchanged endpoints below 100 ps at the start | lose at most 10 ps (own rule) | none loses more; worst setup of those endpoints 86.9 to 82.0 ps (func SS) | eco1-2 |
 
 ## Tools
