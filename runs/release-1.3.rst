@@ -107,15 +107,15 @@ Step or run                            Result (time, end UTC)
                                        registers equal on this layout (06:39)
 own checks on the ECO layout           ``four_state_gates``: ``FOUR STATE CHECK PASS`` (06:43);
                                        ``flat_timing``: ``clock_figures: PASS`` (06:52);
-                                       ``utilization``: pass (06:52); ``scan_top`` and
-                                       ``handoff``: had not ended when this record was
-                                       written (see below)
+                                       ``utilization``: pass (06:52); ``scan_top``:
+                                       ``SCAN SHIFT PASS`` (06:58); ``handoff``:
+                                       ``view_check: PASS`` (07:10)
 ``--release`` on ``fpi_lane``          ``SIGNOFF PASS fpi_lane``: 28 passed, lock among them
                                        (49 minutes, 02:09)
 ``--release`` on the ECO top           ``SIGNOFF FAIL peregrine_fpi_eco1``: 30 passed; failed: equiv
                                        (the release bars take no open item), 107 minutes, 06:02
-``make signoff`` in all                had not ended when this record was written: its last two
-                                       steps, ``scan_top`` and ``handoff``, were running
+``make signoff`` in all                ``signoff: 19 passed, 0 failed``, exit 0, 23:45 to 07:10
+                                       (7 hours 25 minutes)
 =====================================  =================================================================
 
 The ECO top's one failed item under ``--release`` is the equivalence check's, which
@@ -127,12 +127,9 @@ The ECO top's one failed item under ``--release`` is the equivalence check's, wh
 
 The same 32 registers, and no other, as in runs eco1-1 and eco1-2.
 
-``make signoff``'s last two steps, the scan shift simulation of the ECO top
-(``scan_top``, about 20 minutes) and ``make handoff`` with its views check (about 16
-minutes), started at 06:39 and 06:52 and had not ended when this record was written, so
-the count of passed steps is not given here. Both ran to the end and passed on run
-eco1-2's layout, which this run's ECO layout equals byte for byte (``SCAN SHIFT PASS``
-on 40 chains; ``view_check: PASS``; record eco1-2), but that is not this run.
+``make signoff``'s last two steps, the ECO top's scan shift simulation and ``make
+handoff`` with its views check, ran to the end in this run and passed, as on run
+eco1-2's layout.
 
 Figures
 -------

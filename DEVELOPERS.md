@@ -35,7 +35,7 @@ signoff` has built and judged them:
 
 `build/signoff-logs/` holds one `.result` file for each step of `make signoff`, so the
 release runs can start as soon as `lane_signoff` and `eco1_layout` have theirs. The run of
-release 1.3 (record release-1.3) took about seven hours on this machine with the lane's
+release 1.3 (record release-1.3) took 7 hours 25 minutes on this machine with the lane's
 sign-off and release bars beside the top's layout: lane 55 minutes, top 96, its timing
 ECO stage 63, ECO 1 53, then the sign-off runs of both tops side by side, whose DRC decks
 take most of their two hours, and the own checks after them.

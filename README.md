@@ -45,17 +45,16 @@ ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
   28 checks passed, also under `--release` (49 minutes), setup +3.2 ps at SS, hold +7.0
   ps at FF, IR drop 0.20%, 6.95 mW (release-1.3).
 - **Release run of commit 810c3be (release-1.3):** `make signoff` from a clean checkout
-  with an empty build folder, started 23:45 UTC. It rebuilt the lane,
+  with an empty build folder, 23:45 to 07:10 UTC, `signoff: 19 passed, 0 failed`. It rebuilt the lane,
   release 1.1's top and its timing ECO stage equal to release 1.1's layouts byte for
   byte, and the ECO 1 layout, its routing passes and its records equal to run eco1-2's.
   `SIGNOFF PASS fpi_lane` and `SIGNOFF PASS peregrine_fpi` (release 1.1's top);
   `SIGNOFF OPEN peregrine_fpi_eco1` on the equivalence item below; under `--release`,
   `SIGNOFF PASS fpi_lane` and `SIGNOFF FAIL peregrine_fpi_eco1` (the release bars take
-  no open item). Every own check that had ended passed: four-state on both RTLs and
-  the ECO netlist, the integrator probe, the lane's scan shift, flat timing (its figures
-  equal run eco1-2's byte for byte) and utilization. The ECO top's scan shift and `make
-  handoff` had not ended when the record was written; both passed on run eco1-2's
-  identical layout, not in this run.
+  no open item). Every own check passed: four-state on both RTLs and the ECO
+  netlist, the integrator probe, scan shift at both levels, flat timing (its figures
+  equal run eco1-2's byte for byte), utilization and `make handoff` with its views
+  check.
 - **The ECO top (`signoff/peregrine_fpi_eco1.toml`) is not signed off.** Every check
   passes but one item of the equivalence check: against the resynthesized netlist it
   leaves the deframer's 32 CRC registers undecided, with ABC at 50,000 conflicts a point.
@@ -83,7 +82,7 @@ ECO layout therefore comes only from a checkout of ec5a265 (record release-1.2).
 - **Own checks on the release 1.3 layout:** flat timing of the routed hierarchy passes
   both modes at SS and FF with every clock figure within its limit, and the four-state
   run on its netlist and utilization pass (release-1.3, eco1-2). Its scan shift
-  simulation and `make handoff` with the views check pass on it (eco1-2). The
+  simulation and `make handoff` with the views check pass on it (release-1.3). The
   preset test, with the reset cases of `SKEW_LOAD`, passes on the patched RTL, and the
   integrator probe (`make preset-probe`) passes on it (bench-eco1-2, ci-10).
 - **Release 1.1 (commit 93a3dfb) stays signed off** as record release-1.1 gives it:
