@@ -20,10 +20,19 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   error "fpi_lane.sdc: SIGNOFF_MODE is not set (func or shift)"
 }
 set mode $::env(SIGNOFF_MODE)
+
+# Core period of the speed grade (ps): 887.784 for releases 1.x, or the
+# grade's CORE_PERIOD_PS (813.802 for grade 1228)
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set grade_period $::env(CORE_PERIOD_PS)
+} else {
+  set grade_period 887.784
+}
+
 switch -- $mode {
   func {
-    set core_period 887.784
-    set half_period 1775.568
+    set core_period $grade_period
+    set half_period [expr {2 * $grade_period}]
   }
   shift {
     set core_period 5000.0
@@ -91,20 +100,23 @@ set scan_outputs [lane_ports scan_out*]
 # arcs and its hold repair adds the delay there, where these paths have their
 # setup room.
 #
-# Shares of the lane, pin to port register: 133 ps (15% of a core period) on
-# the core ports and the half reset, so that a same-cycle exchange from lane 0
-# to lane 6 keeps about 600 ps at the top; 25% of a half period (443.9 ps) on
-# the half ports that the top launches on clk_half, whose period is twice as
-# long. At 133 ps a half input path had about 17 ps
+# Shares of the lane, pin to port register: 133 ps (15% of a core period of
+# release 1.x) on the core ports and the half reset, so that a same-cycle
+# exchange from lane 0 to lane 6 keeps about 600 ps at the top; 443.892 ps (25%
+# of that half period) on the half ports that the top launches on clk_half,
+# whose period is twice as long. At 133 ps a half input path had about 17 ps
 # between setup and hold (40 ps of uncertainty, the setup time and the derate
 # on two trees), too little for hold repair; 443.9 ps leaves the top's half
-# paths to the lanes 1,291.7 ps after the 40 ps of uncertainty.
+# paths to the lanes 1,291.7 ps after the 40 ps of uncertainty. Both shares
+# stay in picoseconds in every speed grade, since a port path is a clock
+# offset, a clock-to-output delay and a short wire, none of which shrinks
+# with the period; the top absorbs a shorter period.
 set core_clock [at_mean_arrival clk_core]
 set half_clock [at_mean_arrival clk_half]
 set launch_min 40.0
 if {$mode eq "func"} {
   set lane_share 133.0
-  set half_share [expr {0.25 * $half_period}]
+  set half_share 443.892
   set core_budget [expr {$core_period - $lane_share}]
   set half_budget [expr {$half_period - $half_share}]
   set scan_budget [expr {0.4 * $core_period}]

@@ -36,9 +36,18 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
   error "peregrine_fpi.sdc: SIGNOFF_MODE is not set (func or shift)"
 }
 set mode $::env(SIGNOFF_MODE)
+
+# Core period of the speed grade (ps): 887.784 for releases 1.x, or the
+# grade's CORE_PERIOD_PS (813.802 for grade 1228)
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set grade_period $::env(CORE_PERIOD_PS)
+} else {
+  set grade_period 887.784
+}
+
 switch -- $mode {
   func {
-    set core_period 887.784
+    set core_period $grade_period
     set pcs_period 2560.0
     set ctrl_period 4000.0
   }
