@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 export TMPDIR := /tmp
 
 include flow/flow.mk
+include flow/grade1228.mk
 
 .PHONY: all ci test cases model-test model-test-eco1 bench bench-lane bench-eco1 mutants mutants-lane mutants-eco1 preset-probe
 .PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization layout-picture
@@ -64,9 +65,26 @@ signoff-early-lane:
 signoff-early-top:
 	$(SIGNOFF) run signoff/peregrine_fpi.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early-top
 
+# The same on speed grade 1228
+.PHONY: signoff-early-lane-1228 signoff-early-top-1228 signoff-1228
+EARLY_LANE_1228_OUT ?= build/signoff/early-lane-1228
+EARLY_TOP_1228_OUT ?= build/signoff/early-top-1228
+signoff-early-lane-1228:
+	$(SIGNOFF) run signoff/fpi_lane_1228.toml --early $(G1228_LANE_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) \
+	  --out $(EARLY_LANE_1228_OUT)
+
+signoff-early-top-1228:
+	$(SIGNOFF) run signoff/peregrine_fpi_1228.toml --early $(G1228_TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) \
+	  --out $(EARLY_TOP_1228_OUT)
+
 # Every level to GDS, the sign-off command and the own checks
 signoff:
 	scripts/signoff.sh
+
+# Speed grade 1228 to GDS at both levels, the sign-off command and the own
+# checks
+signoff-1228:
+	scripts/signoff_1228.sh
 
 # Picture of the routed top: lane row, SRAM row, DAC register row, routed
 # clock wires, and the cells that PICTURE_MARK lists (one instance a line)

@@ -294,3 +294,142 @@ the ECO stage on the same start with the same patches.
      - Release 1.3's ``make signoff`` runs on a clean checkout with an empty build
        folder (``DEVELOPERS.md``).
      - Record release-1.3.
+
+Review of speed grade 1228
+--------------------------
+
+Findings S1 to S4 come from a review of the plan's section on speed grade 1228 against
+the released constraints and run records. That review stopped after four faults, so the
+section has not been reviewed in full. The grade's bench runs are those of
+``designs/peregrine_fpi_1228.json``, each with ``+period_ns=0.813802``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 28 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 1.2288 GHz the lanes take 58.98 Gb/s of the 100 Gb/s PCS bus. A PCS that sends
+       back-to-back frames of 3 payload words with 9.9% of its cycles idle, which release
+       1.x allows, delivers 54.1 Gb/s, so the buffer runs empty from its reset fill in
+       about 7.5 us and underruns again after every refill. The plan had restated only
+       the buffer's depth.
+     - high
+     - The grade's throughput table gives the limits again: at most 1.7% idle PCS cycles
+       with back-to-back frames of 3 payload words, and 39.8% with frames of 96 (plan,
+       "Speed grade 1228").
+     - ``+test=workload +seed=1`` at ``+period_ns=0.813802``, which must print
+       ``FIGURE dac_samples_per_cycle 8.00`` (run bench-1228-1). Its stream of 72 to 96
+       payload words leaves 8.7% to 7.6% of the PCS cycles idle on its own, within the
+       grade's 39.4% to 39.8% at those lengths. The bench's streams of short frames
+       exceed the grade's limits (below).
+   * - S2
+     - A lane's port path is a register's clock offset, clock-to-output delay and a short
+       wire, none of which shrinks with the period. The lane signed off with +3.2 ps on its
+       input port registers against 133 ps (lane-route-5), so at 15% of 813.8 ps (122.1
+       ps) it starts about 7.7 ps short. A half share of 25% of the new half period (406.9
+       ps) would take 37 ps of setup room from the half port registers, whose hold repair
+       needs it.
+     - high
+     - The lane keeps its shares in picoseconds, 133 ps on the core ports and
+       ``rst_half_n`` and 443.892 ps on the half ports, so its port budgets are 680.802 ps
+       on the core ports and 1,183.712 ps on the half ports. The top absorbs the shorter period, and the same-cycle exchange from
+       lane 0 to lane 6 keeps 813.802 - 2 x 133 - 25 = 523 ps.
+     - The lane's sign-off at the grade's periods (``signoff/fpi_lane_1228.toml``, run
+       signoff-1228-1), and flat timing of the exchange, window, ``bank_sel`` and
+       ``dac_out`` paths with the worst lane pairs listed (run flat-1228-1).
+   * - S3
+     - The top's worst path, buffer read data from the SRAMs on ``clk_quarter`` into the
+       gearbox's slice registers on ``clk_core``, closed at +35.0 ps (eco1-2) with 218 ps
+       of SRAM access in its typical view, 240 ps with the 10% derate. At 813.8 ps it
+       starts near -40 ps. A ``clk_core`` stage gains nothing, because a quarter-to-core
+       path is timed in one core period. Only a capture on ``clk_half`` (two more cycles,
+       19 of 22) or on ``clk_quarter`` (four more, 21 of 22) relaxes it.
+     - medium
+     - Close the path by placement and sizing first. Otherwise the read data is captured
+       on ``clk_half``, which leaves three of the 22 cycles for any stage that the lanes
+       and the exchange need.
+     - The read-data path class of the timing study (run study-1228-1), and the bench's
+       ``FIGURE max_read_to_dac_cycles`` at the grade's period against the bound of 22
+       (run bench-1228-1).
+   * - S4
+     - The plan held every figure in its own unit but made no exception for the buffer's
+       depth. 512 words hold 1.67 us at 4.9152 GS/s, not 1.8 us, and the largest fill
+       target falls from 1.36 to 1.25 us.
+     - medium
+     - The plan gives the depth as a figure set again for the grade, 1.67 us, which makes
+       the chip's fiber delay budget 8% shorter. Keeping 1.8 us would take 24 SRAMs and
+       another outline, a derivative of its own.
+     - The plan's section "Speed grade 1228", and the bench's buffer runs at the grade's
+       period (``+test=buffer``, ``+test=reset_buffer`` and the ``overflow`` and
+       ``underrun`` vector cases, run bench-1228-1). The ``overflow`` case fails there
+       (below).
+
+The bench's PCS stream (``run_stream`` and ``send_paced`` in ``peregrine_fpi_tb.sv``)
+draws idle cycles with the stream's gap chance before each payload word and before the CRC
+word, repeating the draw while it holds (``push_gaps``). It also leaves four idle cycles
+between frames, because the stream and ``send_paced`` each wait for the queue to drain and
+then for two more PCS edges (``pcs_drain``). A frame of L payload words at gap chance p
+therefore comes with (L + 1) p / (1 - p) + 4 idle cycles. Once the fill reaches the
+stream's ceiling, the stream waits for room, and the PCS then leaves as many idle cycles
+as the read rate allows. The table gives the idle share that each stream leaves on its
+own, at its shortest and at its longest frame, against the grade's limit for back-to-back
+frames of the same length, 1 - 0.5898 (L + 2) / L.
+
+===========================  ===============  ===========  ======  ===============  ===============
+Stream                       Runs             Payload      Gap     Idle on its own  Grade's limit
+                                              words        chance
+===========================  ===============  ===========  ======  ===============  ===============
+Workload                     workload         72 to 96     4%      8.7% to 7.6%     39.4% to 39.8%
+CRC phase                    frames           6 to 60      8%      36.6% to 13.0%   21.4% to 39.1%
+``FRAMES`` reads             frames           3            0       44.4%            1.7%
+Alignment                    frames, buffer,  24 to 48     10%     20.7% to 15.9%   36.1% to 38.6%
+                             reset and sweep
+                             runs
+Refill                       buffer           12 to 48     15%     31.0% to 20.2%   31.2% to 38.6%
+Refill for near-empty        buffer           96           0       3.9%             39.8%
+Bank, skew, preset           bank,            24 to 96     8%      19.2% to 11.3%   36.1% to 39.8%
+                             skew_preset
+Resets in traffic            reset_traffic,   24 to 96     10%     20.7% to 13.1%   36.1% to 39.8%
+                             reset_cross
+Reloads after resets         reset_buffer,    12 to 48     10%     28.0% to 15.9%   31.2% to 38.6%
+                             sweep_ctrl,
+                             sweep_pcs,
+                             reset_cross
+Fill near 512 words          reset_buffer     90 to 96,    0       4.2% to 3.9%,    39.7% to 39.8%,
+                                              then 3 to 6          then 44.4% to    then 1.7% to
+                                                                   33.3%            21.4%
+Overflow bursts              buffer           96, 3        0       2.0%, 28.6%      39.8%, 1.7%
+Back-to-back frames          frames, buffer   3, 93, 96    0       0%               1.7% to 39.8%
+===========================  ===============  ===========  ======  ===============  ===============
+
+The bench's streams of short frames exceed the grade's limits. These are the CRC phase of
+``+test=frames`` at 6 and 9 payload words (36.6% and 30.7% idle against 21.4% and 27.9%),
+the stream of 3-word frames that ``+test=frames`` runs while it reads ``FRAMES`` (44.4%
+against 1.7%), the short frames that end the fill near 512 words, and the burst of 3-word
+frames in ``+test=buffer`` (28.6% against 1.7%). All of them except the 9-word frames of
+the CRC phase exceed release 1.x's limits too. Of these only the CRC phase must keep
+reading, and it does so because its frames average 33 payload words and carry 78.7%
+payload against the 58.98% needed. The ``FRAMES`` stream brings 0.44 buffer words per PCS
+cycle against the 0.79 that the read side takes (0.72 in release 1.x), so it cannot keep
+the buffer reading, and the bench's buffer model follows each underrun. No run holds a
+stream of short frames at its idle limit while it checks that reading goes on, so the
+limit of 1.7% at 3-word frames is not tested at the limit. The 560 back-to-back frames of
+3 payload words in ``+test=frames`` leave no idle cycle at all. The refill stream of
+``+test=buffer`` stays within its limit at 12-word frames by 0.2 points. The bench runs
+``clk_pcs`` up to 0.2% off 2,560 ps, and at 0.2% slow the limit for 3-word frames falls
+from 1.70% to 1.50%.
+
+The reference-model cases in ``tests/cases`` are timed for a core period of 887.784 ps and
+paced at 1.02 times that read rate, which is 0.935 times the grade's. At
+``+period_ns=0.813802`` their streams still end without an underrun that a case does not
+expect, but in the ``overflow`` case a header for 128 words arrives with 138 words free,
+inside the bench's margin around the overflow boundary. The run ``+test=vectors
++case=lanes,overflow,bank_swap,skew`` then stops with a bench fault (run bench-1228-1),
+and the ``bank_swap`` and ``skew`` cases after it do not run. The locked bench reads its
+cases from ``tests/cases`` in both grades, so a fix needs the case generated again with
+frame decisions that hold at both core periods. Until then the run is a miss of the grade.

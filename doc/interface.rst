@@ -13,7 +13,7 @@ Top-level ports
 ========================  =====  ===========  ==================================================
 Port                      Dir    Clock        Function
 ========================  =====  ===========  ==================================================
-``clk_core``              in     .            1.1264 GHz core clock from the DAC's PLL
+``clk_core``              in     .            1.1264 GHz core clock from the DAC's PLL (1.2288 GHz in speed grade 1228)
 ``rst_core_n``            in     async        Reset of the core, half and quarter domains
 ``clk_pcs``               in     .            390.625 MHz PCS clock
 ``rst_pcs_n``             in     async        Reset of the PCS domain
@@ -50,13 +50,13 @@ Clocks
 ------
 
 ``clk_half`` (563.2 MHz) and ``clk_quarter`` (281.6 MHz) are made inside the block by
-dividing ``clk_core`` by 2 and by 4. Their rising edges coincide with rising edges of
-``clk_core``, and every rising edge of ``clk_quarter`` is also a rising edge of
-``clk_half``. The core cycles of a quarter period are numbered 0 to 3, and cycle 0
-begins at a rising edge of ``clk_quarter``. ``dac_sync`` is 1 in the cycles in which
-``dac_data`` was launched at the start of a cycle 0, so it gives the DAC the phase of
-``clk_quarter``. ``clk_pcs`` and ``clk_ctrl`` are asynchronous to the core family and
-to each other.
+dividing ``clk_core`` by 2 and by 4 (614.4 MHz and 307.2 MHz in speed grade 1228). Their
+rising edges coincide with rising edges of ``clk_core``, and every rising edge of
+``clk_quarter`` is also a rising edge of ``clk_half``. The core cycles of a quarter
+period are numbered 0 to 3, and cycle 0 begins at a rising edge of ``clk_quarter``.
+``dac_sync`` is 1 in the cycles in which ``dac_data`` was launched at the start of a
+cycle 0, so it gives the DAC the phase of ``clk_quarter``. ``clk_pcs`` and ``clk_ctrl``
+are asynchronous to the core family and to each other.
 
 ``dac_skew_err`` is captured on ``clk_quarter``. The DAC must hold it for one quarter
 period.
@@ -153,12 +153,12 @@ side can refuse a frame that would just have fitted, never accept one that doesn
 Latency buffer
 --------------
 
-The buffer holds 512 words of 192 bits (8,192 samples, 1.82 us). Reading starts once
-the fill reaches the fill target, and then one word is read at every rising edge of
-``clk_quarter``. The fill counts published words that are not yet read. A committed
-frame is published one word per ``clk_pcs`` cycle after its CRC word, so the read
-side sees it within the frame's length in PCS cycles plus about six cycles of
-synchronization.
+The buffer holds 512 words of 192 bits (8,192 samples, 1.82 us, or 1.67 us in speed
+grade 1228). Reading starts once the fill reaches the fill target, and then one word is
+read at every rising edge of ``clk_quarter``. The fill counts published words that are
+not yet read. A committed frame is published one word per ``clk_pcs`` cycle after its
+CRC word, so the read side sees it within the frame's length in PCS cycles plus about
+six cycles of synchronization.
 
 =================  ===============================================================================
 Situation          Read side

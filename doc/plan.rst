@@ -831,3 +831,199 @@ defect that the ECO 1 stage had, in the frozen flow of release 1.1, so both cell
 They drive one net each and meet every slew and timing limit at sign-off. The ECO 1
 stage places no cell by name and uses no listed cell.
 
+Speed grade 1228
+----------------
+
+Speed grade 1228 is the same block at a core clock of 1.2288 GHz, for a part that drives
+its DAC at 9.8304 GS/s. The core clock is six times the 204.8 MHz DOCSIS sample clock,
+and ``clk_half`` and ``clk_quarter`` are divided from it as in release 1.x. The grade
+carries release 1.3's function with the integrator preset. It is built from the released
+``rtl/`` with ``eco/rtl.patch`` and judged by the same testbench (``tb/`` with
+``eco/tb.patch``) and reference model, which ``make eco1-source`` patches into
+``build/eco1/src``. Both levels are implemented again from synthesis to GDS beside the
+released design, and release 1.3 stays the hand-off at 1.1264 GHz. The modules, ports,
+clocks, modes and instances keep their names, so the chip's scripts and the hand-off views
+keep theirs.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+=============  ===========  ===========  ============  ===========
+Clock          Frequency    Period (ps)  Release 1.x   Setup unc.
+                                         period (ps)   (ps)
+=============  ===========  ===========  ============  ===========
+clk_core       1.2288 GHz   813.802      887.784       25
+clk_half       614.4 MHz    1,627.604    1,775.568     40
+clk_quarter    307.2 MHz    3,255.208    3,551.136     80
+clk_pcs        390.625 MHz  2,560        2,560         80
+clk_ctrl       250 MHz      4,000        4,000         100
+=============  ===========  ===========  ============  ===========
+
+Hold uncertainty is 8 ps on every clock, and the shift mode runs every clock port at 5,000
+ps, as in release 1.x. The constraints compute the crossing bounds from the periods. The
+crossings into and out of ``clk_half`` are bounded by 1,628 ps, the half-ready flag's
+release (launched on ``clk_core``) by 814 ps, and the buffer pointers keep 2,560 ps. The
+longest reset chain, that of ``rst_ctrl_n``, becomes 22.5 ns (4.000 + 3 x 1.628 + 1.628 +
+3 x 4.000), and the minimum of 40 ns stands.
+
+Figures kept in their own unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other figure of the specification stands for the grade in its own unit. A figure
+given in picoseconds stays in picoseconds and so takes a larger share of the shorter
+periods.
+
+==================================  ===================================================
+Target                              Figure
+==================================  ===================================================
+DAC output delay                    355 ps
+PCS input delay                     1,150 ps
+Skew-error input delay              1,775 ps
+Register port delay                 2,000 ps each way
+Insertion delay at lane flops       core 595 ps, half and quarter 714 ps
+Skew within a clock                 100 ps at lane flops
+Skew of core to divided clocks      100 ps at every crossing register pair
+SLVT share                          at most 35% of cells, at each level
+Starting utilization                58% in lanes, 52% at the top
+Channels between lanes              at most 12 um
+Outline                             rectangle of about 3:1 with its long side south
+Routing layers                      M1 to M6 in lanes, M1 to M7 at the top
+Static IR drop                      3% per rail (2.0% lane, 1.0% top), 3 mW per SRAM
+Throughput                          8 samples per core cycle
+Buffer read to DAC pins             at most 22 core cycles
+Reset length                        at least 40 ns on each pin
+==================================  ===================================================
+
+The splits of insertion delay and skew between the top and the lane stay as given under
+"Clock trees". The figures that follow from the sample rate are set again below: the idle
+cycles that the PCS may leave, and the buffer's depth and fill targets in time.
+
+Throughput and buffer of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ====================================  ================
+Quantity                    Derivation                            Figure
+==========================  ====================================  ================
+Input sample rate           4 x 1.2288 GHz                        4.9152 GS/s
+DAC sample rate             8 x 1.2288 GHz                        9.8304 GS/s
+Sample stream               4.9152 GS/s x 12 bits                 58.98 Gb/s
+Buffer word rate            192 bits x 307.2 MHz                  58.98 Gb/s
+PCS bus                     256 bits x 390.625 MHz                100 Gb/s
+Payload share needed        58.98 / 100                           58.98 %
+Payload share, L = 96       96 / (96 + 2)                         97.96 %
+Payload share, L = 3        3 / (3 + 2)                           60.00 %
+Idle PCS cycles allowed     1 - 58.98 / 97.96 (L = 96),           39.8 %, 1.7 %
+                            1 - 58.98 / 60.00 (L = 3)
+Buffer words per PCS cycle  307.2 / 390.625                       0.786
+Published pointer rate      1 word per PCS cycle, 1 / 0.786       1.27 x the need
+Buffer depth                512 words x 16 samples / 4.9152 GS/s  1.67 us
+Longest frame               96 x 4 / 3                            128 words
+Fill target range           1 to 512 - 128                        1 to 384 words
+Largest fill target         384 words x 3.255208 ns               1.25 us
+Reset fill target           192 words x 3.255208 ns               0.625 us
+==========================  ====================================  ================
+
+The lanes now take 58.98 Gb/s of the 100 Gb/s bus, against 54.07 Gb/s in release 1.x.
+Back-to-back frames of 3 payload words carry 60% payload, only 1.7% more than the lanes
+consume, so with such frames the PCS may leave at most 1.7% of its cycles idle (9.9% in
+release 1.x). With frames of 96 payload words it may leave at most 39.8% (44.8%). For
+back-to-back frames of L payload words the limit is 1 - 0.5898 (L + 2) / L, for example
+31.2% at L = 12 and 39.4% at L = 72. To two decimals the limits are 39.79% and 1.70%, at
+the nominal ``clk_pcs`` period of 2,560 ps. A PCS that leaves 9.9% of its cycles idle with
+3-word frames, as release 1.x allows, delivers 54.1 Gb/s, and the buffer then runs empty
+from its reset fill in about 7.5 us (finding S1). The published pointer still advances 27%
+faster than words are needed on average, so it catches up with the committed pointer
+between frames.
+
+The buffer keeps its twelve SRAMs and 512 words. At 4.9152 GS/s they hold 1.67 us of
+signal instead of 1.82 us, so the chip's fiber delay budget is 8% shorter with this grade.
+Keeping 1.8 us would take a second rank of twelve SRAMs and another outline, which would
+be a derivative of its own (finding S4). The fill target keeps its range in words, so the
+largest target gives 1.25 us of delay instead of 1.36 us, and the reset value of 192 words
+gives 0.625 us instead of 0.68 us.
+
+Lane boundary budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's port path is a register's clock offset, its clock-to-output delay and a short
+wire, and none of these shrinks with the period. The lane therefore keeps its shares of
+release 1.x in picoseconds: 133 ps on every core port and on ``rst_half_n``, and 443.892 ps
+on the half ports (``coef_*``, ``trim_coef``). At 15% of the grade's core period (122.1 ps)
+the lane, which signed off with +3.2 ps of setup on its input port registers against 133
+ps (lane-route-5), would start about 7.7 ps short (finding S2). The top absorbs the shorter
+period, and the lane's port budgets become 813.802 - 133 = 680.802 ps on the core ports and
+1,627.604 - 443.892 = 1,183.712 ps on the half ports.
+
+===========================================  ===========================================  =========
+Path                                         Top's share                                  Figure
+===========================================  ===========================================  =========
+``br_out`` lane 0 to ``nbr_in`` lane 6       813.802 - 2 x 133 - 25                       523 ps
+Same path, after the 100 ps skew limit       522.8 - 100                                  423 ps
+Window, ``bank_sel`` to a lane input         813.802 - 133 - 25                           656 ps
+``dac_out`` to the DAC register row          813.802 - 133 - 25                           656 ps
+``coef_*``, ``trim_coef`` (clk_half)         1,627.604 - 443.892 - 40                     1,144 ps
+DAC register row to pin (355 ps outside)     813.802 - 355 - 25                           434 ps
+``pcs_*`` pin to input register              2,560 - 1,150 - 80                           1,330 ps
+``dac_skew_err`` pin to register             3,255.208 - 1,775 - 80                       1,400 ps
+``ctrl_*`` pin to register, and back         4,000 - 2,000 - 100                          1,900 ps
+===========================================  ===========================================  =========
+
+The same-cycle exchange from lane 0 to lane 6 keeps 523 ps for the top's route, skew and
+OCV, against 596 ps in release 1.x. The hold rule for lane inputs (40 ps from the launching
+edge) is unchanged.
+
+Configurations
+~~~~~~~~~~~~~~
+
+The grade has configurations of its own and shares every script and constraint file with
+release 1.x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - File
+     - Content
+   * - ``designs/fpi_lane_1228.json``, ``designs/peregrine_fpi_1228.json``
+     - Design descriptions at the grade's periods. Every bench run gets
+       ``+period_ns=0.813802``, and the top takes the patched sources of ``build/eco1/src``.
+   * - ``signoff/fpi_lane_1228.toml``, ``signoff/peregrine_fpi_1228.toml``
+     - Sign-off configurations, each including its locked limits file
+       (``signoff/fpi_lane_1228.limits.toml``, ``signoff/peregrine_fpi_1228.limits.toml``),
+       with ``CORE_PERIOD_PS`` at 813.802 in both modes. The lane's configuration holds
+       the port budgets above.
+   * - ``flow/fpi_lane_1228/config.mk``, ``flow/peregrine_fpi_1228/config.mk``
+     - Release 1.x's flow settings, with ``CORE_PERIOD_PS`` and ``ABC_CLOCK_PERIOD_IN_PS`` at
+       813.802, the grade's lane views and layout for the top, and the patched sources for
+       its synthesis.
+   * - ``flow/grade1228.mk``
+     - Make targets ``lane-1228-STAGE`` and ``top-1228-STAGE`` (``synth``, ``floorplan``,
+       ``global-place``, ``place``, ``cts``, ``route``, ``final``), ``lane-1228-views``,
+       ``ci-lane-1228-place``, ``check-floorplan-lane-1228`` and
+       ``check-floorplan-top-1228``.
+
+One constraint source serves both grades. ``constraints/fpi_lane.sdc`` and
+``constraints/peregrine_fpi.sdc`` take the core period from the environment variable
+``CORE_PERIOD_PS``, which the grade's flow settings, sign-off configurations and view and CI
+targets set to 813.802. When it is unset they use 887.784. The lane's half-port share is
+written as 443.892 ps, which is exactly 25% of release 1.x's half period, so the release's
+constraints are unchanged. The released design stays as it is (``rtl/``, ``eco/``, the base
+flow and ECO 1's stage), and ``make signoff`` still rebuilds releases 1.1 and 1.3. The
+grade's layouts are kept in folders of their own, ``build/flow/fpi_lane_1228`` and
+``build/flow/peregrine_fpi_1228``.
+
+``make signoff-1228`` (``scripts/signoff_1228.sh``) builds both levels of the grade to GDS,
+runs the sign-off command on both configurations, and runs the project's own checks on the
+grade's layouts: scan shift, four-state, floorplan and scan plan, flat timing with the
+clock figures, and utilization. The release's timing ECO stage and the hand-off views are
+not part of it yet. ``make signoff-early-lane-1228`` and ``make signoff-early-top-1228`` run
+the early sign-off on the grade's placed lane and on its top's netlist.
+
+The first outlines are release 1.1's (46.17 x 106.11 um for the lane, 486.54 x 178.74 um
+for the top). The grade's own are derived from its netlists at 58% and 52% starting
+utilization when its RTL is frozen, by the rules under "Floorplan".
+
+Timing study
+~~~~~~~~~~~~
+
+The results of the grade's timing study are recorded in run record study-1228-1.

@@ -686,3 +686,101 @@ specification:
   once; the register port carries out the interrupted write again after the reset, and
   the specification leaves the coefficients undefined until then, so the outputs that
   the bench checks are the same.
+
+Speed grade 1228
+----------------
+
+Speed grade 1228 is release 1.3's design at a core period of 813.802 ps (the plan, "Speed
+grade 1228"). It is checked by the scripts above, run on the grade's layouts. The scripts
+that depend on a clock period take it from the grade's sign-off configurations and the
+design descriptions that they name, never from a value of their own. Given no grade option,
+every script runs as for release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Command
+     - What the grade changes
+   * - Flat timing and clock figures
+     - ``scripts/clock_figures.py --run --config signoff/peregrine_fpi_1228.toml
+       --lane-config signoff/fpi_lane_1228.toml --reports build/flat_timing_1228``
+     - The sessions time the sign-off runs that the configurations name
+       (``build/signoff/peregrine_fpi_1228``, ``build/signoff/fpi_lane_1228``). Each mode's
+       ``CORE_PERIOD_PS`` goes to ``flat_timing.tcl`` as ``FLAT_CORE_PERIOD_PS``, which sets
+       it for the SDC and writes the clock periods that the SDC gave to
+       ``clock_periods.tsv``. The limits are those of the table above.
+   * - Scan shift
+     - ``scripts/scan_shift.py build/signoff/fpi_lane_1228/layout/final.v`` and
+       ``scripts/scan_shift.py build/signoff/peregrine_fpi_1228/layout/final.v --lane
+       build/signoff/fpi_lane_1228/layout/final.v``
+     - Nothing. The shift runs at 5 ns, which the grade keeps.
+   * - Four-state
+     - ``scripts/four_state.py rtl --rtl build/eco1/src/rtl --config
+       signoff/peregrine_fpi_1228.toml``, and ``gates`` with the same ``--config`` and the
+       grade's final netlists
+     - The bench sets its clocks in ``tb/four_state_tb.sv`` (``CORE_PERIOD`` 0.887784 ns,
+       ``PCS_PERIOD``, ``CTRL_PERIOD``). The script writes a copy of it into the work folder
+       with the ``clk_core``, ``clk_pcs`` and ``clk_ctrl`` periods of the design
+       description and runs that copy, which keeps every other line of the bench but
+       for a note on its title line.
+   * - Utilization, channels and SLVT share
+     - ``UTIL_LANE_ODB=build/signoff/fpi_lane_1228/layout/final.odb
+       UTIL_TOP_ODB=build/signoff/peregrine_fpi_1228/layout/final.odb make utilization``
+     - Nothing. The limits stand for the grade.
+   * - Floorplan and scan plan
+     - ``make check-floorplan-lane-1228``, ``make check-floorplan-top-1228``
+     - The grade's ``config.mk`` includes the release's and then overrides some settings.
+       ``check_floorplan.tcl`` reads an included file where its ``include`` line stands,
+       with ``$(GRADE_ROOT)`` as the project root, so the later lines override it.
+
+The grade options fail where the grade cannot be known. ``clock_figures.py`` fails on a
+configuration that is missing, on a mode that passes no ``CORE_PERIOD_PS`` or one that is
+not a number, on a design description whose ``clk_core`` differs from that period, on
+configurations of the two levels with different periods, and on a session without
+``clock_periods.tsv``. In mode func it fails unless the SDC gave ``clk_core`` the
+configuration's period, ``clk_half`` the lane description's, ``clk_quarter`` four core
+periods, and ``clk_pcs`` and ``clk_ctrl`` the top description's. ``flat_timing.tcl``
+stops on a ``FLAT_CORE_PERIOD_PS`` that is not a positive number, on an SDC whose
+``clk_core`` is not that period in mode func, and on a ``CORE_PERIOD_PS`` in the
+environment without ``FLAT_CORE_PERIOD_PS``, so that the release is never timed at another
+period by accident. ``four_state.py`` fails on the configuration faults above, on a bench
+that does not set each of its three periods on exactly one line, and when the core or
+``clk_ctrl`` cycles that the bench counts differ by more than one from its window divided
+by the period. ``check_floorplan.tcl`` stops on a missing included file and on an
+``include`` line with any other variable.
+
+``make signoff-1228`` (``scripts/signoff_1228.sh``) builds and judges the grade from a
+clean checkout, as ``make signoff`` does for release 1.3. It records the source dates and
+builds the lane (``make lane-1228-final``) and its views. Beside the top's build it runs
+the lane's sign-off and its scan shift run, ``make eco1-source`` and the four-state run of
+the patched RTL. It then builds the top (``make top-1228-final``) and runs its sign-off
+beside the floorplan and scan check of both levels, and finally the top's scan shift run,
+the four-state run of the final netlists, flat timing with the clock figures and
+utilization. The release's timing ECO stage and hand-off views are not part of the grade's
+first pass. Each step's log and verdict are in ``build/signoff-logs-1228/``, and the run
+ends with a count of passed and failed steps and a nonzero exit status on a failure.
+
+CI runs the grade beside the release: the grade's bench on the patched RTL
+(``signoff run signoff/peregrine_fpi_1228.toml --only lock,design,bench``), the lane
+through global placement with the flow's gates (``make ci-lane-1228-place``), and
+``signoff run --early`` on the placed lane and on the top's netlist, each into its own
+folder under ``build/ci``. The grade's bench step was run alone with ``-j 2`` and ended
+``SIGNOFF PARTIAL`` in 11 minutes, with 16 of 17 bench items passed and open the vector
+run that ``signoff/pending`` lists. CI as a whole has not run with the grade's steps.
+
+With no grade option, ``clock_figures.py --run`` (with ``FLAT_TOP_RUN=peregrine_fpi_eco1``)
+and ``four_state.py`` (``rtl``, ``rtl`` on the patched RTL, and ``gates``) were run again on
+the build of release 1.3's release run (record release-1.3). The flat timing reports and
+the figures file equal that run's byte for byte, and so do the logs of both scripts and
+the four-state cell models once the paths of the checkout and the run times are set alike.
+``check_floorplan.tcl`` printed the same lines as before its change on that run's layouts
+of both levels. With the grade's ``config.mk`` it printed them too, after one line per
+included file. Each fault listed above was put in once, by a changed copy of a
+configuration, description, bench, SDC or ``config.mk``, and each made its check fail.
+The grade's options were also run on release 1.3's layouts and netlists, where flat
+timing in func mode at SS timed the grade's clocks and the four-state run of the final
+netlists passed at them. Before the grade's layouts exist, its flat timing, scan shift,
+four-state and utilization commands fail on the missing sign-off outputs. None of the
+grade's checks has run on the grade's layouts yet, and ``make signoff-1228`` has not run.

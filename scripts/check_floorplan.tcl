@@ -90,14 +90,34 @@ set plan [dict get $plans $level]
 puts "check_floorplan: $level, plan utilization [dict get $plan utilization]%"
 
 # Flow settings
+# A speed grade's config.mk includes the release's and then overrides some of
+# its settings, so an included file is read where its include line stands.
+# $(GRADE_ROOT) is the project root; any other variable in an include line
+# stops the check, since its file cannot be known here.
+set root [file normalize [file join [file dirname [info script]] ..]]
 set settings {}
-set config [open $::env(CHECK_CONFIG)]
-while {[gets $config line] >= 0} {
-  if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  global settings root
+  if {![file isfile $path]} {
+    error "check_floorplan: flow settings $path are missing"
   }
+  set config [open $path]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^\s*-?include\s+(.*?)\s*$} $line -> included]} {
+      set included [string map [list {$(GRADE_ROOT)} $root] $included]
+      if {[string first {$} $included] >= 0 || [llength $included] != 1} {
+        close $config
+        error "check_floorplan: $path includes '$included', which is not one file under \$(GRADE_ROOT)"
+      }
+      puts "check_floorplan: $path includes $included"
+      read_settings $included
+    } elseif {[regexp {^\s*export\s+([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
+  }
+  close $config
 }
-close $config
+read_settings $::env(CHECK_CONFIG)
 
 proc setting {name} {
   global settings

@@ -25,7 +25,7 @@ run() {
     wait "${pids[-1]}"
 }
 
-# The patched sources of ECO 1, which two steps read
+# The patched sources of ECO 1, which the ECO's and speed grade 1228's steps read
 run eco1_source make eco1-source
 
 # Functional checks and the flow side by side
@@ -35,7 +35,31 @@ start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,c
 start eco1_function bash -c "make model-test-eco1 && signoff run signoff/peregrine_fpi_eco1.toml --only lock,design,bench -j 2 --out $out/signoff_eco1"
 start preset_probe env PRESET_PROBE_JOBS=2 PRESET_PROBE_OUT=$out/preset_probe scripts/preset_probe.sh
 start lane_place make ci-lane-place
-wait "${pids[-1]}"
+lane_place=${pids[-1]}
+
+# Speed grade 1228 beside the release: its lane through global placement
+# with the gates, the early check of the placed lane, then the top's netlist
+# on the grade's lane views and its early check. The top's synthesis runs
+# make eco1-source again, which rewrites only changed files, so the benches
+# that read build/eco1/src meanwhile see the same sources.
+(
+    run lane_place_1228 make ci-lane-1228-place
+    if [ "$(cat "$out/lane_place_1228.rc")" = 0 ]; then
+        start lane_early_1228 make signoff-early-lane-1228 SIGNOFF_JOBS=2 \
+            EARLY_LANE_1228_OUT="$out/signoff_early_lane_1228"
+        run top_synth_1228 make lane-1228-place lane-1228-views top-1228-synth
+        if [ "$(cat "$out/top_synth_1228.rc")" = 0 ]; then
+            run top_early_1228 make signoff-early-top-1228 EARLY_TOP_1228_OUT="$out/signoff_early_top_1228"
+        fi
+    fi
+    wait
+) &
+wait "$lane_place"
+
+# The grade's bench on the patched RTL, on the cores that the release's
+# lane placement leaves
+start top_function_1228 signoff run signoff/peregrine_fpi_1228.toml --only lock,design,bench -j 2 \
+    --out "$out/signoff_top_1228"
 
 # Checks on the placed lane, then the top's netlist on the lane's views
 if [ "$(cat "$out/lane_place.rc")" = 0 ]; then
@@ -52,7 +76,7 @@ wait
 passed=0
 failed=0
 for name in eco1_source lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function eco1_function \
-        preset_probe; do
+        preset_probe top_function_1228 lane_place_1228 lane_early_1228 top_synth_1228 top_early_1228; do
     if [ ! -f "$out/$name.rc" ]; then
         failed=$((failed + 1))
         echo "ci: FAIL $name (not run, an earlier step failed)"

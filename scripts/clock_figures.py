@@ -9,6 +9,10 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.dont_write_bytecode = True
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grade_config  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 MODES = ("func", "shift")
 CORNERS = ("SS", "FF")
@@ -44,7 +48,58 @@ def read_table(path, columns):
     return rows
 
 
-def run_sessions(reports, modes, corners):
+def read_grade(config, lane_config, modes):
+    """Runs and clock periods of a speed grade, from the sign-off configurations of both levels."""
+    if config is None or lane_config is None:
+        raise grade_config.GradeError("a speed grade needs both --config and --lane-config")
+    top = grade_config.Level(config)
+    lane = grade_config.Level(lane_config)
+    grade = {"config": str(config), "lane_config": str(lane_config), "top_run": top.name, "lane_run": lane.name,
+             "core_period_ps": {}, "clock_periods_ps": {}}
+    for mode in modes:
+        period = top.core_period_ps(mode)
+        if abs(lane.core_period_ps(mode) - period) > grade_config.PERIOD_TOLERANCE_PS:
+            raise grade_config.GradeError(f"mode {mode}: {lane_config} passes CORE_PERIOD_PS = {lane.modes[mode]}, "
+                                          f"{config} passes {top.modes[mode]}")
+        grade["core_period_ps"][mode] = top.modes[mode]
+
+    # Functional clocks that the constraints must define
+    # The quarter clock is in neither design description: it is the core
+    # clock divided by four, as the half clock is by two.
+    core = top.core_period_ps("func")
+    grade["clock_periods_ps"] = {
+        "clk_core": core,
+        "clk_half": lane.clock_ps("clk_half"),
+        "clk_quarter": 4.0 * core,
+        "clk_pcs": top.clock_ps("clk_pcs"),
+        "clk_ctrl": top.clock_ps("clk_ctrl"),
+    }
+    clocks = ", ".join(f"{clock} {period:.3f}" for clock, period in grade["clock_periods_ps"].items())
+    print(f"clock_figures: runs {top.name} and {lane.name}, CORE_PERIOD_PS "
+          + ", ".join(f"{mode} {value}" for mode, value in grade["core_period_ps"].items())
+          + f"; mode func clocks {clocks} ps", flush=True)
+    return grade
+
+
+def check_periods(mode, corner, periods, grade):
+    """Clock periods that a grade's session timed, against the grade's."""
+    figures = {row["clock"]: float(row["period_ps"]) for row in periods}
+    if not figures:
+        fail(f"{mode} {corner}: clock_periods.tsv lists no clock")
+        return figures
+    print(f"{mode:5} {corner}  clock periods " + ", ".join(f"{clock} {period:.3f}" for clock, period in figures.items())
+          + " ps", flush=True)
+    if mode != "func":
+        return figures
+    for clock, period in grade["clock_periods_ps"].items():
+        if clock not in figures:
+            fail(f"{mode} {corner}: the constraints define no {clock}")
+        elif abs(figures[clock] - period) > grade_config.PERIOD_TOLERANCE_PS:
+            fail(f"{mode} {corner}: {clock} was timed at {figures[clock]:.3f} ps, the grade gives {period:.3f} ps")
+    return figures
+
+
+def run_sessions(reports, modes, corners, grade=None):
     """Run flat_timing.tcl once for each mode and corner, one after another."""
     for mode in modes:
         for corner in corners:
@@ -54,6 +109,9 @@ def run_sessions(reports, modes, corners):
                 stale.unlink()
             environment = dict(os.environ, SIGNOFF_MODE=mode, FLAT_CORNER=corner, FLAT_OUT=str(out))
             environment.setdefault("FLAT_THREADS", "4")
+            if grade:
+                environment.update(FLAT_TOP_RUN=grade["top_run"], FLAT_LANE_RUN=grade["lane_run"],
+                                   FLAT_CORE_PERIOD_PS=grade["core_period_ps"][mode])
             print(f"clock_figures: running flat timing, {mode} {corner}, log {out}/flat_timing.log", flush=True)
             command = ["sta", "-no_init", "-exit", str(ROOT / "scripts" / "flat_timing.tcl")]
             with (out / "flat_timing.log").open("w") as log:
@@ -154,12 +212,27 @@ def main():
     parser.add_argument("--run", action="store_true", help="run flat_timing.tcl for every mode and corner first")
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=CORNERS)
+    parser.add_argument("--config", type=Path,
+                        help="a speed grade's top sign-off configuration, whose run is timed at the core period "
+                             "that its modes pass (signoff/peregrine_fpi_1228.toml)")
+    parser.add_argument("--lane-config", type=Path,
+                        help="the same grade's lane sign-off configuration (signoff/fpi_lane_1228.toml)")
     arguments = parser.parse_args()
     reports = arguments.reports.resolve()
     out = arguments.out or reports / "clock_figures.json"
 
+    # Read the speed grade's configurations
+    grade = None
+    if arguments.config or arguments.lane_config:
+        try:
+            grade = read_grade(arguments.config, arguments.lane_config, arguments.modes)
+        except grade_config.GradeError as error:
+            fail(str(error))
+            print("clock_figures: FAIL (the speed grade's configuration)")
+            return 1
+
     if arguments.run:
-        run_sessions(reports, arguments.modes, arguments.corners)
+        run_sessions(reports, arguments.modes, arguments.corners, grade)
 
     # Read each session's reports
     summary_columns = ("mode", "corner", "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
@@ -168,6 +241,8 @@ def main():
     crossing_columns = ("launch_clock", "capture_clock", "launch_pin", "capture_pin",
                         "launch_late_ps", "capture_late_ps")
     result = {"limits": {"skew_ps": SKEW_LIMIT_PS, "insertion_ps": INSERTION_LIMIT_PS}, "sessions": {}}
+    if grade:
+        result["grade"] = grade
     for mode in arguments.modes:
         for corner in arguments.corners:
             folder = reports / f"{mode}_{corner}"
@@ -175,11 +250,14 @@ def main():
             summary = read_table(folder / "summary.tsv", summary_columns)
             arrivals = read_table(folder / "clock_arrivals.tsv", arrival_columns)
             crossings = read_table(folder / "crossings.tsv", crossing_columns)
-            if summary is None or arrivals is None or crossings is None:
+            periods = read_table(folder / "clock_periods.tsv", ("clock", "period_ps")) if grade else []
+            if summary is None or arrivals is None or crossings is None or periods is None:
                 continue
             if len(summary) != 1 or summary[0]["mode"] != mode or summary[0]["corner"] != corner:
                 fail(f"{folder}/summary.tsv is not one line for {mode} {corner}")
                 continue
+            if grade:
+                timed_periods = check_periods(mode, corner, periods, grade)
             slack = {name: float(summary[0][name]) for name in summary_columns[2:]}
             print(f"{mode:5} {corner}  setup WNS {slack['setup_wns_ps']:8.1f} ps TNS {slack['setup_tns_ps']:11.1f} ps  "
                   f"hold WNS {slack['hold_wns_ps']:8.1f} ps TNS {slack['hold_tns_ps']:11.1f} ps  "
@@ -189,6 +267,8 @@ def main():
                 "clocks": clock_figures(mode, corner, arrivals),
                 "crossings": crossing_figures(mode, corner, crossings),
             }
+            if grade:
+                result["sessions"][f"{mode}_{corner}"]["clock_periods_ps"] = timed_periods
 
     # Write the figures
     out.parent.mkdir(parents=True, exist_ok=True)

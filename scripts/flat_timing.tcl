@@ -61,14 +61,29 @@ if {$corner ni {SS FF}} {
   stop "FLAT_CORNER must be SS or FF, not '$corner'"
 }
 set signoff_dir [setting FLAT_SIGNOFF_DIR $root/build/signoff]
-set lane_netlist [input_file FLAT_LANE_NETLIST $signoff_dir/fpi_lane/layout/final.v]
-set lane_spef [input_file FLAT_LANE_SPEF $signoff_dir/fpi_lane/parasitics/$corner.spef]
-# The top's sign-off run: the base layout's, or an ECO's (peregrine_fpi_eco1)
+# The sign-off runs of the lane and the top: the base layouts', an ECO's
+# (peregrine_fpi_eco1) or a speed grade's (fpi_lane_1228, peregrine_fpi_1228)
+set lane_run [setting FLAT_LANE_RUN fpi_lane]
+set lane_netlist [input_file FLAT_LANE_NETLIST $signoff_dir/$lane_run/layout/final.v]
+set lane_spef [input_file FLAT_LANE_SPEF $signoff_dir/$lane_run/parasitics/$corner.spef]
 set top_run [setting FLAT_TOP_RUN peregrine_fpi]
 set top_netlist [input_file FLAT_TOP_NETLIST $signoff_dir/$top_run/layout/final.v]
 set top_spef [input_file FLAT_TOP_SPEF $signoff_dir/$top_run/parasitics/$corner.spef]
 set sdc [input_file FLAT_SDC $root/constraints/peregrine_fpi.sdc]
 set out [setting FLAT_OUT $root/build/flat_timing/${mode}_$corner]
+# A speed grade's core period goes to the SDC as CORE_PERIOD_PS, the variable
+# that its sign-off modes pass. Without FLAT_CORE_PERIOD_PS the SDC must give
+# the release's period, so a CORE_PERIOD_PS left in the environment stops the
+# session. read_sdc runs the SDC in this scope, where it sets grade_period and
+# core_period, so the names here differ from those.
+set requested_period [setting FLAT_CORE_PERIOD_PS ""]
+if {$requested_period ne ""} {
+  if {![string is double -strict $requested_period] || $requested_period <= 0.0} {
+    stop "FLAT_CORE_PERIOD_PS must be a period in ps, not '$requested_period'"
+  }
+} elseif {[info exists ::env(CORE_PERIOD_PS)]} {
+  stop "CORE_PERIOD_PS is $::env(CORE_PERIOD_PS) in the environment, but FLAT_CORE_PERIOD_PS is not set"
+}
 file mkdir $out
 sta::set_thread_count [setting FLAT_THREADS 4]
 puts "flat_timing: mode $mode, corner $corner, reports in $out"
@@ -159,9 +174,30 @@ foreach lane $lanes {
 # Read the constraints with the built tree
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-puts "flat_timing: reading $sdc"
+if {$requested_period ne ""} {
+  set ::env(CORE_PERIOD_PS) $requested_period
+  puts "flat_timing: reading $sdc with CORE_PERIOD_PS $requested_period"
+} else {
+  puts "flat_timing: reading $sdc"
+}
 if {[catch {read_sdc $sdc} result]} {
   stop "read_sdc $sdc failed: $result"
+}
+
+# Record the clock periods of a speed grade
+if {$requested_period ne ""} {
+  set period_file [open $out/clock_periods.tsv w]
+  puts $period_file "clock\tperiod_ps"
+  foreach clock [all_clocks] {
+    set clock_period [get_property $clock period]
+    puts $period_file "[get_name $clock]\t[format %.3f $clock_period]"
+    puts [format "flat_timing: %s period %.3f ps" [get_name $clock] $clock_period]
+  }
+  close $period_file
+  set timed_period [get_property [get_clocks clk_core] period]
+  if {$mode eq "func" && abs($timed_period - $requested_period) > 0.001} {
+    stop [format "the constraints give clk_core %.3f ps, not FLAT_CORE_PERIOD_PS %s" $timed_period $requested_period]
+  }
 }
 
 # Apply on-chip variation

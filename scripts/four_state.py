@@ -11,6 +11,7 @@ from pathlib import Path
 
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import grade_config  # noqa: E402
 import scan_shift  # noqa: E402
 
 ROOT = scan_shift.ROOT
@@ -22,6 +23,9 @@ UNCHECKED_OUTPUTS = {"dac_data", "scan_out"}
 # RTL's Gray-step assertions fire on pointers that have not moved. Their
 # messages are listed and not judged here.
 KNOWN_FALSE_MESSAGES = ("Gray pointer changed in more than one bit",)
+
+# Clock periods of the bench, by the clock port that each one drives
+BENCH_PERIODS = {"CORE_PERIOD": "clk_core", "PCS_PERIOD": "clk_pcs", "CTRL_PERIOD": "clk_ctrl"}
 
 
 class RunError(Exception):
@@ -65,6 +69,48 @@ def check_outputs(outputs):
         raise RunError(f"outputs {sorted(missing)} are expected but not in the design")
 
 
+def grade_bench(bench, config, out):
+    """Copy of the bench with the clock periods of a speed grade's design description."""
+    grade = grade_config.Level(config)
+    lines = bench.read_text().splitlines(keepends=True)
+    periods = {}
+    for name, port in BENCH_PERIODS.items():
+        period_ns = grade.clock_ps(port) / 1000.0
+        pattern = re.compile(rf"^(\s*localparam\s+realtime\s+{name}\s*=\s*)[0-9.]+ns;")
+        found = [index for index, line in enumerate(lines) if pattern.match(line)]
+        if len(found) != 1:
+            raise RunError(f"{bench} sets {name} on {len(found)} lines, not one")
+        lines[found[0]] = pattern.sub(rf"\g<1>{period_ns!r}ns;", lines[found[0]])
+        periods[port] = period_ns
+
+    # Note the source on the title line, so that the copy keeps the bench's line numbers
+    design = os.path.relpath(grade.design, ROOT)
+    lines[0] = f"// {lines[0].lstrip('/ ').rstrip()}, written by scripts/four_state.py with the clocks of {design}\n"
+    path = out / bench.name
+    path.write_text("".join(lines))
+    say(f"bench {path}: " + ", ".join(f"{port} {period} ns" for port, period in periods.items()) + f" from {design}")
+    return path, periods
+
+
+def check_cycles(lines, periods):
+    """Core and clk_ctrl cycles that the bench counted, against the grade's periods."""
+    released = [match for line in lines if (match := re.match(r"\s*([0-9.]+) ns  resets released", line))]
+    window = [match for line in lines if (match := re.match(
+        r"FOUR STATE window ([0-9.]+) ns to ([0-9.]+) ns: (\d+) core and (\d+) clk_ctrl cycles checked", line))]
+    if len(released) != 1 or len(window) != 1:
+        return ["no reset release or window line to count the cycles from"]
+    release = float(released[0].group(1))
+    start, end = float(window[0].group(1)), float(window[0].group(2))
+    counted = {"clk_core": int(window[0].group(3)), "clk_ctrl": int(window[0].group(4))}
+    expected = {"clk_core": (end - release) / periods["clk_core"], "clk_ctrl": (end - start) / periods["clk_ctrl"]}
+    failures = []
+    for port, cycles in counted.items():
+        say(f"{cycles} {port} cycles counted, {expected[port]:.1f} at {periods[port]} ns")
+        if abs(cycles - expected[port]) > 1.0:
+            failures.append(f"{cycles} {port} cycles counted, {expected[port]:.1f} expected at {periods[port]} ns")
+    return failures
+
+
 def run(command, log, timeout):
     say("run " + " ".join(str(part) for part in command))
     start = time.time()
@@ -91,6 +137,9 @@ def main():
     parser.add_argument("--rtl", default=str(ROOT / "rtl"),
                         help="RTL tree for rtl, for example an ECO's patched copy")
     parser.add_argument("--bench", default=str(ROOT / "tb/four_state_tb.sv"), help="testbench")
+    parser.add_argument("--config", default=None,
+                        help="a speed grade's top sign-off configuration; the bench then runs at the clock "
+                             "periods of its design description (signoff/peregrine_fpi_1228.toml)")
     parser.add_argument("--out", default=None, help="work folder, default build/four-state/VIEW")
     parser.add_argument("--timeout", type=int, default=900, help="limit for each tool run, in seconds")
     arguments = parser.parse_args()
@@ -101,6 +150,9 @@ def main():
         bench = Path(arguments.bench)
         if not bench.is_file():
             raise RunError(f"missing file {bench}")
+        periods = None
+        if arguments.config:
+            bench, periods = grade_bench(bench, arguments.config, out)
 
         # Collect the sources of the chosen view
         if arguments.view == "rtl":
@@ -164,6 +216,8 @@ def main():
             failures.append(ended[-1])
         if ended and "FOUR STATE PASS" not in lines:
             failures.append("no FOUR STATE PASS line")
+        if periods:
+            failures += check_cycles(lines, periods)
         false_messages = 0
         for index, line in enumerate(lines):
             if line.startswith("ERROR:") or line.startswith("FATAL:"):
@@ -177,7 +231,7 @@ def main():
             for failure in failures:
                 say("FAIL " + failure)
             raise RunError(f"{len(failures)} failures")
-    except (RunError, scan_shift.ChainError) as error:
+    except (RunError, scan_shift.ChainError, grade_config.GradeError) as error:
         say(f"FAIL {error}")
         print("FOUR STATE CHECK FAIL", flush=True)
         return 1

@@ -167,6 +167,10 @@ and failed steps.
 | `make utilization` | utilization, channels and SLVT share of both final layouts |
 | `make layout-picture` | the picture above, from the ECO top's final database, with the ECO's cells marked |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan and scan plan check |
+| `make lane-1228-place`, `make lane-1228-final`, `make lane-1228-views`, `make top-1228-synth`, `make top-1228-final` | speed grade 1228: the lane, its views and the top on them at the 813.802 ps core period, in `build/flow/fpi_lane_1228` and `build/flow/peregrine_fpi_1228` |
+| `make signoff-early-lane-1228`, `make signoff-early-top-1228` | `signoff run --early` on the grade's placed lane and on its top's netlist |
+| `make check-floorplan-lane-1228`, `make check-floorplan-top-1228` | floorplan and scan plan check of the grade's layouts |
+| `make signoff-1228` | the grade at both levels to GDS, the sign-off command on both, and the own checks on its layouts (no ECO stage or hand-off views yet) |
 
 The own checks that `make signoff` runs after the sign-off command are
 `scripts/clock_figures.py --run` (flat timing of the hierarchy in both modes at SS and
