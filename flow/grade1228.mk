@@ -113,3 +113,34 @@ check-floorplan-lane-1228:
 
 check-floorplan-top-1228:
 	$(call check_floorplan,peregrine_fpi,$(G1228_TOP_CONFIG),$(G1228_TOP_RESULTS))
+
+# Timing study: setup slack by path class (scripts/timing_classes.tcl) at SS
+# in one mode, on a stage's database. CLASS_STAGE names the stage (3_place,
+# 4_cts, 5_1_grt); the tree counts from 4_cts on. The top's study variant
+# takes G1228_TOP_VARIANT=study and GRADE_LANE_VIEWS in the environment.
+CLASS_STAGE ?= 3_place
+CLASS_MODE ?= func
+CLASS_ONLY ?=
+G1228_STUDY := $(FLOW_ROOT)/build/study-1228
+G1228_CLASS_TREE = $(if $(filter 3_%,$(CLASS_STAGE)),0,1)
+.PHONY: classes-lane-1228 classes-top-1228
+
+classes-lane-1228:
+	mkdir -p $(G1228_STUDY)
+	$(G1228_LANE_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/timing_classes.tcl \
+	  RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE)_$(CLASS_MODE) SIGNOFF_MODE=$(CLASS_MODE) \
+	  CLASS_LEVEL=fpi_lane CLASS_ODB=$(G1228_LANE_RESULTS)/$(CLASS_STAGE).odb \
+	  CLASS_SDC=$(FLOW_ROOT)/constraints/fpi_lane.sdc CLASS_TREE=$(G1228_CLASS_TREE) \
+	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' \
+	  CLASS_OUT=$(G1228_STUDY)/lane_$(CLASS_STAGE)_$(CLASS_MODE).tsv \
+	  CLASS_PATHS=$(G1228_STUDY)/lane_$(CLASS_STAGE)_$(CLASS_MODE).paths
+
+classes-top-1228:
+	mkdir -p $(G1228_STUDY)
+	$(G1228_TOP_ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/timing_classes.tcl \
+	  RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE)_$(CLASS_MODE) SIGNOFF_MODE=$(CLASS_MODE) \
+	  CLASS_LEVEL=peregrine_fpi CLASS_ODB=$(G1228_TOP_RESULTS)/$(CLASS_STAGE).odb \
+	  CLASS_SDC=$(FLOW_ROOT)/constraints/peregrine_fpi.sdc CLASS_TREE=$(G1228_CLASS_TREE) \
+	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' \
+	  CLASS_OUT=$(G1228_STUDY)/top_$(G1228_TOP_VARIANT)_$(CLASS_STAGE)_$(CLASS_MODE).tsv \
+	  CLASS_PATHS=$(G1228_STUDY)/top_$(G1228_TOP_VARIANT)_$(CLASS_STAGE)_$(CLASS_MODE).paths

@@ -6,7 +6,10 @@
 # period from CORE_PERIOD_PS and the mode from SIGNOFF_MODE. CLASS_TREE = 1
 # reads the constraints with the built tree; CLASS_SPEF names a parasitics
 # file, else placement parasitics are estimated. CLASS_PATHS, where set, gets
-# the worst path of each class in full.
+# the worst path of each class in full. CLASS_ONLY, where set, is a regular
+# expression that picks the classes to time by name. On the top's database
+# after the clock tree (CLASS_TREE = 1), the first class had not been timed
+# after 30 minutes (run study-1228-1); the lane's is timed in a minute.
 
 proc stop {message} {
   puts "timing_classes: FAIL $message"
@@ -112,8 +115,17 @@ if {[info exists ::env(CLASS_PATHS)] && $::env(CLASS_PATHS) ne ""} {
   set channel [open $paths_out w]
   close $channel
 }
+set only ""
+if {[info exists ::env(CLASS_ONLY)]} {
+  set only $::env(CLASS_ONLY)
+}
+set timed 0
 foreach class $classes {
   lassign $class name arguments
+  if {$only ne "" && ![regexp -- $only $name]} {
+    continue
+  }
+  incr timed
   set worst [find_timing_paths {*}$arguments -path_delay max -group_path_count 1 -sort_by_slack]
   if {[llength $worst] == 0} {
     puts $out "$name\tnone\t0\t-\t-"
@@ -136,4 +148,7 @@ foreach class $classes {
   }
 }
 close $out
+if {$timed == 0} {
+  stop "CLASS_ONLY matches no class: $only"
+}
 puts "timing_classes: wrote $::env(CLASS_OUT)"
