@@ -1019,11 +1019,28 @@ clock figures, and utilization. The release's timing ECO stage and the hand-off 
 not part of it yet. ``make signoff-early-lane-1228`` and ``make signoff-early-top-1228`` run
 the early sign-off on the grade's placed lane and on its top's netlist.
 
-The first outlines are release 1.1's (46.17 x 106.11 um for the lane, 486.54 x 178.74 um
-for the top). The grade's own are derived from its netlists at 58% and 52% starting
-utilization when its RTL is frozen, by the rules under "Floorplan".
+Timing study and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Timing study
-~~~~~~~~~~~~
+The timing study (run study-1228-1) placed both levels at the grade's periods and timed
+each path class at SS. Every class came within 5% of the period at placement: the least
+were the lane's output ports (-2.1 ps, which the flow's port alignment after the tree
+closes, as in release 1.3) and the top's scan outputs in func mode (+2.9 ps). The buffer
+read data, expected near -40 ps, had +201.1 ps, and the read select +53.0 ps, so the read
+data keeps its ``clk_core`` capture and the grade takes no RTL patch of its own.
 
-The results of the grade's timing study are recorded in run record study-1228-1.
+The grade's RTL is frozen as release 1.3's: the released ``rtl/`` with ``eco/rtl.patch``,
+TAPS 14, 17 core cycles from buffer read to DAC pins. At 58% and 52% starting utilization
+its netlists give release 1.3's outlines, which the grade keeps:
+
+=====  ===============================  ===============================  ============
+Level  Die (um)                         Core (um)                        Die area
+=====  ===============================  ===============================  ============
+Lane   46.170 wide, 106.110 high        44.010 x 103.950 (57.9%)         4,899.1 um²
+Top    486.540 wide, 178.740 high       484.380 x 176.580 (51.9%)        86,964 um²
+=====  ===============================  ===============================  ============
+
+The lane's synthesized netlist at 813.802 ps equals the release's byte for byte, since
+ABC's delay target does not change its mapping. Later changes to the grade's RTL need a
+reason from a report, a review or a failing test, and come as a patch of the grade's own
+against the patched sources.

@@ -519,3 +519,23 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - lane 4,899 um², top 86,964 um²
+   * - `study-1228-1 <study-1228-1.rst>`_
+     - both
+     - dc652ac
+     - speed grade 1228 timing study: placement at 813.802 ps, classes at SS; no RTL patch, the read data keeps its clk_core capture (+201.1 ps at placement)
+     - lane −2.1 (port outputs), top +2.9 (scan outputs, func)
+     - .
+     - .
+     - .
+     - .
+     - lane 4,899 um², top 86,964 um² (release 1.3's outlines)
+   * - `bench-1228-1 <bench-1228-1.rst>`_
+     - peregrine_fpi
+     - 0cd9c18
+     - speed grade 1228 bench on release 1.3's RTL: 16 of 17 items pass, 8.00 samples per cycle, read to DAC 17 cycles; the vector run with the overflow case fails on the bench's own boundary fault, so coverage and mutants stop before judging
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .

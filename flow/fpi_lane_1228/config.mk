@@ -9,7 +9,7 @@ export CORE_PERIOD_PS = 813.802
 export ABC_CLOCK_PERIOD_IN_PS = 813.802
 
 # Floorplan
-# The first outline is release 1.1's; the grade's own is derived from its
-# netlist at 58% when its RTL is frozen (lane_outline.tcl reports the rule).
+# The grade's frozen netlist (release 1.3's RTL) gives release 1.1's outline
+# at 58%, as lane_outline.tcl reports (run study-1228-1).
 export LANE_DIE_AREA = 0 0 46.170 106.110
 export LANE_CORE_AREA = 1.080 1.080 45.090 105.030

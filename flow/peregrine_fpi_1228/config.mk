@@ -6,6 +6,8 @@ GRADE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 # can name a copy of the views, for a study on an earlier lane stage
 LANE_VIEWS := $(or $(GRADE_LANE_VIEWS),$(GRADE_ROOT)/build/flow/fpi_lane_1228/views)
 include $(GRADE_ROOT)/flow/peregrine_fpi/config.mk
+# The outline is release 1.3's, which the grade's frozen netlist gives at 52%
+# (top_outline.tcl, run study-1228-1)
 LANE_RESULTS_ROOT = $(GRADE_ROOT)/build/flow/fpi_lane_1228/results/asap7/fpi_lane
 
 # Sources: release 1.3's function, the released RTL with eco/rtl.patch
