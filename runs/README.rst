@@ -539,3 +539,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `lane-1228-1 <lane-1228-1.rst>`_
+     - fpi_lane
+     - dc652ac
+     - speed grade 1228, first full pass: routed at 813.802 ps; SIGNOFF OPEN fpi_lane_1228 (22 passed; open only the bench's vector run and the items that need it)
+     - +4.1
+     - .
+     - +2.2
+     - 0
+     - 0
+     - 4,899 um², 58.4% final
