@@ -549,3 +549,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 4,899 um², 58.4% final
+   * - `ci-11 <ci-11.rst>`_
+     - both
+     - 96bd588
+     - CI with speed grade 1228's steps: 16 passed, 0 failed, 654 s
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .

@@ -431,6 +431,54 @@ foreach launch $family {
 close $crossings
 puts "flat_timing: crossings traced in [expr {[clock seconds] - $start_time}] s"
 
+# Exchange pairs in func mode: the worst setup and hold from the registers
+# behind each lane's br_out pins to each lane or top register that those pins
+# reach, searched from the registers to the reached endpoints (a search with
+# -through the lane pins does not end, see above)
+if {$mode eq "func"} {
+  set pairs_text "from_lane\tto\tsetup_ps\thold_ps\tsetup_startpoint\tsetup_endpoint\thold_startpoint\thold_endpoint\n"
+  set pair_count 0
+  foreach lane $lanes {
+    set outs [get_pins -quiet $lane/br_out*]
+    if {[llength $outs] == 0} {
+      stop "$lane has no br_out pin"
+    }
+    set starts [get_fanin -to $outs -flat -startpoints_only]
+    set ends [get_fanout -from $outs -flat -endpoints_only]
+    if {[llength $starts] == 0 || [llength $ends] == 0} {
+      stop "the br_out pins of $lane have no register behind them or reach no endpoint"
+    }
+    array unset exchange_worst
+    foreach side {max min} {
+      foreach path [find_timing_paths -path_delay $side -from $starts -to $ends -group_path_count 100000 \
+          -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set to [expr {[regexp {^(u_lane_[0-9]+)/} $end -> name] ? $name : "top"}]
+        set slack [get_property $path slack]
+        if {![info exists exchange_worst($side,$to)] || $slack < [lindex $exchange_worst($side,$to) 0]} {
+          set exchange_worst($side,$to) [list $slack [get_full_name [get_property $path startpoint]] $end]
+        }
+      }
+    }
+    foreach key [lsort [array names exchange_worst max,*]] {
+      set to [lindex [split $key ,] 1]
+      if {![info exists exchange_worst(min,$to)]} {
+        stop "no hold path from $lane to $to"
+      }
+      lassign $exchange_worst(max,$to) setup setup_start setup_end
+      lassign $exchange_worst(min,$to) hold hold_start hold_end
+      append pairs_text [format "%s\t%s\t%.1f\t%.1f\t%s\t%s\t%s\t%s\n" $lane $to $setup $hold \
+        $setup_start $setup_end $hold_start $hold_end]
+      incr pair_count
+    }
+  }
+  if {$pair_count == 0} {
+    stop "no exchange pair was timed"
+  }
+  write_text $out/exchange_pairs.tsv $pairs_text
+  puts "flat_timing: $pair_count exchange pairs in $out/exchange_pairs.tsv"
+}
+
 # Write the summary
 set summary [open $out/summary.tsv w]
 puts $summary "mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\tboundary_setup_ps\tboundary_hold_ps\thalf_port_setup_ps\thalf_port_hold_ps\tleaf_instances\tunannotated_loaded"
