@@ -710,7 +710,12 @@ every script runs as for release 1.3.
        (``build/signoff/peregrine_fpi_1228``, ``build/signoff/fpi_lane_1228``). Each mode's
        ``CORE_PERIOD_PS`` goes to ``flat_timing.tcl`` as ``FLAT_CORE_PERIOD_PS``, which sets
        it for the SDC and writes the clock periods that the SDC gave to
-       ``clock_periods.tsv``. The limits are those of the table above.
+       ``clock_periods.tsv``. The limits are those of the table above. In func mode each
+       session also writes ``exchange_pairs.tsv``: for each lane, the worst setup and hold
+       from the registers behind its ``br_out`` pins to each lane or top register that
+       they reach, searched to the reached endpoints; it stops on a lane without
+       ``br_out`` pins, on pins with no register behind them or no endpoint, and when no
+       pair is timed.
    * - Scan shift
      - ``scripts/scan_shift.py build/signoff/fpi_lane_1228/layout/final.v`` and
        ``scripts/scan_shift.py build/signoff/peregrine_fpi_1228/layout/final.v --lane
@@ -768,7 +773,8 @@ through global placement with the flow's gates (``make ci-lane-1228-place``), an
 ``signoff run --early`` on the placed lane and on the top's netlist, each into its own
 folder under ``build/ci``. The grade's bench step was run alone with ``-j 2`` and ended
 ``SIGNOFF PARTIAL`` in 11 minutes, with 16 of 17 bench items passed and open the vector
-run that ``signoff/pending`` lists. CI as a whole has not run with the grade's steps.
+run that ``signoff/pending`` lists. CI with the grade's steps passed from a clean clone in
+654 s, 16 steps passed and none failed (run ci-11).
 
 With no grade option, ``clock_figures.py --run`` (with ``FLAT_TOP_RUN=peregrine_fpi_eco1``)
 and ``four_state.py`` (``rtl``, ``rtl`` on the patched RTL, and ``gates``) were run again on
@@ -782,5 +788,12 @@ configuration, description, bench, SDC or ``config.mk``, and each made its check
 The grade's options were also run on release 1.3's layouts and netlists, where flat
 timing in func mode at SS timed the grade's clocks and the four-state run of the final
 netlists passed at them. Before the grade's layouts exist, its flat timing, scan shift,
-four-state and utilization commands fail on the missing sign-off outputs. None of the
-grade's checks has run on the grade's layouts yet, and ``make signoff-1228`` has not run.
+four-state and utilization commands fail on the missing sign-off outputs.
+
+``make signoff-1228`` ran from a clean clone of the grade's RTL freeze (run
+signoff-1228-1) and ended ``signoff-1228: 11 passed, 3 failed``: scan shift at both
+levels, four-state on the patched RTL and on the final netlists, floorplan and scan plan
+of both levels and utilization pass on the grade's layouts; the sign-off command fails
+on both levels (the bench's vector run at gate level and the figures rows, both listed or
+written since, and at the top hold on the skew-error inputs), and flat timing fails on
+its slack (run flat-1228-1).

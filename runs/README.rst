@@ -559,3 +559,23 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `top-1228-1 <top-1228-1.rst>`_
+     - peregrine_fpi
+     - dc652ac
+     - speed grade 1228, first full pass: routed at 813.802 ps on the routed lane's views; SIGNOFF FAIL peregrine_fpi_1228 on hold of dac_skew_err inputs, the bench's vector run at gate level and the lane's first report
+     - +10.7
+     - .
+     - −10.0 (shift FF)
+     - 0
+     - 0
+     - 86,964 um², 52.7% final
+   * - `flat-1228-1 <flat-1228-1.rst>`_
+     - both
+     - 184ab83
+     - speed grade 1228: flat timing of the routed hierarchy, exchange pairs and clock figures; clock_figures FAIL on slack (−8.6 ps setup inside lane 1, half to core; hold on dac_skew_err[14]), every clock figure within its limit
+     - −8.6
+     - −31.7
+     - −7.6 (shift SS)
+     - .
+     - .
+     - .

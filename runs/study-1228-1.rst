@@ -79,7 +79,8 @@ buffers of a 53-fanout tree and an adder chain; it is sized by the flow.
 The lane's flow, from the same run: the placement repair ended at +0.24 ps (30 endpoints
 at −46.8 ps before it, worst ``br_out[6]``). After the tree the class table
 (``CLASS_STAGE=4_cts``) gives port inputs −9.7 ps (one endpoint, ``bank_sel``), port
-outputs +2.5 ps, bank select +42.2 ps and the half class +644.4 ps, and the repair after
+outputs +2.5 ps, bank select +42.2 ps, coefficient banks +104.5 ps, trim taps +74.3 ps
+and the half class +644.4 ps, and the repair after
 global routing ended at +2.1 ps (7 endpoints at −9.0 ps before it).
 
 Top classes (study placement, SS, ideal clocks)

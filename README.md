@@ -131,6 +131,70 @@ clock figures), whose layout the release run rebuilt byte for byte.
 | ECO 1: start cells moved | 0 | 0; 313 cells added, 152 removed, 0 resized, 668 nets rerouted | release-1.3 (sign-off frozen check) |
 | ECO 1: unchanged endpoints below 100 ps at the start | lose at most 10 ps (own rule) | none loses more; worst setup of those endpoints 86.9 to 82.0 ps (func SS) | eco1-2 |
 
+### Speed grade 1228 (first full pass, not signed off)
+
+Speed grade 1228 is the same design at a 1.2288 GHz core clock: `clk_core` 813.802 ps,
+`clk_half` 1,627.604 ps and `clk_quarter` 3,255.208 ps, every other figure of the
+specification unchanged, for a part that drives its DAC at 9.8304 GS/s (`doc/plan.rst`,
+"Speed grade 1228", with its throughput table, idle limits and the buffer's depth of
+1.67 us). Release 1.3 stays the hand-off. The figures below come from the runs of
+commits 9ed6480 to 184ab83 named beside them.
+
+- **RTL freeze** at commit 9ed6480: the grade's RTL is release 1.3's (`rtl/` with
+  `eco/rtl.patch`), with no patch of its own, since every path class was within 5% of
+  the period at placement and the buffer read data had +201.1 ps (study-1228-1). The
+  outlines at 58% and 52% are release 1.3's: lane 46.170 x 106.110 um (4,899.1 um²),
+  top 486.54 x 178.74 um (86,964 um²).
+- **What runs:** `make signoff-1228` builds and judges both levels from a clean checkout
+  (`scripts/signoff_1228.sh`; run signoff-1228-1, which rebuilt this pass's layouts
+  equal, DEF for DEF); CI runs the grade's bench, its lane through global placement with
+  the gates and `signoff run --early` on the placed lane and the top's netlist (ci-11,
+  16 passed, 0 failed, 654 s).
+- **Lane (`signoff/fpi_lane_1228.toml`), routed, `SIGNOFF OPEN`:** 22 checks pass;
+  open only the bench's vector run with the `overflow` case and the checks that need it
+  (coverage, mutants, gate-level simulation). Setup +4.1 ps at SS (`br_out[1]`, port share
+  133 ps), hold +2.2 ps at FF, IR drop 0.27%, 7.55 mW, 0 router and deck violations
+  (lane-1228-1).
+- **Top (`signoff/peregrine_fpi_1228.toml`), routed, `SIGNOFF FAIL`:** setup +10.7 ps at
+  SS (read select to a gearbox slice register), but hold −10.0 ps at shift FF and −1.7
+  ps at func FF on `dac_skew_err` inputs into the skew loop (5 endpoints); the levels item
+  read the lane's first, failed report; the vector run as at the lane. Equivalence,
+  clocks, crossings, power (126.9 mW), IR drop (0.51%), DRC and routing pass
+  (top-1228-1).
+- **Flat timing (flat-1228-1), `clock_figures: FAIL`:** setup −8.6 ps at func SS on five
+  half-to-core paths inside lane 1 (trim tap registers to trim products), where the top's
+  separate divided trees take the OCV derate; hold −1.2, −7.6 and −7.2 ps (func FF, shift
+  SS, shift FF) on `dac_skew_err[14]`. Every clock figure is within its limit: insertion
+  at lane flops 538.3 ps (core) and 575.5 ps (half) at SS, skew at most 92.8 ps (shift
+  SS), crossing pairs at most 69.6 ps. The same-cycle exchange keeps +292.3 ps (lane 1
+  to lane 7) at SS.
+- **Own checks on the grade's layouts:** scan shift at both levels, four-state on the
+  patched RTL and on the final netlists at the grade's clocks, floorplan and scan plan
+  of both levels and utilization (lane 58.4%, top 52.7%, channels 9.99 to 10.04 um, SLVT
+  0.6% of all cells) pass (signoff-1228-1).
+
+Worst paths by class, at SS in func mode (ps):
+
+| Class | Placement (study-1228-1) | Sign-off or flat (routed) |
+|---|---|---|
+| Lane register to register | +14.5 (bank select to products) | +11.1 lane alone; −8.6 flat (trim taps on `clk_half` to trim products, lane 1) |
+| Lane ports | −2.1 (`dac_out[0]`) | +4.1 (`br_out[1]`) |
+| Exchange across the top | +357.2 | +292.3 flat (lane 1 to lane 7); hold +29.9 (lane 6 to the top's copy register) |
+| Buffer read data into the gearbox | +201.1 | not taken alone; the read select into the same slice registers is the top's worst setup path, +10.7 |
+| Divided-clock crossings | quarter to core +53.0, core to quarter +58.5 | crossing pairs at most 69.6 ps apart (limit 100) |
+| DAC pins | +173.1 | setup at least +83.2 (the top's worst output is `scan_out[34]`); output hold +33.4 at FF |
+| Register port | +1,751.2 in, +1,647.3 out | no miss at sign-off |
+| PCS input | +955.7 | no miss at sign-off |
+| Skew-error input | +1,207.4 | hold −10.0 (shift FF), −1.7 (func FF) |
+| Scan outputs in func mode | +2.9 | +83.2 (`scan_out[34]`) |
+
+**Open for the grade's closure:** hold on the `dac_skew_err` inputs (top); the lane's
+half-to-core paths under the top's divided trees (flat); the bench's vector case
+`overflow`, which at 813.802 ps stops on the bench's own overflow-boundary fault, so
+that coverage, mutants and one gate-level run per netlist cannot pass at the grade
+(`signoff/pending`); the release's timing ECO stage and hand-off views for the grade;
+the top's path classes with the clock tree, whose search did not end.
+
 ## Tools
 
 The project needs the installed tools: `signoff` (the project's sign-off command),
