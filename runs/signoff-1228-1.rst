@@ -58,3 +58,18 @@ With the rows of commit 96bd588, the lane's whole sign-off run is ``SIGNOFF OPEN
 (lane-1228-1); the top's hold misses on the skew-error inputs remain for the closure,
 and its whole run has not been repeated with those rows. The release's timing ECO stage
 and hand-off views are not part of the grade's first pass.
+
+The released design
+-------------------
+
+The grade leaves release 1.3's design as it is. At commit d652d7b::
+
+   $ git diff --stat 810c3be -- rtl eco tb flow/flow.mk flow/eco.mk flow/eco1.mk flow/scripts \
+       flow/fpi_lane/config.mk flow/peregrine_fpi/config.mk
+   (no output, exit status 0)
+
+The two constraint files differ from 810c3be only where they take the core period from
+``CORE_PERIOD_PS`` (887.784 ps when it is unset) and in the lane's half-port share, now
+written as 443.892 ps, which equals release 1.x's ``0.25 * 1775.568`` exactly, and in
+their comments. So ``make signoff`` still builds releases 1.1 and 1.3 from the same
+inputs; it was not run again here.
