@@ -39,3 +39,15 @@ release 1.3 (record release-1.3) took 7 hours 25 minutes on this machine with th
 sign-off and release bars beside the top's layout: lane 55 minutes, top 96, its timing
 ECO stage 63, ECO 1 53, then the sign-off runs of both tops side by side, whose DRC decks
 take most of their two hours, and the own checks after them.
+
+## Speed grade 1228
+
+The grade is built and judged the same way with `make signoff-1228`, whose steps leave
+their logs and verdicts in `build/signoff-logs-1228/`. Its layouts are kept under
+`build/flow/fpi_lane_1228` and `build/flow/peregrine_fpi_1228`, beside the release's, so
+that both can share one build folder. From a clean checkout it took 2 hours 16 minutes
+(record signoff-1228-1): the lane 25 minutes, the top 43 beside the lane's sign-off, the
+top's sign-off 57 and the own checks 11. The timing study's path classes come from `make
+classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`); on the
+top's database after the tree their search did not end, so read those classes at
+placement.

@@ -234,6 +234,7 @@ and failed steps.
 | `make lane-1228-place`, `make lane-1228-final`, `make lane-1228-views`, `make top-1228-synth`, `make top-1228-final` | speed grade 1228: the lane, its views and the top on them at the 813.802 ps core period, in `build/flow/fpi_lane_1228` and `build/flow/peregrine_fpi_1228` |
 | `make signoff-early-lane-1228`, `make signoff-early-top-1228` | `signoff run --early` on the grade's placed lane and on its top's netlist |
 | `make check-floorplan-lane-1228`, `make check-floorplan-top-1228` | floorplan and scan plan check of the grade's layouts |
+| `make classes-lane-1228`, `make classes-top-1228` | the grade's setup slack by path class at a stage (`CLASS_STAGE`, `CLASS_MODE`, `CLASS_ONLY`), in `build/study-1228` |
 | `make signoff-1228` | the grade at both levels to GDS, the sign-off command on both, and the own checks on its layouts (no ECO stage or hand-off views yet) |
 
 The own checks that `make signoff` runs after the sign-off command are
