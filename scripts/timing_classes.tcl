@@ -9,7 +9,9 @@
 # the worst path of each class in full. CLASS_ONLY, where set, is a regular
 # expression that picks the classes to time by name. On the top's database
 # after the clock tree (CLASS_TREE = 1), the first class had not been timed
-# after 30 minutes (run study-1228-1); the lane's is timed in a minute.
+# after 30 minutes (run study-1228-1), nor on the routed top with sign-off's
+# database and SPEF after 15 minutes, with scan_en free or held at 0; the
+# lane's classes are timed in a minute. The cause is not found.
 
 proc stop {message} {
   puts "timing_classes: FAIL $message"

@@ -49,5 +49,5 @@ that both can share one build folder. From a clean checkout it took 2 hours 16 m
 (record signoff-1228-1): the lane 25 minutes, the top 43 beside the lane's sign-off, the
 top's sign-off 57 and the own checks 11. The timing study's path classes come from `make
 classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`); on the
-top's database after the tree their search did not end, so read those classes at
-placement.
+top's database after the tree, and on its routed database with sign-off's SPEF, the
+search did not end, so read the top's classes at placement.
