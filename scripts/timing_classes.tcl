@@ -10,8 +10,7 @@
 # expression that picks the classes to time by name. On the top's database
 # after the clock tree (CLASS_TREE = 1), the first class had not been timed
 # after 30 minutes (run study-1228-1), nor on the routed top with sign-off's
-# database and SPEF after 15 minutes, with scan_en free or held at 0; the
-# lane's classes are timed in a minute. The cause is not found.
+# database and SPEF after 15 minutes, until the full update below was added.
 
 proc stop {message} {
   puts "timing_classes: FAIL $message"
@@ -47,6 +46,10 @@ if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 puts "timing_classes: $::env(CLASS_LEVEL), mode $::env(SIGNOFF_MODE), clk_core [get_property [get_clocks clk_core] period] ps"
+# Time the whole design first: on the top's database with the tree, a
+# filtered search from a fresh session did not end, and returns at once after
+# a full update (scripts/top_read_paths.tcl)
+report_worst_slack -max -digits 1
 
 # Name the classes
 proc inner_pins {args} {

@@ -48,6 +48,8 @@ their logs and verdicts in `build/signoff-logs-1228/`. Its layouts are kept unde
 that both can share one build folder. From a clean checkout it took 2 hours 16 minutes
 (record signoff-1228-1): the lane 25 minutes, the top 43 beside the lane's sign-off, the
 top's sign-off 57 and the own checks 11. The timing study's path classes come from `make
-classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`); on the
-top's database after the tree, and on its routed database with sign-off's SPEF, the
-search did not end, so read the top's classes at placement.
+classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`). On the
+top's database with the tree, a filtered search in a fresh session did not end until the
+scripts timed the whole design first; even so the top's routed classes from ``core to
+half`` on had not been timed after 15 minutes (record top-1228-1), and
+`scripts/top_read_paths.tcl` gives the read side and lane pins of a routed top at once.
