@@ -99,3 +99,33 @@ scan inputs that the flow's repair left at −27.1 ps pass at sign-off (shift ho
 +3.8 ps, worst again ``dac_skew_err[14]``). The ``levels`` item reads the lane's report of
 its first run, which failed on the gate-level vector runs and the figures row; the
 lane's second run is ``SIGNOFF OPEN`` (run lane-1228-1).
+
+Path classes on the routed top
+------------------------------
+
+``scripts/timing_classes.tcl`` of commit 59e07f9 on sign-off's database and SS
+parasitics of this layout (``CLASS_ODB=build/signoff/peregrine_fpi_1228/layout/final.odb``,
+``CLASS_SPEF=.../parasitics/SS.spef``, ``CLASS_TREE=1``, func mode, the flow's
+``FLOW_SCAN_FREE=1`` not set, so ``scan_en`` held at 0 as at sign-off), stopped by a
+15-minute time-out while it timed the class "core to half"::
+
+   exchange, lane to copy register or lane           312.6 ps  u_lane_1/br_out[2] -> u_lane_7/nbr_in[2]
+   exchange, copy register to lane                   279.7 ps  u_exchange.g_phase[1].slot3_q[1]$_DFF_P_/QN -> u_lane_1/nbr_in[33]
+   window to lanes                                   238.2 ps  u_gearbox.window[24]$_DFF_P_/QN -> u_lane_0/smp_win[24]
+   bank select to lanes                              413.5 ps  u_bank_select.bank_sel$_SDFF_PN0_/QN -> u_lane_0/bank_sel
+   lane outputs to the DAC row                       336.9 ps  u_lane_7/dac_out[0] -> u_dac_row.dac_data[7]$_DFF_P_/D
+   half ports of the lanes                          1028.0 ps  u_skew_loop.tap_d1_q[7]$_DFF_P_/QN -> u_lane_7/trim_coef[21]
+   half reset to the lanes                           121.9 ps  u_clock_reset.rst_half_sync_n$_SDFF_PN0_/QN -> u_lane_7/rst_half_n
+   buffer read data, SRAM to gearbox                  55.2 ps  u_latency_buffer.u_sram_g3_c2.u_macro/rdata_out[51] -> u_gearbox.slice_q[35]$_DFF_P_/D
+   buffer read select to gearbox                      10.7 ps  u_latency_buffer.u_read.read_select[2]$_SDFFCE_PN0P_/QN -> u_gearbox.slice_q[41]$_DFF_P_/D
+   quarter to core                                    10.7 ps  (the read select)
+   half to core                                      312.6 ps  (the exchange)
+
+These are the top's classes against the lane views, at the lanes' pins; the lanes'
+inside is timed flat in run flat-1228-1. ``scripts/top_read_paths.tcl`` gives the same
+read data (+55.2 ps), read select (+10.7 ps), ``dac_out`` (+336.9 ps) and ``br_out``
+(+312.6 ps) figures in a minute. The buffer read data, which the plan expected near
+−40 ps, keeps +55.2 ps after routing; the read select, an x1 scan flop that drives 192
+multiplexer inputs through a buffer tree, is the top's worst setup path and the class
+for the closure to size. The classes after "half to core" were not timed by the script;
+sign-off's and flat timing's figures stand for them.

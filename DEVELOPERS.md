@@ -50,6 +50,6 @@ that both can share one build folder. From a clean checkout it took 2 hours 16 m
 top's sign-off 57 and the own checks 11. The timing study's path classes come from `make
 classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`). On the
 top's database with the tree, a filtered search in a fresh session did not end until the
-scripts timed the whole design first; even so the top's routed classes from ``core to
-half`` on had not been timed after 15 minutes (record top-1228-1), and
+scripts timed the whole design first; even so the top's routed classes from `core to
+half` on had not been timed after 15 minutes (record top-1228-1), and
 `scripts/top_read_paths.tcl` gives the read side and lane pins of a routed top at once.

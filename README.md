@@ -179,8 +179,8 @@ Worst paths by class, at SS in func mode (ps):
 |---|---|---|
 | Lane register to register | +14.5 (bank select to products) | +11.1 lane alone; −8.6 flat (trim taps on `clk_half` to trim products, lane 1) |
 | Lane ports | −2.1 (`dac_out[0]`) | +4.1 (`br_out[1]`) |
-| Exchange across the top | +357.2 | +292.3 flat (lane 1 to lane 7); hold +29.9 (lane 6 to the top's copy register) |
-| Buffer read data into the gearbox | +201.1 | not taken alone; the read select into the same slice registers is the top's worst setup path, +10.7 |
+| Exchange across the top | +357.2 | +312.6 at the lanes' pins, +292.3 flat (lane 1 to lane 7); hold +29.9 flat (lane 6 to the top's copy register) |
+| Buffer read data into the gearbox | +201.1 (read select +53.0) | +55.2 (SRAM to slice registers); read select +10.7, the top's worst setup path (top-1228-1) |
 | Divided-clock crossings | quarter to core +53.0, core to quarter +58.5 | crossing pairs at most 69.6 ps apart (limit 100) |
 | DAC pins | +173.1 | setup at least +83.2 (the top's worst output is `scan_out[34]`); output hold +33.4 at FF |
 | Register port | +1,751.2 in, +1,647.3 out | no miss at sign-off |
@@ -193,7 +193,8 @@ half-to-core paths under the top's divided trees (flat); the bench's vector case
 `overflow`, which at 813.802 ps stops on the bench's own overflow-boundary fault, so
 that coverage, mutants and one gate-level run per netlist cannot pass at the grade
 (`signoff/pending`); the release's timing ECO stage and hand-off views for the grade;
-the top's path classes with the clock tree, whose search did not end.
+the top's path classes from "core to half" on, which the class script did not reach on
+the routed top in 15 minutes.
 
 ## Tools
 
