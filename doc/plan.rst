@@ -1027,7 +1027,9 @@ each path class at SS. Every class came within 5% of the period at placement: th
 were the lane's output ports (-2.1 ps, which the flow's port alignment after the tree
 closes, as in release 1.3) and the top's scan outputs in func mode (+2.9 ps). The buffer
 read data, expected near -40 ps, had +201.1 ps, and the read select +53.0 ps, so the read
-data keeps its ``clk_core`` capture and the grade takes no RTL patch of its own.
+data keeps its ``clk_core`` capture and the grade takes no RTL patch of its own. On the
+routed top of the first full pass the read data keeps +55.2 ps and the read select +10.7
+ps, the top's worst setup path (run top-1228-1).
 
 The grade's RTL is frozen as release 1.3's: the released ``rtl/`` with ``eco/rtl.patch``,
 TAPS 14, 17 core cycles from buffer read to DAC pins. At 58% and 52% starting utilization

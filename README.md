@@ -138,7 +138,7 @@ Speed grade 1228 is the same design at a 1.2288 GHz core clock: `clk_core` 813.8
 specification unchanged, for a part that drives its DAC at 9.8304 GS/s (`doc/plan.rst`,
 "Speed grade 1228", with its throughput table, idle limits and the buffer's depth of
 1.67 us). Release 1.3 stays the hand-off. The figures below come from the runs of
-commits 9ed6480 to 184ab83 named beside them.
+commits 9ed6480 to 59e07f9 named beside them.
 
 - **RTL freeze** at commit 9ed6480: the grade's RTL is release 1.3's (`rtl/` with
   `eco/rtl.patch`), with no patch of its own, since every path class was within 5% of
