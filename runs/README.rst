@@ -579,3 +579,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `signoff-1228-1 <signoff-1228-1.rst>`_
+     - both
+     - 9ed6480
+     - speed grade 1228: make signoff-1228 from a clean checkout of the RTL freeze, 11 passed, 3 failed (both sign-off runs, flat timing); layouts equal to lane-1228-1 and top-1228-1
+     - lane +4.1, top +10.7
+     - .
+     - lane +2.2, top −10.0
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²
