@@ -181,7 +181,7 @@ Worst paths by class, at SS in func mode (ps):
 | Lane ports | −2.1 (`dac_out[0]`) | +4.1 (`br_out[1]`) |
 | Exchange across the top | +357.2 | +312.6 at the lanes' pins, +292.3 flat (lane 1 to lane 7); hold +29.9 flat (lane 6 to the top's copy register) |
 | Buffer read data into the gearbox | +201.1 (read select +53.0) | +55.2 (SRAM to slice registers); read select +10.7, the top's worst setup path (top-1228-1) |
-| Divided-clock crossings | quarter to core +53.0, core to quarter +58.5 | crossing pairs at most 69.6 ps apart (limit 100) |
+| Divided-clock crossings | quarter to core +53.0, core to quarter +58.5 | quarter to core +10.7 (the read select), half to core +312.6 at the top; −8.6 flat inside lane 1; crossing pairs at most 69.6 ps apart (limit 100) |
 | DAC pins | +173.1 | setup at least +83.2 (the top's worst output is `scan_out[34]`); output hold +33.4 at FF |
 | Register port | +1,751.2 in, +1,647.3 out | no miss at sign-off |
 | PCS input | +955.7 | no miss at sign-off |
