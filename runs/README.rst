@@ -589,3 +589,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - lane 4,899 um², top 86,964 um²
+   * - `eco1-equiv-2 <eco1-equiv-2.rst>`_
+     - peregrine_fpi
+     - 7ad9de2
+     - release 1.3's ECO top rebuilt and its equivalence item run again: the same 32 CRC registers undecided, the tool row stands
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
