@@ -38,3 +38,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.040]
+
+# Outline at the grade's RTL freeze: 58% starting utilization on the frozen netlist gives 4,899 um2
+[[goal]]
+figure = "die_area_um2"
+max = 4925.0

@@ -108,3 +108,8 @@ min = 8.0
 [[goal]]
 figure = "bench_max_read_to_dac_cycles"
 max = 22
+
+# Outline at the grade's RTL freeze: 52% starting utilization with eight lanes and twelve SRAMs gives 86,964 um2
+[[goal]]
+figure = "die_area_um2"
+max = 87400.0
