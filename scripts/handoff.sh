@@ -10,6 +10,8 @@ lane_views=${HANDOFF_LANE_VIEWS:-build/flow/fpi_lane/views}
 flat_reports=${HANDOFF_FLAT_REPORTS:-build/flat_timing}
 out=${HANDOFF_OUT:-build/handoff}
 threads=${HANDOFF_THREADS:-2}
+grade=${HANDOFF_GRADE:-}
+period=${HANDOFF_PERIOD_PS:-}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 openroad=${OPENROAD:-openroad}
 python=${PYTHON_EXE:-python3}
@@ -29,6 +31,10 @@ for file in "$lane_results"/6_final.{odb,spef,v,gds} "$top_results"/6_final.{odb
 done
 echo "handoff: lane from $lane_results, its abstract from $lane_views"
 echo "handoff: top from $top_results"
+if [ -n "$grade$period" ]; then
+    [ -n "$grade" ] && [ -n "$period" ] || stop "HANDOFF_GRADE and HANDOFF_PERIOD_PS go together"
+    echo "handoff: speed grade $grade, core period $period ps"
+fi
 
 # Clear the previous views
 mkdir -p "$out"
@@ -46,6 +52,48 @@ cp "$top_results/6_final.v" "$out/peregrine_fpi/peregrine_fpi.v"
 cp "$top_results/6_final.spef" "$out/peregrine_fpi/peregrine_fpi.spef"
 echo "handoff: copied GDS, netlists, SPEF and the lane's LEF"
 
+# Wrap a level's constraints for a speed grade
+# Every session of the grade reads the wrapper in place of the constraints. It
+# sets the grade's core period and stops the session unless the core family's
+# clocks read as that period (5,000 ps in shift), so that no view of the grade
+# can come from the release's period.
+grade_constraints() {
+    local level=$1 constraints=$2
+    local wrapper=$out/check/${level}_constraints.sdc
+    {
+        echo "# $level constraints at the core period of speed grade $grade"
+        echo
+        echo "set ::env(CORE_PERIOD_PS) $period"
+        echo "source $constraints"
+        cat <<'EOF'
+
+# Check the core family's periods
+proc grade_periods {level core_period} {
+  set mode $::env(SIGNOFF_MODE)
+  set read {}
+  foreach {name factor} {clk_core 1 clk_half 2 clk_quarter 4} {
+    set clock [get_clocks -quiet $name]
+    if {[llength $clock] == 0} {
+      continue
+    }
+    set expected [expr {$mode eq "func" ? $factor * $core_period : 5000.0}]
+    set value [get_property $clock period]
+    if {abs($value - $expected) > 0.001} {
+      error "$name has a period of $value ps, not $expected ps"
+    }
+    lappend read "$name [format %.3f $value] ps"
+  }
+  if {[llength $read] == 0} {
+    error "no clock of the core family"
+  }
+  puts "handoff_period: $level $mode [join $read {, }]"
+}
+EOF
+        echo "grade_periods $level $period"
+    } >"$wrapper"
+    echo "$wrapper"
+}
+
 # Run one session of write_handoff_views.tcl, its log under logs/
 session() {
     local level=$1 mode=$2 corner=$3 role=$4
@@ -60,12 +108,21 @@ session() {
         stop "$level $mode $corner $role session failed, see $log"
     fi
     grep -q "^handoff_views: PASS" "$log" || stop "$level $mode $corner $role session did not finish, see $log"
+    if [ -n "$period" ]; then
+        grep -q "^handoff_period: $level $mode " "$log" || stop "$level $mode $corner $role session read no grade period"
+    fi
     echo "handoff: $level $mode $corner $role done in $((SECONDS - start)) s"
 }
 
 # Write the lane's models and constraints, one corner per session
+lane_sdc=$root/constraints/fpi_lane.sdc
+top_sdc=$root/constraints/peregrine_fpi.sdc
+if [ -n "$period" ]; then
+    lane_sdc=$(grade_constraints fpi_lane "$lane_sdc")
+    top_sdc=$(grade_constraints peregrine_fpi "$top_sdc")
+fi
 lane_inputs=(HANDOFF_ODB="$lane_results/6_final.odb" HANDOFF_SPEF="$out/fpi_lane/fpi_lane.spef"
-    HANDOFF_SDC="$root/constraints/fpi_lane.sdc")
+    HANDOFF_SDC="$lane_sdc")
 for mode in $modes; do
     for corner in $corners; do
         name=fpi_lane_${mode}_$corner
@@ -80,7 +137,7 @@ done
 
 # Write the top's models and constraints on the lane's models of the same mode and corner
 top_inputs=(HANDOFF_ODB="$top_results/6_final.odb" HANDOFF_SPEF="$out/peregrine_fpi/peregrine_fpi.spef"
-    HANDOFF_SDC="$root/constraints/peregrine_fpi.sdc")
+    HANDOFF_SDC="$top_sdc")
 for mode in $modes; do
     for corner in $corners; do
         name=peregrine_fpi_${mode}_$corner
@@ -112,9 +169,32 @@ for level in fpi_lane peregrine_fpi; do
     done
 done
 
+# Check the clock period that each constraint view gives
+if [ -n "$period" ]; then
+    for level in fpi_lane peregrine_fpi; do
+        for mode in $modes; do
+            expected=$period
+            [ "$mode" = shift ] && expected=5000
+            for corner in $corners; do
+                name=${level}_${mode}_$corner
+                written=$(sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' "$out/$level/$name.sdc")
+                [ -n "$written" ] || stop "$name.sdc creates no clk_core"
+                awk -v written="$written" -v expected="$expected" \
+                    'BEGIN { difference = written - expected; exit (difference < -0.001 || difference > 0.001) }' ||
+                    stop "$name.sdc gives clk_core $written ps, not $expected ps"
+            done
+        done
+        echo "handoff: $level constraint views give clk_core $period ps in func and 5000 ps in shift"
+    done
+fi
+
 # Describe the views
+title="Peregrine-FPI hand-off views, written by scripts/handoff.sh (make handoff)"
+if [ -n "$grade" ]; then
+    title="Peregrine-FPI hand-off views of speed grade $grade, written by scripts/handoff.sh (make handoff-$grade)"
+fi
 cat >"$out/README" <<EOF
-Peregrine-FPI hand-off views, written by scripts/handoff.sh (make handoff)
+$title
 
 Lane results:  $(cd "$lane_results" && pwd)
 Lane abstract: $(cd "$lane_views" && pwd)/fpi_lane.lef
@@ -162,6 +242,16 @@ from a session that read them as sign-off does.
 
 The check of the views against the layout is in check/ (scripts/view_check.py).
 EOF
+if [ -n "$grade" ]; then
+    cat >>"$out/README" <<EOF
+
+Speed grade $grade: every session read its level's constraints through
+check/LEVEL_constraints.sdc, which sets CORE_PERIOD_PS to $period and stops
+the session unless clk_core, clk_half and clk_quarter read $period ps and
+two and four times that in func mode, and 5000 ps in shift. Sign-off reads
+the same constraints with CORE_PERIOD_PS at $period.
+EOF
+fi
 
 # Check the views against the layout
 echo "handoff: views in $out, checking them"
