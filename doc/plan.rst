@@ -192,16 +192,19 @@ Acknowledge and read data            clk_half     clk_ctrl     four-phase handsh
                                                                stable while the acknowledge is
                                                                high
 PCS-domain counters                  clk_pcs      clk_half     Gray-coded 16-bit counts           1,776
-``rst_pcs_n`` notification           pin          clk_quarter  reset synchronizer                 3,551
+``rst_pcs_n`` notification           pin          clk_quarter  reset synchronizer                 2,560
 ``rst_core_n`` notification          pin          clk_pcs      reset synchronizer                 2,560
-Half-ready flag                      clk_half     clk_ctrl     two-flop synchronizer, cleared by  1,776
+Half-ready flag                      clk_core     clk_ctrl     two-flop synchronizer, cleared by  888
                                                                ``rst_core_n``
 ===================================  ===========  ===========  =================================  ==========
 
 Each crossing path is bounded by ``set_max_delay -ignore_clock_latency`` to the
 smaller of the two periods, with ``set_false_path -hold`` on the same paths. The bits
-of a Gray word then arrive within one cycle of each other. A reset pin is bounded to
-the period of the clock that synchronizes it. Apart from the case analysis on
+of a Gray word then arrive within one cycle of each other. The half-ready flag is the
+clock unit's release register on ``clk_core``, so its bound is one core period. A reset
+pin has one bound from the pin to every synchronizer that it clears. ``rst_pcs_n``
+clears the PCS side's own synchronizer and its notification into ``clk_quarter``, so it
+takes the smaller of those two periods. Apart from the case analysis on
 ``test_mode``, these are the constraints' only exceptions, and no clock groups are
 declared.
 
@@ -444,7 +447,7 @@ Lane boundary budgets
 
 Every lane port is registered at its pin. ``br_out`` and ``dac_out`` come straight
 from a flop, and every input is captured in a flop next to its pin. The lane keeps at
-most 15% of a core period, 133.2 ps, on each core port, and its own configuration sets
+most 15% of a core period, 133 ps, on each core port, and its own configuration sets
 these budgets. The rest of the cycle is the top's, for its route, the clock skew and
 OCV (finding R3). The longest same-cycle path is the exchange from lane 0 to lane 6,
 six lane pitches or about 360 um.
@@ -453,23 +456,23 @@ The half ports that the top launches on ``clk_half`` (``coef_*``, ``trim_coef``)
 period twice as long, and the lane keeps 25% of it, 443.9 ps, on each. ``rst_half_n`` is
 captured on ``clk_half`` too, but the top launches it from the clock unit's release
 register on ``clk_core``, so its path has one core period, and it keeps the core ports'
-133.2 ps. The 15% rule was set for the
-core ports' same-cycle exchange; given to the half ports as the same 133.2 ps, it left
+133 ps. The 15% rule was set for the
+core ports' same-cycle exchange; given to the half ports as the same 133 ps, it left
 their port registers about 17 ps between setup and hold (40 ps of setup uncertainty,
 the setup time and the derate on the reference register's and the port register's
 arrival), which three layouts (lane-route-1 to lane-route-3) could not close with hold
 repair. A quarter of the half period leaves the top 1,291.7 ps on each half path after
-its 40 ps of uncertainty, still more than twice the exchange's 596 ps, and the lane about
+its 40 ps of uncertainty, still more than twice the exchange's 597 ps, and the lane about
 300 ps of setup room for the hold delay that its port registers need.
 
 ===========================================  ===========================================  =========
 Path                                         Top's share                                  Figure
 ===========================================  ===========================================  =========
-``br_out`` lane 0 to ``nbr_in`` lane 6       887.8 - 2 x 133.2 - 25                       596 ps
-Same path, after the 100 ps skew limit       596 - 100                                    496 ps
+``br_out`` lane 0 to ``nbr_in`` lane 6       887.8 - 2 x 133 - 25                         597 ps
+Same path, after the 100 ps skew limit       597 - 100                                    497 ps
 Same path with 40% kept by each lane         887.8 - 2 x 355.1 - 25 (52.6 after skew)     152.6 ps
-Window, ``bank_sel`` to a lane input         887.8 - 133.2 - 25                           730 ps
-``dac_out`` to the DAC register row          887.8 - 133.2 - 25                           730 ps
+Window, ``bank_sel`` to a lane input         887.8 - 133 - 25                             730 ps
+``dac_out`` to the DAC register row          887.8 - 133 - 25                             730 ps
 ``coef_*``, ``trim_coef`` (clk_half)         1,775.6 - 443.9 - 40                         1,292 ps
 DAC register row to pin (355 ps outside)     887.8 - 355 - 25                             508 ps
 ``pcs_*`` pin to input register              2,560 - 1,150 - 80                           1,330 ps
@@ -487,7 +490,7 @@ in LVT is 50 ps at SS and 26 ps at FF. Where a path at the top is shorter than 4
 TT or FF, the top's own timing on the lane's views holds it to the lane's hold arcs, and
 the top's hold repair adds the delay on its side, where these paths have their setup
 room (over 600 ps on the exchange, over 1.2 ns on the half ports). Inside the lane the
-half input ports had little room either way while they had the 133.2 ps share: it held
+half input ports had little room either way while they had the 133 ps share: it held
 40 ps of setup uncertainty, about 20 ps of setup time and the derate on both the
 reference register's and the port register's arrival, which OpenSTA counts from the
 clock pin without reconvergence credit, while hold asks for 8 ps of uncertainty and the
@@ -509,7 +512,7 @@ ps at SS (placement parasitics).
 After the lane's tree is built, ``flow/scripts/align_port_registers.tcl`` moves each
 input port register that is clocked more than 6 ps ahead of its target behind a buffer
 of its own leaf, to its clock's mean arrival (the half ones went to 4 ps after it while
-their share was 133.2 ps and their setup window the narrower one). Output port registers clocked more than
+their share was 133 ps and their setup window the narrower one). Output port registers clocked more than
 8 ps after 10 ps ahead of the mean move one level up the tree. After timing repair,
 ``flow/scripts/port_hold.tcl`` gives each input port register short of 6 ps of hold one
 buffer in front of its data pin: the fastest of BUFx2 in SLVT, LVT and RVT that reaches
@@ -969,7 +972,7 @@ DAC register row to pin (355 ps outside)     813.802 - 355 - 25                 
 ===========================================  ===========================================  =========
 
 The same-cycle exchange from lane 0 to lane 6 keeps 523 ps for the top's route, skew and
-OCV, against 596 ps in release 1.x. The hold rule for lane inputs (40 ps from the launching
+OCV, against 597 ps in release 1.x. The hold rule for lane inputs (40 ps from the launching
 edge) is unchanged.
 
 Configurations
