@@ -193,7 +193,7 @@ Acknowledge and read data            clk_half     clk_ctrl     four-phase handsh
                                                                high
 PCS-domain counters                  clk_pcs      clk_half     Gray-coded 16-bit counts           1,776
 ``rst_pcs_n`` notification           pin          clk_quarter  reset synchronizer                 2,560
-``rst_core_n`` notification          pin          clk_pcs      reset synchronizer                 2,560
+``rst_core_n`` notification          pin          clk_pcs      reset synchronizer                 1,776
 Half-ready flag                      clk_core     clk_ctrl     two-flop synchronizer, cleared by  888
                                                                ``rst_core_n``
 ===================================  ===========  ===========  =================================  ==========
@@ -204,9 +204,11 @@ of a Gray word then arrive within one cycle of each other. The half-ready flag i
 clock unit's release register on ``clk_core``, so its bound is one core period. A reset
 pin has one bound from the pin to every synchronizer that it clears. ``rst_pcs_n``
 clears the PCS side's own synchronizer and its notification into ``clk_quarter``, so it
-takes the smaller of those two periods. Apart from the case analysis on
-``test_mode``, these are the constraints' only exceptions, and no clock groups are
-declared.
+takes the smaller of those two periods. ``rst_core_n`` takes two core periods, because
+its input delay counts from the mean clock arrival, about half a period after the clock
+pin, and one period would leave no time for its wire to the north strip. Apart from the
+case analysis on ``test_mode``, these are the constraints' only exceptions, and no clock
+groups are declared.
 
 Clock trees
 ~~~~~~~~~~~
