@@ -9,7 +9,8 @@ block uses M1 to M7 and takes its supply on M7 straps. Every functional input is
 captured by a register and every functional output comes straight from one, so each
 boundary path ends at a port register of one clock. The behaviour at the ports and in
 the registers is given in the interface specification (``doc/interface.rst``), and the
-floorplan and clocking are derived in the plan (``doc/plan.rst``).
+floorplan and clocking are derived in the plan (``doc/plan.rst``). Speed grade 1228 is
+the same block at 1.2288 GHz, and the last section gives its figures.
 
 The block is not signed off yet. Each figure below names the run in ``runs/`` that
 measured it.
@@ -749,3 +750,180 @@ In shift mode the dividers are bypassed, so no divided clock runs and there is n
 crossing pair. Every figure is within its limit. The worst crossings with
 ``clk_quarter`` end at the read clock of ``u_sram_g2_c2``, which comes early at both
 corners.
+
+Speed grade 1228
+----------------
+
+Speed grade 1228 is the same block for a part that drives its DAC at 9.8304 GS/s, with
+``clk_core`` at 1.2288 GHz. Its RTL is release 1.3's, and its modules, ports, pins, pin
+order, outline, floorplan and clock structure are the release's, so the sections above
+apply to it except for their periods and measured figures, which this section gives for
+the grade where a run has measured them. Both levels are laid out again at the grade's
+periods (``doc/plan.rst``, Speed grade 1228). The grade is not signed off: the
+top misses hold on ``dac_skew_err`` inputs into the skew loop by up to 10.0 ps at shift
+FF and 1.7 ps at func FF (run top-1228-1), and flat timing of the hierarchy misses setup
+by 8.6 ps on half-to-core paths inside lane 1 (run flat-1228-1).
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, func (ps)
+     - Setup uncertainty (ps)
+     - Source
+   * - ``clk_core``
+     - 813.802 (1.2288 GHz)
+     - 25
+     - the DAC's PLL
+   * - ``clk_half``
+     - 1,627.604 (614.4 MHz)
+     - 40
+     - divided by 2 inside the block
+   * - ``clk_quarter``
+     - 3,255.208 (307.2 MHz)
+     - 80
+     - divided by 4 inside the block
+   * - ``clk_pcs``
+     - 2,560 (390.625 MHz)
+     - 80
+     - the optical PCS, as in release 1.x
+   * - ``clk_ctrl``
+     - 4,000 (250 MHz)
+     - 100
+     - the system clock, as in release 1.x
+
+Hold uncertainty stays 8 ps, and scan shift runs every clock pin at 5,000 ps as in
+release 1.x. The constraints are the release's files. They take the core period from the
+environment variable ``CORE_PERIOD_PS``, which you must set to 813.802 whenever you read
+them for this grade, and they use 887.784 ps when it is unset.
+
+At SS in func mode the port registers' mean clock arrival after their clock pin is
+483.4 ps for ``clk_core``, 505.8 ps for ``clk_half``, 497.3 ps for ``clk_quarter``,
+320.3 ps for ``clk_pcs`` and 115.2 ps for ``clk_ctrl``. The core port registers lie within 22.0 ps of their mean
+(limit 40.7 ps, 5% of the period) and the PCS ones within 26.5 ps (run top-1228-1).
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block keeps 8 samples per core cycle and takes 17 core cycles (13.8 ns) from the
+quarter edge at which the SRAM reads a buffer word to the core edge at which the DAC
+register row launches the first output computed from it, against the bound of 22
+(``FIGURE max_read_to_dac_cycles``, run bench-1228-1). The buffer's 512 words hold
+1.67 us of signal, and the reset fill target of 192 words gives 0.625 us.
+
+The lanes consume 58.98 Gb/s of the PCS bus, so the PCS may leave fewer idle cycles than
+in release 1.x. The interface specification gives the idle limits of each grade
+(``doc/interface.rst``, PCS frames).
+
+Port timing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets outside the block are release 1.x's in picoseconds, from the same mean clock
+arrival, so the part left inside shrinks with the period on the ports of the core
+family. The ports below change; every other port keeps the budget of the table under
+"Port budgets".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - func: clock, outside (ps)
+     - func: left inside (ps)
+   * - ``dac_data``, ``dac_sync``
+     - out
+     - ``clk_core``, 355
+     - 434
+   * - ``dac_skew_err``
+     - in
+     - ``clk_quarter``, 1,775
+     - 1,400
+   * - ``scan_in[35:0]``, ``scan_out[35:0]``, ``test_mode``, ``scan_en``
+     - in, out
+     - ``clk_core``, 325.5
+     - .
+   * - ``rst_core_n``
+     - in
+     - ``clk_core``, 325.5, within 1,627.6
+     - .
+
+A DAC that launches each skew-error word on the core edge at which it captures
+``dac_sync`` = 1 still falls inside the 1,775 ps window, since that edge now comes 814 ps
+after the quarter edge.
+
+Each lane keeps the release's shares in picoseconds: 133 ps from its pin to its port
+register on every core port and on ``rst_half_n``, and 443.892 ps on the half ports
+(``coef_*``, ``trim_coef``). Its port budgets are the rest of the period, as
+``constraints/fpi_lane.sdc`` and ``signoff/fpi_lane_1228.toml`` give them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Clock
+     - Budget outside the lane, func (ps)
+   * - ``smp_win``, ``bank_sel``, ``nbr_in``, ``rst_core_n``, ``rst_half_n`` (in);
+       ``br_out``, ``dac_out`` (out)
+     - ``clk_core``
+     - 680.802
+   * - ``coef_we``, ``coef_bank``, ``coef_tap``, ``coef_data``, ``trim_coef`` (in)
+     - ``clk_half``
+     - 1,183.712
+
+Every functional lane input counts on 40 ps from the launching edge for hold, and in
+shift mode every lane port has 2,000 ps. The same-cycle exchange from lane 0 to lane 6
+leaves the top 523 ps for its route, skew and OCV. In flat timing of the grade's routed
+hierarchy the worst exchange pair, lane 1 to lane 7, keeps +292.3 ps of setup at SS (run
+flat-1228-1).
+
+Clock figures of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the flat timing of the grade's routed hierarchy (run flat-1228-1, sign-off's
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (limit)
+     - SS
+     - FF
+   * - ``clk_core`` insertion at lane flops (595 ps)
+     - 538.3 ps, skew 62.8 ps
+     - 332.1 ps, skew 43.9 ps
+   * - ``clk_half`` insertion at lane flops (714 ps)
+     - 575.5 ps, skew 61.1 ps
+     - 357.2 ps, skew 57.0 ps
+   * - ``clk_quarter`` at top flops (714 ps)
+     - 552.3 ps, skew 50.5 ps
+     - 332.7 ps, skew 49.5 ps
+   * - ``clk_quarter`` with the SRAM read clocks (714 ps)
+     - 580.6 ps, skew 78.8 ps
+     - 356.8 ps, skew 73.6 ps
+   * - Core/half crossing pairs (100 ps)
+     - 69.6 ps
+     - 51.6 ps
+   * - Core/quarter crossing pairs (100 ps)
+     - 46.4 ps
+     - −49.4 ps
+   * - Half/quarter crossing pairs (100 ps)
+     - 41.8 ps
+     - −37.4 ps
+   * - ``clk_core`` at lane flops in shift mode (595 ps)
+     - 566.8 ps, skew 92.8 ps
+     - 350.1 ps, skew 62.8 ps
+
+Every figure is within its limit. Figures with the SRAM read clocks are estimates, as
+under "Estimates".
+
+Hand-off views of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-1228`` writes the grade's views of both levels into
+``build/handoff-1228/``, with the same files and names as ``make handoff`` and the same
+check against the layout (``doc/handoff.rst``, Speed grade 1228). Every timing model and
+constraint view is written at the grade's periods, so the set replaces the release's
+views and is not to be mixed with them.
