@@ -127,6 +127,48 @@ setup and hold over every path and across the lane boundaries from both, with th
 differences. It sets no bound on the differences. A flat worst path that lies inside
 one lane is marked, because the lane models contain no such path.
 
+Speed grade 1228
+----------------
+
+``make handoff-1228`` writes the same views of speed grade 1228 (``fpi_lane_1228`` and
+``peregrine_fpi_1228``) into ``build/handoff-1228/``, with the same file names, the same
+24 sessions and read-backs, and the same check. It runs ``scripts/handoff.sh`` with
+``HANDOFF_GRADE=1228`` and ``HANDOFF_PERIOD_PS=813.802``, which ``make handoff`` leaves
+unset.
+
+==============================  ===================================================  ==================================
+Variable                        Default                                              Contents
+==============================  ===================================================  ==================================
+``HANDOFF_1228``                ``build/handoff-1228``                               output folder, emptied first
+``HANDOFF_1228_LANE_RESULTS``   ``build/flow/fpi_lane_1228/results/.../base``        lane ``6_final`` files
+``HANDOFF_1228_TOP_RESULTS``    ``build/flow/peregrine_fpi_1228/results/.../eco``    top ``6_final`` files
+``HANDOFF_1228_LANE_VIEWS``     ``build/flow/fpi_lane_1228/views``                   lane LEF that the top was built on
+``HANDOFF_1228_FLAT_REPORTS``   ``build/flat_timing_1228``                           flat timing reports
+==============================  ===================================================  ==================================
+
+By default the top's views come from the layout of the grade's timing ECO stage. Until
+that layout exists, write them from the routed top of the grade's flow::
+
+   make handoff-1228 HANDOFF_1228_TOP_RESULTS=build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/base
+
+The flat timing reports must be of the same layouts, or the timing check fails. Those in
+``build/flat_timing_1228`` are of the grade's flow layouts (run flat-1228-1). Once the
+ECO layout is there, run the flat timing on it and point ``HANDOFF_1228_FLAT_REPORTS``
+at its reports.
+
+The constraints are the release's files, and they fall back to the release's core period
+when ``CORE_PERIOD_PS`` is unset. A timing model does not state the period it was written
+at, so the script makes sure of it in two places:
+
+* Every session reads its level's constraints through ``check/LEVEL_constraints.sdc``,
+  which sets ``CORE_PERIOD_PS`` to 813.802, sources the constraints and stops the
+  session unless ``clk_core``, ``clk_half`` and ``clk_quarter`` (where the level has
+  them) read 813.802, 1,627.604 and 3,255.208 ps in ``func`` mode and 5,000 ps in
+  ``shift``. Each session's log must hold the line that the check prints
+  (``handoff_period:``), or the script stops.
+* The script also stops unless every constraint view creates ``clk_core`` with
+  813.802 ps in ``func`` and 5,000 ps in ``shift``.
+
 Known limits
 ------------
 
