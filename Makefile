@@ -19,8 +19,9 @@ ci test:
 	scripts/ci.sh
 
 # Test inputs from the reference model
+CASES_OUT ?= tests/cases
 cases:
-	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out tests/cases
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) model/gen_cases.py --out $(CASES_OUT)
 
 model-test:
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider model

@@ -2,13 +2,19 @@
 
 from dataclasses import dataclass
 
-CORE_PERIOD_PS = 887.784
-QUARTER_PERIOD_PS = 4 * CORE_PERIOD_PS
+RELEASE_PERIOD_PS = 887.784
+GRADE_PERIOD_PS = 813.802
+CORE_PERIODS_PS = (RELEASE_PERIOD_PS, GRADE_PERIOD_PS)
 PCS_PERIOD_PS = 2560.0
 BUFFER_DEPTH = 512
 FILL_TARGET_MIN = 1
 FILL_TARGET_MAX = 384
 FILL_TARGET_RESET = 192
+
+# A header that the buffer refuses while reading must lack this many words in
+# every corner. The testbench judges a refusal from the reads it has seen on its
+# own clk_pcs, which may run 0.2% off the modelled period.
+REFUSAL_MARGIN = 8
 
 
 @dataclass(frozen=True)
@@ -16,18 +22,28 @@ class Corner:
     publish_lag: int
     pointer_lag: int
     quarter_phase: float
+    core_period_ps: float = RELEASE_PERIOD_PS
+
+    @property
+    def quarter_period_ps(self):
+        return 4 * self.core_period_ps
 
     def __str__(self):
-        return f"publish lag {self.publish_lag}, pointer lag {self.pointer_lag}, phase {self.quarter_phase}"
+        return (f"publish lag {self.publish_lag}, pointer lag {self.pointer_lag}, "
+                f"phase {self.quarter_phase}, core period {self.core_period_ps} ps")
 
 
 # The real crossings take a few cycles each way. These corners spread the lags
 # several times wider, so a case whose outcome agrees in all of them does not
 # depend on the exact synchronizer latency or on the clock phase.
-CORNERS = tuple(Corner(publish, pointer, phase)
-                for publish in (1, 6, 24)
-                for pointer in (1, 4, 16)
-                for phase in (0.0, 0.5))
+def corners_at(core_periods=(RELEASE_PERIOD_PS,)):
+    return tuple(Corner(publish, pointer, phase, period)
+                 for period in core_periods
+                 for publish in (1, 6, 24)
+                 for pointer in (1, 4, 16)
+                 for phase in (0.0, 0.5))
+
+
 NOMINAL = Corner(6, 4, 0.0)
 
 
@@ -50,10 +66,12 @@ class BufferTiming:
         self.reads = 0
         self.read_times = []
         self.reading = False
-        self.edge = corner.quarter_phase * QUARTER_PERIOD_PS
+        self.quarter_period = corner.quarter_period_ps
+        self.edge = corner.quarter_phase * self.quarter_period
         self.underruns = []
         self.restarts = []
         self.fills = []
+        self.refusals = []
         self.last_commit = 0
 
     def advance(self, cycle):
@@ -83,7 +101,7 @@ class BufferTiming:
                     self.fills.append((self.edge, fill))
                     self.reads += 1
                     self.read_times.append(self.edge)
-            self.edge += QUARTER_PERIOD_PS
+            self.edge += self.quarter_period
 
     def reads_seen(self, cycle):
         limit = (cycle - self.corner.pointer_lag) * PCS_PERIOD_PS
@@ -99,6 +117,8 @@ class BufferTiming:
     def header(self, cycle, words):
         self.advance(cycle)
         free = BUFFER_DEPTH - (self.committed - self.reads_seen(cycle))
+        if free < words and self.reading:
+            self.refusals.append((cycle, words - free))
         return free >= words
 
     def commit(self, cycle, words):

@@ -3,12 +3,21 @@
 import re
 from pathlib import Path
 
+from fpi_buffer import CORE_PERIODS_PS, GRADE_PERIOD_PS
+
 GENERATOR = "model/gen_cases.py"
 REGENERATE = "python3 model/gen_cases.py --out tests/cases"
 
 PCS_LINE = re.compile(r"^([01]) ([01]) ([0-9a-fA-F]{64})$")
 REG_LINE = re.compile(r"^([0-9a-fA-F]{1,3}) ([0-9a-fA-F]{1,8})$")
 INT_LINE = re.compile(r"^-?\d+( -?\d+)*$")
+
+# Cases of speed grade 1228 alone; every other case holds at both core periods
+GRADE_CASES = ("short_frames",)
+
+
+def case_periods(name):
+    return (GRADE_PERIOD_PS,) if name in GRADE_CASES else CORE_PERIODS_PS
 
 
 def banner(taps):

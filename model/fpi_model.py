@@ -3,7 +3,7 @@
 import re
 from dataclasses import dataclass
 
-from fpi_buffer import CORNERS, QUARTER_PERIOD_PS, BufferTiming
+from fpi_buffer import REFUSAL_MARGIN, RELEASE_PERIOD_PS, BufferTiming, corners_at
 from fpi_frames import SAMPLES_PER_BUFFER_WORD, Deframer, count_events
 from fpi_regs import RegisterBlock
 from fpi_signal import SLOTS, TRIM_TAPS, lane_outputs
@@ -60,11 +60,15 @@ class RunResult:
     outputs: list
     registers: dict
     events: dict
+    runs: list
 
 
 class FpiModel:
-    def __init__(self, taps):
+    """Reference model at one or more core periods, whose outcomes must agree."""
+
+    def __init__(self, taps, core_periods=(RELEASE_PERIOD_PS,)):
         self.taps = taps
+        self.core_periods = tuple(core_periods)
         self.registers = RegisterBlock(taps)
 
     def write(self, address, data):
@@ -77,10 +81,10 @@ class FpiModel:
         padded = list(samples) + [0] * (SLOTS * tail_cycles(self.taps))
         return lane_outputs(padded, [(0, coefficients)], self.registers.trims(), self.taps)
 
-    def deframe(self, pcs_cycles, corners=CORNERS):
-        """Deframe in every timing corner and insist that they agree."""
+    def deframe(self, pcs_cycles, corners=None):
+        """Deframe in every timing corner of every core period and insist that they agree."""
         runs = []
-        for corner in corners:
+        for corner in corners or corners_at(self.core_periods):
             timing = BufferTiming(self.registers.fill_target, corner)
             deframer = Deframer(timing).run(pcs_cycles)
             timing.drain(len(pcs_cycles))
@@ -98,6 +102,14 @@ class FpiModel:
                 raise TimingDependent(f"frame decisions differ near PCS cycle {cycle} "
                                       f"between '{first_corner}' and '{corner}'", cycle)
 
+        # Keep refusals clear of the boundary
+        for corner, deframer, timing in runs:
+            close = [(cycle, short) for cycle, short in timing.refusals if short < REFUSAL_MARGIN]
+            if close:
+                cycle, short = close[0]
+                raise TimingDependent(f"a header at PCS cycle {cycle} is refused with only {short} "
+                                      f"words missing in '{corner}'", cycle)
+
         # Compare underruns and the zero gap after each
         reads = [r for r, _ in first_timing.underruns]
         for corner, deframer, timing in runs:
@@ -105,12 +117,12 @@ class FpiModel:
                 raise TimingDependent(f"underruns differ between '{first_corner}' and '{corner}'")
             for (_, stop), (_, start) in zip(timing.underruns, timing.restarts[1:]):
                 # Segments are modelled apart, so the tail of one must not reach the next
-                if start - stop < (tail_cycles(self.taps) / SLOTS - 0.5) * QUARTER_PERIOD_PS:
+                if start - stop < (tail_cycles(self.taps) / SLOTS - 0.5) * timing.quarter_period:
                     raise TimingDependent(f"the zero gap after an underrun is shorter than the "
                                           f"filter tail in '{corner}'")
         return runs
 
-    def run(self, pcs_cycles, corners=CORNERS):
+    def run(self, pcs_cycles, corners=None):
         runs = self.deframe(pcs_cycles, corners)
         _, deframer, timing = runs[0]
 
@@ -138,4 +150,4 @@ class FpiModel:
                 segments.append(samples[start * SAMPLES_PER_BUFFER_WORD:stop * SAMPLES_PER_BUFFER_WORD])
 
         outputs = [self.outputs(segment) for segment in segments]
-        return RunResult(deframer, timing, segments, outputs, self.registers.snapshot(), events)
+        return RunResult(deframer, timing, segments, outputs, self.registers.snapshot(), events, runs)

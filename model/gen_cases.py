@@ -9,8 +9,9 @@ from pathlib import Path
 import numpy as np
 
 import fpi_cases
-from fpi_buffer import PCS_PERIOD_PS, QUARTER_PERIOD_PS
-from fpi_frames import build_frame, buffer_words, pack_samples, samples_in_frame
+from fpi_buffer import (CORE_PERIODS_PS, NOMINAL, PCS_PERIOD_PS, REFUSAL_MARGIN,
+                        RELEASE_PERIOD_PS, BufferTiming)
+from fpi_frames import Deframer, build_frame, buffer_words, count_events, pack_samples, samples_in_frame
 from fpi_model import FpiModel, TimingDependent, read_taps, tail_cycles
 from fpi_regs import ADDRESS, coef_address
 from fpi_signal import LANES, SLOTS, SkewLoop, lagrange_taps, skew_step, swap_cycle_rows
@@ -22,7 +23,10 @@ OUTPUT_RATE = 2 * INPUT_RATE
 BAND_LOW = 108e6
 BAND_HIGH = 1.794e9
 LARGEST_TAP = 7900
-PCS_CYCLES_PER_WORD = QUARTER_PERIOD_PS / PCS_PERIOD_PS
+
+# Pace the streams against the release's read rate. The grade's read side is 9%
+# faster, so at 813.802 ps a paced stream runs the fill down from the target.
+PCS_CYCLES_PER_WORD = 4 * RELEASE_PERIOD_PS / PCS_PERIOD_PS
 
 
 # Coefficient design
@@ -218,7 +222,7 @@ def schedule(bursts, rng, rate=1.02, idle="zero", delays=None, padding=4):
 
 
 def settle(make_model, bursts, seed, rate=1.02, idle="zero", attempts=300):
-    """Schedule the bursts, delaying headers until every timing corner gives one outcome."""
+    """Schedule the bursts, delaying headers until every corner of every core period gives one outcome."""
     delays = {}
     for attempt in range(attempts):
         rng = np.random.default_rng(seed)
@@ -254,9 +258,9 @@ class Case:
     figures: dict = field(default_factory=dict)
 
 
-def model_factory(taps, writes, skew_errors=()):
+def model_factory(taps, writes, skew_errors=(), core_periods=CORE_PERIODS_PS):
     def make():
-        model = FpiModel(taps)
+        model = FpiModel(taps, core_periods)
         for address, data in writes:
             model.write(address, data)
         for error in skew_errors:
@@ -268,7 +272,7 @@ def model_factory(taps, writes, skew_errors=()):
 def figures_of(result, cycles, outputs):
     events = result.events
     samples = sum(len(o.dac_rows) for o in outputs) * LANES
-    return {
+    figures = {
         "PCS cycles": len(cycles),
         "valid words": sum(valid for valid, _, _ in cycles),
         "good frames": events.get("good", 0),
@@ -283,6 +287,13 @@ def figures_of(result, cycles, outputs):
         "DAC samples": samples,
         "lowest fill": result.timing.lowest_fill,
     }
+
+    # Give the lowest fill over the corners of each core period
+    for corner, _, timing in result.runs:
+        key = f"lowest fill at {corner.core_period_ps} ps"
+        if timing.lowest_fill is not None:
+            figures[key] = min(figures.get(key, timing.lowest_fill), timing.lowest_fill)
+    return figures
 
 
 def expect(condition, message):
@@ -315,7 +326,8 @@ def case_workload(taps, corrupted=None):
     bursts = workload_bursts(rng)
     name = "workload"
     summary = ("Sustained stream of good frames of mixed legal lengths, paced 2% above "
-               "the read rate, with tilted interpolator coefficients and a fractional-delay trim on phase A.")
+               "the read rate at 887.784 ps (6.5% below it at 813.802 ps), with tilted interpolator "
+               "coefficients and a fractional-delay trim on phase A.")
 
     # Break the CRC of some frames in three different ways
     if corrupted:
@@ -439,8 +451,11 @@ def case_overflow(taps):
     writes.append((ADDRESS["FILL_TARGET"], 384))
     rng = np.random.default_rng(41)
 
-    # Send back to back until frames stop fitting, then pause and pace
-    first = [96] * 6 + [96, 9, 96, 96, 12, 96, 6, 96, 96, 15, 96, 96]
+    # Fill the buffer exactly with four long frames, send short frames that find
+    # it full before reading starts, then long frames back to back until they
+    # stop fitting, a pause and a paced stream. The refusals before reading are
+    # exact at any core period, so the grade's faster read side cannot move them.
+    first = [96] * 4 + [3, 6, 3, 9, 3, 12] + [96] * 3 + [9, 96, 96, 12, 96, 6, 96, 96, 15, 96, 96]
     second = lengths_for(rng, 700)
     lengths = first + second
     total = sum(samples_in_frame(length) for length in lengths)
@@ -451,11 +466,13 @@ def case_overflow(taps):
     bursts[len(first)].gap_before = 100
     bursts[len(first)].reset_pace = True
 
-    model, result, cycles, delays = settle(model_factory(taps, writes), bursts, seed=42, rate=0.99)
-    expect(result.events.get("overflow", 0) >= 3, "overflow: too few frames refused")
+    model, result, cycles, delays = settle(model_factory(taps, writes), bursts, seed=42, rate=1.02)
+    expect(result.events.get("overflow", 0) >= 6, "overflow: too few frames refused")
     expect(len(result.segments) == 1, "overflow: the stream must not underrun")
-    summary = ("FILL_TARGET 384 and frames sent back to back until several do not fit, then a "
-               "pause and a paced stream. Refused frames are missing from the output.")
+    summary = ("FILL_TARGET 384 and frames sent back to back: four of 96 payload words fill the "
+               "buffer exactly, six short frames and one of 96 find it full before reading starts, "
+               "and more follow until several do not fit, then a pause and a paced stream. "
+               "Refused frames are missing from the output.")
     figures = figures_of(result, cycles, result.outputs)
     figures["header delays added"] = sum(delays.values())
     return Case("overflow", summary, writes, cycles, result.outputs[0].dac_rows,
@@ -575,6 +592,71 @@ def case_skew(taps):
                 figures=figures)
 
 
+# Back-to-back 3-word frames carry 4 buffer words in 5 PCS cycles, and 96-word
+# frames 128 in 98. The grade reads 307.2 M words/s, so at the bench's slowest
+# clk_pcs (0.2% slow) the PCS may leave 1.50% and 39.67% of its cycles idle.
+SHORT_GROUP = 14
+SHORT_GROUPS = 160
+LONG_GAPS = (64, 64, 65)
+LONG_FRAMES = 36
+
+
+def short_frame_bursts(rng):
+    lengths = [3] * (SHORT_GROUP * SHORT_GROUPS) + [96] * LONG_FRAMES
+    total = sum(samples_in_frame(length) for length in lengths)
+    frames = split_into_frames(cable_signal(rng, total), lengths)
+    bursts = [frame_burst(samples, "full") for samples in frames]
+
+    # Leave one idle cycle before every 14th short frame and 64 or 65 before every long one
+    for index in range(SHORT_GROUP, SHORT_GROUP * SHORT_GROUPS, SHORT_GROUP):
+        bursts[index].gap_before = 1
+    for index in range(LONG_FRAMES):
+        bursts[SHORT_GROUP * SHORT_GROUPS + index].gap_before = LONG_GAPS[index % len(LONG_GAPS)]
+    return bursts
+
+
+def idle_share(cycles, first, last):
+    window = cycles[first:last]
+    return sum(1 for valid, _, _ in window if not valid) / len(window)
+
+
+def case_short_frames(taps):
+    writes, _, _ = standard_setup(taps)
+    writes.append((ADDRESS["FILL_TARGET"], 256))
+    rng = np.random.default_rng(81)
+    bursts = short_frame_bursts(rng)
+
+    # Settle at the grade's period alone, since the release reads 9% slower and overfills
+    periods = fpi_cases.case_periods("short_frames")
+    model, result, cycles, delays = settle(model_factory(taps, writes, core_periods=periods), bursts, seed=82)
+    expect(not delays, "short_frames: a header had to be delayed")
+    expect(len(result.segments) == 1, "short_frames: the stream must not underrun")
+    expect("overflow" not in result.events, "short_frames: a frame did not fit")
+
+    # Measure the idle shares over whole groups: the short frames up to the last
+    # CRC word, the long frames from there, each with the gap before it
+    starts = [index for index, (valid, sof, _) in enumerate(cycles) if sof]
+    short_end = starts[SHORT_GROUP * SHORT_GROUPS - 1] + 5
+    last_word = max(index for index, (valid, _, _) in enumerate(cycles) if valid)
+    release = Deframer(BufferTiming(256, NOMINAL)).run(cycles)
+    summary = (f"Speed grade 1228 only. FILL_TARGET 256, {SHORT_GROUP * SHORT_GROUPS:,} frames of 3 "
+               f"payload words back to back with one idle cycle in every {5 * SHORT_GROUP + 1} "
+               f"(1.41%), then {LONG_FRAMES} frames of 96 with 64 or 65 idle cycles before each "
+               "(39.63%). The grade reads one 192-bit word per clk_quarter cycle, 307.2 M words/s. "
+               "A 3-word frame brings 4 words in 5 clk_pcs cycles, so the PCS may leave "
+               "1 - 307.2 / (0.8 x 390.625 / 1.002) = 1.50% of its cycles idle at the testbench's "
+               "slowest clk_pcs, 0.2% slow (1.70% at 2,560 ps). A 96-word frame brings 128 words "
+               "in 98 cycles, which gives 39.67% (39.79%). A design that lost one PCS cycle per "
+               "frame would fall 0.79 words behind with every short frame, 3.4 times the 512-word "
+               "buffer over the stream.")
+    figures = figures_of(result, cycles, result.outputs)
+    figures["idle share, 3-word frames"] = round(idle_share(cycles, starts[0], short_end), 5)
+    figures["idle share, 96-word frames"] = round(idle_share(cycles, short_end, last_word + 1), 5)
+    figures["refused at 887.784 ps"] = count_events(release.events).get("overflow", 0)
+    return Case("short_frames", summary, writes, cycles, result.outputs[0].dac_rows,
+                result.registers, figures=figures)
+
+
 BUILDERS = {
     "workload": case_workload,
     "crc_errors": lambda taps: case_workload(taps, CRC_CORRUPTION),
@@ -584,6 +666,7 @@ BUILDERS = {
     "lanes": case_lanes,
     "bank_swap": case_bank_swap,
     "skew": case_skew,
+    "short_frames": case_short_frames,
 }
 
 
@@ -647,11 +730,20 @@ def write_readme(root, taps, cases):
     lines += [
         "",
         "Which frames are stored or refused and where the read side underruns depend on",
-        "the latency of the pointer crossings. The generator replays every stream with",
-        "the published pointer seen 1 to 24 PCS cycles late, the read pointer seen 1 to",
-        "16 PCS cycles late and two phases of ``clk_quarter``, and it delays frame headers",
-        "until every combination gives the same outcome. The expected output holds for any",
-        "design whose crossings fall inside that range.",
+        "the core period and on the latency of the pointer crossings. The generator replays",
+        "every stream at the core periods of release 1.3 (887.784 ps) and of speed grade",
+        "1228 (813.802 ps), each with the published pointer seen 1 to 24 PCS cycles late,",
+        "the read pointer seen 1 to 16 PCS cycles late and two phases of ``clk_quarter``, and",
+        "it delays frame headers until every combination gives the same outcome. A header",
+        f"that is refused while the buffer reads must lack at least {REFUSAL_MARGIN} words in every",
+        "combination, since the testbench judges it from the reads that it sees on a",
+        "``clk_pcs`` up to 0.2% off 2,560 ps. The expected output then holds at both core",
+        "periods for any design whose crossings fall inside that range. The streams are",
+        "paced against the read rate at 887.784 ps, which is 0.917 times the rate at",
+        "813.802 ps, so at the grade a paced stream runs the fill down from its target.",
+        "",
+        "The case ``short_frames`` belongs to speed grade 1228 alone. It is written and",
+        "settled at 813.802 ps, because at 887.784 ps its pace overfills the buffer.",
         "",
         "File formats",
         "------------",

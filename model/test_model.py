@@ -14,10 +14,10 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import fpi_cases
-from fpi_buffer import NOMINAL, BufferTiming
+from fpi_buffer import CORE_PERIODS_PS, NOMINAL, REFUSAL_MARGIN, BufferTiming, Corner
 from fpi_frames import (Deframer, build_frame, pack_samples, samples_in_frame, unpack_samples,
                         frame_crc)
-from fpi_model import FpiModel, read_taps, tail_cycles
+from fpi_model import FpiModel, TimingDependent, read_taps, tail_cycles
 from fpi_regs import ADDRESS, ID_VALUE, RegisterBlock, coef_address, hold_fill_target
 from fpi_signal import (RESET_TRIM, SkewLoop, fractional_delay, integrate, lagrange_taps,
                         lane_outputs, round_shift, saturate, skew_step, swap_cycle_rows)
@@ -596,7 +596,7 @@ def case_directories():
 
 
 def replay(directory, taps):
-    model = FpiModel(taps)
+    model = FpiModel(taps, fpi_cases.case_periods(directory.name))
     for address, data in fpi_cases.read_regs(directory / "regs.txt"):
         model.write(address, data)
     if (directory / "skew.txt").exists():
@@ -634,7 +634,8 @@ def test_generated_cases_replay():
     taps = read_taps(REPOSITORY / "rtl" / "fpi_pkg.sv")
     for directory in case_directories():
         check_case(directory, taps)
-        print(f"  {directory.name}: replayed")
+        periods = " and ".join(f"{period} ps" for period in fpi_cases.case_periods(directory.name))
+        print(f"  {directory.name}: replayed at {periods}")
 
 
 def independent_samples(cycles):
@@ -696,6 +697,136 @@ def test_generated_cases_independent():
     rows = fpi_cases.read_rows(CASES / "workload" / "dac.txt", 8)
     rows[2000][3] += 1
     fails(check_independent, CASES / "workload", taps, rows)
+
+
+# Core period
+
+def read_spacing(period):
+    timing = BufferTiming(1, Corner(1, 1, 0.0, period))
+    frame = build_frame(pack_samples([5] * samples_in_frame(96)))
+    Deframer(timing).run(full_rate([frame]))
+    timing.drain(98)
+    gaps = {round(later - earlier, 3) for earlier, later in zip(timing.read_times, timing.read_times[1:])}
+    return timing.reads, gaps
+
+
+def test_core_period():
+    for period in CORE_PERIODS_PS:
+        reads, gaps = read_spacing(period)
+        assert reads == 128 and gaps == {round(4 * period, 3)}, (period, reads, gaps)
+        print(f"  {period} ps: 128 reads, one per {4 * period:.3f} ps")
+    assert FpiModel(TAPS).core_periods == (887.784,)
+
+
+def late_header_stream(gap):
+    """Four long frames that fill the buffer exactly, a gap, then one more long frame."""
+    rng = random.Random(9)
+    frames = [build_frame(pack_samples(random_samples(rng, samples_in_frame(96)))) for _ in range(5)]
+    return full_rate(frames[:4]) + [(0, 0, 0)] * gap + pcs_cycles(frames[4])
+
+
+def late_header(gap, corner):
+    timing = BufferTiming(384, corner)
+    deframer = Deframer(timing).run(late_header_stream(gap))
+    decisions = [event.kind for event in deframer.events if event.kind != "ignored"]
+    return decisions[-1], timing
+
+
+def nominal_at(period):
+    return Corner(NOMINAL.publish_lag, NOMINAL.pointer_lag, NOMINAL.quarter_phase, period)
+
+
+def check_periods_agree(periods, gap):
+    model = FpiModel(TAPS, periods)
+    model.write(ADDRESS["FILL_TARGET"], 384)
+    try:
+        model.deframe(late_header_stream(gap), [nominal_at(period) for period in periods])
+    except TimingDependent as problem:
+        assert "frame decisions differ" in str(problem), problem
+        return
+    raise AssertionError(f"no disagreement between {periods}")
+
+
+def test_core_periods_must_agree():
+    # Find a gap after which the last header is refused at 887.784 ps and fits at 813.802 ps
+    gap = next(gap for gap in range(600)
+               if late_header(gap, nominal_at(887.784))[0] == "overflow"
+               and late_header(gap, nominal_at(813.802))[0] == "good")
+    check_periods_agree(CORE_PERIODS_PS, gap)
+    print(f"  a gap of {gap} PCS cycles makes the periods disagree, and the model says so")
+    fails(check_periods_agree, (887.784, 887.784), gap)
+    fails(check_periods_agree, (813.802, 813.802), gap)
+
+
+def check_refusal_margin(gap):
+    model = FpiModel(TAPS, (813.802,))
+    model.write(ADDRESS["FILL_TARGET"], 384)
+    try:
+        model.deframe(late_header_stream(gap), [nominal_at(813.802)])
+    except TimingDependent as problem:
+        assert "refused with only" in str(problem), problem
+        return
+    raise AssertionError(f"a refusal after a gap of {gap} passed")
+
+
+def test_refusal_margin():
+    shortfalls = {}
+    for gap in range(600):
+        kind, timing = late_header(gap, nominal_at(813.802))
+        if kind == "overflow" and timing.refusals:
+            shortfalls[gap] = timing.refusals[-1][1]
+    close = min(gap for gap, short in shortfalls.items() if short < REFUSAL_MARGIN)
+    clear = max(gap for gap, short in shortfalls.items() if short >= REFUSAL_MARGIN)
+    check_refusal_margin(close)
+    print(f"  refused by {shortfalls[close]} words while reading: disputed; "
+          f"by {shortfalls[clear]} words: accepted as a refusal")
+    fails(check_refusal_margin, clear)
+
+
+def idle_shares(cycles):
+    """Idle shares of the 3-word and of the 96-word part of a stream, over whole groups."""
+    starts = [index for index, (_, sof, _) in enumerate(cycles) if sof]
+    lengths = [cycles[index][2] & 0xFFFF for index in starts]
+    short_end = starts[lengths.index(96)] - 1
+    while not cycles[short_end][0]:
+        short_end -= 1
+    last = max(index for index, (valid, _, _) in enumerate(cycles) if valid)
+
+    def share(first, end):
+        return sum(1 for valid, _, _ in cycles[first:end] if not valid) / (end - first)
+    return lengths, share(starts[0], short_end + 1), share(short_end + 1, last + 1)
+
+
+def check_short_frames(cycles, fill_target):
+    lengths, short_idle, long_idle = idle_shares(cycles)
+
+    # Stay inside the limits at a clk_pcs 0.2% slow, and close to them
+    assert lengths.count(3) * 0.786 > 3 * 512, lengths.count(3)
+    assert 0.0130 < short_idle < 1 - 307.2 / (0.8 * 390.625 / 1.002), short_idle
+    assert 0.3950 < long_idle < 1 - 307.2 / (128 / 98 * 390.625 / 1.002), long_idle
+
+    # Overfill the buffer at the release's period
+    release = Deframer(BufferTiming(fill_target, nominal_at(887.784))).run(cycles)
+    refused = sum(1 for event in release.events if event.kind == "overflow")
+    assert refused > 0
+    return short_idle, long_idle, refused
+
+
+def test_short_frames_case():
+    directory = CASES / "short_frames"
+    cycles = fpi_cases.read_pcs(directory / "pcs.txt")
+    target = dict(fpi_cases.read_regs(directory / "regs.txt"))[ADDRESS["FILL_TARGET"]]
+    short_idle, long_idle, refused = check_short_frames(cycles, target)
+    print(f"  idle {100 * short_idle:.2f}% with 3-word frames, {100 * long_idle:.2f}% with 96-word "
+          f"frames; {refused} frames refused at 887.784 ps")
+
+    # One more idle cycle in every 71 crosses the limit at the slowest clk_pcs
+    slower = []
+    for index, cycle in enumerate(cycles):
+        slower.append(cycle)
+        if index % 71 == 35:
+            slower.append((0, 0, 0))
+    fails(check_short_frames, slower, target)
 
 
 def run_all():
