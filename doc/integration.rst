@@ -759,10 +759,10 @@ Speed grade 1228 is the same block for a part that drives its DAC at 9.8304 GS/s
 order, outline, floorplan and clock structure are the release's, so the sections above
 apply to it except for their periods and measured figures, which this section gives for
 the grade where a run has measured them. Both levels are laid out again at the grade's
-periods (``doc/plan.rst``, Speed grade 1228). The grade is not signed off: the
-top misses hold on ``dac_skew_err`` inputs into the skew loop by up to 10.0 ps at shift
-FF and 1.7 ps at func FF (run top-1228-1), and flat timing of the hierarchy misses setup
-by 8.6 ps on half-to-core paths inside lane 1 (run flat-1228-1).
+periods (``doc/plan.rst``, Speed grade 1228). The grade is not signed off. Its top
+misses hold on ``dac_skew_err`` inputs into the skew loop by up to 10.0 ps at shift FF
+and 1.7 ps at func FF (run top-1228-1), and flat timing of the hierarchy misses setup by
+8.6 ps on half-to-core paths inside lane 1 (run flat-1228-1).
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -802,8 +802,9 @@ them for this grade, and they use 887.784 ps when it is unset.
 
 At SS in func mode the port registers' mean clock arrival after their clock pin is
 483.4 ps for ``clk_core``, 505.8 ps for ``clk_half``, 497.3 ps for ``clk_quarter``,
-320.3 ps for ``clk_pcs`` and 115.2 ps for ``clk_ctrl``. The core port registers lie within 22.0 ps of their mean
-(limit 40.7 ps, 5% of the period) and the PCS ones within 26.5 ps (run top-1228-1).
+320.3 ps for ``clk_pcs`` and 115.2 ps for ``clk_ctrl``. The core port registers lie
+within 22.0 ps of their mean (limit 40.7 ps, 5% of the period) and the PCS ones within
+26.5 ps (run top-1228-1).
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -823,8 +824,8 @@ Port timing of the grade
 
 The budgets outside the block are release 1.x's in picoseconds, from the same mean clock
 arrival, so the part left inside shrinks with the period on the ports of the core
-family. The ports below change; every other port keeps the budget of the table under
-"Port budgets".
+family. The ports below change, and every other port keeps the budget of the table
+under "Port budgets".
 
 .. list-table::
    :header-rows: 1
