@@ -30,6 +30,7 @@ run eco1_source make eco1-source
 
 # Functional checks and the flow side by side
 start model_tests make model-test
+start cases_regenerated bash -c "make cases CASES_OUT=$out/cases && diff -rq tests/cases $out/cases && echo 'cases: $out/cases equals tests/cases'"
 start top_function signoff run signoff/peregrine_fpi.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_top"
 start lane_function signoff run signoff/fpi_lane.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/signoff_lane"
 start eco1_function bash -c "make model-test-eco1 && signoff run signoff/peregrine_fpi_eco1.toml --only lock,design,bench -j 2 --out $out/signoff_eco1"
@@ -75,7 +76,7 @@ wait
 # Count the outcomes
 passed=0
 failed=0
-for name in eco1_source lane_place lane_early floorplan_check top_synth top_early model_tests top_function lane_function eco1_function \
+for name in eco1_source lane_place lane_early floorplan_check top_synth top_early model_tests cases_regenerated top_function lane_function eco1_function \
         preset_probe top_function_1228 lane_place_1228 lane_early_1228 top_synth_1228 top_early_1228; do
     if [ ! -f "$out/$name.rc" ]; then
         failed=$((failed + 1))
