@@ -150,6 +150,27 @@ The free space is 512 words less the committed words that the write side knows t
 unread. Its copy of the read pointer lags the read side by a few cycles, so the write
 side can refuse a frame that would just have fitted, never accept one that doesn't.
 
+Idle PCS cycles
+~~~~~~~~~~~~~~~
+
+The read side takes one buffer word per ``clk_quarter`` cycle, a quarter of the core
+clock, so the PCS must bring buffer words at least as fast on average. A frame of L
+payload words brings L·4/3 words in L + 2 bus words, so of the ``clk_pcs`` cycles at
+most 1 - (f_core / 4) (L + 2) / (390.625 MHz × L·4/3) may be idle. The shortest and the
+longest frames give these limits:
+
+================  ==========  ==========  ==============  ===============
+Grade             Core clock  Read rate   Idle, L = 3     Idle, L = 96
+================  ==========  ==========  ==============  ===============
+Release 1.x       1.1264 GHz  281.6 MHz   9.89% (9.71%)   44.81% (44.70%)
+Speed grade 1228  1.2288 GHz  307.2 MHz   1.70% (1.50%)   39.79% (39.67%)
+================  ==========  ==========  ==============  ===============
+
+The figures in parentheses hold for a ``clk_pcs`` 0.2% slower than 2,560 ps, the
+slowest that the testbench applies. A PCS that leaves more cycles idle over a long
+stream runs the buffer empty once the fill is spent. The case ``short_frames`` in
+``tests/cases`` holds the grade's stream just inside these limits.
+
 Latency buffer
 --------------
 
