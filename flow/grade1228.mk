@@ -116,11 +116,14 @@ check-floorplan-top-1228:
 
 # Timing study: setup slack by path class (scripts/timing_classes.tcl) at SS
 # in one mode, on a stage's database. CLASS_STAGE names the stage (3_place,
-# 4_cts, 5_1_grt); the tree counts from 4_cts on. The top's study variant
-# takes G1228_TOP_VARIANT=study and GRADE_LANE_VIEWS in the environment.
+# 4_cts, 5_1_grt, 6_final); the tree counts from 4_cts on. CLASS_SPEF names
+# the parasitics to read, else they are estimated from placement. The top's
+# study variant takes G1228_TOP_VARIANT=study and GRADE_LANE_VIEWS in the
+# environment.
 CLASS_STAGE ?= 3_place
 CLASS_MODE ?= func
 CLASS_ONLY ?=
+CLASS_SPEF ?=
 G1228_STUDY := $(FLOW_ROOT)/build/study-1228
 G1228_CLASS_TREE = $(if $(filter 3_%,$(CLASS_STAGE)),0,1)
 .PHONY: classes-lane-1228 classes-top-1228
@@ -131,7 +134,7 @@ classes-lane-1228:
 	  RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE)_$(CLASS_MODE) SIGNOFF_MODE=$(CLASS_MODE) \
 	  CLASS_LEVEL=fpi_lane CLASS_ODB=$(G1228_LANE_RESULTS)/$(CLASS_STAGE).odb \
 	  CLASS_SDC=$(FLOW_ROOT)/constraints/fpi_lane.sdc CLASS_TREE=$(G1228_CLASS_TREE) \
-	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' \
+	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' CLASS_SPEF=$(CLASS_SPEF) \
 	  CLASS_OUT=$(G1228_STUDY)/lane_$(CLASS_STAGE)_$(CLASS_MODE).tsv \
 	  CLASS_PATHS=$(G1228_STUDY)/lane_$(CLASS_STAGE)_$(CLASS_MODE).paths
 
@@ -141,6 +144,6 @@ classes-top-1228:
 	  RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE)_$(CLASS_MODE) SIGNOFF_MODE=$(CLASS_MODE) \
 	  CLASS_LEVEL=peregrine_fpi CLASS_ODB=$(G1228_TOP_RESULTS)/$(CLASS_STAGE).odb \
 	  CLASS_SDC=$(FLOW_ROOT)/constraints/peregrine_fpi.sdc CLASS_TREE=$(G1228_CLASS_TREE) \
-	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' \
+	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' CLASS_SPEF=$(CLASS_SPEF) \
 	  CLASS_OUT=$(G1228_STUDY)/top_$(G1228_TOP_VARIANT)_$(CLASS_STAGE)_$(CLASS_MODE).tsv \
 	  CLASS_PATHS=$(G1228_STUDY)/top_$(G1228_TOP_VARIANT)_$(CLASS_STAGE)_$(CLASS_MODE).paths
