@@ -88,6 +88,7 @@ proc clock_pair_path {launch capture} {
   set slacks {}
   set pins {}
   set depth 1
+  set searched_again 0
   set to_arguments [list -to $capture_clock]
   while {1} {
     set listed {}
@@ -120,12 +121,14 @@ proc clock_pair_path {launch capture} {
     if {[llength $still] == 0} {
       break
     }
+    incr searched_again [llength $still]
     set depth [expr {2 * $depth}]
     if {$depth > 256} {
       stop "$launch to $capture: [llength $still] endpoints undecided after 256 paths each"
     }
     set to_arguments [list -to $still]
   }
+  puts "timing_classes: $launch to $capture, [dict size $pins] endpoints, $searched_again searched again, $depth paths deep"
   if {[dict size $slacks] == 0} {
     return {}
   }
