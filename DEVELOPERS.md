@@ -48,8 +48,14 @@ their logs and verdicts in `build/signoff-logs-1228/`. Its layouts are kept unde
 that both can share one build folder. From a clean checkout it took 2 hours 16 minutes
 (record signoff-1228-1): the lane 25 minutes, the top 43 beside the lane's sign-off, the
 top's sign-off 57 and the own checks 11. The timing study's path classes come from `make
-classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`). On the
-top's database with the tree, a filtered search in a fresh session did not end until the
-scripts timed the whole design first; even so the top's routed classes from `core to
-half` on had not been timed after 15 minutes (record top-1228-1), and
-`scripts/top_read_paths.tcl` gives the read side and lane pins of a routed top at once.
+classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`, or
+`CLASS_STAGE=6_final` with `CLASS_SPEF` naming the parasitics to read). The classes
+between two clocks are searched from the launch clock to the capture clock, and their
+paths from and to ports are left out. A lane counts in such a class only through its pins
+of those two clocks. Searches from lists of registers did not end on the top with its
+tree, so use the clock form for any new class of this kind. On the routed top with
+sign-off's SS parasitics the 23 classes take 21 s, and the routed lane's 7 take 24 s
+(record classes-1228-1). Each row of the table gives the seconds that its class took, and
+`scripts/top_read_paths.tcl` still gives the read side and lane pins of a routed top
+alone. In shift mode the top has no divided clocks, so pick its other classes with
+`CLASS_ONLY` there.
