@@ -147,3 +147,6 @@ classes-top-1228:
 	  'CLASS_LIB_FILES=$$(SLOW_LIB_FILES)' 'CLASS_ONLY=$(CLASS_ONLY)' CLASS_SPEF=$(CLASS_SPEF) \
 	  CLASS_OUT=$(G1228_STUDY)/top_$(G1228_TOP_VARIANT)_$(CLASS_STAGE)_$(CLASS_MODE).tsv \
 	  CLASS_PATHS=$(G1228_STUDY)/top_$(G1228_TOP_VARIANT)_$(CLASS_STAGE)_$(CLASS_MODE).paths
+
+# The top's timing ECO stage of the grade
+include $(FLOW_ROOT)/flow/peregrine_fpi_1228/eco.mk
