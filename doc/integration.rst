@@ -817,7 +817,7 @@ register row launches the first output computed from it, against the bound of 22
 
 The lanes consume 58.98 Gb/s of the PCS bus, so the PCS may leave fewer idle cycles than
 in release 1.x. The interface specification gives the idle limits of each grade
-(``doc/interface.rst``, PCS frames).
+(``doc/interface.rst``, Idle PCS cycles).
 
 Port timing of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
