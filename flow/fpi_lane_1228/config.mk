@@ -13,3 +13,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 813.802
 # at 58%, as lane_outline.tcl reports (run study-1228-1).
 export LANE_DIE_AREA = 0 0 46.170 106.110
 export LANE_CORE_AREA = 1.080 1.080 45.090 105.030
+
+# Clock tree and repair
+# Repair after the tree reads repair.sdc: the sign-off constraints with a setup
+# margin on the half-to-core paths for the top's trees, which the lane's own
+# trees do not show (run flat-1228-1: 77.2 ps in lane 1)
+export LANE_SIGNOFF_SDC = $(GRADE_ROOT)/constraints/fpi_lane.sdc
+export PROJECT_SDC = $(GRADE_ROOT)/flow/fpi_lane_1228/repair.sdc
+export LANE_HALF_CORE_MARGIN = 90
