@@ -479,6 +479,41 @@ if {$mode eq "func"} {
   puts "flat_timing: $pair_count exchange pairs in $out/exchange_pairs.tsv"
 }
 
+# Half-to-core paths in func mode: the worst setup and hold inside each lane
+# from its clk_half registers to its clk_core registers, which the lane alone
+# times on its own trees only
+if {$mode eq "func"} {
+  array unset lane_worst
+  foreach side {max min} {
+    foreach path [find_timing_paths -path_delay $side -from [get_clocks clk_half] -to [get_clocks clk_core] \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      if {![regexp {^(u_lane_[0-9]+)/} $end -> lane] || ![string match $lane/* $start]} {
+        continue
+      }
+      set slack [get_property $path slack]
+      if {![info exists lane_worst($side,$lane)] || $slack < [lindex $lane_worst($side,$lane) 0]} {
+        set lane_worst($side,$lane) [list $slack $start $end]
+      }
+    }
+  }
+  set lane_text "lane\tsetup_ps\thold_ps\tsetup_startpoint\tsetup_endpoint\thold_startpoint\thold_endpoint\n"
+  foreach lane $lanes {
+    foreach side {max min} {
+      if {![info exists lane_worst($side,$lane)]} {
+        stop "no [expr {$side eq {max} ? {setup} : {hold}}] path from clk_half to clk_core inside $lane"
+      }
+    }
+    lassign $lane_worst(max,$lane) setup setup_start setup_end
+    lassign $lane_worst(min,$lane) hold hold_start hold_end
+    append lane_text [format "%s\t%.1f\t%.1f\t%s\t%s\t%s\t%s\n" $lane $setup $hold \
+      $setup_start $setup_end $hold_start $hold_end]
+    puts [format "flat_timing: %s half to core, setup %.1f ps, hold %.1f ps" $lane $setup $hold]
+  }
+  write_text $out/half_core_lanes.tsv $lane_text
+}
+
 # Write the summary
 set summary [open $out/summary.tsv w]
 puts $summary "mode\tcorner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps\tboundary_setup_ps\tboundary_hold_ps\thalf_port_setup_ps\thalf_port_hold_ps\tleaf_instances\tunannotated_loaded"
