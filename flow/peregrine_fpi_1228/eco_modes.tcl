@@ -209,6 +209,18 @@ proc instance_state {inst} {
   return [list [[$inst getMaster] getName] $pins]
 }
 
+# The pins of a net, as instance and pin names
+proc net_terms {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend terms [$term getName]
+  }
+  return [lsort $terms]
+}
+
 read_parasitics $::env(ECO_SPEF)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -218,10 +230,14 @@ if {$step eq "repair"} {
   report_skew_loop before
   report_checks -path_delay min -group_path_count 5 -format end -digits 1
 
-  # Record cells, masters and connections before the repair
+  # Record cells, masters, connections and nets before the repair
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [instance_state $inst]
+  }
+  set net_terms {}
+  foreach net [$block getNets] {
+    dict set net_terms [$net getName] [net_terms $net]
   }
 
   # Repair hold
@@ -285,38 +301,32 @@ if {$step eq "repair"} {
   report_mode "after delay cells (estimated)"
   report_skew_loop "after repair (estimated)"
 
-  # Find the new, resized and reconnected cells
-  set changed {}
+  # Find the new and resized cells
+  # A cell that only changed threshold keeps its outline and pin shapes, and
+  # a reconnected one its place, so both stay where they are.
+  set free {}
   set swapped 0
-  set old_nets {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
-      dict set changed $name 1
+      dict set free $name 1
       continue
     }
-    lassign [dict get $before $name] old_master old_pins
-    lassign [instance_state $inst] new_master new_pins
-    if {$old_pins ne $new_pins
-        || ($old_master ne $new_master && [master_shapes $old_master] ne [master_shapes $new_master])} {
-      dict set changed $name 1
-      lappend old_nets {*}[dict values $old_pins]
+    set old_master [lindex [dict get $before $name] 0]
+    set new_master [[$inst getMaster] getName]
+    if {$old_master ne $new_master && [master_shapes $old_master] ne [master_shapes $new_master]} {
+      dict set free $name 1
     } elseif {$old_master ne $new_master} {
       incr swapped
     }
   }
-  dict for {name state} $before {
-    if {[$block findInst $name] eq "NULL"} {
-      lappend old_nets {*}[dict values [lindex $state 1]]
-    }
-  }
-  puts "ECO: [dict size $changed] cells new, resized or reconnected, $swapped changed threshold only"
+  puts "ECO: [dict size $free] cells new or resized, $swapped changed threshold only"
 
-  # Legalize with only the changed cells free
+  # Legalize with only those cells free
   set instances [$block getInsts]
   set locked {}
   foreach inst $instances {
-    if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -334,32 +344,35 @@ if {$step eq "repair"} {
   }
   check_placement -verbose
 
-  # Record the nets whose pins changed or moved, and remove their wires
-  set nets {}
+  # Remove the wires of the nets whose pins changed or moved
+  # Only those: a net that keeps its pins keeps its wire and its extraction.
+  # Rerouting the output net of every reconnected cell, as eco.tcl does,
+  # shortened a skew-error input's long net from 27 ps to 12 ps of wire
+  # delay and took 18 ps of the repair's hold back (top-1228-eco-1).
+  set moved {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $changed $name] || [dict get $locations $name] ne [$inst getLocation]} {
-      foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL"} {
-          dict set nets [$net getName] 1
-        }
-      }
+    if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
+      dict set moved [$inst getName] 1
     }
-  }
-  foreach name $old_nets {
-    dict set nets $name 1
   }
   set touched {}
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    set name [$net getName]
+    set reroute [expr {![dict exists $net_terms $name] || [dict get $net_terms $name] ne [net_terms $net]}]
+    foreach term [$net getITerms] {
+      if {[dict exists $moved [[$term getInst] getName]]} {
+        set reroute 1
+      }
     }
-    lappend touched $name
+    if {$reroute} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend touched $name
+    }
   }
   write_list $record/nets_${mode}_$corner.txt [lsort $touched]
   puts "ECO: [llength $touched] nets to route after the $mode repair at the $corner corner"
