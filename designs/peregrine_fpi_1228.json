@@ -80,7 +80,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=vectors +case=workload,crc_errors,frame_errors,underrun,short_frames",
+      "+test=vectors +case=workload,crc_errors,frame_errors,underrun,short_frames +seed=9",
       "+test=vectors +case=lanes,overflow,bank_swap,skew",
       "+test=frames +seed=2",
       "+test=buffer +seed=3",
