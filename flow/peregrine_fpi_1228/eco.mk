@@ -34,6 +34,8 @@ G1228_ECO_CORES := 4
 G1228_ECO_HOLD_MARGIN ?= 16
 # Hold buffers may not take a path below the top's worst setup (+10.7 ps)
 G1228_ECO_SETUP_MARGIN ?= 10
+# Slew and capacitance margin of the SS repair, in percent of each limit
+G1228_ECO_SLEW_MARGIN ?= 5
 # The kit's delay cells (HB*xp67) are barred by DONT_USE_CELLS
 G1228_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 G1228_ECO_ANTENNA_ROUNDS ?= 3
@@ -46,6 +48,7 @@ define g1228_eco_step
 	env ECO_STEP=$(1) ECO_CORNER=$(3) ECO_ODB=$(4) ECO_OUT=$(5) ECO_SPEF=$(6) ECO_SDC=$(G1228_ECO_SDC) \
 	  ECO_START=$(G1228_ECO_SOURCE)/6_final.odb ECO_RECORD=$(G1228_ECO_RECORD) \
 	  ECO_SETUP_MARGIN=$(G1228_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(G1228_ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(G1228_ECO_SLEW_MARGIN) \
 	  ECO_HOLD_CELL=$(G1228_ECO_HOLD_CELL) ECO_ANTENNA_ROUNDS=$(G1228_ECO_ANTENNA_ROUNDS) \
 	  $(G1228_ECO_ORFS) SIGNOFF_MODE=$(2) run RUN_SCRIPT=$(G1228_ECO_TCL) RUN_LOG_NAME_STEM=6_0_eco_$(1)_$(2)_$(3)
 endef

@@ -8,7 +8,7 @@ if {$step ni {repair route check}} {
   error "ECO: ECO_STEP must be repair, route or check, not '$step'"
 }
 foreach name {ECO_ODB ECO_SDC ECO_SPEF ECO_START ECO_RECORD ECO_CORNER ECO_SETUP_MARGIN ECO_HOLD_MARGIN
-              ECO_HOLD_CELL ECO_ANTENNA_ROUNDS SIGNOFF_MODE DONT_USE_CELLS RCX_RULES FILL_CELLS} {
+              ECO_SLEW_MARGIN ECO_HOLD_CELL ECO_ANTENNA_ROUNDS SIGNOFF_MODE DONT_USE_CELLS RCX_RULES FILL_CELLS} {
   if {![env_var_exists_and_non_empty $name]} {
     error "ECO: $name is not set"
   }
@@ -247,6 +247,14 @@ if {$step eq "repair"} {
   set_dont_use $::env(DONT_USE_CELLS)
   log_cmd remove_fillers
   est::set_parasitics_src placement
+  # Repair slew at SS first
+  # The rebuilt top's scan enable reached 7 gearbox flops at 324.8 ps against
+  # the 320 ps limit after extraction, so drivers are sized or buffered where
+  # a pin comes within the margin of its limit.
+  if {$corner eq "slow" && $mode eq "func"} {
+    log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+    report_check_types -max_slew -max_capacitance -violators
+  }
   log_cmd repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
   report_mode "after repair_timing (estimated)"
 
