@@ -11,6 +11,10 @@ out=build/signoff-logs-1228
 mkdir -p "$out"
 rm -f "$out"/*.result
 jobs=${SIGNOFF_JOBS:-4}
+# SIGNOFF_RECORD=1 writes the runs' figures into runs/signoff.csv, after a
+# change that moves them by more than the record check allows
+record=()
+[ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
 lane_config=signoff/fpi_lane_1228.toml
 top_config=signoff/peregrine_fpi_1228.toml
 lane_run=build/signoff/fpi_lane_1228
@@ -39,7 +43,7 @@ step lane_views make lane-1228-views
 # Beside the top's build: the lane's sign-off and scan run, and the
 # four-state run of the patched RTL at the grade's clocks
 (
-    step lane_signoff signoff run "$lane_config" -j "$jobs"
+    step lane_signoff signoff run "$lane_config" -j "$jobs" "${record[@]}"
     step scan_lane python3 scripts/scan_shift.py "$lane_run/layout/final.v" --out build/scan-sim/final-lane-1228
 ) &
 lane_side=$!
@@ -48,11 +52,10 @@ step four_state_rtl python3 scripts/four_state.py rtl --rtl build/eco1/src/rtl -
     --out build/four-state/rtl-1228 &
 rtl_side=$!
 
-# The top on the grade's lane views and the patched sources
-# The release's timing ECO stage and hand-off views are not part of the
-# grade's first pass: the grade's sign-off configurations name its base
-# layouts, and make handoff writes release 1.3's views.
+# The top on the grade's lane views and the patched sources, then its
+# timing ECO stage, whose layout the top's sign-off reads
 step top_layout make top-1228-final
+step top_eco make top-1228-eco-layout
 wait "$lane_side" "$rtl_side"
 
 # The top's sign-off once the lane's has ended, beside the floorplan and
@@ -61,7 +64,7 @@ step floorplan_lane make check-floorplan-lane-1228 &
 floorplan_lane_side=$!
 step floorplan_top make check-floorplan-top-1228 &
 floorplan_top_side=$!
-step top_signoff signoff run "$top_config" -j "$jobs"
+step top_signoff signoff run "$top_config" -j "$jobs" "${record[@]}"
 wait "$floorplan_lane_side" "$floorplan_top_side"
 
 # Own checks on the sign-off layouts: scan and four-state runs beside flat
@@ -79,11 +82,14 @@ step utilization env UTIL_LANE_ODB="$lane_run/layout/final.odb" UTIL_TOP_ODB="$t
     make utilization
 wait "$scan_side" "$gates_side"
 
+# Hand-off views of both levels, with the flat timing's clock figures
+step handoff make handoff-1228
+
 # Summary, in the order of the steps
 failed=0
 count=0
-for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl top_layout \
-        floorplan_lane floorplan_top top_signoff scan_top four_state_gates flat_timing utilization; do
+for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl top_layout top_eco \
+        floorplan_lane floorplan_top top_signoff scan_top four_state_gates flat_timing utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then
         echo "FAIL $name: no verdict"

@@ -5,10 +5,11 @@ patience = 4
 
 [files]
 # The patched RTL of release 1.3 through the grade's synthesis, and the
-# grade's routed top
+# layout of the grade's timing ECO stage (make top-1228-eco-layout) on its
+# routed top
 synth = "build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/base/1_2_yosys.v"
-odb = "build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/base/6_final.odb"
-gds = "build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/base/6_final.gds"
+odb = "build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/eco/6_final.odb"
+gds = "build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/eco/6_final.gds"
 
 [[mode]]
 name = "func"
