@@ -323,9 +323,10 @@ section has not been reviewed in full. The grade's bench runs are those of
        with back-to-back frames of 3 payload words, and 39.8% with frames of 96 (plan,
        "Speed grade 1228").
      - ``+test=workload +seed=1`` at ``+period_ns=0.813802``, which must print
-       ``FIGURE dac_samples_per_cycle 8.00`` (run bench-1228-1). Its stream of 72 to 96
-       payload words leaves 8.7% to 7.6% of the PCS cycles idle on its own, within the
-       grade's 39.4% to 39.8% at those lengths. The bench's streams of short frames
+       ``FIGURE dac_samples_per_cycle 8.00`` (run bench-1228-1), and the grade's case
+       ``short_frames``: 2,240 back-to-back frames of 3 payload words at 1.40% idle, then
+       96-word frames at 39.63%, played with the bench's slowest ``clk_pcs`` in the
+       grade's first vector run (run cases-1). The bench's own streams of short frames
        exceed the grade's limits (below).
    * - S2
      - A lane's port path is a register's clock offset, clock-to-output delay and a short
@@ -366,8 +367,7 @@ section has not been reviewed in full. The grade's bench runs are those of
        another outline, a derivative of its own.
      - The plan's section "Speed grade 1228", and the bench's buffer runs at the grade's
        period (``+test=buffer``, ``+test=reset_buffer`` and the ``overflow`` and
-       ``underrun`` vector cases, run bench-1228-1). The ``overflow`` case fails there
-       (below).
+       ``underrun`` vector cases, settled at both core periods, run cases-1).
 
 The bench's PCS stream (``run_stream`` and ``send_paced`` in ``peregrine_fpi_tb.sv``)
 draws idle cycles with the stream's gap chance before each payload word and before the CRC
@@ -424,12 +424,21 @@ limit of 1.7% at 3-word frames is not tested at the limit. The 560 back-to-back 
 ``clk_pcs`` up to 0.2% off 2,560 ps, and at 0.2% slow the limit for 3-word frames falls
 from 1.70% to 1.50%.
 
-The reference-model cases in ``tests/cases`` are timed for a core period of 887.784 ps and
-paced at 1.02 times that read rate, which is 0.935 times the grade's. At
-``+period_ns=0.813802`` their streams still end without an underrun that a case does not
-expect, but in the ``overflow`` case a header for 128 words arrives with 138 words free,
-inside the bench's margin around the overflow boundary. The run ``+test=vectors
-+case=lanes,overflow,bank_swap,skew`` then stops with a bench fault (run bench-1228-1),
-and the ``bank_swap`` and ``skew`` cases after it do not run. The locked bench reads its
-cases from ``tests/cases`` in both grades, so a fix needs the case generated again with
-frame decisions that hold at both core periods. Until then the run is a miss of the grade.
+No run of the bench holds a stream of short frames at its idle limit, so the model
+writes one for the grade. The case ``short_frames`` (``tests/cases/short_frames``)
+sends 2,240 back-to-back frames of 3 payload words with one idle cycle in every 71
+(1.40%, inside the 1.50% that the slowest ``clk_pcs`` leaves), long enough that a
+deframer that lost one PCS cycle a frame would fall 1,762 words behind, 3.4 times the
+buffer, and then 96-word frames at 39.63% idle. The model expects no refusal and no
+underrun at 813.802 ps. At 887.784 ps the same pace overfills the buffer, so the case is
+the grade's own and runs only in the grade's configurations, at the end of the first
+vector run with the bench's slowest ``clk_pcs`` (``+seed=9``). The sign-off command
+takes at most twelve bench runs and the bench has twelve, so the case has no run of
+its own (run cases-1).
+
+The reference-model cases in ``tests/cases`` are now settled at both core periods,
+887.784 and 813.802 ps, so that one set serves both grades. In the first pass the
+``overflow`` case, settled at 887.784 ps only, brought a 128-word header with 138 words
+free inside the bench's margin around the overflow boundary at 813.802 ps (run
+bench-1228-1). Its stimulus was rewritten so that every refusal is decided far from that
+boundary at both periods, and it refuses 9 frames at each (run cases-1).
