@@ -715,7 +715,10 @@ every script runs as for release 1.3.
        from the registers behind its ``br_out`` pins to each lane or top register that
        they reach, searched to the reached endpoints; it stops on a lane without
        ``br_out`` pins, on pins with no register behind them or no endpoint, and when no
-       pair is timed.
+       pair is timed. It also writes ``half_core_lanes.tsv``, the worst setup and hold
+       from each lane's ``clk_half`` registers to its ``clk_core`` registers, and stops
+       on a lane without such a path (seen once on a copy that searched from
+       ``clk_quarter``).
    * - Scan shift
      - ``scripts/scan_shift.py build/signoff/fpi_lane_1228/layout/final.v`` and
        ``scripts/scan_shift.py build/signoff/peregrine_fpi_1228/layout/final.v --lane
@@ -760,21 +763,24 @@ by the period. ``check_floorplan.tcl`` stops on a missing included file and on a
 clean checkout, as ``make signoff`` does for release 1.3. It records the source dates and
 builds the lane (``make lane-1228-final``) and its views. Beside the top's build it runs
 the lane's sign-off and its scan shift run, ``make eco1-source`` and the four-state run of
-the patched RTL. It then builds the top (``make top-1228-final``) and runs its sign-off
-beside the floorplan and scan check of both levels, and finally the top's scan shift run,
-the four-state run of the final netlists, flat timing with the clock figures and
-utilization. The release's timing ECO stage and hand-off views are not part of the grade's
-first pass. Each step's log and verdict are in ``build/signoff-logs-1228/``, and the run
-ends with a count of passed and failed steps and a nonzero exit status on a failure.
+the patched RTL. It then builds the top (``make top-1228-final``) and its timing ECO
+stage (``make top-1228-eco-layout``, whose layout the top's configuration names), runs
+the top's sign-off beside the floorplan and scan check of both levels, and then the top's
+scan shift run, the four-state run of the final netlists, flat timing with the clock
+figures, utilization and the hand-off views (``make handoff-1228``). With
+``SIGNOFF_RECORD=1`` both sign-off runs take ``--record`` and rewrite their rows of
+``runs/signoff.csv``. Each step's log and verdict are in ``build/signoff-logs-1228/``, and
+the run ends with a count of passed and failed steps and a nonzero exit status on a
+failure.
 
 CI runs the grade beside the release: the grade's bench on the patched RTL
 (``signoff run signoff/peregrine_fpi_1228.toml --only lock,design,bench``), the lane
 through global placement with the flow's gates (``make ci-lane-1228-place``), and
 ``signoff run --early`` on the placed lane and on the top's netlist, each into its own
-folder under ``build/ci``. The grade's bench step was run alone with ``-j 2`` and ended
-``SIGNOFF PARTIAL`` in 11 minutes, with 16 of 17 bench items passed and open the vector
-run that ``signoff/pending`` lists. CI with the grade's steps passed from a clean clone in
-654 s, 16 steps passed and none failed (run ci-11).
+folder under ``build/ci``. CI also generates the cases again (``make cases
+CASES_OUT=build/ci/cases``) and fails where they differ from ``tests/cases``, which it
+was seen to do on an edited ``pcs.txt`` (run cases-1). CI with the grade's steps passed
+from a clean clone in 654 s, 16 steps passed and none failed (run ci-11).
 
 With no grade option, ``clock_figures.py --run`` (with ``FLAT_TOP_RUN=peregrine_fpi_eco1``)
 and ``four_state.py`` (``rtl``, ``rtl`` on the patched RTL, and ``gates``) were run again on
