@@ -1020,9 +1020,10 @@ grade's layouts are kept in folders of their own, ``build/flow/fpi_lane_1228`` a
 ``make signoff-1228`` (``scripts/signoff_1228.sh``) builds both levels of the grade to GDS,
 runs the sign-off command on both configurations, and runs the project's own checks on the
 grade's layouts: scan shift, four-state, floorplan and scan plan, flat timing with the
-clock figures, and utilization. The release's timing ECO stage and the hand-off views are
-not part of it yet. ``make signoff-early-lane-1228`` and ``make signoff-early-top-1228`` run
-the early sign-off on the grade's placed lane and on its top's netlist.
+clock figures, and utilization. It also runs the top's timing ECO stage and writes the
+hand-off views (``make handoff-1228``). ``make signoff-early-lane-1228`` and ``make
+signoff-early-top-1228`` run the early sign-off on the grade's placed lane and on its
+top's netlist.
 
 Timing study and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1051,3 +1052,26 @@ The lane's synthesized netlist at 813.802 ps equals the release's byte for byte,
 ABC's delay target does not change its mapping. Later changes to the grade's RTL need a
 reason from a report, a review or a failing test, and come as a patch of the grade's own
 against the patched sources.
+
+Closure
+~~~~~~~
+
+Two settings of the grade's own close what the first full pass missed (runs flat-1228-1
+and top-1228-1). Both leave the constraint source of the two grades as it is.
+
+The lane's half-to-core paths lose 50.8 to 77.2 ps at the top, where the core and half
+trees part at the divider and run about 480 ps each to the lanes, so the 5% derate takes
+both whole. The lane's own trees show none of that. The grade's lane repair after the
+tree therefore reads ``flow/fpi_lane_1228/repair.sdc``, the sign-off constraints with a
+setup uncertainty of 115 ps from ``clk_half`` to ``clk_core`` (the core clock's 25 ps and
+a margin of 90 ps, ``LANE_HALF_CORE_MARGIN``). Sign-off and the lane's views read the
+constraints without it (run lane-1228-2).
+
+The top's skew-error inputs have a minimum input delay of 0 against the quarter tree's
+insertion, and missed hold by up to 10.0 ps. The grade's timing ECO stage
+(``flow/peregrine_fpi_1228/eco.mk``, ``eco_modes.tcl``) repairs the routed top in four
+sessions, one for each mode and corner of func and shift at FF and SS, with a hold
+margin of 16 ps for the flat timing of the hierarchy and ``BUFx2_ASAP7_75t_R`` as its
+delay cell, since the kit's delay cells are barred. Its func SS session also repairs slew
+and capacitance within 5% of their limits. It routes the changes once and writes the
+``eco`` variant that the top's sign-off reads (runs top-1228-eco-1 and top-1228-2).
