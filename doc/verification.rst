@@ -780,7 +780,7 @@ through global placement with the flow's gates (``make ci-lane-1228-place``), an
 folder under ``build/ci``. CI also generates the cases again (``make cases
 CASES_OUT=build/ci/cases``) and fails where they differ from ``tests/cases``, which it
 was seen to do on an edited ``pcs.txt`` (run cases-1). CI with the grade's steps passed
-from a clean clone in 654 s, 16 steps passed and none failed (run ci-11).
+from a clean clone in 664 s, 17 steps passed and none failed (run ci-12).
 
 With no grade option, ``clock_figures.py --run`` (with ``FLAT_TOP_RUN=peregrine_fpi_eco1``)
 and ``four_state.py`` (``rtl``, ``rtl`` on the patched RTL, and ``gates``) were run again on
