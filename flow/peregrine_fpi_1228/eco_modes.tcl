@@ -184,6 +184,88 @@ proc barred {master} {
   return 0
 }
 
+# Worst slew over the pins of a net
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $net] {
+    foreach rise_fall {rise fall} {
+      set slew [get_property $pin slew_max_$rise_fall]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# Pins whose slew exceeds the given fraction of their limit
+proc slew_pins_over {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 4
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> name limit slew]} {
+      continue
+    }
+    # Skip the lanes' and SRAMs' pins, whose views set no slew limit of their own
+    set pin [get_pins -quiet $name]
+    if {$pin ne "" && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    lappend pins $name
+  }
+  return $pins
+}
+
+# Size up the buffer or inverter that drives each net with a pin over the
+# fraction of its slew limit, one drive step at a time, until the net meets it
+# The kit's libraries give every pin a max_transition of 320 ps, and the
+# constraints set none, so a limit on the design below it is the target.
+proc size_slew_drivers {fraction} {
+  set limit_ps 320.0
+  set target [expr {$limit_ps * $fraction}]
+  set_max_transition $target [current_design]
+  set pins [slew_pins_over]
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+  }
+  puts "ECO: [llength $pins] pins over [format %.1f $target] ps of slew, on [dict size $nets] nets"
+  set steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  foreach net_name [dict keys $nets] {
+    set net [get_nets $net_name]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "ECO: net $net_name over the slew target has [llength $driver] drivers"
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavor]} {
+      error "ECO: net $net_name over the slew target is driven by $master, which is no buffer"
+    }
+    set before [net_slew $net]
+    set index [lsearch -exact $steps $size]
+    while {[net_slew $net] > $target && $index >= 0 && $index < [llength $steps] - 1} {
+      incr index
+      set next [lindex $steps $index]_$flavor
+      if {[barred $next] || [get_lib_cells -quiet */$next] eq ""} {
+        continue
+      }
+      replace_cell $inst [get_lib_cells */$next]
+    }
+    puts [format "ECO: %s on %s: %s to %s, worst slew %.1f to %.1f ps" [get_full_name $inst] $net_name \
+      $master [get_property $inst ref_name] $before [net_slew $net]]
+    if {[net_slew $net] > $target} {
+      error "ECO: net $net_name stays over the slew target"
+    }
+  }
+  set_max_transition $limit_ps [current_design]
+}
+
 proc master_shapes {name} {
   set master [[ord::get_db] findMaster $name]
   set shapes [list [$master getWidth] [$master getHeight]]
@@ -238,6 +320,13 @@ if {$step eq "repair"} {
   set net_terms {}
   foreach net [$block getNets] {
     dict set net_terms [$net getName] [net_terms $net]
+  }
+
+  # Size up drivers of nets near the slew limit, on the routed extraction
+  # repair_design below sees placement estimates only, which left the scan
+  # enable's net to 49 gearbox flops at 324.8 ps against 320 ps at sign-off.
+  if {$corner eq "slow" && $mode eq "func"} {
+    size_slew_drivers [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
   }
 
   # Repair hold
