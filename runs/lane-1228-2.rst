@@ -110,3 +110,8 @@ Cell area                                  .                     2,672.5 um²
 The two control survivors (101 and 103, ``rst_half_q_n`` stuck at 1) are release 1.3's,
 which ``doc/verification.rst`` lists. The thinnest margin is still the lane's output
 port ``br_out[1]`` against its 133 ps share, +3.7 ps at SS.
+
+The release bars on the same layout (``signoff run signoff/fpi_lane_1228.toml --release
+-j 3 --out build/signoff-release/fpi_lane_1228``, 18:09 to 18:48 UTC beside the top's
+ECO stage) end ``SIGNOFF PASS fpi_lane_1228: 28 passed``, with the record check's 18
+figures within 2% of the rows that the run above wrote.
