@@ -248,6 +248,22 @@ proc size_slew_drivers {fraction} {
       error "ECO: net $net_name over the slew target is driven by $master, which is no buffer"
     }
     set before [net_slew $net]
+
+    # Try a faster threshold of the same size first, which keeps the cell's
+    # outline, pins and wires
+    set thresholds {ASAP7_75t_R ASAP7_75t_L ASAP7_75t_SL}
+    set level [lsearch -exact $thresholds $flavor]
+    while {[net_slew $net] > $target && $level >= 0 && $level < [llength $thresholds] - 1} {
+      incr level
+      set next ${size}_[lindex $thresholds $level]
+      if {[barred $next] || [get_lib_cells -quiet */$next] eq ""} {
+        continue
+      }
+      replace_cell $inst [get_lib_cells */$next]
+      set flavor [lindex $thresholds $level]
+    }
+
+    # Then larger drives of that threshold
     set index [lsearch -exact $steps $size]
     while {[net_slew $net] > $target && $index >= 0 && $index < [llength $steps] - 1} {
       incr index
@@ -459,8 +475,11 @@ if {$step eq "repair"} {
     }
     set name [$net getName]
     set reroute [expr {![dict exists $net_terms $name] || [dict get $net_terms $name] ne [net_terms $net]}]
+    # A resized cell with other pin shapes needs its wires made again, moved
+    # or not: a BUFx4f in place of a BUFx3 left its output net open.
     foreach term [$net getITerms] {
-      if {[dict exists $moved [[$term getInst] getName]]} {
+      set inst_name [[$term getInst] getName]
+      if {[dict exists $moved $inst_name] || [dict exists $free $inst_name]} {
         set reroute 1
       }
     }
