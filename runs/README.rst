@@ -599,3 +599,63 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `cases-1 <cases-1.rst>`_
+     - both
+     - 6bceb15
+     - cases settled at both core periods (only overflow changed, 9 refused at both), the grade's case short_frames; bench, coverage and mutants pass at both levels and both grades
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `classes-1228-1 <classes-1228-1.rst>`_
+     - both
+     - 79b5926
+     - path-class script searches clock pairs from the clocks: the routed top's 23 classes in 21 s, the lane's 7 in 23 s, no class below 0 on the first pass
+     - top +10.7
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `top-1228-eco-1 <top-1228-eco-1.rst>`_
+     - peregrine_fpi
+     - 84b153f
+     - the grade's timing ECO stage on the first pass's top: 58 hold buffers, sign-off timing passes
+     - +10.3
+     - .
+     - +11.2
+     - 0
+     - 0
+     - 86,964 um²
+   * - `eco1-equiv-3 <eco1-equiv-3.rst>`_
+     - peregrine_fpi_eco1
+     - 471dc96
+     - equivalence item tried once more with signoff 1.6d: the same 32 CRC registers undecided, the tool row stands
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `ci-12 <ci-12.rst>`_
+     - both
+     - 1df8014
+     - CI with the regeneration check of the cases: 17 passed, 0 failed, 664 s
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `lane-1228-2 <lane-1228-2.rst>`_
+     - fpi_lane
+     - ac42ca7
+     - speed grade 1228 lane with a 90 ps half-to-core margin in its repair; SIGNOFF PASS fpi_lane_1228, also under --release
+     - +3.7
+     - 0.0
+     - +2.3
+     - 0
+     - 0
+     - 4,899 um²
