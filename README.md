@@ -218,7 +218,7 @@ and failed steps.
 |---|---|
 | `make bench`, `make bench-lane` | the testbench under the sign-off command |
 | `make mutants`, `make mutants-lane` | mutant runs |
-| `make cases` | test inputs in `tests/cases/` from the reference model |
+| `make cases` | test inputs in `tests/cases/` from the reference model, settled at both grades' core periods (CI compares them with a new run) |
 | `make lane-place`, `make lane-cts`, `make lane-final` | the lane through placement, the clock tree, or to GDS |
 | `make lane-eco`, `make top-eco` | the ECO stage on the routed level, as the `eco` variant of its flow; the top's runs in shift mode, and `make signoff` runs it |
 | `make lane-views` | the lane's LEF, and its Liberty for each corner in a session of its own |
@@ -236,7 +236,9 @@ and failed steps.
 | `make signoff-early-lane-1228`, `make signoff-early-top-1228` | `signoff run --early` on the grade's placed lane and on its top's netlist |
 | `make check-floorplan-lane-1228`, `make check-floorplan-top-1228` | floorplan and scan plan check of the grade's layouts |
 | `make classes-lane-1228`, `make classes-top-1228` | the grade's setup slack by path class at a stage (`CLASS_STAGE`, `CLASS_MODE`, `CLASS_ONLY`), in `build/study-1228` |
-| `make signoff-1228` | the grade at both levels to GDS, the sign-off command on both, and the own checks on its layouts (no ECO stage or hand-off views yet) |
+| `make top-1228-eco`, `make top-1228-eco-layout` | the grade's timing ECO stage on its routed top (hold in both modes at SS and FF, slew), as the `eco` variant; the second only when an input changed |
+| `make handoff-1228` | the grade's GDS, LEF, Liberty in both modes at SS, TT and FF, netlists, SPEF and SDC of both levels with the views check, in `build/handoff-1228/` |
+| `make signoff-1228` | the grade at both levels to GDS with the top's ECO stage, the sign-off command on both, the own checks on its layouts and the hand-off views (`SIGNOFF_RECORD=1` rewrites the figures rows) |
 
 The own checks that `make signoff` runs after the sign-off command are
 `scripts/clock_figures.py --run` (flat timing of the hierarchy in both modes at SS and
