@@ -659,3 +659,33 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 4,899 um²
+   * - `top-1228-2 <top-1228-2.rst>`_
+     - peregrine_fpi
+     - beba7f6
+     - speed grade 1228 top rebuilt on lane-1228-2's views, with the grade's timing ECO stage (34 hold buffers, the scan enable's driver to SLVT); sign-off passes timing, fails static IR drop on VSS (1.12% against 1.0%)
+     - +33.5
+     - 0.0
+     - +15.6
+     - 0
+     - 0
+     - 86,964 um²
+   * - `flat-1228-2 <flat-1228-2.rst>`_
+     - both
+     - beba7f6
+     - flat timing after closure: setup +10.3 ps, hold +6.6 ps, every lane's half-to-core path +11.0 to +21.3 ps; clock_figures FAIL on the shift-mode skew at lane flops, 100.3 ps
+     - +10.3
+     - 0.0
+     - +6.6
+     - .
+     - .
+     - .
+   * - `signoff-1228-2 <signoff-1228-2.rst>`_
+     - both
+     - 1df8014
+     - make signoff-1228 in the working build, top steps again after the ECO stage changed: lane SIGNOFF PASS, top SIGNOFF FAIL on IR drop (VSS 1.12%); flat timing fails on the shift-mode skew; scan, four-state, floorplan, utilization and hand-off views pass
+     - lane +3.7, top +33.5
+     - .
+     - lane +2.3, top +15.6
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²

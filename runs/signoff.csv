@@ -19,18 +19,18 @@ fpi_lane_1228,bench_dac_samples_per_cycle,8
 fpi_lane_1228,bench_max_read_to_dac_cycles,17
 fpi_lane_1228,bench_workload_end_ns,13585.2
 fpi_lane_1228,bench_workload_start_ns,6548.6
-fpi_lane_1228,cell_area_um2,2672.37
+fpi_lane_1228,cell_area_um2,2672.51
 fpi_lane_1228,core_area_um2,4574.84
 fpi_lane_1228,die_area_um2,4899.1
 fpi_lane_1228,excepted_endpoints,0
 fpi_lane_1228,exceptions,1
-fpi_lane_1228,hold_slack_ns,0.002227
+fpi_lane_1228,hold_slack_ns,0.00227
 fpi_lane_1228,period_ns,0.813802
-fpi_lane_1228,power_mw,7.54908
-fpi_lane_1228,setup_slack_ns,0.004061
+fpi_lane_1228,power_mw,7.54857
+fpi_lane_1228,setup_slack_ns,0.00374
 fpi_lane_1228,synth_cells,19475
 fpi_lane_1228,timed_endpoints,8466
-fpi_lane_1228,wire_length_um,105644
+fpi_lane_1228,wire_length_um,105616
 peregrine_fpi,bench_dac_samples_per_cycle,8
 peregrine_fpi,bench_max_read_to_dac_cycles,17
 peregrine_fpi,bench_workload_end_ns,14425.2
@@ -52,19 +52,19 @@ peregrine_fpi_1228,bench_dac_samples_per_cycle,8
 peregrine_fpi_1228,bench_max_read_to_dac_cycles,17
 peregrine_fpi_1228,bench_workload_end_ns,13585.2
 peregrine_fpi_1228,bench_workload_start_ns,6548.6
-peregrine_fpi_1228,cell_area_um2,2519.23
+peregrine_fpi_1228,cell_area_um2,2537.85
 peregrine_fpi_1228,core_area_um2,85531.8
 peregrine_fpi_1228,die_area_um2,86964.2
 peregrine_fpi_1228,excepted_endpoints,4230
 peregrine_fpi_1228,exceptions,31
-peregrine_fpi_1228,hold_slack_ns,-0.009971
+peregrine_fpi_1228,hold_slack_ns,0.01563
 peregrine_fpi_1228,max_delays_ns,24.0014
 peregrine_fpi_1228,period_ns,0.813802
-peregrine_fpi_1228,power_mw,126.876
-peregrine_fpi_1228,setup_slack_ns,0.01065
+peregrine_fpi_1228,power_mw,126.711
+peregrine_fpi_1228,setup_slack_ns,0.033485
 peregrine_fpi_1228,synth_cells,13190
 peregrine_fpi_1228,timed_endpoints,12887
-peregrine_fpi_1228,wire_length_um,379794
+peregrine_fpi_1228,wire_length_um,377179
 peregrine_fpi_eco1,bench_dac_samples_per_cycle,8
 peregrine_fpi_eco1,bench_max_read_to_dac_cycles,17
 peregrine_fpi_eco1,bench_workload_end_ns,14425.2

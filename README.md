@@ -131,70 +131,114 @@ clock figures), whose layout the release run rebuilt byte for byte.
 | ECO 1: start cells moved | 0 | 0; 313 cells added, 152 removed, 0 resized, 668 nets rerouted | release-1.3 (sign-off frozen check) |
 | ECO 1: unchanged endpoints below 100 ps at the start | lose at most 10 ps (own rule) | none loses more; worst setup of those endpoints 86.9 to 82.0 ps (func SS) | eco1-2 |
 
-### Speed grade 1228 (first full pass, not signed off)
+### Speed grade 1228 (closure run, not released)
 
 Speed grade 1228 is the same design at a 1.2288 GHz core clock: `clk_core` 813.802 ps,
 `clk_half` 1,627.604 ps and `clk_quarter` 3,255.208 ps, every other figure of the
 specification unchanged, for a part that drives its DAC at 9.8304 GS/s (`doc/plan.rst`,
 "Speed grade 1228", with its throughput table, idle limits and the buffer's depth of
-1.67 us). Release 1.3 stays the hand-off. The figures below come from the runs of
-commits 9ed6480 to 59e07f9 named beside them.
+1.67 us). Release 1.3 stays the hand-off. The grade becomes release 2.0 once both levels
+sign off and `make signoff-1228` passes from a clean checkout of a release commit; that
+run has not been made. The figures below come from the closure run at commits ac42ca7 to
+beba7f6 (records lane-1228-2, top-1228-2, flat-1228-2, signoff-1228-2, cases-1,
+classes-1228-1, ci-12).
+
+![The grade's routed top after its timing ECO stage, with the stage's 35 cells marked](runs/top-1228-2.png)
 
 - **RTL freeze** at commit 9ed6480: the grade's RTL is release 1.3's (`rtl/` with
-  `eco/rtl.patch`), with no patch of its own, since every path class was within 5% of
-  the period at placement and the buffer read data had +201.1 ps (study-1228-1). The
-  outlines at 58% and 52% are release 1.3's: lane 46.170 x 106.110 um (4,899.1 um²),
-  top 486.54 x 178.74 um (86,964 um²).
-- **What runs:** `make signoff-1228` builds and judges both levels from a clean checkout
-  (`scripts/signoff_1228.sh`; run signoff-1228-1, which rebuilt this pass's layouts
-  equal, DEF for DEF); CI runs the grade's bench, its lane through global placement with
-  the gates and `signoff run --early` on the placed lane and the top's netlist (ci-11,
-  16 passed, 0 failed, 654 s).
-- **Lane (`signoff/fpi_lane_1228.toml`), routed, `SIGNOFF OPEN`:** 22 checks pass;
-  open only the bench's vector run with the `overflow` case and the checks that need it
-  (coverage, mutants, gate-level simulation). Setup +4.1 ps at SS (`br_out[1]`, port share
-  133 ps), hold +2.2 ps at FF, IR drop 0.27%, 7.55 mW, 0 router and deck violations
-  (lane-1228-1).
-- **Top (`signoff/peregrine_fpi_1228.toml`), routed, `SIGNOFF FAIL`:** setup +10.7 ps at
-  SS (read select to a gearbox slice register), but hold −10.0 ps at shift FF and −1.7
-  ps at func FF on `dac_skew_err` inputs into the skew loop (5 endpoints); the levels item
-  read the lane's first, failed report; the vector run as at the lane. Equivalence,
-  clocks, crossings, power (126.9 mW), IR drop (0.51%), DRC and routing pass
-  (top-1228-1).
-- **Flat timing (flat-1228-1), `clock_figures: FAIL`:** setup −8.6 ps at func SS on five
-  half-to-core paths inside lane 1 (trim tap registers to trim products), where the top's
-  separate divided trees take the OCV derate; hold −1.2, −7.6 and −7.2 ps (func FF, shift
-  SS, shift FF) on `dac_skew_err[14]`. Every clock figure is within its limit: insertion
-  at lane flops 538.3 ps (core) and 575.5 ps (half) at SS, skew at most 92.8 ps (shift
-  SS), crossing pairs at most 69.6 ps. The same-cycle exchange keeps +292.3 ps (lane 1
-  to lane 7) at SS.
-- **Own checks on the grade's layouts:** scan shift at both levels, four-state on the
-  patched RTL and on the final netlists at the grade's clocks, floorplan and scan plan
-  of both levels and utilization (lane 58.4%, top 52.7%, channels 9.99 to 10.04 um, SLVT
-  0.6% of all cells) pass (signoff-1228-1).
+  `eco/rtl.patch`), with no patch of its own (study-1228-1). The outlines at 58% and 52%
+  are release 1.3's: lane 46.170 x 106.110 um (4,899.1 um²), top 486.54 x 178.74 um
+  (86,964 um²), within the grade's outline goals of 4,925 and 87,400 um².
+- **Lane (`signoff/fpi_lane_1228.toml`): `SIGNOFF PASS fpi_lane_1228`**, 27 checks
+  passed, and `SIGNOFF PASS` under `--release` (28 passed). Setup +3.7 ps at SS
+  (`br_out[1]` against its 133 ps share), hold +2.3 ps at FF, IR drop 0.27%, 7.55 mW,
+  mutants 30/30 and 18/20, 100% lines and branches, 24 of 24 gate-level runs
+  (lane-1228-2). Its repair after the tree holds the half-to-core paths to a 90 ps margin
+  for the top's divided trees (`flow/fpi_lane_1228/repair.sdc`, a flow setting of the
+  grade; sign-off and the views read the shared constraints without it).
+- **Top (`signoff/peregrine_fpi_1228.toml`):** `SIGNOFF FAIL peregrine_fpi_1228`, 28 checks
+  passed, failed only the static IR drop on VSS (1.12% against the top's 1.0% share),
+  on the layout of the grade's timing ECO stage (`make top-1228-eco-layout`: 34 hold
+  buffers found in four sessions, func and shift at FF and SS, and the scan enable's
+  driver swapped to SLVT for its slew). Setup +33.5 ps at SS (read select into the
+  gearbox), +175.3 ps at FF; hold +33.9 ps at SS and +15.6 ps at FF in both modes;
+  power 126.7 mW; equivalence, crossings, bench 17/17, gate-level runs 24/24, mutants
+  29/30 and 19/20, 100% coverage, DRC, LVS and routing pass (top-1228-2, signoff-1228-2).
+- **Flat timing of the routed hierarchy (flat-1228-2), `clock_figures: FAIL (1
+  failures)`:** every slack is positive (setup +10.3 ps at func SS, hold +6.6 ps at FF,
+  each lane's worst half-to-core path +11.0 to +21.3 ps at SS, where flat-1228-1 had
+  −8.6 ps in lane 1), and every clock figure is within its limit but one: the skew of
+  `clk_core` at lane flops in shift mode at SS, 100.3 ps against 100 ps (92.8 ps in the
+  first pass). It stands in `signoff/pending`.
+- **Own checks on the final layouts:** scan shift at both levels, four-state on the
+  patched RTL and on the final netlists at the grade's clocks, floorplan and scan plan of
+  both levels, and utilization (lane 58.4%, top 52.7%, channels 9.99 to 10.04 um, SLVT
+  0.6% of all cells) pass, and `make handoff-1228` writes the grade's views of both levels
+  with `view_check: PASS` (signoff-1228-2).
+- **Cases:** `model/gen_cases.py` settles every case at both core periods, so one set
+  serves both grades; only `overflow` changed (9 frames refused at both periods), and
+  the grade's own case `short_frames` holds 3-word frames at 1.40% idle at the bench's
+  slowest `clk_pcs`, then 96-word frames at 39.63%; the design keeps that pace (cases-1).
+  The sign-off command takes at most twelve bench runs and the bench has twelve, so the
+  case plays at the end of the grade's first vector run rather than in a run of its own.
+  On the new cases the release's lane and ECO top keep release 1.3's figures: lane 30/30
+  and 18/20 mutants, ECO top 29/30 and 19/20, 100% lines and branches, and every
+  gate-level run passes.
+- **CI** with the regeneration check of the cases: 17 passed, 0 failed, 664 s (ci-12).
 
-Worst paths by class, at SS in func mode (ps):
+| Target (specification, at the grade's clocks) | Limit | Measured | Run |
+|---|---|---|---|
+| DAC samples per core cycle | 8 | 8.00 | lane-1228-2 (sign-off bench) |
+| Buffer read to DAC pins | at most 22 core cycles | 17 | lane-1228-2 (sign-off bench) |
+| Outline, lane and top | at most 4,925 and 87,400 um² | 4,899.1 and 86,964 um² | lane-1228-2, signoff-1228-2 (goals) |
+| Starting utilization | 58% lanes, 52% top | 57.9% and 51.9% at the floorplan; 58.4% and 52.7% final | study-1228-1, signoff-1228-2 |
+| Channels between lanes | at most 12 um | 9.99 to 10.04 um | signoff-1228-2 |
+| SLVT share | at most 35% | 0.6% of all cells | signoff-1228-2 |
+| Setup at SS | 0 | lane +3.7 ps; top +33.5 ps (read select into the gearbox); flat +10.3 ps | lane-1228-2, signoff-1228-2, flat-1228-2 |
+| Hold (SS and FF) | 0 | lane +2.3 ps (FF); top +15.6 ps (FF, a PCS input; the skew-error inputs are not among the 25 worst); flat +6.6 ps (FF) | lane-1228-2, signoff-1228-2, flat-1228-2 |
+| Timing exceptions among core, half, quarter | none | none | signoff-1228-2 (sign-off exceptions check) |
+| Insertion delay at lane flops | core 595 ps, half and quarter 714 ps | func SS: core 536.4, half 581.5, quarter 581.8 ps (with its SRAM read clocks); shift SS: core 573.6 ps | flat-1228-2 |
+| Skew within a clock at lane flops | 100 ps | func SS: core 61.8, half 48.3 ps, quarter 71.1 ps with the SRAM read clocks; **shift SS: core 100.3 ps, over** | flat-1228-2 |
+| Core against divided clocks at crossing pairs | 100 ps | core/half 74.3 ps (SS), 56.3 ps (FF); core/quarter −49.6 ps; half/quarter −43.3 ps (SS) | flat-1228-2 |
+| Static IR drop | 3% per rail (2.0% lane, 1.0% top) | lane 0.27%; top VDD 0.52%, **VSS 1.12%, over** (at a `BUFx24` clock buffer at the north end of the channel between lanes 1 and 2) | lane-1228-2, signoff-1228-2 |
+| Coverage | 90% of lines and branches | 100% lines and branches at both levels | lane-1228-2, signoff-1228-2 |
+| Mutants caught | 85% of 30, 70% of 20 in control | lane 30/30 and 18/20; top 29/30 and 19/20 | lane-1228-2, signoff-1228-2 |
+| Router violations | 0 | 0 lane, 0 top (base and ECO) | lane-1228-2, top-1228-2 |
 
-| Class | Placement (study-1228-1) | Sign-off or flat (routed) |
+Worst paths by class, at SS in func mode (ps), on the routed databases with sign-off's
+SS extraction (`make classes-lane-1228`, `make classes-top-1228 G1228_TOP_VARIANT=eco`,
+each in under 25 s, classes-1228-1 for the script), and flat timing (flat-1228-2):
+
+| Class | Lane alone or top | Flat |
 |---|---|---|
-| Lane register to register | +14.5 (bank select to products) | +11.1 lane alone; −8.6 flat (trim taps on `clk_half` to trim products, lane 1) |
-| Lane ports | −2.1 (`dac_out[0]`) | +4.1 (`br_out[1]`) |
-| Exchange across the top | +357.2 | +312.6 at the lanes' pins, +292.3 flat (lane 1 to lane 7); hold +29.9 flat (lane 6 to the top's copy register) |
-| Buffer read data into the gearbox | +201.1 (read select +53.0) | +55.2 (SRAM to slice registers); read select +10.7, the top's worst setup path (top-1228-1) |
-| Divided-clock crossings | quarter to core +53.0, core to quarter +58.5 | quarter to core +10.7 (the read select), half to core +312.6 at the top; −8.6 flat inside lane 1; crossing pairs at most 69.6 ps apart (limit 100) |
-| DAC pins | +173.1 | setup at least +83.2 (the top's worst output is `scan_out[34]`); output hold +33.4 at FF |
-| Register port | +1,751.2 in, +1,647.3 out | no miss at sign-off |
-| PCS input | +955.7 | no miss at sign-off |
-| Skew-error input | +1,207.4 | hold −10.0 (shift FF), −1.7 (func FF) |
-| Scan outputs in func mode | +2.9 | +83.2 (`scan_out[34]`) |
+| Lane register to register, core | +10.2 (bank select to products) | . |
+| Lane half to core (trim taps) | +92.6 | +11.0 (lane 3) to +21.3 (lane 7) |
+| Lane coefficient banks into the products | +124.8 | . |
+| Lane ports | +3.7 at sign-off (`br_out[1]`, 133 ps share), +6.0 in the class script | . |
+| Exchange, lane to copy register or lane | +304.1 at the lanes' pins | +277.4 (lane 0 to lane 6); hold +33.8 (lane 6 to the top's copy register) |
+| Exchange, copy register to lane | +287.9 | . |
+| Window to lanes | +219.7 | . |
+| Bank select to lanes | +402.5 | . |
+| Lane outputs to the DAC row | +291.9 | . |
+| Half ports and half reset of the lanes | +1,058.8, +103.0 | half ports +77.2 |
+| Buffer read data, SRAM to gearbox | +41.8 | . |
+| Buffer read select to gearbox (quarter to core) | +33.5 | . |
+| Half to core, core to half, core to quarter | +478.5, +67.2, +79.6 | . |
+| DAC pins | +213.5 | . |
+| Skew-error input | +1,112.1 (hold buffers of the ECO stage on it) | . |
+| Register port, PCS input | +1,736.8 in, +1,643.7 out; +861.8 | . |
+| Scan outputs in func mode | +36.1 (`scan_out[34]`) | . |
 
-**Open for the grade's closure:** hold on the `dac_skew_err` inputs (top); the lane's
-half-to-core paths under the top's divided trees (flat); the bench's vector case
-`overflow`, which at 813.802 ps stops on the bench's own overflow-boundary fault, so
-that coverage, mutants and one gate-level run per netlist cannot pass at the grade
-(`signoff/pending`); the release's timing ECO stage and hand-off views for the grade;
-the top's path classes from "core to half" on, which the class script did not reach on
-the routed top in 15 minutes.
+The thinnest margins: the lane's `br_out[1]` port path, +3.7 ps at SS; the top's
+read select into the gearbox, +33.5 ps (+10.7 ps in the first pass), and its scan
+outputs in func mode, +36.1 ps; and the shift-mode skew at lane flops, 100.3 ps of 100.
+
+**Open:** the shift-mode skew at lane flops (100.3 ps, own check, `signoff/pending`);
+static IR drop of the top on VSS, 1.12% against the top's 1.0% share, at a `BUFx24`
+core-tree buffer that the rebuilt top placed at the north end of the channel between
+lanes 1 and 2 (`signoff/pending`, top-1228-2); the top's release bars; the release run (`make signoff-1228` from a clean checkout of a release commit, with
+`--release` on both levels), which names release 2.0. A bench run of its own for
+`short_frames` is not possible under the sign-off command's limit of twelve runs.
 
 ## Tools
 
