@@ -54,3 +54,13 @@ flow/eco.mk flow/eco1.mk`` is empty. ``make signoff`` of releases 1.1 and 1.3 wa
 again; its benches now read the cases of run cases-1, on which the release's lane and ECO
 top pass their bench, coverage, mutants and gate-level runs (cases-1, and
 ``signoff run ... --only gatesim`` of both: 24 of 24 each).
+
+The path classes of the final layouts, with sign-off's SS extraction, came from ``make
+classes-lane-1228 CLASS_STAGE=6_final CLASS_SPEF=build/signoff/fpi_lane_1228/parasitics/SS.spef``
+(7 classes in 23.1 s) and ``make classes-top-1228 CLASS_STAGE=6_final
+G1228_TOP_VARIANT=eco CLASS_SPEF=build/signoff/peregrine_fpi_1228/parasitics/SS.spef``
+(23 classes in 16.5 s), 1 thread each; no class has an endpoint below 0. The least are
+the lane's output ports (+6.0 ps against the SDC's budget, +3.7 ps at sign-off), the
+lane's bank select into the products (+10.2 ps), and at the top the read select into
+the gearbox (+33.5 ps), the scan outputs in func mode (+36.1 ps) and the read data
+(+41.8 ps). ``README.md`` gives the whole table.
