@@ -10,6 +10,7 @@ include flow/flow.mk
 include flow/grade1228.mk
 
 .PHONY: all ci test cases model-test model-test-eco1 bench bench-lane bench-eco1 mutants mutants-lane mutants-eco1 preset-probe
+.PHONY: bench-eco2 mutants-eco2 signoff-early-top-eco2
 .PHONY: signoff-early-lane signoff-early-top lock signoff handoff utilization layout-picture
 
 all: bench
@@ -54,9 +55,16 @@ bench-eco1: eco1-source
 mutants-eco1: eco1-source
 	$(SIGNOFF) run signoff/peregrine_fpi_eco1.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-eco1
 
+# The same on release 1.4, with ECO 1 and ECO 2
+bench-eco2: eco2-source
+	$(SIGNOFF) run signoff/peregrine_fpi_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench-eco2
+
+mutants-eco2: eco2-source
+	$(SIGNOFF) run signoff/peregrine_fpi_eco2.toml --only coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants-eco2
+
 # The preset test on the patched RTL, with the integrator watched from inside;
 # outside sign-off, whose bench may not reach into the design
-preset-probe: eco1-source
+preset-probe: eco2-source
 	PRESET_PROBE_JOBS=$(SIGNOFF_JOBS) scripts/preset_probe.sh
 
 # Constraints and taps before routing
@@ -65,6 +73,11 @@ signoff-early-lane:
 
 signoff-early-top:
 	$(SIGNOFF) run signoff/peregrine_fpi.toml --early $(TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) --out build/signoff/early-top
+
+EARLY_TOP_ECO2_OUT ?= build/signoff/early-top-eco2
+signoff-early-top-eco2:
+	$(SIGNOFF) run signoff/peregrine_fpi_eco2.toml --early $(ECO2_TOP_RESULTS)/1_2_yosys.v -j $(SIGNOFF_JOBS) \
+	  --out $(EARLY_TOP_ECO2_OUT)
 
 # The same on speed grade 1228
 .PHONY: signoff-early-lane-1228 signoff-early-top-1228 signoff-1228
@@ -89,8 +102,8 @@ signoff-1228:
 
 # Picture of the routed top: lane row, SRAM row, DAC register row, routed
 # clock wires, and the cells that PICTURE_MARK lists (one instance a line)
-PICTURE_ODB ?= $(ECO1_RESULTS)/6_final.odb
-PICTURE_MARK ?= $(ECO1_RECORD)/added_all.txt
+PICTURE_ODB ?= $(ECO2_TOP_ECO_RESULTS)/6_final.odb
+PICTURE_MARK ?=
 PICTURE_OUT ?= build/pictures
 layout-picture:
 	mkdir -p $(PICTURE_OUT)
@@ -103,16 +116,15 @@ utilization:
 	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
 
 # Hand-off views of each level and their check against the layout
-# The top's views are those of ECO 1 (release 1.2); release 1.1's come from
-# HANDOFF_TOP_RESULTS=$(TOP_ECO_RESULTS) HANDOFF_FLAT_REPORTS=build/flat_timing.
+# The top's views are release 1.4's (make top-eco2-eco-layout).
 # The top's timing models of every corner are written on the SRAM's only
 # Liberty view, which is typical (0.7 V, 25 C). The flat timing reports come
 # from scripts/clock_figures.py --run, which make signoff runs first.
 HANDOFF ?= build/handoff
 HANDOFF_LANE_RESULTS ?= $(LANE_VIEW_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(ECO1_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(ECO2_TOP_ECO_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS)
-HANDOFF_FLAT_REPORTS ?= build/flat_timing_eco1
+HANDOFF_FLAT_REPORTS ?= build/flat_timing_eco2
 handoff:
 	env HANDOFF_OUT=$(HANDOFF) HANDOFF_LANE_RESULTS=$(HANDOFF_LANE_RESULTS) \
 	  HANDOFF_TOP_RESULTS=$(HANDOFF_TOP_RESULTS) HANDOFF_LANE_VIEWS=$(HANDOFF_LANE_VIEWS) \

@@ -18,7 +18,7 @@
     "rtl/top/fpi_bank_select.sv",
     "rtl/top/fpi_buffer_read.sv",
     "rtl/top/fpi_buffer_write.sv",
-    "rtl/top/fpi_clock_reset.sv",
+    "build/eco2/src/rtl/top/fpi_clock_reset.sv",
     "rtl/top/fpi_crc32_256.sv",
     "rtl/top/fpi_ctrl_port.sv",
     "rtl/top/fpi_dac_row.sv",
@@ -27,10 +27,10 @@
     "rtl/top/fpi_gearbox.sv",
     "rtl/top/fpi_latency_buffer.sv",
     "rtl/top/fpi_pcs_input.sv",
-    "build/eco1/src/rtl/top/fpi_regs.sv",
-    "build/eco1/src/rtl/top/fpi_skew_loop.sv",
+    "build/eco2/src/rtl/top/fpi_regs.sv",
+    "build/eco2/src/rtl/top/fpi_skew_loop.sv",
     "rtl/top/fpi_sram_128x64.sv",
-    "build/eco1/src/rtl/top/peregrine_fpi.sv"
+    "build/eco2/src/rtl/top/peregrine_fpi.sv"
   ],
   "inc": [],
   "clocks": [
@@ -70,8 +70,8 @@
   "bench": {
     "top": "peregrine_fpi_tb",
     "files": [
-      "build/eco1/src/tb/fpi_tb_pkg.sv",
-      "build/eco1/src/tb/peregrine_fpi_tb.sv"
+      "build/eco2/src/tb/fpi_tb_pkg.sv",
+      "build/eco2/src/tb/peregrine_fpi_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -95,7 +95,7 @@
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/fpi_model.py",
+  "model": "build/eco2/src/model/fpi_model.py",
   "macros": [
     "fakeregfile_128x64",
     "fpi_lane"

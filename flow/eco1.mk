@@ -24,17 +24,17 @@ ECO1_ORFS = $(TOP_ORFS) FLOW_VARIANT=eco1 'VERILOG_FILES=$(ECO1_VERILOG)'
 # Only files whose content changed are rewritten, so that later stages are
 # redone by content, not by date.
 eco1-source:
-	rm -rf $(ECO1_SOURCE).new
-	mkdir -p $(ECO1_SOURCE).new
-	cp -r $(addprefix $(FLOW_ROOT)/,$(ECO1_TREES)) $(ECO1_SOURCE).new/
-	find $(ECO1_SOURCE).new -name __pycache__ -prune -exec rm -rf {} +
+	tmp=$$(mktemp -d $(FLOW_ROOT)/build/eco1-source.XXXXXX) && \
+	cp -r $(addprefix $(FLOW_ROOT)/,$(ECO1_TREES)) $$tmp/ && \
+	find $$tmp -name __pycache__ -prune -exec rm -rf {} + && \
 	for patch in $(ECO1_PATCHES); do \
 	  echo "eco1: applying $${patch#$(FLOW_ROOT)/}"; \
-	  patch -p1 -s -N -d $(ECO1_SOURCE).new -i $$patch || exit 1; \
-	done
-	find $(ECO1_SOURCE).new -name '*.orig' -o -name '*.rej' | grep . && exit 1 || true
-	rsync -r --checksum --delete $(ECO1_SOURCE).new/ $(ECO1_SOURCE)/
-	rm -rf $(ECO1_SOURCE).new
+	  patch -p1 -s -N -d $$tmp -i $$patch || { rm -rf $$tmp; exit 1; }; \
+	done && \
+	if find $$tmp -name '*.orig' -o -name '*.rej' | grep .; then rm -rf $$tmp; exit 1; fi && \
+	mkdir -p $(ECO1_SOURCE) && \
+	rsync -r --checksum --delete $$tmp/ $(ECO1_SOURCE)/ && \
+	rm -rf $$tmp
 
 eco1-synth: eco1-source
 	$(ECO1_ORFS) synth

@@ -159,3 +159,4 @@ check-floorplan-top:
 	$(call check_floorplan,peregrine_fpi,$(TOP_CONFIG),$(TOP_RESULTS))
 include $(FLOW_ROOT)/flow/eco.mk
 include $(FLOW_ROOT)/flow/eco1.mk
+include $(FLOW_ROOT)/flow/eco2.mk

@@ -77,7 +77,7 @@ $(G1228_LANE_VIEWS)/fpi_lane.lef:
 	$(MAKE) --no-print-directory -C $(FLOW_ROOT) lane-1228-place lane-1228-views
 
 top-1228-synth top-1228-floorplan top-1228-global-place top-1228-place top-1228-cts top-1228-route top-1228-final: \
-  $(G1228_LANE_VIEWS)/fpi_lane.lef eco1-source
+  $(G1228_LANE_VIEWS)/fpi_lane.lef eco2-source
 
 top-1228-synth:
 	$(G1228_TOP_ORFS) synth

@@ -3,21 +3,22 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-src=${PRESET_PROBE_SOURCE:-build/eco1/src}
+src=${PRESET_PROBE_SOURCE:-build/eco2/src}
+design=${PRESET_PROBE_DESIGN:-designs/peregrine_fpi_eco2.json}
 out=${PRESET_PROBE_OUT:-build/preset_probe}
 run=${PRESET_PROBE_RUN:-+test=skew_preset +seed=5}
 jobs=${PRESET_PROBE_JOBS:-2}
 mkdir -p "$out"
 
-# Take the design's files from the ECO's design file, with the patched ones from $src
+# Take the design's files from the release's design file, with the patched ones from $src
 files=$(python3 -c '
-import json, sys
-design = json.load(open("designs/peregrine_fpi_eco1.json"))
+import json, re, sys
+design = json.load(open(sys.argv[2]))
 src = sys.argv[1]
 for name in design["files"] + design["bench"]["files"]:
-    print(name.replace("build/eco1/src", src, 1))
-' "$src")
-period=$(python3 -c 'import json; print(json.load(open("designs/peregrine_fpi_eco1.json"))["clocks"][0]["period_ns"])')
+    print(re.sub(r"^build/eco[0-9]+/src", src, name))
+' "$src" "$design")
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
 # Model the four kit cells that the RTL's wrappers place
 # The gate's latch is open while the clock is low, as in the kit's model.

@@ -40,51 +40,45 @@ step lane_views make lane-views
     step scan_lane python3 scripts/scan_shift.py build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-lane
 ) &
 lane_side=$!
-step eco1_source make eco1-source
+step eco2_source make eco2-source
 step four_state_rtl python3 scripts/four_state.py rtl &
 rtl_side=$!
-step four_state_rtl_eco1 python3 scripts/four_state.py rtl --rtl build/eco1/src/rtl --out build/four-state/rtl-eco1 &
-rtl_eco1_side=$!
+step four_state_rtl_eco2 python3 scripts/four_state.py rtl --rtl build/eco2/src/rtl --out build/four-state/rtl-eco2 &
+rtl_eco2_side=$!
 step preset_probe env PRESET_PROBE_JOBS=2 scripts/preset_probe.sh &
 probe_side=$!
 
-# Release 1.1: the top on the lane's views and its timing ECO stage, whose
-# layout the top's sign-off configuration names. The lane's ECO stage (make
-# lane-eco) is not part of this build: the lane's sign-off configuration
-# names the base layout, and the views come from the same one.
-step top_layout make top-final
-step top_eco make top-eco-layout
+# Release 1.4: the top laid out on the patched sources and the lane's views,
+# then release 1.1's timing ECO stage, whose layout the top's sign-off
+# configuration names. The lane's ECO stage (make lane-eco) is not part of
+# this build: the lane's sign-off configuration names the base layout, and
+# the views come from the same one.
+step top_layout make top-eco2-final
+step top_eco make top-eco2-eco-layout
+wait "$lane_side" "$rtl_side" "$rtl_eco2_side" "$probe_side"
 
-# ECO 1 on release 1.1's routed top
-step eco1_layout make eco1
-wait "$lane_side" "$rtl_side" "$rtl_eco1_side" "$probe_side"
+# The sign-off command on the top, once the lane's has ended
+step top_signoff signoff run signoff/peregrine_fpi_eco2.toml -j "$jobs"
 
-# The sign-off command on both tops, once the lane's has ended
-step top_signoff signoff run signoff/peregrine_fpi.toml -j "$jobs" &
-top_side=$!
-step eco1_signoff signoff run signoff/peregrine_fpi_eco1.toml -j "$jobs"
-step eco1_undecided make eco1-undecided
-
-# Own checks on the ECO layout, the hand-off: scan and four-state runs
-# beside flat timing and clock figures, then utilization and the hand-off
-# views, which compare themselves with flat timing
-step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi_eco1/layout/final.v \
-    --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top-eco1 &
+# Own checks on the hand-off: scan and four-state runs beside flat timing
+# and clock figures, then utilization and the hand-off views, which compare
+# themselves with flat timing
+step scan_top python3 scripts/scan_shift.py build/signoff/peregrine_fpi_eco2/layout/final.v \
+    --lane build/signoff/fpi_lane/layout/final.v --out build/scan-sim/final-top-eco2 &
 scan_side=$!
 step four_state_gates python3 scripts/four_state.py gates \
-    --top-netlist build/signoff/peregrine_fpi_eco1/layout/final.v --out build/four-state/gates-eco1 &
+    --top-netlist build/signoff/peregrine_fpi_eco2/layout/final.v --out build/four-state/gates-eco2 &
 gates_side=$!
-step flat_timing env FLAT_TOP_RUN=peregrine_fpi_eco1 python3 scripts/clock_figures.py --run --reports build/flat_timing_eco1
-step utilization env UTIL_TOP_ODB=build/signoff/peregrine_fpi_eco1/layout/final.odb make utilization
+step flat_timing env FLAT_TOP_RUN=peregrine_fpi_eco2 python3 scripts/clock_figures.py --run --reports build/flat_timing_eco2
+step utilization env UTIL_TOP_ODB=build/signoff/peregrine_fpi_eco2/layout/final.odb make utilization
 step handoff make handoff
-wait "$scan_side" "$gates_side" "$top_side"
+wait "$scan_side" "$gates_side"
 
 # Summary, in the order of the steps
 failed=0
 count=0
-for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl four_state_rtl_eco1 \
-        preset_probe top_layout top_eco eco1_layout top_signoff eco1_signoff eco1_undecided scan_top four_state_gates flat_timing \
-        utilization handoff; do
+for name in lane_layout lane_views lane_signoff scan_lane eco2_source four_state_rtl four_state_rtl_eco2 \
+        preset_probe top_layout top_eco top_signoff scan_top four_state_gates flat_timing utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then
         echo "FAIL $name: no verdict"

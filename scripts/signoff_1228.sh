@@ -47,8 +47,8 @@ step lane_views make lane-1228-views
     step scan_lane python3 scripts/scan_shift.py "$lane_run/layout/final.v" --out build/scan-sim/final-lane-1228
 ) &
 lane_side=$!
-step eco1_source make eco1-source
-step four_state_rtl python3 scripts/four_state.py rtl --rtl build/eco1/src/rtl --config "$top_config" \
+step eco2_source make eco2-source
+step four_state_rtl python3 scripts/four_state.py rtl --rtl build/eco2/src/rtl --config "$top_config" \
     --out build/four-state/rtl-1228 &
 rtl_side=$!
 
@@ -88,7 +88,7 @@ step handoff make handoff-1228
 # Summary, in the order of the steps
 failed=0
 count=0
-for name in lane_layout lane_views lane_signoff scan_lane eco1_source four_state_rtl top_layout top_eco \
+for name in lane_layout lane_views lane_signoff scan_lane eco2_source four_state_rtl top_layout top_eco \
         floorplan_lane floorplan_top top_signoff scan_top four_state_gates flat_timing utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then

@@ -10,9 +10,9 @@ include $(GRADE_ROOT)/flow/peregrine_fpi/config.mk
 # (top_outline.tcl, run study-1228-1)
 LANE_RESULTS_ROOT = $(GRADE_ROOT)/build/flow/fpi_lane_1228/results/asap7/fpi_lane
 
-# Sources: release 1.3's function, the released RTL with eco/rtl.patch
-# (make eco1-source)
-GRADE_SOURCE = $(GRADE_ROOT)/build/eco1/src
+# Sources: release 1.4's function, the released RTL with eco/rtl.patch and
+# eco/eco2/*.patch (make eco2-source)
+GRADE_SOURCE = $(GRADE_ROOT)/build/eco2/src
 export VERILOG_FILES = $(GRADE_SOURCE)/rtl/fpi_pkg.sv \
                        $(sort $(wildcard $(GRADE_SOURCE)/rtl/cells/*.sv)) \
                        $(sort $(wildcard $(GRADE_SOURCE)/rtl/top/*.sv)) \
