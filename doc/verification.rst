@@ -14,7 +14,9 @@ Bench structure
 The bench runs ``clk_core`` at the period given by ``+period_ns``, ``clk_pcs`` at 2.56 ns and
 ``clk_ctrl`` at 4.0 ns. The two outside clocks get their own phase offsets and a period
 deviation of up to 0.2%, both drawn from ``+seed``, so that every seed meets the
-synchronizers at other phases. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is
+synchronizers at other phases. In release 1.4 the last part of ``+test=skew_preset``
+also stretches one half cycle of ``clk_ctrl`` by up to a quarter period before each of
+its requests, to place the request in a chosen part of the quarter period. ``scan_en`` and ``scan_in`` are held at 0, and ``test_mode`` is
 raised only in the test-mode phase of ``+test=sweep_ctrl``.
 
 Every run begins with all three resets asserted together for the minimum 40 ns and released
@@ -357,10 +359,11 @@ Run                                  What it checks                             
 ``+test=skew_preset +seed=5``        The skew run above, then the integrator preset.             R7, TRIM_B taps,
                                      ``SKEW_LOAD`` reads 0. The firmware sequence twice in the   E1 to E3, the
                                      stream, with ``SKEW_ACC``, ``TRIM_B0`` to ``TRIM_B3`` and   reset rules for
-                                     the odd lanes checked exactly. Save and restore for m       ``SKEW_LOAD``
+                                     the odd lanes checked exactly. Save and restore for m       ``SKEW_LOAD``,
                                      reached by the loop, for loaded m and at both clamps
                                      (acc 2048 and 0x10000 among them). 18 loads with the loop
-                                     enabled at 12 request phases and at both clamps, each read
+                                     enabled, at the request phases that the seed's clocks
+                                     give (8 at 1.1264 GHz), and at both clamps, each read
                                      back as the load followed by every later word once, on the
                                      step edge and on the other half edge. Loads of 0x8000,
                                      0x7FFF and 0xFF00 held exactly. A load as the first access
@@ -372,6 +375,13 @@ Run                                  What it checks                             
                                      ``SKEW_ACC`` or a load in the first ``clk_ctrl`` cycle
                                      after the reset. ``SKEW_ACC`` and ``TRIM_B0`` to
                                      ``TRIM_B3`` are checked exactly after every reset.
+                                     In release 1.4 (``eco/eco2/tb.patch``), ``SKEW_CTRL`` then  one ``SKEW_CTRL``
+                                     turns the loop on with gain 100 over gain 7, 16 times       value per step
+                                     with the error at 256 and ``clk_ctrl`` moved so that the
+                                     request is taken in each sixteenth of the quarter period.
+                                     Each of the three reads of ``SKEW_ACC`` that follow must
+                                     be a multiple of 100, within the steps that the quarter
+                                     edges since the write and the last read allow.
 ===================================  ==========================================================  ====================
 
 A ``SKEW_LOAD`` write keeps one possible outcome for each error word captured around it
