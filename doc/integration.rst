@@ -350,7 +350,8 @@ edge comes 888 ps after the quarter edge.
 
 The register port's inputs are held stable by its four-phase handshake from before
 ``ctrl_req`` rises until ``ctrl_ack`` rises, and ``ctrl_rdata`` is valid while
-``ctrl_ack`` is high. A transfer takes about 8 ``clk_ctrl`` cycles.
+``ctrl_ack`` is high. The interface specification gives the handshake's cycle counts
+(``doc/interface.rst``, Register port).
 
 Resets
 ------
@@ -376,27 +377,36 @@ and ``clk_quarter`` do not run.
    * - ``rst_core_n``
      - the dividers and the core, half and quarter logic: lanes, buffer read side,
        gearbox, register block (every register to its reset value), skew loop and bank
-       select. The write side drops PCS words until the reset ends.
-     - The core logic leaves reset within 3 core cycles (2.7 ns) and the half and quarter
-       logic 16 core cycles later (14.2 ns). The register port acknowledges again about
-       29 ns after the pin rises.
+       select. The write side sees the reset at the first or second ``clk_pcs`` edge
+       after the pin falls and drops PCS words from then until the reset ends.
+     - The core logic leaves reset within 3 core cycles (2.7 ns) and the half and
+       quarter logic 16 core cycles later (14.2 ns). The read side trusts the write
+       pointer from the third ``clk_quarter`` edge after that, and the write side takes
+       a frame start from the sixth or seventh ``clk_pcs`` edge after the pin rises. A
+       request that waits across the reset is acknowledged by the ninth ``clk_ctrl``
+       edge after the half logic leaves reset, at most 52.9 ns after the pin rises.
    * - ``rst_pcs_n``
      - the PCS input register, the deframer, the write side with its pointers and the
        PCS-domain counters (``CRC_ERRORS``, ``FRAME_ERRORS``, ``OVERFLOWS``,
-       ``DROPPED_WORDS``, ``FRAMES``). The buffer is then empty, and the read side sends
-       zeros and counts an underrun if it was reading.
-     - The write side trusts the read pointer three PCS cycles (7.7 ns) after both resets
-       have ended on its side, and the read side trusts the write pointer three quarter
-       cycles (10.7 ns) after that on its side.
+       ``DROPPED_WORDS``, ``FRAMES``). The buffer is then empty. The read side sees the
+       reset at the first or second ``clk_quarter`` edge after the pin falls, and then
+       sends zeros and counts an underrun if it was reading.
+     - The write side takes a frame start from the fifth or sixth ``clk_pcs`` edge after
+       the pin rises, and the read side trusts the write pointer from the sixth or seventh
+       ``clk_quarter`` edge.
    * - ``rst_ctrl_n``
-     - the control side of the register port. A transfer in progress is abandoned, and
+     - the control side of the register port. A transfer in progress may already have
+       been carried out, a request still high after the reset is carried out again, and
        the register block keeps its contents.
      - The control side leaves reset when its synchronizer releases.
 
+In speed grade 1228 the core-clock figures above are 2.4 and 13.0 ns, and a request
+that waits across a core reset is acknowledged at most 51.5 ns after the pin rises.
+
 No port accepts a transfer while the logic behind it is in reset. PCS words are
 dropped, and after a PCS or core reset the block stores data again from the next
-``pcs_sof`` word. ``ctrl_ack`` stays 0, and a request raised meanwhile is carried out
-once after the reset. The read side sends zeros until the fill reaches ``FILL_TARGET``
+``pcs_sof`` word. ``ctrl_ack`` does not rise, and a request raised meanwhile is carried
+out once after the reset. The read side sends zeros until the fill reaches ``FILL_TARGET``
 (192 words after reset, 0.68 us of signal). The coefficient banks have no reset value,
 so you must load a bank through the register port before you select it.
 

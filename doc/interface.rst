@@ -39,7 +39,8 @@ Port                      Dir    Clock        Function
 
 Every input is registered at its pin and every output comes straight from a flop,
 except the clocks, resets, ``test_mode`` and ``scan_en``. In functional mode
-``test_mode`` and ``scan_en`` are 0 and the scan outputs are 0.
+``test_mode`` and ``scan_en`` are 0, and each scan output follows the last flop of its
+chain and carries no function.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, ``clk_half`` and ``clk_quarter`` are
 ``clk_core`` and the reset pins act without their synchronizers. The register port
@@ -75,32 +76,50 @@ Reset              What it does alone
 ``rst_core_n``     Stops the dividers and clears the core, half and quarter logic: lanes,
                    read side, gearbox, register block (every register to its reset value),
                    skew loop, bank select. Half and quarter logic leaves reset 16 core cycles
-                   after the core logic. The write side sees the reset and drops PCS words
-                   until it ends.
+                   after the core logic. The write side and the deframer see the reset at the
+                   first or second ``clk_pcs`` edge after the pin falls. Words sampled
+                   before that edge are taken as usual, and from it on PCS words are dropped
+                   and counted in ``DROPPED_WORDS``.
 ``rst_pcs_n``      Clears the PCS input register, the deframer, the write side, its pointers
                    and the PCS-domain counters. The buffer is then empty. The read side sees
-                   the reset, sends zeros, and counts an underrun if it was reading.
-``rst_ctrl_n``     Clears the control side of the register port. A transfer in progress is
-                   abandoned. The register block keeps its contents.
+                   the reset at the first or second ``clk_quarter`` edge after the pin falls
+                   and reads as usual up to and including that edge. From the next edge it
+                   sends zeros, and it counts an underrun if it read at that edge.
+``rst_ctrl_n``     Clears the control side of the register port. A transfer in progress may
+                   already have been carried out, and a request still high after the reset
+                   is carried out again. The register block keeps its contents.
 =================  ==========================================================================
 
 After a reset of either side of the buffer, both sides clear their pointers, and each
-side ignores the other side's pointer until both resets have ended and three of its
-own cycles have passed. The write side then stores nothing until it sees a
-``pcs_sof`` word, so a frame that lost any word to a reset is never stored, and the
-first stored frame starts at column 0 of an empty buffer.
+side ignores the other side's pointer until both resets have ended on its side and
+three of its own cycles have passed. The write side then stores nothing until it sees
+a ``pcs_sof`` word, so a frame that lost any word to a reset is never stored, and the
+first stored frame starts at column 0 of an empty buffer. Counted in ``clk_pcs`` edges
+after the pin rises, the words are handled as follows:
+
+==============  ======================  ======================  ======================
+Reset ending    Dropped, not counted    Dropped and counted     ``pcs_sof`` taken from
+==============  ======================  ======================  ======================
+``rst_pcs_n``   edges 1 and 2           edges 3 and 4           edge 5
+``rst_core_n``  .                       edges 1 to 5            edge 6
+==============  ======================  ======================  ======================
+
+Each of these edges can come one edge later, because the pin passes a synchronizer.
+When both resets end close together, the later one counts. Words without ``pcs_sof``
+from that edge on are dropped and counted until the first ``pcs_sof`` word.
 
 No port accepts a transfer while the logic behind it is in reset:
 
-* PCS words that arrive while ``rst_pcs_n`` is low, or while the PCS side waits for the
-  read side's reset to end, are dropped. Words dropped for the read side's reset, or
-  while waiting for the first frame start after a reset, are counted in
-  ``DROPPED_WORDS``.
-* ``ctrl_ack`` stays 0 while ``rst_ctrl_n`` is low, and while the half-domain register
-  block is in reset. A request raised then stays pending and is carried out, once,
-  after the reset ends. A transfer that a core reset interrupts is carried out again
-  after the reset, so the host sees one acknowledge, and the register block holds the
-  written value afterwards.
+* PCS words are dropped from the edge at which the write side sees a reset until a
+  ``pcs_sof`` word is taken, as given above. Words that arrive while ``rst_pcs_n`` is
+  low, or before the PCS side's own synchronizer releases (edges 1 and 2 above), are
+  not counted. Every other dropped word is counted in ``DROPPED_WORDS``.
+* ``ctrl_ack`` is 0 while ``rst_ctrl_n`` is low, and does not rise while the half-domain
+  register block is in reset. A request raised then stays pending and is carried out,
+  once, after the reset ends. After ``rst_core_n`` it is acknowledged by the ninth
+  ``clk_ctrl`` edge after the half logic leaves reset. A transfer that a core reset
+  interrupts is carried out again after the reset, so the host sees one acknowledge,
+  and the register block holds the written value afterwards.
 
 PCS frames
 ----------
@@ -137,18 +156,26 @@ CRC mismatch                Stored and committed at its full length, but its sam
                             as zeros. Counted in ``CRC_ERRORS``, ``STATUS.crc_error`` set. The
                             buffer's delay is unchanged.
 L not a multiple of 3, or   Not stored. Counted in ``FRAME_ERRORS``, ``STATUS.frame_error`` set.
-outside 3 to 96
+outside 3 to 96             The words up to the next ``pcs_sof`` are ignored, also when the
+                            header is the first ``pcs_sof`` word after a reset (they are then
+                            not counted in ``DROPPED_WORDS``), and that ``pcs_sof`` counts no
+                            second frame error.
 ``pcs_sof`` before the CRC  The unfinished frame is discarded (its words are rewound) and
 word                        counted in ``FRAME_ERRORS``. The new word starts a new frame.
 Frame does not fit          Decided at the header: if the free space is less than L·4/3 words,
-                            the frame is not stored. Counted in ``OVERFLOWS``,
-                            ``STATUS.overflow`` set.
+                            the frame is not stored. Counted in ``OVERFLOWS`` only, whatever
+                            its CRC, and ``STATUS.overflow`` set. Its words up to the next
+                            ``pcs_sof`` are ignored as after a bad length, and a ``pcs_sof``
+                            that cuts it short counts no frame error.
+Reset inside a frame        Not stored and not counted in ``FRAME_ERRORS``. Its words after
+                            the reset are dropped as given under Resets.
 Word outside a frame        A valid word without ``pcs_sof`` after a CRC word is ignored.
 ==========================  ===================================================================
 
 The free space is 512 words less the committed words that the write side knows to be
-unread. Its copy of the read pointer lags the read side by a few cycles, so the write
-side can refuse a frame that would just have fitted, never accept one that doesn't.
+unread. Its copy of the read pointer takes each read at the third ``clk_pcs`` edge after
+the ``clk_quarter`` edge that makes it, or the fourth, so the write side can refuse a
+frame that would just have fitted, never accept one that doesn't.
 
 Idle PCS cycles
 ~~~~~~~~~~~~~~~
@@ -178,8 +205,10 @@ The buffer holds 512 words of 192 bits (8,192 samples, 1.82 us, or 1.67 us in sp
 grade 1228). Reading starts once the fill reaches the fill target, and then one word is
 read at every rising edge of ``clk_quarter``. The fill counts published words that are
 not yet read. A committed frame is published one word per ``clk_pcs`` cycle after its
-CRC word, so the read side sees it within the frame's length in PCS cycles plus about
-six cycles of synchronization.
+CRC word, behind the words of earlier frames that are not yet published. With none
+waiting, its first word is published at the second ``clk_pcs`` edge after the edge
+that samples the CRC word. A published word can be read from the fourth ``clk_quarter``
+edge after the ``clk_pcs`` edge that publishes it, or the fifth.
 
 =================  ===============================================================================
 Situation          Read side
@@ -188,13 +217,15 @@ Filling            Sends zero samples until the fill reaches the target.
 Reading            Reads a word at every quarter edge. Words of a frame with a bad CRC read as zeros.
 Underrun           A read is due and the fill is 0: sends zeros, sets ``STATUS.underrun``, counts
                    ``UNDERRUNS``, and fills to the target again.
-PCS reset          Clears its pointer, sends zeros, counts an underrun if it was reading, and
-                   fills again from the empty buffer.
+PCS reset          From the edge after it sees the reset (see Resets): clears its pointer, sends
+                   zeros, counts an underrun if it read at the edge before, and fills again
+                   from the empty buffer.
 =================  ===============================================================================
 
 ``FILL_TARGET`` is held between 1 and 384 words, which is 512 less the longest frame,
 so any fill below the target leaves room for one more frame and the buffer can always
-reach its target. A write outside this range stores the nearest end of it.
+reach its target. A write stores ``wdata[8:0]`` held to that range (0 gives 1, 385 to
+511 give 384) and ignores bits [31:9].
 
 The SRAM's read and write ports never meet on one address: the write side writes only
 words that its copy of the read pointer shows as read, and the read side reads only
@@ -218,6 +249,13 @@ and sat14 clamp to the signed range of 16 and 14 bits. TAPS is 14 (``fpi_pkg::TA
 are the lane's 14-bit signed trim taps in units of 2^−12: ``TRIM_A0`` to ``TRIM_A3``
 for even lanes and the skew loop's taps for odd lanes. y_p[n − i] of other slots comes
 from the lanes of the same phase.
+
+A write of a ``TRIM_A`` register changes that tap in all even lanes on one core edge,
+and the skew loop changes its taps in all odd lanes on one core edge. New taps
+therefore take effect at a sample index that is a multiple of 4, as a bank swap does.
+The first output that uses them is launched on ``dac_data`` at the seventh core edge
+after the ``clk_half`` edge that carries out the ``TRIM_A`` write, or at which the skew
+loop's taps (``TRIM_B0`` to ``TRIM_B3``) change.
 
 A branch of unit gain has coefficients that sum to 8192. With such a branch, a unit
 trim tap d[1] = 4096 and an input at full scale, y reaches half the 16-bit range and z
@@ -247,9 +285,12 @@ every lane.
 Skew loop
 ---------
 
-The skew loop sets the odd lanes' trim taps from ``dac_skew_err``. Once per quarter
-period, while ``SKEW_CTRL.enable`` is 1, it adds each captured error word to a 20-bit
-signed integrator, exactly once:
+The skew loop sets the odd lanes' trim taps from ``dac_skew_err``. The error word
+captured at a rising edge of ``clk_quarter`` is added to a 20-bit signed integrator at
+the next rising edge of ``clk_quarter``, exactly once, if ``SKEW_CTRL.enable`` is 1. The
+enable and the gain of each step are those that ``SKEW_CTRL`` holds just before the
+``clk_half`` edge between the two quarter edges, so they always come from one written
+value. The step is:
 
 * step = (e · gain) >>> 8, with e the signed 16-bit error and gain ``SKEW_CTRL.gain``
   (0 to 255)
@@ -313,8 +354,11 @@ The port is a four-phase handshake on ``clk_ctrl``. You raise ``ctrl_req`` with
 ``ctrl_we``, ``ctrl_addr`` and ``ctrl_wdata`` stable, and hold them until
 ``ctrl_ack`` rises. For a read, ``ctrl_rdata`` is valid while ``ctrl_ack`` is high.
 You then lower ``ctrl_req``, the block lowers ``ctrl_ack``, and you can raise the next
-request once ``ctrl_ack`` is low. A transfer takes about 8 ``clk_ctrl`` cycles, 6 of them from ``ctrl_req``
-rising to ``ctrl_ack`` rising.
+request once ``ctrl_ack`` is low. Counted between the ``clk_ctrl`` edges that launch
+them, ``ctrl_ack`` rises 6 or 7 cycles after ``ctrl_req`` rises and falls exactly 2
+cycles after ``ctrl_req`` falls, away from resets. A write is carried out before
+``ctrl_ack`` rises. A read returns the register's value at one ``clk_half`` edge between
+``ctrl_req`` rising and ``ctrl_ack`` rising.
 Requests are carried out one at a time in the order in which they are acknowledged, so
 two requests never meet on one register.
 
@@ -348,8 +392,8 @@ Address    Name               Access  Reset         Content
 0x016      ``SKEW_LOAD``      WO      .             [15:0] loads the skew integrator with
                                                     {wdata[15:0], 4'b0000}; reads 0
                                                     (release 1.2)
-0x100 to   ``COEF``           WO      .             [13:0] branch coefficient, see below
-0x1FF
+0x100 to   ``COEF``           WO      .             [13:0] branch coefficient, see below;
+0x1FF                                               reads 0
 =========  =================  ======  ============  ======================================================
 
 ``STATUS`` bits: [0] ``underrun``, [1] ``overflow``, [2] ``crc_error``,
@@ -358,14 +402,25 @@ which a write clears it, the bit stays set.
 
 The counters are 16 bits and wrap. ``CRC_ERRORS`` to ``DROPPED_WORDS`` and ``FRAMES``
 count in the PCS domain and are read through a Gray-coded crossing, so a read that
-meets an increment returns the old or the new value. ``CRC_ERRORS``, ``FRAME_ERRORS``,
+meets an increment returns the old or the new value. A read that meets their clearing
+by ``rst_pcs_n`` can return any value. ``CRC_ERRORS``, ``FRAME_ERRORS``,
 ``OVERFLOWS``, ``DROPPED_WORDS`` and ``FRAMES`` are cleared by ``rst_pcs_n``; the other
 registers by ``rst_core_n``.
 
-``COEF`` address bits: [7] bank, [6:4] lane, [3:0] tap. A tap of TAPS or more is
-ignored. A write to the active bank is not carried out and sets
-``STATUS.coef_refused``; it is acknowledged as usual. Coefficients cannot be read
-back, and their reset value is undefined, so you must load a bank before you select it.
+A PCS count steps at the ``clk_pcs`` edge after the one that samples the word that
+causes it, or two edges after it for a bad length. A read whose ``clk_half`` edge comes
+at least four ``clk_half`` cycles after that step returns the new count, and at least
+six cycles after it finds ``STATUS.overflow``, ``crc_error`` or ``frame_error`` set. An
+event that steps its count less than four ``clk_half`` cycles before ``rst_pcs_n``
+falls may leave its flag clear. ``UNDERRUNS`` steps at a ``clk_quarter`` edge. A read
+whose ``clk_half`` edge comes after that edge returns the new count, and one whose edge
+comes at least two ``clk_half`` cycles after it finds ``STATUS.underrun`` set.
+
+``COEF`` address bits: [7] bank, [6:4] lane, [3:0] tap. A write to the active bank is
+not carried out and sets ``STATUS.coef_refused``, whatever its tap. A write to the
+shadow bank with a tap of TAPS or more is ignored. Both are acknowledged as usual.
+Coefficients cannot be read back, and their reset value is undefined, so you must load a
+bank before you select it.
 
 A write of ``BANK`` with a new value is acknowledged after the swap, so a coefficient
 write acknowledged after it goes to the bank that is then the shadow bank. A write of

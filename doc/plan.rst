@@ -83,7 +83,9 @@ one clock gate per bank. ``bank_sel`` is one ``clk_core`` register at the top th
 fans out to all lanes, where it is registered on the same core edge. The coefficient
 registers feed the multipliers as a one-cycle path without exception. The skew loop
 registers ``dac_skew_err`` on ``clk_quarter`` and adds it on one ``clk_half`` edge in
-two, chosen by the half phase, so each error word is integrated once (finding R7).
+two, chosen by the half phase, so each error word is integrated once (finding R7). The
+enable is registered on the ``clk_half`` edge that scales the word by the gain, so each
+step uses the enable and the gain of one ``SKEW_CTRL`` value.
 
 Throughput and buffer
 ---------------------
@@ -115,7 +117,9 @@ The PCS carries 100 Gb/s, and a frame spends two words on its header and CRC. Ev
 back-to-back frames of the shortest length carry 60% payload, 11% more than the lanes
 consume, and with the longest frames the PCS may leave up to 44.8% of its cycles idle.
 The published pointer advances one word per PCS cycle, 39% faster than words are
-needed on average, so it catches up with the committed pointer between frames.
+needed on average. It catches up with the committed pointer between frames while the
+frames bring less than one buffer word per ``clk_pcs`` cycle. Back-to-back frames of 96
+payload words bring 128 words in 98 cycles and leave it further behind with each frame.
 
 A frame of L payload words carries 4L granules. L must be a multiple of 3 so that a
 frame fills exactly 4L/3 buffer words, and commit and rewind then act on whole words.
@@ -192,8 +196,10 @@ Acknowledge and read data            clk_half     clk_ctrl     four-phase handsh
                                                                stable while the acknowledge is
                                                                high
 PCS-domain counters                  clk_pcs      clk_half     Gray-coded 16-bit counts           1,776
-``rst_pcs_n`` notification           pin          clk_quarter  reset synchronizer                 2,560
-``rst_core_n`` notification          pin          clk_pcs      reset synchronizer                 1,776
+``rst_pcs_n`` notification           pin          clk_quarter  reset synchronizer and one         2,560
+                                                               register
+``rst_core_n`` notification          pin          clk_pcs      reset synchronizer and one         1,776
+                                                               register
 Half-ready flag                      clk_core     clk_ctrl     two-flop synchronizer, cleared by  888
                                                                ``rst_core_n``
 ===================================  ===========  ===========  =================================  ==========
@@ -350,19 +356,24 @@ the sequencer as synchronous reset inputs.
 
 The two sides of the buffer learn of each other's reset. ``rst_pcs_n`` is synchronized
 into ``clk_quarter``. For the PCS side, the ``rst_core_n`` pin itself is synchronized
-into ``clk_pcs``, because no quarter logic runs while the divider is held. While the
-other side is in reset, the write side drops PCS words and the read side sends zeros
-as an underrun. Both sides clear their pointers, and each ignores the crossed pointer
-until both resets have ended and three of its own cycles have passed, which flushes
-its two-stage copy. A PCS reset alone empties the buffer, and the read side sees that
-as an underrun, never as a pointer jump (finding R2). After either reset the write
-side stores nothing until a new frame start (``pcs_sof``).
+into ``clk_pcs``, because no quarter logic runs while the divider is held. Each
+synchronizer clears at once when its pin falls, and one register of the receiving
+clock follows it, because the receiving side takes the notification into registers
+that the other side's reset does not clear. Each side therefore sees the other's reset
+at the first or second edge of its own clock after the pin falls, and runs as usual
+until then. While the other side is in reset, the write side drops PCS words and the
+read side sends zeros as an underrun. Both sides clear their pointers, and each
+ignores the crossed pointer until both resets have ended and three of its own cycles
+have passed, which flushes its two-stage copy. A PCS reset alone empties the buffer,
+and the read side sees that as an underrun, never as a pointer jump (finding R2).
+After either reset the write side stores nothing until a new frame start
+(``pcs_sof``).
 
 After a core reset, the read side clears its pointer on the first quarter edge after
 the divider restarts, at most three core cycles (2.7 ns) after the pin rises. The
-write side releases its notification through two ``clk_pcs`` flops and then waits
+write side releases its notification through three ``clk_pcs`` flops and then waits
 three cycles, so the copy of the read pointer that it first trusts was sampled at
-least two PCS cycles (5.1 ns) after the pin rose, when the cleared pointer is already
+least three PCS cycles (7.7 ns) after the pin rose, when the cleared pointer is already
 stable.
 
 The register block is on ``clk_half``. A half-ready flag, set when the half logic
@@ -388,8 +399,9 @@ Minimum reset length
 
 A reset must stay low until every side that it affects has seen it and returned to an
 idle state, so that no stale value is in flight when it is released. The counts below
-take three cycles of the receiving clock for every crossing, and one cycle for a flop
-with a synchronous reset to clear.
+take three cycles of the receiving clock for every crossing, one more for the register
+behind a reset notification, and one cycle for a flop with a synchronous reset to
+clear.
 
 ============  ====================================================  ==========================  =======
 Reset         Chain that must end while the pin is low              Count                       Time
@@ -397,9 +409,9 @@ Reset         Chain that must end while the pin is low              Count       
 rst_ctrl_n    The control side drops its request, the half side     1 x 4.000 + 3 x 1.776 +     23.1 ns
               sees it fall and lowers its acknowledge, and the      1 x 1.776 + 3 x 4.000
               control side's synchronizer has taken that in.
-rst_pcs_n     The read side learns of the reset and clears its      3 x 3.551 + 1 x 3.551       14.2 ns
+rst_pcs_n     The read side learns of the reset and clears its      4 x 3.551 + 1 x 3.551       17.8 ns
               pointer and copies.
-rst_core_n    The write side learns of the reset and clears its     3 x 2.560 + 1 x 2.560       10.2 ns
+rst_core_n    The write side learns of the reset and clears its     4 x 2.560 + 1 x 2.560       12.8 ns
               pointers and copies. (The half-ready flag is
               cleared at once and seen on the next clk_ctrl edge,
               4.0 ns.)
@@ -413,10 +425,15 @@ while any reset is low.
 After the pins rise, the following happen without further action. The core logic
 leaves reset within three core cycles (2.7 ns) and the half and quarter logic 16 core
 cycles later (14.2 ns). The half-ready flag reaches the control side within three
-``clk_ctrl`` cycles (12 ns), so the register port acknowledges again about 29 ns after
-``rst_core_n`` rises. The write side trusts the read pointer three PCS cycles (7.7 ns)
-after both resets have ended on its side, and the read side trusts the write pointer
-three quarter cycles (10.7 ns) after that on its side.
+``clk_ctrl`` cycles (12 ns), and a request that waits across the reset is acknowledged
+by the ninth ``clk_ctrl`` edge after the half logic leaves reset, at most 52.9 ns after
+``rst_core_n`` rises. Each side's notification of the other side's reset ends at the
+third edge of its own clock after the pin rises (one later if its synchronizer takes
+the rise late). Each side then trusts the other's pointer three of its own cycles after
+both resets have ended on its side: the write side from the fifth ``clk_pcs`` edge
+after ``rst_pcs_n`` rises or the sixth after ``rst_core_n`` rises, and the read side
+from the sixth ``clk_quarter`` edge after ``rst_pcs_n`` rises or the third after its own
+release.
 
 Latency
 -------
@@ -869,7 +886,10 @@ ps, as in release 1.x. The constraints compute the crossing bounds from the peri
 crossings into and out of ``clk_half`` are bounded by 1,628 ps, the half-ready flag's
 release (launched on ``clk_core``) by 814 ps, and the buffer pointers keep 2,560 ps. The
 longest reset chain, that of ``rst_ctrl_n``, becomes 22.5 ns (4.000 + 3 x 1.628 + 1.628 +
-3 x 4.000), and the minimum of 40 ns stands.
+3 x 4.000), that of ``rst_pcs_n`` 16.3 ns (4 x 3.255 + 3.255), and that of ``rst_core_n``
+stays 12.8 ns. The minimum of 40 ns stands. After ``rst_core_n`` rises the core logic
+leaves reset within 2.4 ns and the half and quarter logic 13.0 ns later, and a request
+that waits across the reset is acknowledged at most 51.5 ns after the pin rises.
 
 Figures kept in their own unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -937,8 +957,8 @@ back-to-back frames of L payload words the limit is 1 - 0.5898 (L + 2) / L, for 
 the nominal ``clk_pcs`` period of 2,560 ps. A PCS that leaves 9.9% of its cycles idle with
 3-word frames, as release 1.x allows, delivers 54.1 Gb/s, and the buffer then runs empty
 from its reset fill in about 7.5 us (finding S1). The published pointer still advances 27%
-faster than words are needed on average, so it catches up with the committed pointer
-between frames.
+faster than words are needed on average, and it catches up with the committed pointer
+between frames while the frames bring less than one buffer word per ``clk_pcs`` cycle.
 
 The buffer keeps its twelve SRAMs and 512 words. At 4.9152 GS/s they hold 1.67 us of
 signal instead of 1.82 us, so the chip's fiber delay budget is 8% shorter with this grade.
