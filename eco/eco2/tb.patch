@@ -386,3 +386,16 @@ diff -ru a/tb/peregrine_fpi_tb.sv b/tb/peregrine_fpi_tb.sv
        end
        "reset_buffer": test_reset_buffer();
        "reset_traffic": test_reset_traffic();
+diff -ru a/tb/preset_probe_tb.sv b/tb/preset_probe_tb.sv
+--- a/tb/preset_probe_tb.sv
++++ b/tb/preset_probe_tb.sv
+@@ -94,7 +94,8 @@
+     load_before = bench.dut.u_skew_loop.load;
+     value_before = bench.dut.u_skew_loop.load_value;
+     phase_before = bench.dut.u_skew_loop.half_phase;
+-    enable_before = bench.dut.u_skew_loop.enable;
++    // The step's enable is registered beside the step itself
++    enable_before = bench.dut.u_skew_loop.step_enable_q;
+     step_before = bench.dut.u_skew_loop.step_q;
+     acc_before = bench.dut.u_skew_loop.acc_q;
+     for (int lane = 0; lane < ODD_LANES; lane++) taps_before[lane] = lane_taps[lane];

@@ -235,7 +235,10 @@ proc size_slew_drivers {fraction} {
     }
   }
   puts "ECO: [llength $pins] pins over [format %.1f $target] ps of slew, on [dict size $nets] nets"
-  set steps {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+  set drives {
+    BUF {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+    INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  }
   foreach net_name [dict keys $nets] {
     set net [get_nets $net_name]
     set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -244,9 +247,10 @@ proc size_slew_drivers {fraction} {
     }
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
-    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size flavor]} {
-      error "ECO: net $net_name over the slew target is driven by $master, which is no buffer"
+    if {![regexp {^((BUF|INV)x[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $master -> size kind flavor]} {
+      error "ECO: net $net_name over the slew target is driven by $master, which is no buffer or inverter"
     }
+    set steps [dict get $drives $kind]
     set before [net_slew $net]
 
     # Try a faster threshold of the same size first, which keeps the cell's
