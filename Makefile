@@ -102,7 +102,7 @@ signoff-1228:
 
 # Picture of the routed top: lane row, SRAM row, DAC register row, routed
 # clock wires, and the cells that PICTURE_MARK lists (one instance a line)
-PICTURE_ODB ?= $(ECO2_TOP_ECO_RESULTS)/6_final.odb
+PICTURE_ODB ?= $(ECO2_BALANCE_RESULTS)/6_final.odb
 PICTURE_MARK ?=
 PICTURE_OUT ?= build/pictures
 layout-picture:
@@ -116,13 +116,13 @@ utilization:
 	$(OPENROAD) -no_init -no_splash -exit scripts/utilization.tcl
 
 # Hand-off views of each level and their check against the layout
-# The top's views are release 1.4's (make top-eco2-eco-layout).
+# The top's views are release 1.4's (make top-eco2-balance).
 # The top's timing models of every corner are written on the SRAM's only
 # Liberty view, which is typical (0.7 V, 25 C). The flat timing reports come
 # from scripts/clock_figures.py --run, which make signoff runs first.
 HANDOFF ?= build/handoff
 HANDOFF_LANE_RESULTS ?= $(LANE_VIEW_RESULTS)
-HANDOFF_TOP_RESULTS ?= $(ECO2_TOP_ECO_RESULTS)
+HANDOFF_TOP_RESULTS ?= $(ECO2_BALANCE_RESULTS)
 HANDOFF_LANE_VIEWS ?= $(LANE_VIEWS)
 HANDOFF_FLAT_REPORTS ?= build/flat_timing_eco2
 handoff:

@@ -49,12 +49,13 @@ step preset_probe env PRESET_PROBE_JOBS=2 scripts/preset_probe.sh &
 probe_side=$!
 
 # Release 1.4: the top laid out on the patched sources and the lane's views,
-# then release 1.1's timing ECO stage, whose layout the top's sign-off
-# configuration names. The lane's ECO stage (make lane-eco) is not part of
+# then release 1.1's timing ECO stage and the lane trunk balance, whose
+# layout the top's sign-off configuration names. The lane's ECO stage (make lane-eco) is not part of
 # this build: the lane's sign-off configuration names the base layout, and
 # the views come from the same one.
 step top_layout make top-eco2-final
 step top_eco make top-eco2-eco-layout
+step top_balance make top-eco2-balance
 wait "$lane_side" "$rtl_side" "$rtl_eco2_side" "$probe_side"
 
 # The sign-off command on the top, once the lane's has ended
@@ -78,7 +79,7 @@ wait "$scan_side" "$gates_side"
 failed=0
 count=0
 for name in lane_layout lane_views lane_signoff scan_lane eco2_source four_state_rtl four_state_rtl_eco2 \
-        preset_probe top_layout top_eco top_signoff scan_top four_state_gates flat_timing utilization handoff; do
+        preset_probe top_layout top_eco top_balance top_signoff scan_top four_state_gates flat_timing utilization handoff; do
     count=$((count + 1))
     if [ ! -s "$out/$name.result" ]; then
         echo "FAIL $name: no verdict"

@@ -7,10 +7,11 @@ patience = 4
 
 [files]
 # The patched RTL through the top's synthesis, and the new layout after
-# release 1.1's timing ECO stage (make top-eco2-final top-eco2-eco-layout)
+# release 1.1's timing ECO stage and the lane trunk balance (make
+# top-eco2-final top-eco2-eco-layout top-eco2-balance)
 synth = "build/flow/peregrine_fpi_eco2/results/asap7/peregrine_fpi/base/1_2_yosys.v"
-odb = "build/flow/peregrine_fpi_eco2/results/asap7/peregrine_fpi/eco/6_final.odb"
-gds = "build/flow/peregrine_fpi_eco2/results/asap7/peregrine_fpi/eco/6_final.gds"
+odb = "build/flow/peregrine_fpi_eco2/results/asap7/peregrine_fpi/balance/6_final.odb"
+gds = "build/flow/peregrine_fpi_eco2/results/asap7/peregrine_fpi/balance/6_final.gds"
 
 [[mode]]
 name = "func"
