@@ -689,3 +689,83 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - lane 4,899 um², top 86,964 um²
+   * - `eco2-1 <eco2-1.rst>`_
+     - peregrine_fpi
+     - b994539
+     - ECO 2 in RTL and bench: the skew step test fails without the step enable (8 of 16 phases), the quarter-edge assertion fires without the notice register; bench 12/12 at both grades, mutants 29/30 and 19/20, 100% coverage
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `ci-13 <ci-13.rst>`_
+     - both
+     - d56936d, 35f83a2
+     - CI on ECO 2: the integrator probe failed on the new skew test (16 passed, 1 failed); with the probe reading the registered enable, 17 passed, 0 failed, 759 s
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
+   * - `top-eco2-1 <top-eco2-1.rst>`_
+     - peregrine_fpi
+     - 63143eb
+     - release 1.4's top laid out anew on ECO 2's sources with release 1.1's settings and timing ECO stage (66 hold buffers)
+     - +22.5
+     - 0.0
+     - +7.0
+     - 0
+     - 0
+     - 86,964 um²
+   * - `signoff-eco2-1 <signoff-eco2-1.rst>`_
+     - both
+     - 35f83a2
+     - release 1.4's first top layout: SIGNOFF PASS fpi_lane and peregrine_fpi_eco2; own checks pass but flat timing's shift-mode skew at lane flops, 107.8 ps against 100
+     - lane +3.2, top +22.5
+     - .
+     - lane +7.0, top +7.0
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²
+   * - `top-1228-3 <top-1228-3.rst>`_
+     - peregrine_fpi
+     - 35f83a2
+     - speed grade 1228 top on ECO 2's sources with its timing ECO stage (67 hold buffers, an inverter's slew step)
+     - +33.7
+     - 0.0
+     - +10.9
+     - 0
+     - 0
+     - 86,964 um²
+   * - `signoff-1228-3 <signoff-1228-3.rst>`_
+     - both
+     - 35f83a2
+     - speed grade 1228 on ECO 2: SIGNOFF PASS fpi_lane_1228 and peregrine_fpi_1228 (IR drop 0.75%); flat timing PASS, shift-mode skew 94.7 ps
+     - lane +3.7, top +33.7
+     - .
+     - lane +2.3, top +10.9
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²
+   * - `top-eco2-2 <top-eco2-2.rst>`_
+     - peregrine_fpi
+     - 18e158b
+     - lane trunk balance on release 1.4's routed top: six west trunk buffers to the regular threshold, shift-mode skew at lane flops 107.8 to 86.3 ps
+     - +22.4
+     - 0.0
+     - +7.7
+     - 0
+     - 0
+     - 86,964 um²
+   * - `signoff-eco2-2 <signoff-eco2-2.rst>`_
+     - peregrine_fpi
+     - 18e158b
+     - release 1.4 after the trunk balance: SIGNOFF PASS peregrine_fpi_eco2; flat timing, scan, four-state, utilization and hand-off views pass
+     - +22.4
+     - .
+     - +13.9
+     - 0
+     - 0
+     - 86,964 um²

@@ -52,19 +52,19 @@ peregrine_fpi_1228,bench_dac_samples_per_cycle,8
 peregrine_fpi_1228,bench_max_read_to_dac_cycles,17
 peregrine_fpi_1228,bench_workload_end_ns,13585.2
 peregrine_fpi_1228,bench_workload_start_ns,6548.6
-peregrine_fpi_1228,cell_area_um2,2537.85
+peregrine_fpi_1228,cell_area_um2,2548.77
 peregrine_fpi_1228,core_area_um2,85531.8
 peregrine_fpi_1228,die_area_um2,86964.2
-peregrine_fpi_1228,excepted_endpoints,4230
+peregrine_fpi_1228,excepted_endpoints,2722
 peregrine_fpi_1228,exceptions,31
-peregrine_fpi_1228,hold_slack_ns,0.01563
+peregrine_fpi_1228,hold_slack_ns,0.010856
 peregrine_fpi_1228,max_delays_ns,24.0014
 peregrine_fpi_1228,period_ns,0.813802
-peregrine_fpi_1228,power_mw,126.711
-peregrine_fpi_1228,setup_slack_ns,0.033485
-peregrine_fpi_1228,synth_cells,13190
-peregrine_fpi_1228,timed_endpoints,12887
-peregrine_fpi_1228,wire_length_um,377179
+peregrine_fpi_1228,power_mw,126.854
+peregrine_fpi_1228,setup_slack_ns,0.033692
+peregrine_fpi_1228,synth_cells,13342
+peregrine_fpi_1228,timed_endpoints,12917
+peregrine_fpi_1228,wire_length_um,378096
 peregrine_fpi_eco1,bench_dac_samples_per_cycle,8
 peregrine_fpi_eco1,bench_max_read_to_dac_cycles,17
 peregrine_fpi_eco1,bench_workload_end_ns,14425.2
@@ -82,3 +82,20 @@ peregrine_fpi_eco1,setup_slack_ns,0.024826
 peregrine_fpi_eco1,synth_cells,13190
 peregrine_fpi_eco1,timed_endpoints,12887
 peregrine_fpi_eco1,wire_length_um,384182
+peregrine_fpi_eco2,bench_dac_samples_per_cycle,8
+peregrine_fpi_eco2,bench_max_read_to_dac_cycles,17
+peregrine_fpi_eco2,bench_workload_end_ns,14425.2
+peregrine_fpi_eco2,bench_workload_start_ns,6920.2
+peregrine_fpi_eco2,cell_area_um2,2537.52
+peregrine_fpi_eco2,core_area_um2,85531.8
+peregrine_fpi_eco2,die_area_um2,86964.2
+peregrine_fpi_eco2,excepted_endpoints,2722
+peregrine_fpi_eco2,exceptions,31
+peregrine_fpi_eco2,hold_slack_ns,0.013933
+peregrine_fpi_eco2,max_delays_ns,24.2234
+peregrine_fpi_eco2,period_ns,0.887784
+peregrine_fpi_eco2,power_mw,120.774
+peregrine_fpi_eco2,setup_slack_ns,0.022446
+peregrine_fpi_eco2,synth_cells,13342
+peregrine_fpi_eco2,timed_endpoints,12917
+peregrine_fpi_eco2,wire_length_um,374890

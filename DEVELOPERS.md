@@ -16,25 +16,28 @@ of one of its inputs changed. Run it yourself before a single stage in a new che
 
 ## Threads
 
-The flow steps pin their thread counts (`FLOW_CORES`, `ECO_CORES`, `ECO1_CORES`), so a
-stage repeats its layout exactly. Keep them as they are when you compare a layout with a
+The flow steps pin their thread counts (`FLOW_CORES`, `ECO_CORES`, `ECO1_CORES`,
+`G1228_ECO_CORES`), so a stage repeats its layout exactly. Keep them as they are when you compare a layout with a
 recorded one. `SIGNOFF_JOBS` sets the sign-off command's jobs and does not change a
 layout.
 
 ## Release run
 
 A release is one `make signoff` from a clean checkout of the release commit with an empty
-build folder, followed by the release bars on the lane and on the ECO top once `make
-signoff` has built and judged them:
+build folder, followed by the release bars on the lane and on the top once `make
+signoff` has built and judged them. From release 1.4 on, `make signoff` builds the lane
+and release 1.4's top (`signoff/peregrine_fpi_eco2.toml`); at commit 7814329 it builds
+release 1.3, whose top is ECO 1's stage on release 1.1's routed top
+(`signoff/peregrine_fpi_eco1.toml`):
 
     git clone REPOSITORY relNN && cd relNN
     mkdir -p /var/cache/peregrine-fpi/relNN-build && ln -s /var/cache/peregrine-fpi/relNN-build build
     SIGNOFF_JOBS=4 make signoff
     signoff run signoff/fpi_lane.toml --release -j 3 --out build/signoff-release/fpi_lane
-    signoff run signoff/peregrine_fpi_eco1.toml --release -j 3 --out build/signoff-release/peregrine_fpi_eco1
+    signoff run signoff/peregrine_fpi_eco2.toml --release -j 3 --out build/signoff-release/peregrine_fpi_eco2
 
 `build/signoff-logs/` holds one `.result` file for each step of `make signoff`, so the
-release runs can start as soon as `lane_signoff` and `eco1_layout` have theirs. The run of
+release runs can start as soon as `lane_signoff` and `top_eco` have theirs. The run of
 release 1.3 (record release-1.3) took 7 hours 25 minutes on this machine with the lane's
 sign-off and release bars beside the top's layout: lane 55 minutes, top 96, its timing
 ECO stage 63, ECO 1 53, then the sign-off runs of both tops side by side, whose DRC decks
