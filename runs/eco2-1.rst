@@ -115,9 +115,9 @@ Under the sign-off command, with ``signoff/peregrine_fpi_eco2.toml`` (release 1.
 Item                   Release 1.4 (887.784 ps)    Grade 1228 (813.802 ps)
 =====================  ==========================  ==========================
 bench                  12 of 12 runs, 11.5 s       12 of 12 runs, 14.4 s
-coverage               486 of 486 lines, 182 of    see signoff-eco2-1
-                       182 branches
-mutants                29/30, 19/20                see signoff-eco2-1
+coverage               486 of 486 lines, 182 of    486 of 486 lines, 182 of
+                       182 branches                182 branches (signoff-1228-3)
+mutants                29/30, 19/20                29/30, 19/20 (signoff-1228-3)
 =====================  ==========================  ==========================
 
 The survivors are the two that ``doc/verification.rst`` lists as not visible at the ports
