@@ -6,10 +6,10 @@ and the top ``peregrine_fpi``, as a set of views written from its routed layout.
 build the set with ``make handoff``. It lands in ``build/handoff/``, with one folder for
 each level, and a check of the views against the layout runs at the end.
 
-From release 1.2 the top's views come from the layout of ECO 1 (``make eco1``), and the
-lane's from the same base layout as at release 1.1, which the ECO does not touch. The
-top's ports, pins, outline and timing arcs keep release 1.1's names, so the views
-replace release 1.1's one for one.
+``make handoff`` writes the views of release 1.4: the top's from its layout after the
+trunk balance stage (``make top-eco2-balance``), and the lane's from the base layout of
+release 1.1, which no later release touches. The top's ports, pins, outline and timing
+arcs keep release 1.1's names, so the views replace earlier releases' one for one.
 
 Views
 -----
@@ -71,26 +71,28 @@ Building the views
 ``scripts/write_handoff_views.tcl`` one after another on 2 threads (``HANDOFF_THREADS``),
 then reads each of the 12 models back in a session of its own (``scripts/read_models.tcl``),
 and fails unless every timed port of the model has an arc as OpenSTA reads it. It reads the lane's base layout,
-or the variant that ``LANE_VARIANT`` names, and the top's layout of ECO 1. You can point it elsewhere with
+or the variant that ``LANE_VARIANT`` names, and release 1.4's top. You can point it elsewhere with
 make variables:
 
-========================  ===============================================  =====================================
-Variable                  Default                                          Contents
-========================  ===============================================  =====================================
-``HANDOFF``               ``build/handoff``                                output folder, emptied first
-``HANDOFF_LANE_RESULTS``  ``build/flow/fpi_lane/results/.../base``         lane ``6_final`` files
-``HANDOFF_TOP_RESULTS``   ``build/flow/peregrine_fpi/results/.../eco1``    top ``6_final`` files
-``HANDOFF_LANE_VIEWS``    ``build/flow/fpi_lane/views``                    lane LEF that the top was built on
-``HANDOFF_FLAT_REPORTS``  ``build/flat_timing_eco1``                       flat timing reports
-========================  ===============================================  =====================================
+========================  =====================================================  ==================================
+Variable                  Default                                                Contents
+========================  =====================================================  ==================================
+``HANDOFF``               ``build/handoff``                                      output folder, emptied first
+``HANDOFF_LANE_RESULTS``  ``build/flow/fpi_lane/results/.../base``               lane ``6_final`` files
+``HANDOFF_TOP_RESULTS``   ``build/flow/peregrine_fpi_eco2/results/.../balance``  top ``6_final`` files
+``HANDOFF_LANE_VIEWS``    ``build/flow/fpi_lane/views``                          lane LEF that the top was built on
+``HANDOFF_FLAT_REPORTS``  ``build/flat_timing_eco2``                             flat timing reports
+========================  =====================================================  ==================================
 
 The check needs the flat timing of the same layouts, which
 ``scripts/clock_figures.py --run`` writes and ``make signoff`` runs before the
-hand-off (``FLAT_TOP_RUN=peregrine_fpi_eco1``, reports in ``build/flat_timing_eco1``).
+hand-off (``FLAT_TOP_RUN=peregrine_fpi_eco2``, reports in ``build/flat_timing_eco2``).
 Run ``$PYTHON_EXE scripts/view_check.py --handoff build/handoff --flat
-build/flat_timing_eco1`` to repeat the check alone. Release 1.1's views come from
-``make handoff HANDOFF_TOP_RESULTS=build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco
-HANDOFF_FLAT_REPORTS=build/flat_timing`` after the base top's flat timing.
+build/flat_timing_eco2`` to repeat the check alone. Release 1.3's views come from
+``make handoff HANDOFF_TOP_RESULTS=build/flow/peregrine_fpi/results/asap7/peregrine_fpi/eco1
+HANDOFF_FLAT_REPORTS=build/flat_timing_eco1`` after ``make eco1`` and that layout's flat
+timing (``FLAT_TOP_RUN=peregrine_fpi_eco1``), and release 1.1's with ``.../eco`` and
+``build/flat_timing`` after the base top's.
 
 Check against the layout
 ------------------------
@@ -151,10 +153,10 @@ that layout exists, write them from the routed top of the grade's flow::
 
    make handoff-1228 HANDOFF_1228_TOP_RESULTS=build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/base
 
-The flat timing reports must be of the same layouts, or the timing check fails. Those in
-``build/flat_timing_1228`` are of the grade's flow layouts (run flat-1228-1). Once the
-ECO layout is there, run the flat timing on it and point ``HANDOFF_1228_FLAT_REPORTS``
-at its reports.
+The flat timing reports must be of the same layouts, or the timing check fails. ``make
+signoff-1228`` writes ``build/flat_timing_1228`` from the grade's sign-off runs, whose top
+is the ECO stage's layout, before it writes the views. Views of the flow's routed top
+need flat timing of that layout, named by ``HANDOFF_1228_FLAT_REPORTS``.
 
 The constraints are the release's files, and they fall back to the release's core period
 when ``CORE_PERIOD_PS`` is unset. A timing model does not state the period it was written

@@ -616,25 +616,38 @@ whose ``func``-mode chains end on a divided clock, built by the model writer's o
 (``doc/handoff.rst``, Known limits; run handoff-5). Each such arc is against every
 ``clk_core`` edge, although its register takes every second or fourth.
 
-From release 1.2 the top's views come from the layout of ECO 1, and from release 1.3 from
-its respin (run eco1-2). Its ports, pins, pin order, outline, placement of every
-release-1.1 cell and clock tree are those of release 1.1, so the top's LEF and GDS frame
-are unchanged, and its netlist, SPEF, timing models and SDC replace release 1.1's. The
-lane's views are release 1.1's. The ECO's new cells read the register port's access
-registers, the skew loop's own registers and ``rst_half_sync_n``. In release 1.2 the load
-on ``rst_half_sync_n`` cost every path from that register about 63 ps, and the top's
-setup slack at SS fell from +35.0 to +24.8 ps. Release 1.3 hangs that load on a buffer
-beside the register, and the top keeps +35.0 ps of setup and +10.8 ps of hold, as at
-release 1.1. In flat timing of the hierarchy the worst setup path is inside a lane
-(+35.6 ps, release 1.1 +37.0 ps), and the paths into the lanes' ``clk_half`` ports keep
-+60.8 ps at SS, where release 1.1 kept +66.1 ps (run eco1-2).
+``make handoff`` writes the views of release 1.4. Its top is laid out anew from the
+synthesis of release 1.4's sources with release 1.1's flow settings (runs top-eco2-1 and
+top-eco2-2), so its placement, clock tree and routing are new, and its GDS, LEF, netlist,
+SPEF, timing models and SDC replace release 1.3's. Its ports, pin shapes and layers, pin
+order, outline and core area are release 1.1's, and its abstract equals, byte for byte,
+the one written the same way from release 1.1's routed top (run frame-eco2-1). In every
+release the lane's views are release 1.1's.
 
-The layout holds cells that the flow's ``DONT_USE_CELLS`` keeps from the resizer, each on
-purpose: fill (``FILLERxp5``), the scan flops (``SDFHx1``), which the scan stage swaps in
-because synthesis must not map to them, and two HB1xp67 cells (``load_slew8307`` and
-``load_slew8309``) that the base flow's slew repair placed in release 1.1, in a step
-that does not read the list (``doc/plan.rst``, Release 1.3). The ECO 1 stage adds none of
-them. If you repair the block's netlist yourself, keep the list.
+The views of releases 1.2 and 1.3 came from the layout of ECO 1 and its respin (run
+eco1-2), which kept release 1.1's ports, pins, pin order, outline, placement of every
+release-1.1 cell and clock tree, so their LEF and GDS frame were release 1.1's. That
+ECO's new cells read the register port's access registers, the skew loop's own registers
+and ``rst_half_sync_n``. In release 1.2 the load on ``rst_half_sync_n`` cost every path
+from that register about 63 ps, and the top's setup slack at SS fell from +35.0 to +24.8
+ps. Release 1.3 hangs that load on a buffer beside the register, and its top keeps +35.0
+ps of setup and +10.8 ps of hold, as at release 1.1. In release 1.3's flat timing of the
+hierarchy the worst setup path is inside a lane (+35.6 ps, release 1.1 +37.0 ps), and
+the paths into the lanes' ``clk_half`` ports keep +60.8 ps at SS, where release 1.1 kept
++66.1 ps (run eco1-2).
+
+Release 1.4's top holds cells that the flow's ``DONT_USE_CELLS`` keeps from the resizer:
+fill (``FILLERxp5``); the scan flops (1,499 ``SDFHx1``), which the scan stage swaps in
+because synthesis must not map to them; one HB1xp67 (``load_slew8230``) from the base
+flow's slew repair, in a step that does not read the list (``doc/plan.rst``, Release 1.3);
+and one ``SDFHx4_ASAP7_75t_SL``, the DAC register row's flop ``u_dac_row.dac_data[111]``,
+which came out of the tree stage (``4_1_cts``) in place of its ``SDFHx1``, although that
+stage sets the list before its repairs. Its hold repair reports one resized gate; which
+move chose the cell was not traced. Each meets every limit of the top's sign-off (run
+signoff-eco2-2), and the scan shift run passes on the netlist. Release 1.3's top held,
+besides fill and scan flops, release 1.1's two HB1xp67 (``load_slew8307``,
+``load_slew8309``), and its ECO 1 stage added none. If you repair the block's netlist
+yourself, keep the list.
 
 If you write the lane's views for the top's flow again (``make lane-views``, which runs
 ``flow/scripts/write_views.tcl``), keep the latency query ahead of
@@ -765,14 +778,12 @@ Speed grade 1228
 ----------------
 
 Speed grade 1228 is the same block for a part that drives its DAC at 9.8304 GS/s, with
-``clk_core`` at 1.2288 GHz. Its RTL is release 1.3's, and its modules, ports, pins, pin
+``clk_core`` at 1.2288 GHz. Its RTL is release 1.4's, and its modules, ports, pins, pin
 order, outline, floorplan and clock structure are the release's, so the sections above
 apply to it except for their periods and measured figures, which this section gives for
 the grade where a run has measured them. Both levels are laid out again at the grade's
-periods (``doc/plan.rst``, Speed grade 1228). The grade is not signed off. Its top
-misses hold on ``dac_skew_err`` inputs into the skew loop by up to 10.0 ps at shift FF
-and 1.7 ps at func FF (run top-1228-1), and flat timing of the hierarchy misses setup by
-8.6 ps on half-to-core paths inside lane 1 (run flat-1228-1).
+periods (``doc/plan.rst``, Speed grade 1228). Both levels pass sign-off and flat timing
+(run signoff-1228-3), and no release run of the grade has been made.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -811,10 +822,10 @@ environment variable ``CORE_PERIOD_PS``, which you must set to 813.802 whenever 
 them for this grade, and they use 887.784 ps when it is unset.
 
 At SS in func mode the port registers' mean clock arrival after their clock pin is
-483.4 ps for ``clk_core``, 505.8 ps for ``clk_half``, 497.3 ps for ``clk_quarter``,
-320.3 ps for ``clk_pcs`` and 115.2 ps for ``clk_ctrl``. The core port registers lie
-within 22.0 ps of their mean (limit 40.7 ps, 5% of the period) and the PCS ones within
-26.5 ps (run top-1228-1).
+487.1 ps for ``clk_core``, 516.4 ps for ``clk_half``, 488.7 ps for ``clk_quarter``,
+310.0 ps for ``clk_pcs`` and 105.8 ps for ``clk_ctrl``. The core port registers lie
+within 34.4 ps of their mean (limit 40.7 ps, 5% of the period) and the PCS ones within
+29.5 ps (run signoff-1228-3).
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -822,7 +833,7 @@ Latency and throughput
 The block keeps 8 samples per core cycle and takes 17 core cycles (13.8 ns) from the
 quarter edge at which the SRAM reads a buffer word to the core edge at which the DAC
 register row launches the first output computed from it, against the bound of 22
-(``FIGURE max_read_to_dac_cycles``, run bench-1228-1). The buffer's 512 words hold
+(``FIGURE max_read_to_dac_cycles``, run signoff-1228-3). The buffer's 512 words hold
 1.67 us of signal, and the reset fill target of 192 words gives 0.625 us.
 
 The lanes consume 58.98 Gb/s of the PCS bus, so the PCS may leave fewer idle cycles than
@@ -887,13 +898,13 @@ register on every core port and on ``rst_half_n``, and 443.892 ps on the half po
 Every functional lane input counts on 40 ps from the launching edge for hold, and in
 shift mode every lane port has 2,000 ps. The same-cycle exchange from lane 0 to lane 6
 leaves the top 523 ps for its route, skew and OCV. In flat timing of the grade's routed
-hierarchy the worst exchange pair, lane 1 to lane 7, keeps +292.3 ps of setup at SS (run
-flat-1228-1).
+hierarchy the worst exchange pair, lane 1 to lane 7, keeps +274.5 ps of setup at SS (run
+signoff-1228-3).
 
 Clock figures of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the flat timing of the grade's routed hierarchy (run flat-1228-1, sign-off's
+From the flat timing of the grade's routed hierarchy (run signoff-1228-3, sign-off's
 extraction):
 
 .. list-table::
@@ -903,29 +914,29 @@ extraction):
      - SS
      - FF
    * - ``clk_core`` insertion at lane flops (595 ps)
-     - 538.3 ps, skew 62.8 ps
-     - 332.1 ps, skew 43.9 ps
+     - 534.9 ps, skew 62.8 ps
+     - 329.6 ps, skew 42.8 ps
    * - ``clk_half`` insertion at lane flops (714 ps)
-     - 575.5 ps, skew 61.1 ps
-     - 357.2 ps, skew 57.0 ps
+     - 575.6 ps, skew 48.9 ps
+     - 357.3 ps, skew 44.2 ps
    * - ``clk_quarter`` at top flops (714 ps)
-     - 552.3 ps, skew 50.5 ps
-     - 332.7 ps, skew 49.5 ps
+     - 537.4 ps, skew 26.7 ps
+     - 315.4 ps, skew 25.6 ps
    * - ``clk_quarter`` with the SRAM read clocks (714 ps)
-     - 580.6 ps, skew 78.8 ps
-     - 356.8 ps, skew 73.6 ps
+     - 574.0 ps, skew 63.3 ps
+     - 349.0 ps, skew 59.3 ps
    * - Core/half crossing pairs (100 ps)
-     - 69.6 ps
-     - 51.6 ps
+     - 69.7 ps
+     - 51.0 ps
    * - Core/quarter crossing pairs (100 ps)
-     - 46.4 ps
-     - −49.4 ps
+     - −40.8 ps
+     - −45.9 ps
    * - Half/quarter crossing pairs (100 ps)
-     - 41.8 ps
-     - −37.4 ps
+     - 48.4 ps
+     - 44.0 ps
    * - ``clk_core`` at lane flops in shift mode (595 ps)
-     - 566.8 ps, skew 92.8 ps
-     - 350.1 ps, skew 62.8 ps
+     - 565.3 ps, skew 94.7 ps
+     - 349.4 ps, skew 63.5 ps
 
 Every figure is within its limit. Figures with the SRAM read clocks are estimates, as
 under "Estimates".

@@ -752,8 +752,8 @@ views of release 1.1, the change is made as an ECO on release 1.1's routed top, 
 nothing that integration holds moves except the cells of the change. The lane is not
 touched, and no register, port, pin, clock or scan chain changes.
 
-The RTL of release 1.1 stays as it is in ``rtl/``, so that ``make signoff`` still builds
-release 1.1 exactly. The change is a set of patches in ``eco/``, which ``make
+The RTL of release 1.1 stays as it is in ``rtl/``, from which every release's lane is still
+built exactly. The change is a set of patches in ``eco/``, which ``make
 eco1-source`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``sim/`` in
 ``build/eco1/src``:
 
@@ -859,13 +859,13 @@ Speed grade 1228
 Speed grade 1228 is the same block at a core clock of 1.2288 GHz, for a part that drives
 its DAC at 9.8304 GS/s. The core clock is six times the 204.8 MHz DOCSIS sample clock,
 and ``clk_half`` and ``clk_quarter`` are divided from it as in release 1.x. The grade
-carries release 1.3's function with the integrator preset. It is built from the released
-``rtl/`` with ``eco/rtl.patch`` and judged by the same testbench (``tb/`` with
-``eco/tb.patch``) and reference model, which ``make eco1-source`` patches into
-``build/eco1/src``. Both levels are implemented again from synthesis to GDS beside the
-released design, and release 1.3 stays the hand-off at 1.1264 GHz. The modules, ports,
-clocks, modes and instances keep their names, so the chip's scripts and the hand-off views
-keep theirs.
+carries release 1.4's function. It is built from the released ``rtl/`` with
+``eco/rtl.patch`` and ``eco/eco2/rtl.patch`` and judged by the same testbench (``tb/``
+with ``eco/tb.patch`` and ``eco/eco2/tb.patch``) and reference model, which ``make
+eco2-source`` patches into ``build/eco2/src``. Both levels are implemented again from
+synthesis to GDS beside the released design, and release 1.3 stays the hand-off at
+1.1264 GHz. The modules, ports, clocks, modes and instances keep their names, so the
+chip's scripts and the hand-off views keep theirs.
 
 Clocks of the grade
 ~~~~~~~~~~~~~~~~~~~
@@ -1011,7 +1011,7 @@ release 1.x.
      - Content
    * - ``designs/fpi_lane_1228.json``, ``designs/peregrine_fpi_1228.json``
      - Design descriptions at the grade's periods. Every bench run gets
-       ``+period_ns=0.813802``, and the top takes the patched sources of ``build/eco1/src``.
+       ``+period_ns=0.813802``, and the top takes the patched sources of ``build/eco2/src``.
    * - ``signoff/fpi_lane_1228.toml``, ``signoff/peregrine_fpi_1228.toml``
      - Sign-off configurations, each including its locked limits file
        (``signoff/fpi_lane_1228.limits.toml``, ``signoff/peregrine_fpi_1228.limits.toml``),
@@ -1033,7 +1033,7 @@ One constraint source serves both grades. ``constraints/fpi_lane.sdc`` and
 targets set to 813.802. When it is unset they use 887.784. The lane's half-port share is
 written as 443.892 ps, which is exactly 25% of release 1.x's half period, so the release's
 constraints are unchanged. The released design stays as it is (``rtl/``, ``eco/``, the base
-flow and ECO 1's stage), and ``make signoff`` still rebuilds releases 1.1 and 1.3. The
+flow and the ECO stages), and ``make signoff`` still builds release 1.4's lane and top. The
 grade's layouts are kept in folders of their own, ``build/flow/fpi_lane_1228`` and
 ``build/flow/peregrine_fpi_1228``.
 
@@ -1057,9 +1057,10 @@ data keeps its ``clk_core`` capture and the grade takes no RTL patch of its own.
 routed top of the first full pass the read data keeps +55.2 ps and the read select +10.7
 ps, the top's worst setup path (run top-1228-1).
 
-The grade's RTL is frozen as release 1.3's: the released ``rtl/`` with ``eco/rtl.patch``,
-TAPS 14, 17 core cycles from buffer read to DAC pins. At 58% and 52% starting utilization
-its netlists give release 1.3's outlines, which the grade keeps:
+The grade's RTL is frozen as release 1.4's: the released ``rtl/`` with ``eco/rtl.patch``
+and ``eco/eco2/rtl.patch``, TAPS 14, 17 core cycles from buffer read to DAC pins. The grade
+keeps the release's outlines, which release 1.3's netlists gave at the grade's periods at
+58% and 52% starting utilization (run study-1228-1):
 
 =====  ===============================  ===============================  ============
 Level  Die (um)                         Core (um)                        Die area

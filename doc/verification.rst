@@ -700,11 +700,11 @@ specification:
 Speed grade 1228
 ----------------
 
-Speed grade 1228 is release 1.3's design at a core period of 813.802 ps (the plan, "Speed
+Speed grade 1228 is release 1.4's design at a core period of 813.802 ps (the plan, "Speed
 grade 1228"). It is checked by the scripts above, run on the grade's layouts. The scripts
 that depend on a clock period take it from the grade's sign-off configurations and the
 design descriptions that they name, never from a value of their own. Given no grade option,
-every script runs as for release 1.3.
+every script runs as for the release.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +735,7 @@ every script runs as for release 1.3.
        build/signoff/fpi_lane_1228/layout/final.v``
      - Nothing. The shift runs at 5 ns, which the grade keeps.
    * - Four-state
-     - ``scripts/four_state.py rtl --rtl build/eco1/src/rtl --config
+     - ``scripts/four_state.py rtl --rtl build/eco2/src/rtl --config
        signoff/peregrine_fpi_1228.toml``, and ``gates`` with the same ``--config`` and the
        grade's final netlists
      - The bench sets its clocks in ``tb/four_state_tb.sv`` (``CORE_PERIOD`` 0.887784 ns,
@@ -770,9 +770,9 @@ by the period. ``check_floorplan.tcl`` stops on a missing included file and on a
 ``include`` line with any other variable.
 
 ``make signoff-1228`` (``scripts/signoff_1228.sh``) builds and judges the grade from a
-clean checkout, as ``make signoff`` does for release 1.3. It records the source dates and
+clean checkout, as ``make signoff`` does for release 1.4. It records the source dates and
 builds the lane (``make lane-1228-final``) and its views. Beside the top's build it runs
-the lane's sign-off and its scan shift run, ``make eco1-source`` and the four-state run of
+the lane's sign-off and its scan shift run, ``make eco2-source`` and the four-state run of
 the patched RTL. It then builds the top (``make top-1228-final``) and its timing ECO
 stage (``make top-1228-eco-layout``, whose layout the top's configuration names), runs
 the top's sign-off beside the floorplan and scan check of both levels, and then the top's
@@ -790,7 +790,8 @@ through global placement with the flow's gates (``make ci-lane-1228-place``), an
 folder under ``build/ci``. CI also generates the cases again (``make cases
 CASES_OUT=build/ci/cases``) and fails where they differ from ``tests/cases``, which it
 was seen to do on an edited ``pcs.txt`` (run cases-1). CI with the grade's steps passed
-from a clean clone in 664 s, 17 steps passed and none failed (run ci-12).
+from a clean clone in 759 s, 17 steps passed and none failed (run ci-13, its second run
+ci-14).
 
 With no grade option, ``clock_figures.py --run`` (with ``FLAT_TOP_RUN=peregrine_fpi_eco1``)
 and ``four_state.py`` (``rtl``, ``rtl`` on the patched RTL, and ``gates``) were run again on
@@ -806,10 +807,8 @@ timing in func mode at SS timed the grade's clocks and the four-state run of the
 netlists passed at them. Before the grade's layouts exist, its flat timing, scan shift,
 four-state and utilization commands fail on the missing sign-off outputs.
 
-``make signoff-1228`` ran from a clean clone of the grade's RTL freeze (run
-signoff-1228-1) and ended ``signoff-1228: 11 passed, 3 failed``: scan shift at both
-levels, four-state on the patched RTL and on the final netlists, floorplan and scan plan
-of both levels and utilization pass on the grade's layouts; the sign-off command fails
-on both levels (the bench's vector run at gate level and the figures rows, both listed or
-written since, and at the top hold on the skew-error inputs), and flat timing fails on
-its slack (run flat-1228-1).
+On release 1.4's sources the steps of ``make signoff-1228`` were run one by one, in a
+build folder that started empty, not as one command (run signoff-1228-3): both sign-off
+runs end ``SIGNOFF PASS``, and flat timing, scan shift, four-state, floorplan and scan
+plan, utilization and the hand-off views pass. ``make signoff-1228`` as one command from a
+clean checkout has not been run on these sources.

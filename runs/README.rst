@@ -769,3 +769,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - 0
      - 0
      - 86,964 um²
+   * - `frame-eco2-1 <frame-eco2-1.rst>`_
+     - peregrine_fpi
+     - c31ed58
+     - release 1.1's top rebuilt: its ports, pin shapes, pin order, outline and abstract equal release 1.4's; one barred SDFHx4 found in release 1.4's top
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 86,964 um²

@@ -4,7 +4,7 @@ design = "designs/peregrine_fpi_1228.json"
 patience = 4
 
 [files]
-# The patched RTL of release 1.3 through the grade's synthesis, and the
+# The patched RTL of release 1.4 through the grade's synthesis, and the
 # layout of the grade's timing ECO stage (make top-1228-eco-layout) on its
 # routed top
 synth = "build/flow/peregrine_fpi_1228/results/asap7/peregrine_fpi/base/1_2_yosys.v"
