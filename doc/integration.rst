@@ -637,17 +637,20 @@ the paths into the lanes' ``clk_half`` ports keep +60.8 ps at SS, where release 
 +66.1 ps (run eco1-2).
 
 Release 1.4's top holds cells that the flow's ``DONT_USE_CELLS`` keeps from the resizer:
-fill (``FILLERxp5``); the scan flops (1,499 ``SDFHx1``), which the scan stage swaps in
-because synthesis must not map to them; one HB1xp67 (``load_slew8230``) from the base
-flow's slew repair, in a step that does not read the list (``doc/plan.rst``, Release 1.3);
-and one ``SDFHx4_ASAP7_75t_SL``, the DAC register row's flop ``u_dac_row.dac_data[111]``,
-which came out of the tree stage (``4_1_cts``) in place of its ``SDFHx1``, although that
-stage sets the list before its repairs. Its hold repair reports one resized gate; which
-move chose the cell was not traced. Each meets every limit of the top's sign-off (run
-signoff-eco2-2), and the scan shift run passes on the netlist. Release 1.3's top held,
-besides fill and scan flops, release 1.1's two HB1xp67 (``load_slew8307``,
-``load_slew8309``), and its ECO 1 stage added none. If you repair the block's netlist
-yourself, keep the list.
+fill (``FILLERxp5``); the scan flops, which the scan stage swaps in as ``SDFHx1`` because
+synthesis must not map to them (1,499); one HB1xp67 (``load_slew8230``) from the base
+flow's slew repair, in a step that does not read the list (``doc/plan.rst``, Release
+1.3); and one ``SDFHx4_ASAP7_75t_SL``, the DAC register row's flop
+``u_dac_row.dac_data[111]``, which came out of the tree stage (``4_1_cts``) in place of
+its ``SDFHx1``, although that stage sets the list before its repairs. The lane's layout,
+the same in every release, likewise holds four ``SDFHx1_ASAP7_75t_SL`` and one
+``SDFHx2_ASAP7_75t_SL`` among its scan flops. The timing repair thus resizes a scan flop
+or moves it to another threshold now and then despite the list; which move does so was
+not traced. Each such cell meets every limit of its level's sign-off (runs
+signoff-eco2-2 and signoff-eco2-1), and the scan shift runs pass on both netlists.
+Release 1.3's top held, besides fill and scan flops, release 1.1's two HB1xp67
+(``load_slew8307``, ``load_slew8309``), and its ECO 1 stage added none. If you repair the
+block's netlist yourself, keep the list.
 
 If you write the lane's views for the top's flow again (``make lane-views``, which runs
 ``flow/scripts/write_views.tcl``), keep the latency query ahead of

@@ -37,5 +37,16 @@ detailed placement, as in release 1.1) and one ``SDFHx4_ASAP7_75t_SL``, the DAC 
 ``SDFHx4_ASAP7_75t_SL`` from ``4_1_cts.odb`` on. The tree stage sets the list before its
 repairs, and its hold repair reports one resized gate; which move chose the barred cell
 was not traced. The layout meets every limit of the top's sign-off with it (signoff-eco2-2),
-and the scan shift run passes on the netlist. It is written in the integration notes
-(Hand-off views).
+and the scan shift run passes on the netlist.
+
+The same count on the other final netlists in this build folder::
+
+   lane (signoff-eco2-1)             1,673 SDFHx1_L, 4 SDFHx1_SL, 1 SDFHx2_SL, 2 ICGx8DC_L
+   lane of the grade (signoff-1228-3) 1,668 SDFHx1_L, 8 SDFHx1_SL, 2 SDFHx2_SL, 2 ICGx8DC_L
+   top of the grade (signoff-1228-3)  1,499 SDFHx1_L, 1 SDFHx4_SL, 2 HB1xp67_R
+   release 1.1's top, rebuilt here    1,493 SDFHx1_L, 1 SDFHx1_SL, 2 HB1xp67_R
+
+``ICGx8DC`` is the lane's tree gate (``LANE_TREE_GATE``), placed on purpose. The other
+sizes and thresholds of scan flops come from the flow's timing repair, which thus moves
+a few scan flops despite the list at every level. The integration notes (Hand-off views)
+say so.
