@@ -82,6 +82,13 @@ not had its release run (`make signoff` from a clean checkout of a release commi
   reset changes only at a quarter edge fires in the bench's PCS reset runs on the RTL
   without the notice register and holds with it. No mutant of the sign-off draw lands in
   ECO 2's new registers.
+- **Hand-off frame:** release 1.4's top keeps release 1.1's ports, pin shapes, pin order,
+  outline and core area, and its abstract equals one written from release 1.1's rebuilt
+  routed top byte for byte (frame-eco2-1); its placement, tree and routing are new. The
+  timing repair leaves a few scan flops at another size or threshold although
+  `DONT_USE_CELLS` names them (the top's `u_dac_row.dac_data[111]` is `SDFHx4` SLVT; the
+  lane has five such), each within every sign-off limit (`doc/integration.rst`, Hand-off
+  views).
 - **Open for release 1.4:** its release run. The setup margin of the read select into
   the gearbox is 13 ps smaller than release 1.3's (+22.4 against +35.0 ps at sign-off).
 
