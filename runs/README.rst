@@ -779,3 +779,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - 86,964 um²
+   * - `ci-15 <ci-15.rst>`_
+     - both
+     - de5e8cc
+     - CI from a clean clone: 17 of 17 steps passed in 855 s
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
