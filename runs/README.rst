@@ -789,3 +789,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `eco1-equiv-3 <eco1-equiv-3.rst>`_
+     - peregrine_fpi
+     - c31ed58
+     - release 1.3's ECO top rebuilt, equivalence item run a third time (signoff 1.6d): the same 32 CRC registers undecided, BDDs prove them equal; the tool row stands
+     - .
+     - .
+     - .
+     - .
+     - .
+     - .
