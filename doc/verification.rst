@@ -811,4 +811,5 @@ On release 1.4's sources the steps of ``make signoff-1228`` were run one by one,
 build folder that started empty, not as one command (run signoff-1228-3): both sign-off
 runs end ``SIGNOFF PASS``, and flat timing, scan shift, four-state, floorplan and scan
 plan, utilization and the hand-off views pass. ``make signoff-1228`` as one command from a
-clean checkout has not been run on these sources.
+clean clone of commit 804a903 passed all 16 steps and built the same layouts, byte for
+byte (run signoff-1228-4).

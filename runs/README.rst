@@ -799,3 +799,13 @@ Overflow and DRC count are for routed runs and are empty until a run is routed.
      - .
      - .
      - .
+   * - `signoff-1228-4 <signoff-1228-4.rst>`_
+     - both
+     - 804a903
+     - make signoff-1228 from a clean clone on release 1.4's sources: 16 of 16 steps passed, both levels SIGNOFF PASS, layouts equal to signoff-1228-3's
+     - lane +3.7, top +33.7
+     - 0
+     - lane +2.3, top +10.9
+     - 0
+     - 0
+     - lane 4,899 um², top 86,964 um²

@@ -142,10 +142,12 @@ specification unchanged, for a part that drives its DAC at 9.8304 GS/s (`doc/pla
 "Speed grade 1228", with its throughput table, idle limits and the buffer's depth of
 1.67 us). Its RTL is release 1.4's (`build/eco2/src`, ECO 1 and ECO 2). The grade becomes
 release 2.0 once both levels pass under `--release` and `make signoff-1228` passes from a
-clean checkout of a release commit; that run has not been made. The figures below come
-from runs top-1228-3 and signoff-1228-3 (commits 63143eb to 35f83a2, a build folder that
+clean checkout of a release commit. `make signoff-1228` passed from a clean clone of commit
+804a903 (signoff-1228-4: 16 of 16 steps, both levels `SIGNOFF PASS`), but `--release` has
+not been run on its layouts, so the grade is not released. The figures below come from
+runs top-1228-3 and signoff-1228-3 (commits 63143eb to 35f83a2, a build folder that
 started empty, each step run by hand); the lane's layout is that of lane-1228-2, rebuilt
-equal.
+equal, and signoff-1228-4's layouts and sign-off figures equal them.
 
 ![The grade's routed top after its timing ECO stage, with the stage's 68 cells marked](runs/top-1228-3.png)
 
