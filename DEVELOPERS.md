@@ -48,9 +48,9 @@ take most of their two hours, and the own checks after them.
 The grade is built and judged the same way with `make signoff-1228`, whose steps leave
 their logs and verdicts in `build/signoff-logs-1228/`. Its layouts are kept under
 `build/flow/fpi_lane_1228` and `build/flow/peregrine_fpi_1228`, beside the release's, so
-that both can share one build folder. From a clean checkout it took 2 hours 16 minutes
-(record signoff-1228-1): the lane 25 minutes, the top 43 beside the lane's sign-off, the
-top's sign-off 57 and the own checks 11. The timing study's path classes come from `make
+that both can share one build folder. From a clean checkout it took 3 hours 26 minutes
+(record signoff-1228-4): the lane 30 minutes, the top 52 beside the lane's sign-off, its
+timing ECO stage 42, the top's sign-off 63 and the own checks 17. The timing study's path classes come from `make
 classes-lane-1228` and `make classes-top-1228` at a stage (`CLASS_STAGE=3_place`, or
 `CLASS_STAGE=6_final` with `CLASS_SPEF` naming the parasitics to read). The classes
 between two clocks are searched from the launch clock to the capture clock, and their
